@@ -1,0 +1,411 @@
+kuskokwim-xbar specification
+============================
+
+kuskokwim-xbar is the switch core of a cluster switch chip for the leaf of a fat tree in rugged multiprocessor racks.
+It has eight ports: four backplane ports going down to the processor boards and four cable ports going up. Packets are
+source-routed and cut through the switch. The flow control and slack buffering follow the stop/go scheme of the
+earlier cluster interconnect described in "SPAX: A New Parallel Processing System for Commercial Applications"
+(section 3.2.4, Flow control, and section 3.3, Implementation), with a clock-synchronous link in place of its
+source-synchronous one.
+
+The block is built in IHP SG13G2 at 142.9 MHz. It has four identical ``port_pair`` partitions along the south edge,
+each serving one backplane port and one cable port through their link PHYs, and the top ``kuskokwim_xbar`` north of
+them with the 8x8 crossbar, the allocators, the APB4 registers with the counters, and the clock generator. What is
+seen at the pins and registers is given in the interface document (doc/interface.rst). This document explains how the
+block does it and derives its sizes and margins.
+
+Data flow
+---------
+
+A packet enters a receive port on its link clock. ``rx_link`` registers each word at the partition boundary, decodes
+CONTROL words, and writes every DATA and TAIL word, route byte included, into the port's slack buffer, a two-port
+256x32 SRAM with the three flag bits of each word kept in flops beside it. ``rx_read`` reads the buffer on the core
+clock, finds the head, requests the output named by the route byte, strips the route byte, realigns the rest by one
+byte lane and regenerates the CRC. It keeps four realigned words ready, and one of them in the boundary register that
+faces the crossbar, before the grant arrives. Once granted, one word crosses the crossbar per core cycle while
+``ready`` is high, and is written into the staging buffer of the output's ``tx_port``. The transmit port sends the
+words on its own link clock and inserts STOP, GO and FRES.
+
+We strip on the read side because the write side then makes exactly one SRAM write per received word. Stripping before
+the buffer would need a separate route store per packet and, for a TAIL of two or more bytes followed by a head, two
+writes in one link cycle. The read side runs at twice the backplane rate and absorbs the extra word.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Clock
+     - Function
+   * - ``rx_link``
+     - partition
+     - link
+     - input registers, CONTROL decode, buffer write, fill level, STOP/GO state, discard after reset
+   * - ``slack_buffer``
+     - partition
+     - link write, core read
+     - ``sram_2p_256x32`` (port A write, port B read) and the 256x3 flag array in flops
+   * - ``rx_read``
+     - partition
+     - core
+     - head and route, request, strip and realign, CRC, 4-word read-ahead FIFO, boundary register, timeout, discard
+   * - ``tx_port``
+     - partition
+     - core write, link read
+     - ``STAGE_DEPTH`` x 35 staging FIFO, credit return, abort, STOP/GO/FRES insertion, output registers
+   * - ``crossbar``
+     - top
+     - core
+     - eight 35-bit 8:1 muxes, ready and destination valid per path
+   * - ``allocator``
+     - top
+     - core
+     - one per output: round-robin grant, hold, credits, registered ``ready``, abort
+   * - ``apb_regs``
+     - top
+     - pclk
+     - APB4 slave, configuration registers, handshakes into the core domain
+   * - ``counter_bank``
+     - top
+     - core
+     - per-port counters, snapshot reads, the core's copy of the configuration
+   * - ``clock_gen``
+     - top
+     - core
+     - dividers, scan bypass muxes, matched core path
+   * - ``reset_sync``
+     - both
+     - each domain
+     - reset synchronizer, bypassed in scan mode
+
+The partition's crossbar interface has, for each port (``PORT`` is ``bp`` or ``cab``), a source stream
+(``PORT_src_valid``, ``PORT_src_data``, ``PORT_src_flag``), a request (``PORT_req_valid``, ``PORT_req_dest``), the
+source's ``PORT_ready``, a destination stream (``PORT_dst_valid``, ``PORT_dst_data``, ``PORT_dst_flag``), the returned
+``PORT_dst_credit``, ``PORT_dst_abort``, the configuration (``PORT_cfg_stop_mark``, ``PORT_cfg_go_mark``,
+``PORT_cfg_timeout``) and six event pulses ``PORT_event[5:0]`` (RX_PACKET, TX_PACKET, CRC_ERROR, DISCARD, LINK_ERROR,
+TIMEOUT). Every output of the partition leaves a register. ``PORT_ready`` and the destination stream are products of
+the top's registers and the source's valid, so they meet a few gates in the partition before a register.
+
+Paths and credits
+-----------------
+
+A path is a valid/ready stream gated by credits. The allocator of output ``o`` holds ``STAGE_DEPTH`` credits, one per
+free staging slot of that output, and registers ``ready_q[o]`` for its holder while a credit is left. The top forms
+the source's ready as::
+
+    ready[s] = OR over o of ( ready_q[o] and holder[o] == s and req_valid[s] and req_dest[s] == o )
+
+and a word is transferred in a cycle where ``src_valid[s]`` and ``ready[s]`` are both high. Only then is a credit
+spent, the source pops its boundary register and the destination writes the word (``PORT_dst_valid`` is the same
+product). We put the source's current request into the product on purpose. A grant that is still registered after its
+request was dropped, or a holder's grant in the cycle after its TAIL, can then never move a word that belongs to
+another packet.
+
+The transmit port returns one credit (``PORT_dst_credit``, registered) for every word that leaves staging, whether sent
+on the link or dropped by an abort. The loop, at the fastest, in core cycles:
+
+.. list-table:: Credit loop
+   :header-rows: 1
+
+   * - Core edge
+     - Event
+   * - 0
+     - the transmit port pops a word onto its link
+   * - 1
+     - the credit is registered at the partition output
+   * - 2
+     - the allocator has counted it and registers ``ready``
+   * - 3
+     - a word is transferred and written into the freed slot
+   * - 4
+     - that word can be popped at the next link edge
+
+So a word written at edge 3 reuses a slot freed at edge 0. A backplane output pops every 2 core cycles and a cable
+output every 4, so the loop needs 2 free slots at a backplane output and 1 at a cable output beyond the one being
+popped. The loop is within 2 x ``STAGE_DEPTH`` - 1 core cycles for every depth from 4 to 12, and the output never runs
+dry for lack of credits while its source has words.
+
+When the holder's TAIL or FRES is transferred, the allocator clears ``ready_q`` at the next edge, so no credit is
+spent on a word that does not exist.
+
+Grant, hold and abort
+---------------------
+
+Request to grant takes one core cycle. When output ``o`` is free, or its holder's TAIL or FRES is transferred in the
+current cycle, the winner among the registered requests is granted at the next edge. In that TAIL cycle the finishing
+holder's own request is still registered, so it is left out of the arbitration. The round-robin pointer moves to the
+input after the one granted. An assertion in ``allocator`` checks the one-cycle grant in exactly this case.
+
+The holder keeps ``PORT_req_valid`` high from its request until its TAIL or FRES is transferred. A holder that drops
+its request earlier has aborted (timeout). The allocator releases the path. If any word of that packet was transferred,
+it pulses ``PORT_dst_abort``, and it does not grant ``o`` again until all ``STAGE_DEPTH`` credits are back. A grant
+that meets a request dropped in the same cycle is released in the next cycle with nothing owed, so no path is held by
+an input that has nothing to send.
+
+On ``PORT_dst_abort`` the transmit port drops the staged words that follow the last staged TAIL or FRES, and returns
+their credits one per core cycle. It sends FRES only if a word of the aborted packet has already left on the link. All
+earlier packets have then left too, so the FRES cuts only the aborted fragment. If no word has left, the staged words
+are dropped silently and the complete packets ahead of them are sent unharmed.
+
+Timeout
+-------
+
+``rx_read`` counts every core cycle in which its request is pending, or it holds a path without transferring a word.
+Cycles in which the source has nothing to send count too, so a board that is pulled out in mid-packet releases its
+path after the timeout. The count restarts at each transfer and at each new request. When it reaches the port's
+timeout, the read side drops its request, reads and drops the rest of the packet up to its TAIL or FRES, and pulses
+TIMEOUT. The default of 4096 core cycles (28.7 us) is far longer than any legal wait for a busy output, which is at
+most seven packets of other inputs.
+
+Link protocol and resets
+------------------------
+
+STOP, GO and FRES are CONTROL words. The transmit port sends them even while it is stopped itself, and repeats its
+receive port's current state at least every 64 link cycles, so a partner recovers from a reset of either side. After
+``rst_n`` a transmit port sends FRES and then GO, and stays stopped until the partner's first STOP or GO arrives.
+
+A receive port discards words after ``rst_n`` until it sees an IDLE with ``data[0]`` = 0, a TAIL or a FRES, because it
+cannot tell a body word from a head. An IDLE inside an open packet carries ``data[0]`` = 1 for exactly this reason:
+without the mark, a partner that was stopped in mid-packet, or whose source ran dry, sends IDLE words that look like a
+packet boundary, and the next body word would be taken as a head and routed by its lane 0. Words arriving during reset
+are dropped.
+
+A FRES is written into the slack buffer in order, so the read side sees exactly where the packet was cut. STOP and GO
+are consumed by ``rx_link`` and steer the transmit port of the same port.
+
+APB writes reach the core domain through a toggle handshake. When ``rst_n`` ends, the core domain requests a reload of
+every configuration register, so a reset of the core alone ends with the programmed values. ``presetn`` alone returns
+the APB registers to their defaults and pushes them to the core. A synchronized core-reset status makes any APB access
+to core-domain state (the counters) end at once with ``pslverr`` while ``rst_n`` is asserted. Events from the link
+domains reach the counters as single core-cycle pulses.
+
+Flow control
+------------
+
+The stop mark must leave room in the buffer for every word that the partner can still send after our fill level
+crosses it. We count that round trip in link words for the longest cable (10 m at about 5 ns/m) on the cable port,
+whose words are 28 ns long.
+
+.. list-table:: Round trip after the stop mark is crossed
+   :header-rows: 1
+
+   * - Step
+     - Link cycles
+   * - fill level registered and compared
+     - 2
+   * - STOP queued and registered at our transmit output
+     - 2
+   * - our PHY transmit latency (assumed)
+     - 4
+   * - cable, 50 ns
+     - 2
+   * - partner PHY receive latency (assumed)
+     - 4
+   * - partner decodes STOP and stops its transmitter
+     - 4
+   * - words already in the partner's transmit pipeline
+     - 2
+   * - partner PHY, cable and our PHY on the way back
+     - 10
+   * - our input register and buffer write
+     - 2
+   * - total
+     - 32
+
+The default stop mark of 192 leaves 64 words, twice the round trip. The default go mark of 128 restarts the partner
+when 128 words are still stored, which keeps the read side busy for 128 words while the first new word takes its 32
+link cycles to come back, so a stopped port loses no bandwidth. The backplane's round trip is shorter, so the same
+defaults serve every port.
+
+Latency and throughput
+----------------------
+
+Cut-through latency is counted from the ``clk_bp`` edge that launches a packet's first word at a backplane input pin to
+the edge that launches its first word at an idle output pin. The limit is 9 backplane cycles. It applies to a packet
+that finds its input buffer empty and its output idle, with its first two words back to back, because the first
+realigned word needs lane 0 of the second. Other packets are reported separately.
+
+.. list-table:: Latency of a qualifying packet
+   :header-rows: 1
+
+   * - Step
+     - Edge (ns)
+   * - PHY launches word 0
+     - 0
+   * - input register
+     - 14
+   * - SRAM port A write
+     - 28
+   * - read issued, head captured
+     - 35, 42
+   * - request registered, grant and ``ready`` registered
+     - 49, 56
+   * - word 1 captured, realigned word registered at the boundary
+     - 56, 63
+   * - transferred, written into the staging FIFO
+     - 70
+   * - output register, first word launched
+     - 84 (6 backplane cycles)
+
+Every output must send a non-IDLE word on every link clock while it is offered at least its line rate in output words
+and the other ports are loaded. The switch removes a byte from every packet, so a rate-matched input cannot fill an
+output with packets whose one-byte TAIL disappears. The workload therefore runs eight phases. In each phase one output
+is fed by two inputs at its rate or faster, and the remaining inputs load the remaining outputs. The read-ahead and the
+core clock's speedup (two over a backplane output, four over a cable output) leave no gap at a packet boundary.
+
+The throughput figure counts DATA and TAIL words, and CONTROL words that the protocol forces (a change of state, a
+FRES, or the 64-cycle refresh). Any other CONTROL word counts as IDLE, so a design that filled lost data slots with
+repeated GO words would not pass.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk_core``
+     - 7.0 ns
+     - block pin, from the link PHYs' clock synthesizer
+   * - ``clk_bp``
+     - 14.0 ns
+     - ``clk_core`` divided by 2 in ``clock_gen``, rising edges aligned with ``clk_core``; driven out on ``bpN_clk``
+   * - ``clk_cab``
+     - 28.0 ns
+     - ``clk_core`` divided by 4, rising edges aligned with ``clk_bp``; driven out on ``cabN_clk``
+   * - ``pclk``
+     - 20.0 ns
+     - block pin, from the management controller, asynchronous to the others
+
+``clock_gen`` sits next to the ``clk_core`` pin on the north edge. The dividers are flops on ``clk_core``. The
+exported clocks keep running through ``rst_n``, so the PHYs always have a clock and words can arrive during reset. The
+dividers are never cleared asynchronously, because a clear in the middle of a high phase would send a runt pulse to the
+PHYs. Instead, a one-cycle synchronous clear in the first core cycle after the core reset is released re-phases them.
+From the state just before a ``clk_cab`` rising edge, it moves to that state's natural successor. From any other
+state, it moves to the state in which both clocks rise, which at most lengthens the current phase. So no phase or
+period is ever shortened, and an unknown start state is resolved in simulation.
+
+Each of the four clocks then passes one ``clock_mux`` that selects ``clk_core`` when ``scan_mode`` is 1. The
+``clk_core`` branch carries a delay cell matched to the divider flop's clock-to-output, so the three trees start level.
+All paths among ``clk_core``, ``clk_bp`` and ``clk_cab`` are timed, with no exception unless a proof or an assertion
+supports one. APB to core crossings use a toggle handshake with two-flop synchronizers and a 7.0 ns maximum delay.
+
+The ``shift`` mode shifts every flop on the ``clk_core`` pin at 40 ns through the bypass muxes, with ``rst_n`` reaching
+the flops directly instead of through the synchronizers. Clock gates are ``sg13g2_slgcp_1`` behind a ``clock_gate``
+wrapper, with the test enable on ``scan_en``. Each partition has four chains and the top has two. Lockup latches join
+chain segments on different trees, and no chain ends on a synchronizer's first stage.
+
+Clock tree and skew budget
+--------------------------
+
+All registers and SRAM clock pins of the three related clocks, and the eight forwarded clock outputs, are built to one
+insertion target of 3.5 ns at the slow corner: 0.6 ns in ``clock_gen``, 1.1 ns of top distribution to the partition
+pins and 1.8 ns inside a partition. With the 5% late derate that is 3.7 ns, against the limit of 4.6 ns.
+
+Skew is judged at the slow corner with OCV, as late arrival at one register less early arrival at the other. Because
+the divided clocks leave ``clk_core`` inside ``clock_gen``, almost all of both trees is unshared, and the derates add
+5% of both latencies::
+
+    OCV term  = 0.05 x 3.5 ns + 0.05 x 3.5 ns = 0.35 ns
+    skew      = nominal + OCV term <= 0.6 ns   gives   nominal <= 0.25 ns
+
+We hold nominal skew at crossing pairs to 0.2 ns, which leaves 0.05 ns for the clock mux and divider mismatch. The top
+builds the three trunks side by side from ``clock_gen`` to the four partition clock pins with the same buffer cells and
+wire lengths, shares each trunk as far as possible between partitions, and pads the near partitions. Inside a partition
+every core to link crossing register pair is placed close together on the same side of the SRAM row. Skew is measured
+at those pairs, not only per tree.
+
+Core-cycle budget
+-----------------
+
+A core cycle first loses 0.2 ns of uncertainty, 0.3 ns of scan flop setup and 0.6 ns of skew with OCV between
+partitions, which leaves 5.9 ns of delay to share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - SRAM read to capture flop
+     - 7.0 less 0.2 uncertainty, 5.6 derated access and 0.3 setup, about 0.9 ns for wire and skew
+   * - source boundary register to crossbar to staging write
+     - partition 0.8 ns out, top 3.4 ns, partition 1.7 ns in
+   * - ``ready`` from the allocator to the source's pop
+     - top 3.4 ns, partition 2.5 ns
+   * - request to grant
+     - partition 0.8 ns out, top 5.1 ns
+   * - backplane PHY
+     - 14.0 less 9.1 = 4.9 ns each way after the forwarded clock's latency
+   * - cable PHY
+     - 28.0 less 12.6 = 15.4 ns each way
+   * - APB
+     - 20.0 less 9.0 = 11.0 ns each way, with ``prdata``, ``pready`` and ``pslverr`` from flops
+
+The SRAM read is the critical path of the block. Its clock-to-output is 5.32 ns at the slow corner, 5.6 ns with the 5%
+derate, so read data is captured by flops placed at the macro's pins with no logic in front. The flag array read, a
+256:1 mux of 3 bits, is captured in the same cycle. Words are read one core cycle after the write pointer shows them,
+which is at least 7 ns after the port A write. Port budgets count against the forwarded clock at the block pin, and the
+APB budget against ``pclk`` at its pin. The constraints and their exceptions are in doc/timing.rst.
+
+Floorplan
+---------
+
+Partition utilization is standard-cell area (fill and decap excluded) over the core area less the SRAMs and their
+10 um halos. The plan's first estimate is 380,000 um2 of cells at routing per partition, which at 52% needs a core of
+about 960,000 um2, or 800 x 1,200 um.
+
+The SRAM is 702.83 x 136.97 um with every pin on one long edge, and it blocks Metal1 to Metal4. Metal5 is horizontal, so
+the only vertical routes past an SRAM are its side channels, about 48 um on each side at a width of 800 um. The two
+SRAMs therefore form one row, back to back near the middle of the partition, with their pin edges facing outward: the
+backplane SRAM is the lower one with its pins facing south, the cable SRAM the upper one with its pins facing north.
+The south half holds the PHY input and output registers, the backplane ``rx_link`` and buffer write logic, and both
+``tx_port``s. The north half holds the cable ``rx_link`` and buffer write logic, both ``rx_read``s and the crossbar
+boundary registers. Every core to link crossing then stays on one side of the row. Only the two receive streams going
+north, the two destination streams going south, the backplane marks, a few events, clocks, reset and scan cross the
+row, about 180 signals, or about 55% of the channel tracks on Metal2 and Metal4. Macros are placed only in N, FS, S or
+FN.
+
+The block is 3,280 x 1,640 um, a ratio of 2:1. The partitions sit four abreast 20 um above the south edge and 20 um
+apart, with 10 um at the east and west edges, so no top channel is wider than 30 um::
+
+    4 x 800 + 3 x 20 + 2 x 10 = 3,280 um
+
+The 20 um south strip holds the top's port buffers and the forwarded clock drivers. The north region, about 420 um high,
+holds the crossbar slices and allocators above their destination partitions, the eight 35-bit source trunks running
+east to west on Metal3 and Metal5, the APB block and counters at the centre, and ``clock_gen`` at the ``clk_core`` pin.
+The APB, scan and clock pins are on the north edge. PHY pins are on the south side of each partition, and its crossbar
+pins on its north side.
+
+Power
+-----
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails, Metal5 straps (which also cross the SRAMs'
+Metal4 supply pins) and TopMetal1 straps, whose shapes are the partition's supply pins. The top routes signals up to
+TopMetal1 and places its own TopMetal1 straps over the north region, the channels and the south strip. TopMetal2
+belongs to the chip, whose straps feed both levels. Static IR drop is limited to 3% per rail, shared as 2.0% inside a
+partition and 1.0% in the top, because the drops of the two levels add. The feed points given to sign-off are the
+chip's assumed TopMetal2 crossings.
+
+Size
+----
+
+The plan is about 15,000 cells per partition and about 10,000 of the top's own, eight SRAM macros in all. The sizing
+parameter is ``STAGE_DEPTH``, the transmit staging depth in words, set in the package ``kuskokwim_pkg``. It is planned
+at 8, and any depth from 4 to 12 holds the line rate (see Paths and credits). The cell counts of the first synthesis
+and the depth chosen from them are recorded in the run records (runs/).
+
+Verification
+------------
+
+The specification and a transaction-level SystemVerilog reference model come first. The self-checking top-level
+testbench, written from this specification and the interface document, compares every packet leaving each output with
+the model, and checks the counters and registers. It has at most twelve runs, under 40 seconds together in the
+simulator. The workload run loads all eight ports in the eight phases above and prints
+``FIGURE output_rate_permille N``, the minimum over the phases of the measured output's counted words per 1,000 link
+clocks after warm-up. The latency run prints ``FIGURE cut_through_bp_cycles N``, the worst over qualifying packets. No
+other run prints these two figures. Other runs cover STOP/GO marks, timeout and FRES, CRC, runt and route errors, each
+reset alone in mid-traffic with a stopped partner and an access in the first cycle after it ends, and the APB
+registers. Two small Murphi models check the link protocol and the path pipeline (doc/models.rst). The partition is
+tested where it stands, as ``dut.u_pair0`` of the top's bench.
