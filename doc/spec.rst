@@ -283,9 +283,10 @@ Clocks and modes
 exported clocks keep running through ``rst_n``, so the PHYs always have a clock and words can arrive during reset. The
 dividers are never cleared asynchronously, because a clear in the middle of a high phase would send a runt pulse to the
 PHYs. Instead, a one-cycle synchronous clear in the first core cycle after the core reset is released re-phases them.
-From the state just before a ``clk_cab`` rising edge, it moves to that state's natural successor. From any other
-state, it moves to the state in which both clocks rise, which at most lengthens the current phase. So no phase or
-period is ever shortened, and an unknown start state is resolved in simulation.
+In the state just after a ``clk_cab`` falling edge (``clk_bp`` high, ``clk_cab`` low), the clear moves to that state's
+natural successor, both low. From any other state, it moves to the state in which both clocks have just risen, which at
+most lengthens the current phase. So no phase or period is ever shortened. An unknown start state takes the second
+branch in RTL simulation. A netlist starts from a random state instead, which the clear also resolves.
 
 Each of the four clocks then passes one ``clock_mux`` that selects ``clk_core`` when ``scan_mode`` is 1. The
 ``clk_core`` branch carries a delay cell matched to the divider flop's clock-to-output, so the three trees start level.

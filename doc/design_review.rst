@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had no part in it and got only the requirements and
+the plan. They worked concrete cases through it and reported only faults that they could show. The tables keep each
+fault, the fix taken into the specification, and the test or run that covers it. The status column says what has
+actually been run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Credits spent at each pipeline advance, four stages before the allocator saw the TAIL. Back-to-back one-word
+       packets at depth 4 spent three credits a word, and the output deadlocked after 2 to 4 packets.
+     - high
+     - a credit is spent only when a word is transferred (valid and registered ready), and ready clears at the edge
+       after the TAIL's transfer
+     - path model (doc/models.rst); allocator credit assertions; bench run ``random`` with one-word packets and
+       sources that pause mid-packet
+   * - R2
+     - The credit loop counted 5 core cycles but had 8 to 10 with the boundary registers, so a backplane output ran at
+       800 of 1,000 words at depth 4.
+     - high
+     - the source reads ahead into its boundary register, so the SRAM leaves the loop; pop, credit, ready, write and
+       pop again in 4 core cycles
+     - specification, Paths and credits; bench run ``workload``
+   * - R3
+     - The latency bound failed on legal packets whatever the RTL did (an idle gap after word 0, a head waiting behind
+       another packet).
+     - medium
+     - the bound applies to packets that find an empty buffer and an idle output with words 0 and 1 back to back
+     - bench run ``latency``
+   * - R4
+     - With all eight inputs at full rate the output rate could not exceed 500 per 1,000 for 5-byte packets, because
+       the switch removes a byte per packet.
+     - medium
+     - eight phases, each with one output fed by two inputs at its rate or faster
+     - bench run ``workload``
+   * - R5
+     - "A registered request is granted at the next edge" fired whenever two inputs wanted one output.
+     - medium
+     - the one-cycle grant is defined for the winner at a free output, or at one whose holder's TAIL passes in that
+       cycle
+     - allocator assertion; bench run ``contention``
+   * - R6
+     - ``rst_n`` alone cleared the STOP/GO state, so a stopped partner never got GO, and a cut packet merged with the
+       next one downstream.
+     - high
+     - CONTROL words go out while stopped, a refresh every 64 link cycles, FRES then GO after reset, discard until a
+       packet boundary
+     - link model; bench run ``reset_core``
+   * - R7
+     - A timeout in the grant's own cycle left the path held forever by an input with nothing to send.
+     - high
+     - the request stays up until TAIL or FRES; a dropped request releases the path with nothing owed
+     - path model; bench run ``timeout``
+   * - R8
+     - After a grant, a timeout needed a credit to send FRES, and behind a stopped output the blockage spread
+       upstream.
+     - high
+     - abort releases the path, the output drops the partial packet and returns its credits itself
+     - bench run ``timeout`` (output held stopped by its partner)
+   * - R9
+     - Separate resets with a toggle handshake gave history-dependent configuration, and a counter read during core
+       reset hung.
+     - medium
+     - reload after ``rst_n``, defaults pushed after ``presetn``, ``pslverr`` at once during core reset
+     - bench runs ``reset_core`` and ``reset_apb``
+   * - R10
+     - About 243 signals had to pass the cable SRAM against about 250 channel tracks.
+     - high
+     - both SRAMs in one back-to-back row near the middle; about 180 signals cross
+     - global route of ``port_pair`` with its congestion map; the floorplan check in CI
+   * - R11
+     - The skew plan left out OCV, which adds about 0.37 ns at crossing pairs.
+     - high
+     - insertion target 3.5 ns, nominal skew 0.2 ns at crossing pairs, shared trunks
+     - the project's skew script after the first clock tree
+   * - R12
+     - The crossbar and request budgets added to 6.5 ns and left nothing for uncertainty, setup and skew.
+     - medium
+     - 1.1 ns of overheads come off first; 5.9 ns is shared
+     - partition port budgets (doc/timing.rst); flat timing across the hierarchy
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A FRES for an aborted packet went out at once, while the complete packet ahead of it was still staged behind a
+       stopped link. The partner dropped that good packet and took its remainder as a new head.
+     - high
+     - FRES only if a word of the aborted packet has left on the link; otherwise the fragment is dropped silently
+     - path model; bench run ``abort``
+   * - S2
+     - After ``rst_n`` alone, an IDLE inside the partner's open packet looked like a packet boundary, and the next body
+       word was routed by its lane 0.
+     - high
+     - an IDLE inside an open packet carries ``data[0]`` = 1; the receiver resynchronizes only on TAIL, FRES or an IDLE
+       with ``data[0]`` = 0
+     - link model; bench run ``reset_core``
+   * - S3
+     - A grant registered in the same edge as a timeout, or a holder's grant in its TAIL cycle, could move a word that
+       did not belong to the granted request.
+     - high
+     - a transfer needs the holder's current request for that output; the finishing holder is left out of the TAIL
+       cycle's arbitration
+     - path model; bench runs ``timeout`` and ``contention``
+   * - S4
+     - Dividers cleared by ``rst_n`` sent a runt clock pulse to the PHYs and stopped their clocks during reset.
+     - medium
+     - exported clocks run through ``rst_n``; a one-cycle synchronous re-phase after reset never shortens a phase
+     - bench checks of the forwarded clocks through both resets
+   * - S5
+     - A source that went silent in mid-packet held its output forever, because the timeout counted only blocked
+       words.
+     - high
+     - the timeout counts every cycle with a request pending or a path held without a transfer
+     - path model; bench run ``timeout``
+   * - S6
+     - The throughput figure counted repeated GO words, so lost data slots could still read 1,000.
+     - medium
+     - only DATA, TAIL and forced CONTROL words count
+     - bench run ``workload``
