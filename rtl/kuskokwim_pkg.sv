@@ -2,7 +2,7 @@
 package kuskokwim_pkg;
 
   // Transmit staging depth in words (4 to 12)
-  localparam int STAGE_DEPTH = 8;
+  localparam int STAGE_DEPTH = 12;
 
   // Link word flag codes
   localparam logic [2:0] FLAG_IDLE = 3'd0;

@@ -1,0 +1,201 @@
+// APB4 register slave. The marks and timeouts live here and are pushed to the core domain
+// on a toggle handshake after each write, after presetn and after each core reset, and a
+// write waits while a push is pending. A counter read takes a snapshot in the core domain
+// on a second handshake and waits for it, and while the core is in reset it ends at once
+// with an error. This side of both handshakes starts again from zero after either reset.
+module apb_regs
+  import kuskokwim_pkg::*;
+(
+  input  logic             pclk,
+  input  logic             rst_n,
+  input  logic             core_rst_n,
+  input  logic [11:0]      paddr,
+  input  logic             psel,
+  input  logic             penable,
+  input  logic             pwrite,
+  input  logic [31:0]      pwdata,
+  input  logic [3:0]       pstrb,
+  output logic [31:0]      prdata,
+  output logic             pready,
+  output logic             pslverr,
+  output logic [7:0][7:0]  stop_mark,
+  output logic [7:0][7:0]  go_mark,
+  output logic [7:0][15:0] timeout,
+  output logic             config_toggle,
+  input  logic             config_ack,
+  output logic             snapshot_toggle,
+  output logic [5:0]       snapshot_select,
+  input  logic             snapshot_ack,
+  input  logic [31:0]      snapshot_value
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4B58_0801;
+
+  logic handshake_rst_n;
+  logic config_ack_sync;
+  logic snapshot_ack_sync;
+  logic push_needed;
+  logic push_pending;
+  logic config_busy;
+  logic write_blocked;
+  logic reload;
+  logic snapshot_wait;
+  logic snapshot_issue;
+  logic [2:0] port;
+  logic [2:0] field;
+  logic id_hit;
+  logic status_hit;
+  logic port_hit;
+  logic marks_hit;
+  logic timeout_hit;
+  logic counter_hit;
+  logic serve;
+  logic config_write;
+  logic answer;
+  logic answer_error;
+  logic [31:0] answer_data;
+  logic [31:0] read_value;
+
+  // Handshake state, reset with either domain
+  assign handshake_rst_n = rst_n && core_rst_n;
+
+  sync_2ff u_config_ack_sync (
+    .clk(pclk),
+    .rst_n(handshake_rst_n),
+    .d(config_ack),
+    .q(config_ack_sync)
+  );
+
+  sync_2ff u_snapshot_ack_sync (
+    .clk(pclk),
+    .rst_n(handshake_rst_n),
+    .d(snapshot_ack),
+    .q(snapshot_ack_sync)
+  );
+
+  // Address decode
+  assign port = paddr[7:5];
+  assign field = paddr[4:2];
+  assign id_hit = paddr[11:2] == 10'h000;
+  assign status_hit = paddr[11:2] == 10'h001;
+  assign port_hit = paddr[11:8] == 4'h1;
+  assign marks_hit = port_hit && field == 3'd0;
+  assign timeout_hit = port_hit && field == 3'd1;
+  assign counter_hit = port_hit && field >= 3'd2;
+
+  // Configuration push
+  // While the core is in reset, writes only change the registers here. The push that
+  // follows the reset carries them.
+  assign push_pending = config_toggle != config_ack_sync;
+  assign config_busy = push_needed || push_pending;
+  assign write_blocked = core_rst_n && config_busy;
+  assign reload = core_rst_n && push_needed && !push_pending;
+
+  // Transfer service
+  // pready is a flop, so a transfer is served from its setup cycle and answered in the
+  // next one. A transfer whose setup fell in reset is answered one cycle later.
+  assign serve = psel && !pready;
+  assign config_write = serve && pwrite && (marks_hit || timeout_hit) && !write_blocked;
+  assign snapshot_issue = serve && !pwrite && counter_hit && core_rst_n && !snapshot_wait;
+
+  always_comb begin
+    read_value = '0;
+    if (id_hit) begin
+      read_value = ID_VALUE;
+    end else if (status_hit) begin
+      read_value = {30'b0, config_busy, !core_rst_n};
+    end else if (marks_hit) begin
+      read_value = {16'b0, go_mark[port], stop_mark[port]};
+    end else if (timeout_hit) begin
+      read_value = {16'b0, timeout[port]};
+    end
+  end
+
+  always_comb begin
+    answer = 1'b0;
+    answer_error = 1'b0;
+    answer_data = '0;
+    if (serve) begin
+      if (!(id_hit || status_hit || port_hit)) begin
+        answer = 1'b1;
+        answer_error = 1'b1;
+      end else if (pwrite) begin
+        answer = !write_blocked || !(marks_hit || timeout_hit);
+        answer_error = !(marks_hit || timeout_hit);
+      end else if (counter_hit) begin
+        answer = !core_rst_n || (snapshot_wait && snapshot_ack_sync == snapshot_toggle);
+        answer_error = !core_rst_n;
+        answer_data = core_rst_n ? snapshot_value : '0;
+      end else begin
+        answer = 1'b1;
+        answer_data = read_value;
+      end
+    end
+  end
+
+  // Response registers
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
+      snapshot_wait <= 1'b0;
+      snapshot_select <= '0;
+    end else begin
+      pready <= answer;
+      pslverr <= answer_error;
+      prdata <= answer ? answer_data : '0;
+      if (snapshot_issue) begin
+        snapshot_wait <= 1'b1;
+        snapshot_select <= {port, field - 3'd2};
+      end else if (answer) begin
+        snapshot_wait <= 1'b0;
+      end
+    end
+  end
+
+  // Configuration registers
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 8; p++) begin
+        stop_mark[p] <= DEFAULT_STOP_MARK;
+        go_mark[p] <= DEFAULT_GO_MARK;
+        timeout[p] <= DEFAULT_TIMEOUT;
+      end
+    end else if (config_write && marks_hit) begin
+      if (pstrb[0]) begin
+        stop_mark[port] <= pwdata[7:0];
+      end
+      if (pstrb[1]) begin
+        go_mark[port] <= pwdata[15:8];
+      end
+    end else if (config_write) begin
+      if (pstrb[0]) begin
+        timeout[port][7:0] <= pwdata[7:0];
+      end
+      if (pstrb[1]) begin
+        timeout[port][15:8] <= pwdata[15:8];
+      end
+    end
+  end
+
+  // Handshake toggles
+  always_ff @(posedge pclk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      config_toggle <= 1'b0;
+      push_needed <= 1'b1;
+      snapshot_toggle <= 1'b0;
+    end else begin
+      if (config_write || reload) begin
+        config_toggle <= !config_toggle;
+      end
+      if (reload) begin
+        push_needed <= 1'b0;
+      end
+      if (snapshot_issue) begin
+        snapshot_toggle <= !snapshot_toggle;
+      end
+    end
+  end
+
+endmodule
