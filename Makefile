@@ -1,0 +1,153 @@
+# kuskokwim-xbar build
+
+LEVELS := port_pair kuskokwim_xbar
+BUILD ?= build
+RTL_DIR ?= rtl
+SDC_DIR ?= constraints
+THREADS ?= 8
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place early ci-flow equivalence check-floorplan check-floorplan-negative FORCE
+SHELL := /bin/bash
+
+all: place
+
+include tools/tools.mk
+
+# Kit
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
+CELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Sources: the package first, then the modules
+RTL := $(wildcard $(RTL_DIR)/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+
+# Levels
+# The top takes the partition as a black box, by an abstract and a slow timing view written from the
+# partition's placed database.
+PARTITION_VIEWS := $(BUILD)/port_pair/abstract
+port_pair_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+port_pair_LEFS := $(CELL_LEF) $(SRAM_LEF)
+port_pair_BLACKBOXES :=
+port_pair_CLOCKS := clk_core clk_bp clk_cab
+kuskokwim_xbar_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(PARTITION_VIEWS)/port_pair_slow.lib
+kuskokwim_xbar_LEFS := $(CELL_LEF) $(SRAM_LEF) $(PARTITION_VIEWS)/port_pair.lef
+kuskokwim_xbar_BLACKBOXES := port_pair
+kuskokwim_xbar_CLOCKS := clk_core pclk
+
+# Content stamps
+# A stage reruns only when the content of one of its inputs changed, whatever the file dates say.
+# $(1) stamp, $(2) input files, $(3) settings text
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ md5sum $(2); echo '$(3)'; } | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$(basename $$@)) of $$(notdir $$(patsubst %/stamps,%,$$(@D))): inputs changed"; fi
+endef
+
+# Flow scripts read by each stage
+STAGE_COMMON = flow/common/setup.tcl flow/$(1)/setup.tcl $(PLATFORM_DIR)/setRC.tcl $(SDC_DIR)/$(1)_func.sdc $($(1)_LIBS)
+floorplan_SCRIPTS = flow/common/kit.tcl flow/common/pins.tcl flow/common/groups.tcl flow/common/floorplan.tcl flow/$(1)/floorplan.tcl
+scan_swap_SCRIPTS = flow/common/kit.tcl flow/common/scan.tcl flow/common/scan_swap.tcl
+place_global_SCRIPTS = flow/common/place_global.tcl
+scan_stitch_SCRIPTS = flow/common/kit.tcl flow/common/scan.tcl flow/common/scan_stitch.tcl
+place_SCRIPTS = flow/common/kit.tcl flow/common/checks.tcl flow/common/reports.tcl flow/common/place.tcl
+floorplan_INPUT = synth.v
+scan_swap_INPUT = floorplan.odb
+place_global_INPUT = scan_swap.odb
+scan_stitch_INPUT = place_global.odb
+place_INPUT = scan_stitch.odb
+
+LAYOUT_STAGES := floorplan scan_swap place_global scan_stitch place
+
+layout_env = export LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
+	SLOW_LIBS="$($(1)_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" \
+	SDC_FILE=$(SDC_DIR)/$(1)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR);
+
+# $(1) level, $(2) stage
+define layout_stage
+$(call content_stamp,$(BUILD)/$(1)/stamps/$(2).md5,$(BUILD)/$(1)/$($(2)_INPUT) $(call STAGE_COMMON,$(1)) $(call $(2)_SCRIPTS,$(1)) $($(1)_LEFS) $(TECH_LEF))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).md5
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "$(2) of $(1)"
+	@$(layout_env) $$(call run_layout,flow/common/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+endef
+
+# $(1) level
+define level_rules
+$(call content_stamp,$(BUILD)/$(1)/stamps/synth.md5,$(RTL) $(SDC_DIR)/$(1)_func.sdc tools/synth.tcl $($(1)_LIBS) $($(1)_LEFS) $(TECH_LEF),$($(1)_BLACKBOXES))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.md5
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@echo "synthesis of $(1)"
+	@export SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_REPORT_DIR=$(BUILD)/$(1)/reports SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$($(1)_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_MACRO_LEFS="$($(1)_LEFS)" \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_RTL="$(RTL)" \
+	SYNTH_SDC=$(SDC_DIR)/$(1)_func.sdc SYNTH_SDC_DIR=/opt/signoff; \
+	$$(call synthesize,$(1),$(BUILD)/$(1)/logs/synth.log)
+	@scripts/count_cells.tcl $(BUILD)/$(1)/synth.v $(1) | tee $(BUILD)/$(1)/reports/synth_counts.rpt
+
+$(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(1),$(stage))))
+
+$(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+check-floorplan-$(1): $(BUILD)/$(1)/place.def
+	@$(layout_env) export CHECK_DEF=$(BUILD)/$(1)/place.def; \
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/reports/floorplan_check.rpt | grep -E '^(PASS|FAIL|floorplan check)'; \
+	exit $$$${PIPESTATUS[0]}
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Partition views for the top
+$(eval $(call content_stamp,$(BUILD)/port_pair/stamps/abstract.md5,$(BUILD)/port_pair/place.odb $(call STAGE_COMMON,port_pair) flow/common/abstract.tcl))
+
+$(PARTITION_VIEWS)/port_pair.lef $(PARTITION_VIEWS)/port_pair_slow.lib &: $(BUILD)/port_pair/stamps/abstract.md5
+	@mkdir -p $(PARTITION_VIEWS)
+	@echo "abstract and timing view of port_pair"
+	@$(call layout_env,port_pair) export VIEWS_DIR=$(PARTITION_VIEWS); \
+	$(call run_layout,flow/common/abstract.tcl,$(BUILD)/port_pair/logs/abstract.log)
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# Databases for the early sign-off run: the placed DEF of each level
+early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
+	@for level in $(LEVELS); do echo "early sign-off input of $$level: $(BUILD)/$$level/place.def"; done
+
+# CI: the partition through placement, its checks, its floorplan targets and its equivalence
+ci-flow: place-port_pair
+	$(call check_flow_logs,$(BUILD)/port_pair/logs,$(BUILD)/port_pair/reports)
+	$(MAKE) check-floorplan-port_pair
+	$(MAKE) equivalence-port_pair
+
+# Equivalence of the placed netlist with the RTL
+equivalence-%: $(BUILD)/%/place.v
+	$(call equivalence,$(realpath $(BUILD))/$*/equivalence,$*,$(RTL),$($*_LIBS),$($*_BLACKBOXES),$(BUILD)/$*/place.v,$($*_CLOCKS),$(BUILD)/$*/stages)
+equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
+
+# Floorplan check, and the same check on a deliberately broken copy of the partition
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+NEGATIVE := $(BUILD)/port_pair/negative
+check-floorplan-negative: $(BUILD)/port_pair/place.def
+	@mkdir -p $(NEGATIVE)
+	@$(call layout_env,port_pair) export CHECK_DEF=$(BUILD)/port_pair/place.def BROKEN_DEF=$(NEGATIVE)/broken.def; \
+	openroad -exit -no_init -no_splash tests/cases/broken_floorplan.tcl > $(NEGATIVE)/break.log 2>&1 || { tail $(NEGATIVE)/break.log; exit 1; }; \
+	export CHECK_DEF=$(NEGATIVE)/broken.def; \
+	if openroad -exit -no_init -no_splash scripts/check_floorplan.tcl > $(NEGATIVE)/check.log 2>&1; then \
+	  echo "floorplan check passed the broken floorplan"; exit 1; fi; \
+	grep '^FAIL' $(NEGATIVE)/check.log; \
+	for item in 'orientation of' 'pin edge of' 'pin sides' 'SRAM keep-outs' 'chain 2' 'chains cover'; do \
+	  grep -q "^FAIL $$item" $(NEGATIVE)/check.log || { echo "broken floorplan not caught: $$item"; exit 1; }; done; \
+	echo "floorplan check failed on the broken floorplan, as it must"
