@@ -1,0 +1,263 @@
+Timing constraints
+==================
+
+Each level is constrained in two modes, functional (``func``) and scan shift (``shift``), by the files
+``constraints/port_pair_func.sdc``, ``port_pair_shift.sdc``, ``kuskokwim_xbar_func.sdc`` and
+``kuskokwim_xbar_shift.sdc``. The layout flow reads the functional file, and sign-off reads both on the flat layout.
+Before the clock tree the clocks are ideal and port delays count from the clock edge. After it the flow sets
+``::clock_tree_built`` and reads the file again, so that the clocks propagate and the port delays follow the tree.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ns)
+     - Level
+     - Defined on
+   * - ``clk_core``
+     - 7.0
+     - both
+     - port ``clk_core``
+   * - ``clk_bp``
+     - 14.0
+     - top
+     - divide-by-2 of ``clk_core``, at its clock mux output in ``clock_gen``
+   * - ``clk_cab``
+     - 28.0
+     - top
+     - divide-by-4 of ``clk_core``, at its clock mux output in ``clock_gen``
+   * - ``clk_bp``, ``clk_cab``
+     - 14.0, 28.0
+     - partition
+     - ports ``clk_bp`` and ``clk_cab``
+   * - ``bp0_clk`` to ``bp3_clk``
+     - 14.0
+     - top
+     - output ports, generated from ``clk_bp``
+   * - ``cab0_clk`` to ``cab3_clk``
+     - 28.0
+     - top
+     - output ports, generated from ``clk_cab``
+   * - ``pclk``
+     - 20.0
+     - top
+     - port ``pclk``
+
+At the top the divided clocks are created one gate after their divider flops, at the outputs of the test clock muxes,
+because a clock created on a divider flop's own output stops the clock tree builder. In ``func`` ``scan_mode`` is held
+low, so each mux passes only its functional input. OpenSTA then traces each divided clock from the ``clk_core`` pin
+through its divider's clock-to-output, and ``pclk`` alone reaches the APB registers.
+
+A partition receives the three related clocks on its own pins. The top aligns their rising edges and builds the three
+trees to the same latency at those pins, so the partition defines each on its pin with its first rising edge at zero.
+This gives OpenSTA the same edge pairs as the top's generated clocks. ``related_clocks`` in the partition's limits
+tells the crossing check that these three keep a fixed phase. The top needs no such entry, since its generated clocks
+belong to their master.
+
+In ``shift`` every register runs on ``clk_core`` at 40.0 ns. At the top ``scan_mode`` makes each clock mux pass
+``clk_core``, and the forwarded clock outputs become generated clocks of ``clk_core``. The partition's three clock pins
+then carry the same clock, so the partition defines one clock, ``clk_core``, on all three.
+
+Uncertainty is 0.2 ns for setup and 0.05 ns for hold on every clock. Cells and nets are derated by 5% early and late.
+Every input is driven by ``sg13g2_buf_4`` and every output is loaded with 20 fF.
+
+Related clocks
+--------------
+
+``clk_core``, ``clk_bp`` and ``clk_cab`` are timed together with no exception between them. OpenSTA takes the closest
+pair of edges, so every crossing gets one core cycle for setup, and hold is checked on the common rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Setup edges (ns)
+     - Hold edges (ns)
+   * - ``clk_core``
+     - ``clk_bp``
+     - 7 to 14
+     - 0 to 0
+   * - ``clk_bp``
+     - ``clk_core``
+     - 0 to 7
+     - 0 to 0
+   * - ``clk_core``
+     - ``clk_cab``
+     - 21 to 28
+     - 0 to 0
+   * - ``clk_cab``
+     - ``clk_core``
+     - 0 to 7
+     - 0 to 0
+
+No path runs between ``clk_bp`` and ``clk_cab``.
+
+A crossing that acts only on every second or fourth core edge could take a multicycle path, but we give none. Each would
+need its own proof, and every crossing in the design is built to meet one core cycle.
+
+Skew with on-chip variation
+---------------------------
+
+The divided clocks leave ``clk_core`` inside ``clock_gen``, so at a register pair that crosses between ``clk_core``
+and a divided clock almost all of both clock paths is unshared. The 5% derates then add 5% of both latencies to the
+skew, taken as late arrival at one register less early arrival at the other. With the insertion target of 3.5 ns at
+the slow corner::
+
+    OCV term = 0.05 x 3.5 + 0.05 x 3.5 = 0.35 ns
+    skew     = nominal skew + 0.35 ns <= 0.6 ns
+
+Nominal skew at crossing pairs is therefore held to 0.2 ns (kuskokwim-xbar specification, section Clock tree and skew
+budget). Within a level, timing takes this skew from the propagated clocks. Where a path leaves one level and ends in
+another, each level is timed alone against its own registers, so the core-cycle budget below sets 0.6 ns aside for it.
+
+Port budgets at the top
+-----------------------
+
+The specification's budgets count against the clock at the block pin. For the PHYs that is the forwarded clock, a
+generated clock on its own output port, so its propagated latency is part of both the launch and the capture time. For
+APB it is ``pclk`` at its port. These ports take ``-clock`` alone, with no reference pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input min, max (ns)
+     - Output min, max (ns)
+     - Basis
+   * - ``bpN_rx_*``, ``bpN_tx_*``
+     - func
+     - ``bpN_clk`` at its pin
+     - 0.0, 9.1
+     - 0.0, 9.1
+     - valid 9.1 ns after the edge, required 9.1 ns before the next
+   * - ``cabN_rx_*``, ``cabN_tx_*``
+     - func
+     - ``cabN_clk`` at its pin
+     - 0.0, 12.6
+     - 0.0, 12.6
+     - 12.6 ns each way
+   * - APB
+     - func
+     - ``pclk`` at its pin
+     - 0.0, 9.0
+     - 0.0, 9.0
+     - 9.0 ns each way
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - ``clk_core``, mean arrival
+     - 0.0, 3.5
+     - 0.0, 3.5
+     - half a core cycle
+   * - every data port
+     - shift
+     - ``clk_core``, mean arrival
+     - 0.0, 20.0
+     - 0.0, 20.0
+     - half the shift cycle for the tester
+
+``scan_en`` is left free in ``func``, so that the layout flow, which reads only the functional file, times and repairs
+the shift paths too. Its budget and those of the scan ports are our own, since the specification gives none. In
+``shift`` both resets are timed as ordinary inputs, since they reach every flop directly.
+
+Port budgets of a partition
+---------------------------
+
+A partition's ports count from the mean clock arrival at its own registers (``at_mean_arrival``). The top builds its
+own registers, the partitions' registers and the forwarded clock outputs to one insertion target, so that mean arrival
+stands for the edge at the top's registers and at the forwarded clock pins.
+
+A core cycle first loses 0.2 ns of uncertainty, 0.3 ns of scan flop setup and 0.6 ns of skew with OCV between
+partitions. The remaining 5.9 ns is shared as in the specification's core-cycle budget, and each port delay is what
+lies outside the partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Path
+     - Partition share (ns)
+     - Port delay (ns)
+   * - ``PORT_src_*``, ``PORT_req_*``, ``PORT_dst_credit``, ``PORT_event``
+     - from a register to the top, then 3.4 in the top and 1.7 into the destination, or 5.1 in the top
+     - 0.8
+     - output 7.0 - 0.2 - 0.8 = 6.0
+   * - ``PORT_dst_valid``, ``PORT_dst_data``, ``PORT_dst_flag``, ``PORT_dst_abort``
+     - 0.8 out of the source and 3.4 in the top, then into logic before a register
+     - 1.7
+     - input 0.8 + 3.4 + 0.6 = 4.8
+   * - ``PORT_ready``
+     - 3.4 in the top, then into the source's pop
+     - 2.5
+     - input 3.4 + 0.6 = 4.0
+   * - ``PORT_cfg_*``
+     - from the top's core registers, a full cycle less the top's 3.4
+     - 2.5
+     - input 3.4 + 0.6 = 4.0
+   * - ``bp_rx_*``, ``bp_tx_*``
+     - the block's 9.1 plus 0.4 for the top's south strip
+     - 14.0 - 9.5 = 4.5
+     - 9.5 each way
+   * - ``cab_rx_*``, ``cab_tx_*``
+     - the block's 12.6 plus 0.4 for the top's south strip
+     - 28.0 - 13.0 = 15.0
+     - 13.0 each way
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - the top's 3.5 plus 1.0 for its wiring to the partition
+     - 7.0 - 4.5 = 2.5
+     - 4.5 each way, func
+   * - every data port
+     - the tester's 20.0 plus 2.0 for the top's wiring
+     - 40.0 - 22.0 = 18.0
+     - 22.0 each way, shift
+
+The output delay of 6.0 ns holds both uses of a registered output: 3.4 + 1.7 + 0.3 + 0.6 for the source stream and
+5.1 + 0.3 + 0.6 for the request. Minimum input and output delays are 0.0, which assumes that the far register's
+clock-to-output and wire cover the hold side of the skew. Flat timing across the hierarchy checks that.
+
+The south strip between the block edge and a partition holds the top's port buffer and about 20 um of wire. The buffer
+takes about 0.15 ns at the slow corner with the 20 fF load, so the 0.4 ns also covers its wire and input slew.
+Sign-off holds each partition to these figures through the ``[[timing.port]]`` entries of its configuration.
+
+Exceptions
+----------
+
+There is no false path or multicycle path inside a clock, and no clock group. Every bound is 7.0 ns, the longest that
+the specification allows for a crossing or an asynchronous input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Level and mode
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_mode``
+     - both, func
+     - Selects the functional clocks and the synchronized resets.
+   * - ``set_case_analysis 1`` on ``scan_mode`` and ``scan_en``
+     - both, shift
+     - Every clock mux passes ``clk_core``, the resets bypass their synchronizers, every flop shifts and every clock
+       gate is open.
+   * - ``set_max_delay 7.0 -ignore_clock_latency`` and ``set_false_path -hold``, ``pclk`` to ``clk_core``
+     - top, func
+     - Marks, timeouts and the snapshot select are held on ``pclk`` and taken into the core domain under a request
+       toggle that passes a two-flop synchronizer. ``pclk`` is asynchronous, so the data path gets a bound of one
+       core cycle instead of a clock edge pair.
+   * - ``set_max_delay 7.0 -ignore_clock_latency`` and ``set_false_path -hold``, ``clk_core`` to ``pclk``
+     - top, func
+     - The acknowledge toggles return through two-flop synchronizers, and the snapshot value is held until the APB
+       side takes it under its synchronized acknowledge.
+   * - ``set_max_delay 7.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+     - top, func
+     - Both resets enter only reset synchronizers, here and in the partitions, so only their spread is bounded.
+   * - ``set_max_delay 7.0 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n``
+     - partition, func
+     - ``rst_n`` enters only the partition's three reset synchronizers.
+   * - ``clk_bp`` and ``clk_cab`` created on the clock mux outputs
+     - top, func
+     - A clock created on the divider flop's own output stops the clock tree builder.
