@@ -392,10 +392,13 @@ chip's assumed TopMetal2 crossings.
 Size
 ----
 
-The plan is about 15,000 cells per partition and about 10,000 of the top's own, eight SRAM macros in all. The sizing
-parameter is ``STAGE_DEPTH``, the transmit staging depth in words, set in the package ``kuskokwim_pkg``. It is planned
-at 8, and any depth from 4 to 12 holds the line rate (see Paths and credits). The cell counts of the first synthesis
-and the depth chosen from them are recorded in the run records (runs/).
+The first plan was about 15,000 cells per partition and about 10,000 of the top's own, eight SRAM macros in all. The
+sizing parameter is ``STAGE_DEPTH``, the transmit staging depth in words, set in the package ``kuskokwim_pkg``. It was
+planned at 8, and any depth from 4 to 12 holds the line rate (see Paths and credits). The first synthesis gave 13,594
+logic cells (buffers and ties aside) per partition at depth 8 and 14,262 at depth 12, which is nearest the plan, so the
+depth is 12. The top has 8,828 logic cells. The planned sizes are therefore corrected to about 14,300 logic cells per
+partition and about 8,800 in the top, about 66,000 in all. The counts for every depth are in the run record of the first
+synthesis (runs/).
 
 Verification
 ------------

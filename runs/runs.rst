@@ -1,0 +1,49 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the slow corner in nanoseconds, worst of all clocks in the
+functional mode. Placed rows have ideal clocks. Area is the standard-cell area in um2 (SRAMs and partitions excluded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area
+   * - 01-first-synthesis
+     - 23d8fac
+     - both
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 02-first-placement
+     - fe0cbfd
+     - ``port_pair``
+     - placement
+     - +0.057
+     - 0.000
+     - not judged
+     - 
+     - 
+     - 359,843
+   * - 02-first-placement
+     - fe0cbfd
+     - ``kuskokwim_xbar``
+     - placement
+     - -0.479
+     - -0.479
+     - not judged
+     - 
+     - 
+     - 215,161
