@@ -24,7 +24,7 @@ First review
      - high
      - a credit is spent only when a word is transferred (valid and registered ready), and ready clears at the edge
        after the TAIL's transfer
-     - path model (doc/models.rst); allocator credit assertions; bench run ``random`` with one-word packets and
+     - path model (doc/models.rst); allocator credit assertions; bench runs ``random`` and ``short`` with one-word packets and
        sources that pause mid-packet
    * - R2
      - The credit loop counted 5 core cycles but had 8 to 10 with the boundary registers, so a backplane output ran at
@@ -108,7 +108,7 @@ Second review
        stopped link. The partner dropped that good packet and took its remainder as a new head.
      - high
      - FRES only if a word of the aborted packet has left on the link; otherwise the fragment is dropped silently
-     - path model; bench run ``abort``
+     - path model; bench run ``timeout`` (staged-packet abort on every output)
    * - S2
      - After ``rst_n`` alone, an IDLE inside the partner's open packet looked like a packet boundary, and the next body
        word was routed by its lane 0.
@@ -127,7 +127,7 @@ Second review
      - Dividers cleared by ``rst_n`` sent a runt clock pulse to the PHYs and stopped their clocks during reset.
      - medium
      - exported clocks run through ``rst_n``; a one-cycle synchronous re-phase after reset never shortens a phase
-     - bench checks of the forwarded clocks through both resets
+     - bench checks of the forwarded clocks in every run (in phase, no short phase, running through ``rst_n``)
    * - S5
      - A source that went silent in mid-packet held its output forever, because the timeout counted only blocked
        words.

@@ -247,6 +247,11 @@ realigned word needs lane 0 of the second. Other packets are reported separately
    * - output register, first word launched
      - 84 (6 backplane cycles)
 
+The table is for a backplane output. A cable output launches on the next ``clk_cab`` edge, which can be one backplane
+cycle later, and a STOP or GO refresh that falls due in the same slot goes first and takes one cable cycle (two
+backplane cycles). The worst qualifying packet therefore takes 9 backplane cycles, exactly the limit. The latency run
+measured 6 cycles for 43 of 59 qualifying packets, 7 for 15 and 9 for one, a cable output with a refresh in its slot.
+
 Every output must send a non-IDLE word on every link clock while it is offered at least its line rate in output words
 and the other ports are loaded. The switch removes a byte from every packet, so a rate-matched input cannot fill an
 output with packets whose one-byte TAIL disappears. The workload therefore runs eight phases. In each phase one output
