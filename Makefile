@@ -151,3 +151,8 @@ check-floorplan-negative: $(BUILD)/port_pair/place.def
 	for item in 'orientation of' 'pin edge of' 'pin sides' 'SRAM keep-outs' 'chain 2' 'chains cover'; do \
 	  grep -q "^FAIL $$item" $(NEGATIVE)/check.log || { echo "broken floorplan not caught: $$item"; exit 1; }; done; \
 	echo "floorplan check failed on the broken floorplan, as it must"
+
+# Continuous integration: sources and bench in sign-off, the flow through placement, equivalence, early checks
+.PHONY: ci
+ci:
+	scripts/ci.sh

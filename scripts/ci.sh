@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# Steps of the CI run, each logged under build/ci; a summary line closes the run
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${CI_THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -15 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+step lock signoff lock
+step top-sources signoff run -j "$threads" --out build/ci/signoff_top --only lock,design,bench,coverage,mutants signoff/kuskokwim_xbar.toml
+step partition-sources signoff run -j "$threads" --out build/ci/signoff_partition --only lock,design,bench signoff/port_pair.toml
+step flow-partition make THREADS="$threads" ci-flow
+step floorplan-check-negative make THREADS="$threads" check-floorplan-negative
+step early-partition signoff run -j "$threads" --out build/ci/early_partition --early build/port_pair/place.def signoff/port_pair.toml
+step flow-top make THREADS="$threads" place-kuskokwim_xbar equivalence-kuskokwim_xbar
+step early-top signoff run -j "$threads" --out build/ci/early_top --early build/kuskokwim_xbar/place.def signoff/kuskokwim_xbar.toml
+
+echo "ci: $passed passed, $failed failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
