@@ -71,12 +71,14 @@ set_output_delay -clock pclk -max 9.0 $outputs
 set_output_delay -clock pclk -min 0.0 $outputs
 
 # Scan ports, against the mean core clock arrival
+# The tester holds scan enable for many core cycles around a capture, and the chain ends are read only in the
+# shift mode. A 1.0 ns budget outside leaves most of the cycle to the scan-enable tree across the die.
 set core [at_mean_arrival clk_core]
 set inputs [get_ports {scan_en scan_in*}]
 set outputs [get_ports scan_out*]
-set_input_delay {*}$core -max 3.5 $inputs
+set_input_delay {*}$core -max 1.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
-set_output_delay {*}$core -max 3.5 $outputs
+set_output_delay {*}$core -max 1.0 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
 # APB to core crossings

@@ -74,9 +74,9 @@ set_output_delay {*}$cab -min 0.0 $outputs
 # Scan ports
 set inputs [get_ports {scan_en scan_in*}]
 set outputs [get_ports scan_out*]
-set_input_delay {*}$core -max 4.5 $inputs
+set_input_delay {*}$core -max 2.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs
-set_output_delay {*}$core -max 4.5 $outputs
+set_output_delay {*}$core -max 2.0 $outputs
 set_output_delay {*}$core -min 0.0 $outputs
 
 # Asynchronous reset

@@ -151,9 +151,9 @@ APB it is ``pclk`` at its port. These ports take ``-clock`` alone, with no refer
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - func
      - ``clk_core``, mean arrival
-     - 0.0, 3.5
-     - 0.0, 3.5
-     - half a core cycle
+     - 0.0, 1.0
+     - 0.0, 1.0
+     - 1.0 ns outside, the rest for the scan-enable tree
    * - every data port
      - shift
      - ``clk_core``, mean arrival
@@ -162,7 +162,9 @@ APB it is ``pclk`` at its port. These ports take ``-clock`` alone, with no refer
      - half the shift cycle for the tester
 
 ``scan_en`` is left free in ``func``, so that the layout flow, which reads only the functional file, times and repairs
-the shift paths too. Its budget and those of the scan ports are our own, since the specification gives none. In
+the shift paths too. Its budget and those of the scan ports are our own, since the specification gives none. The tester holds scan
+enable for many core cycles around a capture, so 1.0 ns outside the top leaves most of the cycle to the scan-enable
+tree, which spans the die. In
 ``shift`` both resets are timed as ordinary inputs, since they reach every flop directly.
 
 Port budgets of a partition
@@ -208,9 +210,9 @@ lies outside the partition:
      - 28.0 - 13.0 = 15.0
      - 13.0 each way
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - the top's 3.5 plus 1.0 for its wiring to the partition
-     - 7.0 - 4.5 = 2.5
-     - 4.5 each way, func
+     - the top's 1.0 plus 1.0 for its wiring to the partition
+     - 7.0 - 2.0 = 5.0
+     - 2.0 each way, func
    * - every data port
      - the tester's 20.0 plus 2.0 for the top's wiring
      - 40.0 - 22.0 = 18.0

@@ -34,12 +34,12 @@ slow = "build/port_pair/abstract/port_pair_slow.lib"
 typical = "build/port_pair/abstract/port_pair_typ.lib"
 fast = "build/port_pair/abstract/port_pair_fast.lib"
 
-# Scan ports: half a core cycle in functional mode
+# Scan ports in the functional mode: 1.0 ns outside, the rest of the cycle for the scan-enable tree
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
 
 # Shift: the tester's half cycle
 [[timing.port]]

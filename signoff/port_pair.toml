@@ -61,12 +61,12 @@ modes = ["func"]
 input_ns = [0.0, 13.0]
 output_ns = [0.0, 13.0]
 
-# Scan ports: the top's half core cycle plus 1.0 ns of its wiring
+# Scan ports: the top's 1.0 ns plus 1.0 ns of its wiring
 [[timing.port]]
 name = ["scan_en", "scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # Shift: the tester's half cycle plus 2.0 ns of the top's wiring
 [[timing.port]]
