@@ -171,8 +171,9 @@ read towards the crossbar. When the fill level exceeds the input's stop mark, th
 When it falls below the go mark, the state becomes GO. The transmit port of the same port number sends the state to
 the partner as a CONTROL word at once on every change, and again whenever 64 link cycles have passed since it last sent
 STOP or GO. A STOP or GO that the receive port gets from its partner stops or starts its own transmit port, which then
-sends no DATA or TAIL words. CONTROL words are sent even while the transmit port is stopped. STOP, GO and FRES are not
-stored. A received FRES ends the packet that it interrupts.
+sends no DATA or TAIL words. CONTROL words are sent even while the transmit port is stopped. STOP and GO are not
+stored. A received FRES ends the packet that it interrupts and is kept in order with its words. A FRES between
+packets has no effect and takes no room in the buffer.
 
 When several words want one transmit slot, they go in this order: a FRES that is owed, then a STOP or GO (a change or a
 refresh), then the next staged packet word if the port is not stopped, else IDLE. A word delayed by a CONTROL word goes

@@ -137,7 +137,9 @@ holder's own request is still registered, so it is left out of the arbitration. 
 input after the one granted. An assertion in ``allocator`` checks the one-cycle grant in exactly this case.
 
 The holder keeps ``PORT_req_valid`` high from its request until its TAIL or FRES is transferred. A holder that drops
-its request earlier has aborted (timeout). The allocator releases the path. If any word of that packet was transferred,
+its request earlier has aborted (timeout). After a drop the source keeps ``PORT_req_valid`` low for at least one cycle.
+Without that gap, a source whose next packet wants the same output would show no change at all, and the allocator would
+take the new head as the next word of the aborted packet, a case that the path model found. The allocator releases the path. If any word of that packet was transferred,
 it pulses ``PORT_dst_abort``, and it does not grant ``o`` again until all ``STAGE_DEPTH`` credits are back. A grant
 that meets a request dropped in the same cycle is released in the next cycle with nothing owed, so no path is held by
 an input that has nothing to send.
@@ -170,8 +172,10 @@ without the mark, a partner that was stopped in mid-packet, or whose source ran 
 packet boundary, and the next body word would be taken as a head and routed by its lane 0. Words arriving during reset
 are dropped.
 
-A FRES is written into the slack buffer in order, so the read side sees exactly where the packet was cut. STOP and GO
-are consumed by ``rx_link`` and steer the transmit port of the same port.
+A FRES that cuts a packet open at the write side is written into the slack buffer in order, so the read side sees
+exactly where the packet was cut. A FRES between packets carries nothing and is dropped. Storing it would let a partner
+that is reset again and again while we stop it fill the room above the stop mark, one word per reset, which the link
+model found. STOP and GO are consumed by ``rx_link`` and steer the transmit port of the same port.
 
 APB writes reach the core domain through a toggle handshake. When ``rst_n`` ends, the core domain requests a reload of
 every configuration register, so a reset of the core alone ends with the programmed values. ``presetn`` alone returns

@@ -41,6 +41,7 @@ module rx_link
   logic        control_unknown;
   logic        packet_word;
   logic        sync_found;
+  logic        write_open;
   logic        store;
   logic        link_error;
 
@@ -69,7 +70,10 @@ module rx_link
   assign control_go = input_valid && is_control && input_data[1:0] == CONTROL_GO;
   assign control_fres = is_control && input_data[1:0] == CONTROL_FRES;
   assign control_unknown = input_valid && is_control && input_data[1:0] == 2'd3;
-  assign packet_word = input_valid && (is_data || is_tail || control_fres);
+  // A FRES is kept only when it cuts a packet open in the buffer, which includes one whose TAIL was lost to a
+  // full buffer. Between packets it carries nothing, and storing it would let a partner that is reset again and
+  // again fill the room above the stop mark.
+  assign packet_word = input_valid && (is_data || is_tail || (control_fres && write_open));
 
   // After reset a body word can't be told from a head, so words are dropped up to a packet boundary
   assign sync_found = input_valid && (is_tail || control_fres || (is_idle && !input_data[0]));
@@ -86,6 +90,7 @@ module rx_link
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       sync_wait <= 1'b1;
+      write_open <= 1'b0;
       write_pointer <= 9'd0;
       link_error_toggle <= 1'b0;
     end else begin
@@ -95,6 +100,10 @@ module rx_link
 
       if (buffer_write) begin
         write_pointer <= write_pointer + 9'd1;
+      end
+
+      if (buffer_write) begin
+        write_open <= is_data;
       end
 
       if (link_error) begin
