@@ -7,7 +7,8 @@ SDC_DIR ?= constraints
 THREADS ?= 8
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place early ci-flow equivalence check-floorplan check-floorplan-negative FORCE
+.PHONY: all synth floorplan place cts route gds views final pictures early ci-flow equivalence check-floorplan \
+	check-floorplan-negative FORCE
 SHELL := /bin/bash
 
 all: place
@@ -23,20 +24,33 @@ CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 SRAM_LEF := $(KIT)/sg13g2_sram/lef/$(SRAM).lef
 CELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
+CELL_TYP_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+CELL_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_FAST_LIB := $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+CELL_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
 
 # Sources: the package first, then the modules
 RTL := $(wildcard $(RTL_DIR)/*_pkg.sv) $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
 # Levels
-# The top takes the partition as a black box, by an abstract and a slow timing view written from the
-# partition's placed database.
+# The top takes the partition as a black box, by an abstract, a timing view for each corner and the GDS,
+# all written from the partition's routed database.
 PARTITION_VIEWS := $(BUILD)/port_pair/abstract
 port_pair_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+port_pair_TYP_LIBS := $(CELL_TYP_LIB) $(SRAM_TYP_LIB)
+port_pair_FAST_LIBS := $(CELL_FAST_LIB) $(SRAM_FAST_LIB)
 port_pair_LEFS := $(CELL_LEF) $(SRAM_LEF)
+port_pair_GDS := $(CELL_GDS) $(SRAM_GDS)
 port_pair_BLACKBOXES :=
 port_pair_CLOCKS := clk_core clk_bp clk_cab
 kuskokwim_xbar_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(PARTITION_VIEWS)/port_pair_slow.lib
+kuskokwim_xbar_TYP_LIBS := $(CELL_TYP_LIB) $(SRAM_TYP_LIB) $(PARTITION_VIEWS)/port_pair_typ.lib
+kuskokwim_xbar_FAST_LIBS := $(CELL_FAST_LIB) $(SRAM_FAST_LIB) $(PARTITION_VIEWS)/port_pair_fast.lib
 kuskokwim_xbar_LEFS := $(CELL_LEF) $(SRAM_LEF) $(PARTITION_VIEWS)/port_pair.lef
+kuskokwim_xbar_GDS := $(CELL_GDS) $(SRAM_GDS) $(BUILD)/port_pair/final.gds
 kuskokwim_xbar_BLACKBOXES := port_pair
 kuskokwim_xbar_CLOCKS := clk_core pclk
 
@@ -52,6 +66,8 @@ endef
 
 # Flow scripts read by each stage
 STAGE_COMMON = flow/common/setup.tcl flow/$(1)/setup.tcl $(PLATFORM_DIR)/setRC.tcl $(SDC_DIR)/$(1)_func.sdc $($(1)_LIBS)
+ROUTE_COMMON = $(call STAGE_COMMON,$(1)) $(SDC_DIR)/$(1)_shift.sdc $($(1)_FAST_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+	flow/common/kit.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/reports.tcl flow/common/routing.tcl
 floorplan_SCRIPTS = flow/common/kit.tcl flow/common/pins.tcl flow/common/groups.tcl flow/common/floorplan.tcl flow/$(1)/floorplan.tcl
 scan_swap_SCRIPTS = flow/common/kit.tcl flow/common/scan.tcl flow/common/scan_swap.tcl
 place_global_SCRIPTS = flow/common/place_global.tcl
@@ -63,11 +79,27 @@ place_global_INPUT = scan_swap.odb
 scan_stitch_INPUT = place_global.odb
 place_INPUT = scan_stitch.odb
 
-LAYOUT_STAGES := floorplan scan_swap place_global scan_stitch place
+# From the clock tree on, stages time the slow and the fast corner together.
+cts_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/cts.tcl flow/$(1)/clock.tcl
+grt_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/grt.tcl
+route_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/route.tcl
+eco_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/eco.tcl flow/$(1)/eco.tcl
+final_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/final.tcl
+cts_INPUT = place.odb
+grt_INPUT = cts.odb
+route_INPUT = grt.odb
+eco_INPUT = route.odb
+final_INPUT = eco.odb
+ROUTE_STAGES := cts grt route eco final
+$(foreach stage,$(ROUTE_STAGES),$(eval $(stage)_CORNERS := slow fast))
 
+LAYOUT_STAGES := floorplan scan_swap place_global scan_stitch place $(ROUTE_STAGES)
+
+# $(1) level, $(2) stage
 layout_env = export LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
-	SLOW_LIBS="$($(1)_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" \
-	SDC_FILE=$(SDC_DIR)/$(1)_func.sdc PLATFORM_DIR=$(PLATFORM_DIR);
+	CORNERS="$(or $($(2)_CORNERS),slow)" LIBS_slow="$($(1)_LIBS)" LIBS_typ="$($(1)_TYP_LIBS)" \
+	LIBS_fast="$($(1)_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" \
+	SDC_FILE=$(SDC_DIR)/$(1)_func.sdc SHIFT_SDC_FILE=$(SDC_DIR)/$(1)_shift.sdc PLATFORM_DIR=$(PLATFORM_DIR);
 
 # $(1) level, $(2) stage
 define layout_stage
@@ -96,31 +128,79 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.md5
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(1),$(stage))))
 
 $(BUILD)/$(1)/place.def $(BUILD)/$(1)/place.v: $(BUILD)/$(1)/place.odb
+$(BUILD)/$(1)/grt.def: $(BUILD)/$(1)/grt.odb
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+# GDS: the routed DEF with the layouts of the kit's cells and SRAMs, and of the partition at the top
+$(call content_stamp,$(BUILD)/$(1)/stamps/gds.md5,$(BUILD)/$(1)/final.def scripts/merge_gds.py $($(1)_GDS) $($(1)_LEFS) $(TECH_LEF))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.md5
+	@echo "GDS of $(1)"
+	@export GDS_DESIGN=$(1) GDS_DEF=$(BUILD)/$(1)/final.def GDS_OUT=$$@ GDS_CELLS="$($(1)_GDS)" \
+	GDS_LEFS="$(TECH_LEF) $($(1)_LEFS)" GDS_TECH=$(KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(KLAYOUT_TECH)/sg13g2.map; \
+	$$(call timed,gds,$(PYTHON_EXE) scripts/merge_gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; },$(BUILD)/$(1)/logs/gds.log)
+
+# Pictures: the routed layout, and the congestion of the global routes
+$(BUILD)/$(1)/pictures/layout.png: $(BUILD)/$(1)/final.def scripts/layout_picture.tcl
+	@mkdir -p $$(@D)
+	@export PICTURE_DEF=$(BUILD)/$(1)/final.def PICTURE_OUT=$$@ TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" \
+	QT_QPA_PLATFORM=offscreen; openroad -gui -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/$(1)/logs/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/picture.log; exit 1; }
+	@test -s $$@ || { echo "no picture written: $$@"; exit 1; }
+
+$(BUILD)/$(1)/pictures/congestion.png: $(BUILD)/$(1)/grt.def scripts/congestion_picture.tcl flow/$(1)/setup.tcl \
+	flow/common/routing.tcl
+	@mkdir -p $$(@D)
+	@$(layout_env) export PICTURE_DEF=$(BUILD)/$(1)/grt.def PICTURE_OUT=$$@ QT_QPA_PLATFORM=offscreen; \
+	openroad -gui -exit -no_splash scripts/congestion_picture.tcl > $(BUILD)/$(1)/logs/congestion_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/congestion_picture.log; exit 1; }
+	@test -s $$@ || { echo "no picture written: $$@"; exit 1; }
 
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
 place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
 check-floorplan-$(1): $(BUILD)/$(1)/place.def
 	@$(layout_env) export CHECK_DEF=$(BUILD)/$(1)/place.def; \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/reports/floorplan_check.rpt | grep -E '^(PASS|FAIL|floorplan check)'; \
 	exit $$$${PIPESTATUS[0]}
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) gds-$(1) check-floorplan-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Partition views for the top
-$(eval $(call content_stamp,$(BUILD)/port_pair/stamps/abstract.md5,$(BUILD)/port_pair/place.odb $(call STAGE_COMMON,port_pair) flow/common/abstract.tcl))
+# The abstract and each corner's timing view are written by a session of their own, with that corner alone
+# loaded, so that no view takes another corner's delays.
+VIEW_KINDS := lef slow typ fast
+port_pair_view_lef := $(PARTITION_VIEWS)/port_pair.lef
+$(foreach corner,slow typ fast,$(eval port_pair_view_$(corner) := $(PARTITION_VIEWS)/port_pair_$(corner).lib))
 
-$(PARTITION_VIEWS)/port_pair.lef $(PARTITION_VIEWS)/port_pair_slow.lib &: $(BUILD)/port_pair/stamps/abstract.md5
+define view_rules
+$(call content_stamp,$(BUILD)/port_pair/stamps/view_$(1).md5,$(BUILD)/port_pair/final.odb $(call ROUTE_COMMON,port_pair) $(port_pair_TYP_LIBS) flow/common/abstract.tcl)
+
+$(port_pair_view_$(1)): $(BUILD)/port_pair/stamps/view_$(1).md5
 	@mkdir -p $(PARTITION_VIEWS)
-	@echo "abstract and timing view of port_pair"
-	@$(call layout_env,port_pair) export VIEWS_DIR=$(PARTITION_VIEWS); \
-	$(call run_layout,flow/common/abstract.tcl,$(BUILD)/port_pair/logs/abstract.log)
+	@echo "view $(1) of port_pair"
+	@$(call layout_env,port_pair) export VIEWS_DIR=$(PARTITION_VIEWS) VIEW=$(1) CORNERS=$(if $(filter lef,$(1)),slow,$(1)); \
+	$$(call run_layout,flow/common/abstract.tcl,$(BUILD)/port_pair/logs/view_$(1).log)
+endef
+$(foreach kind,$(VIEW_KINDS),$(eval $(call view_rules,$(kind))))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
 place: $(foreach level,$(LEVELS),place-$(level))
+cts: $(foreach level,$(LEVELS),cts-$(level))
+route: $(foreach level,$(LEVELS),route-$(level))
+gds: $(foreach level,$(LEVELS),gds-$(level))
+views: $(foreach kind,$(VIEW_KINDS),$(port_pair_view_$(kind))) $(BUILD)/port_pair/final.gds
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pictures/layout.png) $(BUILD)/port_pair/pictures/congestion.png
+
+# Both levels to GDS, the partition first, with its views and the pictures
+final: gds views pictures
 
 # Databases for the early sign-off run: the placed DEF of each level
 early: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
@@ -156,3 +236,6 @@ check-floorplan-negative: $(BUILD)/port_pair/place.def
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Protocol models, run outside CI
+include models/model.mk

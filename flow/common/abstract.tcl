@@ -1,14 +1,20 @@
-# Abstract and slow timing view of a placed partition, for the top
+# One view of a routed partition for the top: its abstract, or its timing view at the one corner loaded
 source flow/common/setup.tcl
 
-open_stage place
+open_stage final
+set view $::env(VIEW)
+
+if {$view eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$level.lef
+  exit
+}
 
 # The view's arcs must not carry the driving cell of the partition's own constraints, which the
 # top replaces with its real drivers.
 set constraints [open $::env(SDC_FILE)]
 set lines [split [read $constraints] "\n"]
 close $constraints
-set view_constraints $::env(VIEWS_DIR)/view_constraints.sdc
+set view_constraints $::env(VIEWS_DIR)/view_constraints_$view.sdc
 set channel [open $view_constraints w]
 foreach line $lines {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
@@ -16,9 +22,11 @@ foreach line $lines {
   }
 }
 close $channel
+
+# The view carries the tree's own latency, so the top can build its trunks to it.
+set ::clock_tree_built 1
 read_sdc $view_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$level.lef
-write_timing_model -library_name ${level}_slow $::env(VIEWS_DIR)/${level}_slow.lib
+set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+extract_parasitics -for_timing
+write_timing_model -library_name ${level}_$view $::env(VIEWS_DIR)/${level}_$view.lib

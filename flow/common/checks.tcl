@@ -61,3 +61,19 @@ proc write_findings {file kind faults} {
   puts $channel "$kind count: [llength $faults]"
   close $channel
 }
+
+# Cell inputs on no net; a stage that leaves one behind stops
+proc check_floating_inputs {file} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  write_findings $file "floating input" $faults
+  if {[llength $faults] > 0} {
+    error "[llength $faults] cell inputs on no net, first [lindex $faults 0]"
+  }
+}

@@ -21,6 +21,10 @@ proc is_scan_flop {master_name} {
 set lockup_latch sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 
+# Plain fill only: the decap cells break rule M1.b.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_cell sg13g2_antennanp
+
 # Port buffers drive wires across a partition and into the top, so they are taken at four times the
 # smallest drive.
 set port_buffer_cell sg13g2_buf_4
@@ -57,4 +61,33 @@ proc clock_pass_input {master_name} {
     }
   }
   return ""
+}
+
+# Antenna diodes at the inputs
+# A level's abstract carries no antenna areas, so the level above routes into it without seeing the gates
+# behind its inputs, and this level does not see the metal outside. A diode therefore goes beside the first
+# gate behind each input. The gates that a partition's outputs drive in the top need none: the top's own check
+# sees all of their metal, and the partition's side of such a net is joined to its driver on Metal1.
+proc add_input_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_cell]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set diode [odb::dbInst_create $block $master "input_diode_$count"]
+        [$diode findITerm A] connect $net
+        lassign [[$iterm getInst] getLocation] x y
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr count
+        break
+      }
+    }
+  }
+  return $count
 }

@@ -68,6 +68,12 @@ proc clock_tree_root {net} {
 # a register of its own tree, never from a port, a constant or another tree.
 proc is_safe_chain_tail {flop tree} {
   set driver [net_driver [[$flop findITerm D] getNet]]
+
+  # Buffers and inverters pass the data on, so the source behind them counts.
+  while {$driver ne "" && ![string match "*dbBTerm*" $driver]
+         && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+  }
   if {$driver eq "" || [string match "*dbBTerm*" $driver]} {
     return 0
   }

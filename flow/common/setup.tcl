@@ -4,8 +4,21 @@ set results_dir $::env(RESULTS_DIR)
 set reports_dir $::env(REPORTS_DIR)
 set_thread_count $::env(THREADS)
 
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
+# Corners
+# Placement is timed at the slow corner alone. From the clock tree on, the fast corner is loaded too, so that hold
+# is repaired where it is tightest; a partition's timing views load one corner each.
+set corners $::env(CORNERS)
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env(LIBS_$corners) {
+    read_liberty $lib
+  }
 }
 
 source flow/$level/setup.tcl
@@ -24,9 +37,30 @@ proc open_stage {stage} {
 }
 
 # Constraints and wire values
-proc read_constraints {} {
-  read_sdc $::env(SDC_FILE)
+# From the clock tree on, estimates go by the extraction rules, which foretell the routed clock trunks far
+# better than the platform's layer values do.
+# With both corners loaded, the shift mode is timed beside the functional one at each corner, so that repairs
+# see the hold of the scan shift paths too; the tree builder gets the functional mode alone. Commands then act
+# on the functional mode.
+set timing_scenes $corners
+proc read_constraints {{modes {func shift}}} {
+  if {[llength $::corners] > 1 && [info exists ::env(SHIFT_SDC_FILE)] && "shift" in $modes} {
+    read_sdc -mode func $::env(SDC_FILE)
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    foreach corner $::corners {
+      if {"shift_$corner" ni $::timing_scenes} {
+        define_scene shift_$corner -mode shift -liberty $::env(LIBS_$corner)
+        lappend ::timing_scenes shift_$corner
+      }
+    }
+    set_mode func
+  } else {
+    read_sdc $::env(SDC_FILE)
+  }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  if {[info exists ::extraction_rules]} {
+    set_extraction_rules_file $::extraction_rules
+  }
 }
 
 proc db_microns {value} {

@@ -19,8 +19,48 @@ set partition_gap 20.0
 set partition_halo 2.0
 
 # Placement
-set placement_density 0.55
+# The crossbar muxes of the outer slices draw toward the middle of the block. At 0.55 they bunched at the
+# outer partitions' inner corners, where every source stream of those partitions passes, and the global route
+# there ran short of tracks; at 0.3 cells spilled into the south strip.
+set placement_density 0.35
 set slice_height 200.0
 
 # Scan
 set scan_chain_bits {16 17}
+
+# Clock tree
+# The top's own registers get a tree from the tree builder, with Liberty's fanout limit of 8 on its
+# clusters. The trunks to the partitions are built here from the strongest buffer, one every 400 um at most,
+# and padded with small buffers, which track the trees' own cells over the corners better than delay cells do.
+# They run east to west just above the crossbar slices, out of the slices' own wiring next to the partitions.
+set cts_cluster_size 8
+set cts_buffer_distance 400.0
+set cts_max_skew 0.1
+set trunk_cell sg13g2_buf_16
+set trunk_height [expr {$slice_height + 20.0}]
+set trunk_repeater_distance 400.0
+set clock_pad_cell sg13g2_buf_2
+set clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set partition_master port_pair
+set insertion_target 3.5
+
+# Timing repair
+set setup_margin 0.1
+set hold_margin 0.1
+set route_setup_margin 0.05
+set route_hold_margin 0.05
+
+# Global route
+# Metal3 keeps more of its tracks than in a partition. The top routes no signal on Metal1, so Metal3 and
+# Metal5 carry all its east-west wiring, the crossbar's source streams above all, and at 0.5 a gcell edge in
+# the crossbar slices was a track short.
+set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Clock reports
+set clock_report_clocks {clk_core pclk}
+set crossing_clock_pairs {}
+set partition_masters [list $partition_master]
+
+# ECO
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03

@@ -1,7 +1,7 @@
 # port_pair settings
 
 # Routing
-set signal_layers Metal2-Metal5
+set signal_layers Metal1-Metal5
 set pin_horizontal_layer Metal3
 set pin_vertical_layer Metal4
 set supply_pin_layer TopMetal1
@@ -23,3 +23,34 @@ set placement_density 0.60
 
 # Scan
 set scan_chain_bits {0 1 2 3}
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree's clusters too. Buffers stand up to 400 um apart, which keeps the
+# tree about ten levels deep from a pin on the north edge.
+set cts_cluster_size 8
+set cts_buffer_distance 400.0
+set cts_max_skew 0.1
+set clock_pad_cell sg13g2_buf_2
+set clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# Timing repair
+# Hold into the SRAMs needs 0.1 ns in hand after the tree.
+set setup_margin 0.1
+set hold_margin 0.1
+set route_setup_margin 0.05
+set route_hold_margin 0.05
+
+# Global route
+# Metal2 gives up most, since crowding it slows detailed routing, but not in the side channels of the SRAM
+# row: the wires that cross the row need their Metal2 tracks there as much as their Metal4 ones.
+set layer_adjustments {Metal1 0.15 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set channel_adjustments {Metal2 0.15}
+
+# Clock reports
+set clock_report_clocks {clk_core clk_bp clk_cab}
+set crossing_clock_pairs {{clk_core clk_bp} {clk_bp clk_core} {clk_core clk_cab} {clk_cab clk_core}}
+set partition_masters {}
+
+# ECO
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03

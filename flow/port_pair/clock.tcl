@@ -1,0 +1,37 @@
+# port_pair clock trees
+# Each clock pin gets a tree of its own. The shorter trees are then padded at their pins to the latency of the
+# longest, because every core to link crossing needs the three trees level.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+  -max_skew $cts_max_skew -no_gate_clones
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set clock_names {clk_core clk_bp clk_cab}
+set block [ord::get_db_block]
+foreach clock_name $clock_names {
+  dict set root_loads $clock_name {}
+  foreach iterm [[[$block findBTerm $clock_name] getNet] getITerms] {
+    dict lappend root_loads $clock_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set latencies $clock_name [mean_clock_arrival_of [clock_sinks $clock_name]]
+}
+
+# Padding, twice: the second pass mends what legalizing the first pass's buffers changed. The target is the
+# latest tree that needs no padding.
+set target 0.0
+foreach pass {1 2} {
+  foreach clock_name $clock_names {
+    if {![dict exists $clock_pads ${clock_name}_pad] || [llength [dict get $clock_pads ${clock_name}_pad]] == 0} {
+      set target [expr {max($target, [mean_clock_arrival_of [clock_sinks $clock_name]])}]
+    }
+  }
+  foreach clock_name $clock_names {
+    lassign [pad_clock_branch [dict get $root_loads $clock_name] [clock_sinks $clock_name] $target \
+      $clock_pad_cell $clock_pad_sizes ${clock_name}_pad] added latency
+    puts [format "Clock %s, padding pass %d: %.3f ns from its tree, %d padding buffers, %.3f ns" $clock_name \
+      $pass [dict get $latencies $clock_name] $added $latency]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+keep_clock_pads
