@@ -92,22 +92,35 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
-# Feed points on the partition's TopMetal1 straps under the chip's TopMetal2 straps, taken as every 200 um.
-# These are estimates until the grid is built and its strap positions are known.
+# Feed points: the chip's TopMetal2 straps, taken as alternating VDD and VSS every 100 um from y 100 um, each
+# joined by vias to every TopMetal1 strap of its net that it crosses (VDD straps from x 51.5 um, VSS from 10.5 um,
+# both at an 82 um pitch).
 [power]
 sources.VDD = [
-    ["TopMetal1", 150.0, 100.0], ["TopMetal1", 350.0, 100.0], ["TopMetal1", 550.0, 100.0],
-    ["TopMetal1", 150.0, 300.0], ["TopMetal1", 350.0, 300.0], ["TopMetal1", 550.0, 300.0],
-    ["TopMetal1", 150.0, 500.0], ["TopMetal1", 350.0, 500.0], ["TopMetal1", 550.0, 500.0],
-    ["TopMetal1", 150.0, 700.0], ["TopMetal1", 350.0, 700.0], ["TopMetal1", 550.0, 700.0],
-    ["TopMetal1", 150.0, 900.0], ["TopMetal1", 350.0, 900.0], ["TopMetal1", 550.0, 900.0],
-    ["TopMetal1", 150.0, 1100.0], ["TopMetal1", 350.0, 1100.0], ["TopMetal1", 550.0, 1100.0],
+    ["TopMetal1", 51.5, 100.0], ["TopMetal1", 133.5, 100.0], ["TopMetal1", 215.5, 100.0], ["TopMetal1", 297.5, 100.0], ["TopMetal1", 379.5, 100.0],
+    ["TopMetal1", 461.5, 100.0], ["TopMetal1", 543.5, 100.0], ["TopMetal1", 625.5, 100.0], ["TopMetal1", 707.5, 100.0], ["TopMetal1", 789.5, 100.0],
+    ["TopMetal1", 51.5, 300.0], ["TopMetal1", 133.5, 300.0], ["TopMetal1", 215.5, 300.0], ["TopMetal1", 297.5, 300.0], ["TopMetal1", 379.5, 300.0],
+    ["TopMetal1", 461.5, 300.0], ["TopMetal1", 543.5, 300.0], ["TopMetal1", 625.5, 300.0], ["TopMetal1", 707.5, 300.0], ["TopMetal1", 789.5, 300.0],
+    ["TopMetal1", 51.5, 500.0], ["TopMetal1", 133.5, 500.0], ["TopMetal1", 215.5, 500.0], ["TopMetal1", 297.5, 500.0], ["TopMetal1", 379.5, 500.0],
+    ["TopMetal1", 461.5, 500.0], ["TopMetal1", 543.5, 500.0], ["TopMetal1", 625.5, 500.0], ["TopMetal1", 707.5, 500.0], ["TopMetal1", 789.5, 500.0],
+    ["TopMetal1", 51.5, 700.0], ["TopMetal1", 133.5, 700.0], ["TopMetal1", 215.5, 700.0], ["TopMetal1", 297.5, 700.0], ["TopMetal1", 379.5, 700.0],
+    ["TopMetal1", 461.5, 700.0], ["TopMetal1", 543.5, 700.0], ["TopMetal1", 625.5, 700.0], ["TopMetal1", 707.5, 700.0], ["TopMetal1", 789.5, 700.0],
+    ["TopMetal1", 51.5, 900.0], ["TopMetal1", 133.5, 900.0], ["TopMetal1", 215.5, 900.0], ["TopMetal1", 297.5, 900.0], ["TopMetal1", 379.5, 900.0],
+    ["TopMetal1", 461.5, 900.0], ["TopMetal1", 543.5, 900.0], ["TopMetal1", 625.5, 900.0], ["TopMetal1", 707.5, 900.0], ["TopMetal1", 789.5, 900.0],
+    ["TopMetal1", 51.5, 1100.0], ["TopMetal1", 133.5, 1100.0], ["TopMetal1", 215.5, 1100.0], ["TopMetal1", 297.5, 1100.0], ["TopMetal1", 379.5, 1100.0],
+    ["TopMetal1", 461.5, 1100.0], ["TopMetal1", 543.5, 1100.0], ["TopMetal1", 625.5, 1100.0], ["TopMetal1", 707.5, 1100.0], ["TopMetal1", 789.5, 1100.0],
 ]
 sources.VSS = [
-    ["TopMetal1", 250.0, 100.0], ["TopMetal1", 450.0, 100.0], ["TopMetal1", 650.0, 100.0],
-    ["TopMetal1", 250.0, 300.0], ["TopMetal1", 450.0, 300.0], ["TopMetal1", 650.0, 300.0],
-    ["TopMetal1", 250.0, 500.0], ["TopMetal1", 450.0, 500.0], ["TopMetal1", 650.0, 500.0],
-    ["TopMetal1", 250.0, 700.0], ["TopMetal1", 450.0, 700.0], ["TopMetal1", 650.0, 700.0],
-    ["TopMetal1", 250.0, 900.0], ["TopMetal1", 450.0, 900.0], ["TopMetal1", 650.0, 900.0],
-    ["TopMetal1", 250.0, 1100.0], ["TopMetal1", 450.0, 1100.0], ["TopMetal1", 650.0, 1100.0],
+    ["TopMetal1", 10.5, 200.0], ["TopMetal1", 92.5, 200.0], ["TopMetal1", 174.5, 200.0], ["TopMetal1", 256.5, 200.0], ["TopMetal1", 338.5, 200.0],
+    ["TopMetal1", 420.5, 200.0], ["TopMetal1", 502.5, 200.0], ["TopMetal1", 584.5, 200.0], ["TopMetal1", 666.5, 200.0], ["TopMetal1", 748.5, 200.0],
+    ["TopMetal1", 10.5, 400.0], ["TopMetal1", 92.5, 400.0], ["TopMetal1", 174.5, 400.0], ["TopMetal1", 256.5, 400.0], ["TopMetal1", 338.5, 400.0],
+    ["TopMetal1", 420.5, 400.0], ["TopMetal1", 502.5, 400.0], ["TopMetal1", 584.5, 400.0], ["TopMetal1", 666.5, 400.0], ["TopMetal1", 748.5, 400.0],
+    ["TopMetal1", 10.5, 600.0], ["TopMetal1", 92.5, 600.0], ["TopMetal1", 174.5, 600.0], ["TopMetal1", 256.5, 600.0], ["TopMetal1", 338.5, 600.0],
+    ["TopMetal1", 420.5, 600.0], ["TopMetal1", 502.5, 600.0], ["TopMetal1", 584.5, 600.0], ["TopMetal1", 666.5, 600.0], ["TopMetal1", 748.5, 600.0],
+    ["TopMetal1", 10.5, 800.0], ["TopMetal1", 92.5, 800.0], ["TopMetal1", 174.5, 800.0], ["TopMetal1", 256.5, 800.0], ["TopMetal1", 338.5, 800.0],
+    ["TopMetal1", 420.5, 800.0], ["TopMetal1", 502.5, 800.0], ["TopMetal1", 584.5, 800.0], ["TopMetal1", 666.5, 800.0], ["TopMetal1", 748.5, 800.0],
+    ["TopMetal1", 10.5, 1000.0], ["TopMetal1", 92.5, 1000.0], ["TopMetal1", 174.5, 1000.0], ["TopMetal1", 256.5, 1000.0], ["TopMetal1", 338.5, 1000.0],
+    ["TopMetal1", 420.5, 1000.0], ["TopMetal1", 502.5, 1000.0], ["TopMetal1", 584.5, 1000.0], ["TopMetal1", 666.5, 1000.0], ["TopMetal1", 748.5, 1000.0],
+    ["TopMetal1", 10.5, 1200.0], ["TopMetal1", 92.5, 1200.0], ["TopMetal1", 174.5, 1200.0], ["TopMetal1", 256.5, 1200.0], ["TopMetal1", 338.5, 1200.0],
+    ["TopMetal1", 420.5, 1200.0], ["TopMetal1", 502.5, 1200.0], ["TopMetal1", 584.5, 1200.0], ["TopMetal1", 666.5, 1200.0], ["TopMetal1", 748.5, 1200.0],
 ]

@@ -1,0 +1,74 @@
+Verification
+============
+
+The block is verified at the top level by one self-checking testbench (tb/), written from the specification and the
+interface document, with the partition tested where it stands as ``dut.u_pair0``. A transaction-level reference model
+(tb/xbar_model.sv) predicts every packet at every output, the counters and the error outcomes. Link partners obey and
+send STOP and GO and mark IDLE words inside open packets, link monitors rebuild the packets and check the protocol, and
+an APB master reads and writes the registers. Two Murphi models check the protocols before the RTL (doc/models.rst).
+
+Bench runs
+----------
+
+Each run ends with ``BENCH PASS`` only if every check passed. All twelve take about 8 s of CPU together in Verilator,
+and each also passes in the four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - the eight phases, one output fed by two inputs at its rate or faster while the others stay loaded; prints
+       ``FIGURE output_rate_permille``
+   * - ``latency``
+     - qualifying packets from every backplane input to every output, at both cable phases; prints
+       ``FIGURE cut_through_bp_cycles``
+   * - ``random`` (two seeds)
+     - mixed lengths with 30% one-word packets, sources that pause in mid-packet, partners that stop at random
+   * - ``short``
+     - 80% one-word packets against partners with draining receive buffers
+   * - ``contention``
+     - simultaneous requests, round-robin order, requests around the holder's TAIL, hand-over at a free output whose
+       previous packet is still staged
+   * - ``stopgo``
+     - marks 40/20, 192/128 and 30/30, a stopped output, buffer overflow on three inputs
+   * - ``timeout``
+     - a waiting packet, a source silent in mid-packet, an output held stopped by its partner, an abort behind a staged
+       packet on every output followed by a long packet, timeouts around the grant's cycle, timeout 0
+   * - ``errors``
+     - CRC, runt, bad route, reserved flag, CONTROL value 3, a FRES from the partner, 16-bit saturation
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic with a stopped partner, a counter read during it, an access in the first cycle
+       after it, resynchronization on an IDLE marked inside an open packet
+   * - ``reset_apb``
+     - ``presetn`` alone in mid-traffic, defaults pushed, an access in the first cycle after it
+   * - ``apb``
+     - every word address, strobes, every ``pslverr`` case, scan mode under reset
+
+Every run also checks the forwarded clocks (in phase, cable edges on backplane edges, no short phase, running through
+``rst_n``).
+
+Coverage and mutants
+--------------------
+
+The sign-off's coverage check reached 100% of the RTL's lines (512) and branches (196) at the top, and the same for the
+partition's modules. Its mutant check caught 27 of 30 mutants in the general draw and 20 of 20 in control logic. The
+three survivors cannot be caught by any check at the pins that the documents support:
+
+* The SRAM's write clock inverted moves each write half a cycle earlier with the same address and data. No read
+  touches that address then, so only a timing check sees it.
+* The first stage of the top's core reset synchronizer stuck at 1 releases the top's core domain one cycle early. It
+  shows only as a forwarded-clock re-phase one edge earlier, which lengthens one ``clk_cab`` phase and is legal.
+  The documents do not fix that cycle. In silicon it would remove a synchronizer stage, which no simulation shows.
+* ``timeout_enabled`` in one ``rx_read`` without its reset is equivalent. It is reloaded at the first edge after
+  reset, and the timeout cannot fire in the cycle before. A proof of the timeout block cut at its inputs showed the
+  two equal, and the same proof fails on a deliberately wrong copy.
+
+Limits of the bench
+-------------------
+
+The 32-bit counter wrap is not tested, and STATUS bit 1 is checked only to clear. A partner reset again and again
+while stopped, which the link model found able to overflow the buffer before the FRES rule was changed, has no bench
+case. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
+cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed.
