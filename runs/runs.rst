@@ -47,3 +47,13 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 
      - 
      - 215,161
+   * - 03-partition-signoff
+     - 606aeda
+     - ``port_pair``
+     - routed, whole sign-off PASS
+     - +0.154
+     - 0.000
+     - +0.083
+     - 0
+     - 0
+     - 371,252
