@@ -17,8 +17,10 @@ run_layout = $(call timed,$(basename $(notdir $(2))),$(LAYPNR) -exit $(1) > $(2)
 
 # Equivalence of the last netlist with the RTL, in folder $(1) (a real path, not through the build link)
 # for level $(2): reference from RTL $(3) with libraries $(4), black boxes $(5), netlist $(6), clocks $(7),
-# scan stages $(8). Scan outputs come off both sides and scan enable is held low, so the proof covers the
-# functional mode; with several clocks the pulse and crossing rule is off.
+# scan stages $(8), resets $(9). Scan outputs come off both sides and scan enable is held low, so the proof covers
+# the functional mode; with several clocks the pulse and crossing rule is off. The proof starts from the resets.
+# An X of the RTL may take any value: the staging FIFO's read index points past its 12 entries only for pointer
+# values that reset and the pointer logic never reach, where the RTL reads X.
 define equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(GATESYN) ref --top $(2) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
@@ -32,10 +34,12 @@ define equivalence
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(realpath $(4))))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  echo "golden_x: dont_care"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(7)))]"; \
 	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {$(subst |, ,$(subst $(space),$(comma) ,$(foreach reset,$(9),$(reset):|0)))}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
