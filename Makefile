@@ -46,6 +46,7 @@ port_pair_LEFS := $(CELL_LEF) $(SRAM_LEF)
 port_pair_GDS := $(CELL_GDS) $(SRAM_GDS)
 port_pair_BLACKBOXES :=
 port_pair_CLOCKS := clk_core clk_bp clk_cab
+port_pair_RESETS := rst_n
 kuskokwim_xbar_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(PARTITION_VIEWS)/port_pair_slow.lib
 kuskokwim_xbar_TYP_LIBS := $(CELL_TYP_LIB) $(SRAM_TYP_LIB) $(PARTITION_VIEWS)/port_pair_typ.lib
 kuskokwim_xbar_FAST_LIBS := $(CELL_FAST_LIB) $(SRAM_FAST_LIB) $(PARTITION_VIEWS)/port_pair_fast.lib
@@ -53,6 +54,7 @@ kuskokwim_xbar_LEFS := $(CELL_LEF) $(SRAM_LEF) $(PARTITION_VIEWS)/port_pair.lef
 kuskokwim_xbar_GDS := $(CELL_GDS) $(SRAM_GDS) $(BUILD)/port_pair/final.gds
 kuskokwim_xbar_BLACKBOXES := port_pair
 kuskokwim_xbar_CLOCKS := clk_core pclk
+kuskokwim_xbar_RESETS := rst_n presetn
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changed, whatever the file dates say.
@@ -214,7 +216,7 @@ ci-flow: place-port_pair
 
 # Equivalence of the placed netlist with the RTL
 equivalence-%: $(BUILD)/%/place.v
-	$(call equivalence,$(realpath $(BUILD))/$*/equivalence,$*,$(RTL),$($*_LIBS),$($*_BLACKBOXES),$(BUILD)/$*/place.v,$($*_CLOCKS),$(BUILD)/$*/stages)
+	$(call equivalence,$(realpath $(BUILD))/$*/equivalence,$*,$(RTL),$($*_LIBS),$($*_BLACKBOXES),$(BUILD)/$*/place.v,$($*_CLOCKS),$(BUILD)/$*/stages,$($*_RESETS))
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
 
 # Floorplan check, and the same check on a deliberately broken copy of the partition
