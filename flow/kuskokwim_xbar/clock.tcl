@@ -18,6 +18,82 @@ set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b ge
 set clock_names {clk_core clk_bp clk_cab}
 set forwarded {clk_bp bp clk_cab cab}
 
+# Cells pushed into the south strip
+# Global placement can push a cell of the north region through a partition's outline, and legalizing then
+# drops it into the south strip, so that its nets run down a channel and back. Only the port buffers and the
+# cells that drive or load them belong there; every other cell goes back to the middle of the pins that it
+# connects to, before the trees are built.
+set strip_top [dbu $partition_south]
+set north_bottom 0.0
+foreach partition $partitions {
+  set north_bottom [expr {max($north_bottom, [db_microns [[$partition getBBox] yMax]] + $partition_halo)}]
+}
+set port_cells {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [[$bterm getBBox] yMax] > $strip_top} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] isBlock]} {
+      continue
+    }
+    foreach buffer_iterm [$buffer getITerms] {
+      set buffer_net [$buffer_iterm getNet]
+      if {$buffer_net ne "NULL" && ![$buffer_net isSpecial]} {
+        foreach neighbour [$buffer_net getITerms] {
+          dict set port_cells [[$neighbour getInst] getName] 1
+        }
+      }
+    }
+  }
+}
+set strays {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= $strip_top \
+      && ![dict exists $port_cells [$inst getName]]} {
+    dict set strays [$inst getName] 1
+  }
+}
+set strays_found [dict size $strays]
+
+# A cell tied only to other such cells follows once they have moved.
+for {set pass 0} {$pass < 10 && [dict size $strays] > 0} {incr pass} {
+  foreach name [dict keys $strays] {
+    set inst [$block findInst $name]
+    set boxes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {![dict exists $strays [[$other getInst] getName]]} {
+          lappend boxes [$other getBBox]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lappend boxes [$bterm getBBox]
+      }
+    }
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach box $boxes {
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $boxes]}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $boxes]}]
+    }
+    $inst setLocation [expr {round($x)}] [expr {round(max($y, [dbu $north_bottom]))}]
+    $inst setPlacementStatus PLACED
+    dict unset strays $name
+  }
+}
+detailed_placement
+puts "South strip: $strays_found cells moved back to the north region, [dict size $strays] left"
+
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }

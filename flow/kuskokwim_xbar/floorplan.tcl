@@ -53,10 +53,17 @@ foreach partition $partitions {
 }
 place_pins_by_side
 
+# Scan flops
+# The flow's scan swap makes each flop anew, outside any group, so the groups below would keep their own
+# registers out of their regions. The top therefore swaps its flops before the groups are formed.
+source flow/common/scan.tcl
+puts "Scan: [swap_scan_flops] flops swapped for scan flops"
+
 # Groups of cells
 # The clock generator stays at the clock pin. Each crossbar slice, with its allocator, lies in a
-# band just above the partition whose destination ports it drives. The APB block takes the middle
-# of the north edge; the counters and the logic that the slices share fill the rest.
+# band above the partition whose destination ports it drives, across the channels beside it, so that
+# no strip of free rows is left between two slices. The APB block takes the middle of the north edge;
+# the counters and the logic that the slices share fill the rest.
 set clock_muxes {}
 foreach cell [get_cells -filter "ref_name =~ sg13g2_mux2_*"] {
   if {[llength [get_property [get_pins -of_objects $cell -filter "direction == output"] clocks]] > 0} {
@@ -87,8 +94,9 @@ foreach partition $partitions {
     }
   }
   set box [$partition getBBox]
-  place_cell_group slice$index $own \
-    [list [db_microns [$box xMin]] $north_bottom [db_microns [$box xMax]] [expr {$north_bottom + $slice_height}]]
+  place_cell_group slice$index $own [list [expr {[db_microns [$box xMin]] - $partition_gap / 2}] \
+    [expr {$north_bottom + $slice_gap}] [expr {[db_microns [$box xMax]] + $partition_gap / 2}] \
+    [expr {$north_bottom + $slice_gap + $slice_height}]]
   incr index
 }
 
@@ -97,8 +105,18 @@ set apb_cells [lmap cell [concat \
   [get_fanin -to [get_ports {prdata* pready pslverr}] -only_cells]] {
   get_full_name $cell
 }]
-place_cell_group apb $apb_cells \
-  [list [expr {$middle - 400}] [expr {$north_top - 120}] [expr {$middle + 400}] [expr {$north_top - 60}]]
+set apb_area 0.0
+foreach name $apb_cells {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst ne "NULL"} {
+    set master [$inst getMaster]
+    set apb_area [expr {$apb_area + [db_microns [$master getWidth]] * [db_microns [$master getHeight]]}]
+  }
+}
+set apb_height [expr {$apb_area / ($placement_density * $apb_width)}]
+puts [format "APB region: %.0f um2 of cells, %.1f um high" $apb_area $apb_height]
+place_cell_group apb $apb_cells [list [expr {$middle - $apb_width / 2}] [expr {$north_top - 60 - $apb_height}] \
+  [expr {$middle + $apb_width / 2}] [expr {$north_top - 60}]]
 
 # Power grid
 # TopMetal1 straps cover the north region, the channels and the south strip. They take the width,

@@ -23,7 +23,16 @@ set partition_halo 2.0
 # outer partitions' inner corners, where every source stream of those partitions passes, and the global route
 # there ran short of tracks; at 0.3 cells spilled into the south strip.
 set placement_density 0.35
-set slice_height 200.0
+
+# Crossbar slices and the APB block
+# A region keeps out every cell outside its group. Flush with the partitions, the slice regions pushed the
+# top's cells at the partition pins, the buffers of the source streams above all, into the partitions'
+# outlines, and legalizing then put them in the south strip. So the slices start 40 um up and still end
+# 200 um up, the height that the source streams need where they reach the muxes. The APB region is 1,000 um
+# wide and as high as its cells need at the placement density, which keeps it clear of the clock trunks.
+set slice_gap 40.0
+set slice_height 160.0
+set apb_width 1000.0
 
 # Scan
 set scan_chain_bits {16 17}
@@ -37,7 +46,7 @@ set cts_cluster_size 8
 set cts_buffer_distance 400.0
 set cts_max_skew 0.1
 set trunk_cell sg13g2_buf_16
-set trunk_height [expr {$slice_height + 20.0}]
+set trunk_height [expr {$slice_gap + $slice_height + 20.0}]
 set trunk_repeater_distance 400.0
 set clock_pad_cell sg13g2_buf_2
 set clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
