@@ -1,0 +1,15 @@
+# Simulator runs of the project's own checks, included by mk/checks.mk
+
+# Four-state reset check of the RTL top, from sources $(1), kit models $(2) and testbench $(3) in
+# folder $(4). The simulator exits non-zero on an error or a failed assertion, so only its exit code 0
+# together with the bench's PASS line passes.
+define reset_x_check
+	@mkdir -p $(4)
+	@{ echo "+define+FUNCTIONAL"; for file in $(1) $(2) $(3); do echo $$file; done; } > $(4)/files.f
+	@$(POPPY) sim -f $(4)/files.f --top reset_x_tb --seed $(RESET_X_SEED) --threads 4 --build-threads 4 > $(4)/run.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL) reset X check|is unknown|ProcAssertFail' $(4)/run.log | head -12; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS reset X check' $(4)/run.log; then \
+	  echo "FAIL reset X check: simulator exit code $$status, see $(4)/run.log"; exit 1; fi
+endef
+
+RESET_X_SEED ?= 1
