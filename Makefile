@@ -241,3 +241,14 @@ ci:
 
 # Protocol models, run outside CI
 include models/model.mk
+
+# Checks that sign-off does not make
+include mk/checks.mk
+
+# Sign-off of every level from the sources: the layout to GDS, the sign-off command on the partition and then the
+# top, and the project's own checks. Its failures are the next work.
+.PHONY: signoff
+signoff: final
+	signoff run -j $(THREADS) signoff/port_pair.toml
+	signoff run -j $(THREADS) signoff/kuskokwim_xbar.toml
+	$(MAKE) -k checks

@@ -1,0 +1,214 @@
+# The project's own checks beside sign-off, with their outputs in build/checks
+
+include tools/checks.mk
+
+.PHONY: checks check-flat-timing check-clocks check-crossing-report check-utilization check-scan check-reset-x \
+	check-negatives
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 4
+CHECK_TOP := kuskokwim_xbar
+CHECK_PARTITION := port_pair
+CHECK_MODES := func shift
+CHECK_CORNERS := slow fast
+
+# Stage checked, final after routing or place before it
+CHECK_STAGE ?= final
+check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
+check_def = $(BUILD)/$(1)/$(CHECK_STAGE).def
+
+# Clocks propagate once the layout has a tree
+FLAT_CLOCKS ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
+
+# Corners
+check_libs_slow := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+check_libs_fast := $(CELL_FAST_LIB) $(SRAM_FAST_LIB)
+
+# Targets of the specification
+INSERTION_LIMIT_NS := 4.6
+SKEW_LIMIT_NS := 0.6
+CHANNEL_LIMIT_UM := 30.0
+SRAM_HALO_UM := 10.0
+UTILIZATION_TARGET := 0.52
+
+# The specification gives utilization as one figure, and the flow sizes the core for it at routing
+# from an estimate of what the clock tree and repair add. We hold it to 2 points either way, which is
+# 4% of the cell area. A larger miss means that the estimate behind the outline was wrong.
+UTILIZATION_TOLERANCE := 0.02
+
+# Parasitics. SPEF_<level>_<corner> names a SPEF. Without one, each level's layout is extracted with
+# the kit's rules into one SPEF for both corners, since the rules have one corner.
+check_spef = $(or $(SPEF_$(1)_$(2)),$(CHECKS)/parasitics/$(CHECK_STAGE)/$(1).spef)
+check_spefs = $(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach corner,$(1),$(call check_spef,$(level),$(corner))))
+
+# The flow's outputs are read, never made, from here. A missing one fails the check that reads it.
+# A SPEF is extracted again only when its layout or the script changed.
+$(CHECKS)/parasitics/$(CHECK_STAGE)/%.spef: FORCE
+	@mkdir -p $(@D)
+	@def=$(call check_def,$*); test -r $$def || { echo "FAIL parasitics of $*: cannot read $$def"; exit 1; }; \
+	stamp=$$(cat $$def scripts/parasitics.tcl | md5sum); \
+	if [ -s $@ ] && [ "$$stamp" = "$$(cat $@.md5 2>/dev/null)" ]; then tail -1 $@.log; exit 0; fi; \
+	export PARASITICS_DEF=$$def PARASITICS_SPEF=$@ TECH_LEF=$(TECH_LEF) CELL_LEFS="$($*_LEFS)" LIBS="$($*_LIBS)" \
+	  RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS); \
+	openroad -exit -no_init -no_splash scripts/parasitics.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }; \
+	echo "$$stamp" > $@.md5; tail -1 $@.log
+
+flat_env = export FLAT_TOP=$(CHECK_TOP) FLAT_PARTITION=$(CHECK_PARTITION) \
+	FLAT_TOP_NETLIST=$(call check_netlist,$(CHECK_TOP)) FLAT_PARTITION_NETLIST=$(call check_netlist,$(CHECK_PARTITION))
+
+# Flat timing, one session a mode and corner. $(1) mode, $(2) corner
+define flat_timing_run
+$(flat_env) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_LIBS="$(check_libs_$(2))" \
+  FLAT_SDC=$(SDC_DIR)/$(CHECK_TOP)_$(1).sdc FLAT_REPORT_DIR=$(CHECKS)/flat_timing \
+  FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP),$(2)) FLAT_PARTITION_SPEF=$(call check_spef,$(CHECK_PARTITION),$(2)); \
+sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS)/flat_timing/$(1)_$(2).log 2>&1; \
+result=$$?; runs=$$((runs + 1)); \
+grep -E '^(PASS|FAIL) flat timing|^worst paths' $(CHECKS)/flat_timing/$(1)_$(2).log \
+  || echo "FAIL flat timing $(1) $(2): no result, see $(CHECKS)/flat_timing/$(1)_$(2).log"; \
+if [ $$result -ne 0 ]; then failed=$$((failed + 1)); fi;
+endef
+
+check-flat-timing: $(call check_spefs,$(CHECK_CORNERS))
+	@mkdir -p $(CHECKS)/flat_timing
+	@runs=0; failed=0; \
+	$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(call flat_timing_run,$(mode),$(corner)))) \
+	if [ $$failed -ne 0 ]; then echo "FAIL flat timing: $$failed of $$runs mode and corner runs failed"; exit 1; fi; \
+	echo "PASS flat timing: $$runs of $$runs mode and corner runs pass"
+
+# Clock tree at the slow corner in the functional mode. The run writes every crossing pair for the
+# report, so it counts as done when it reaches its verdict, which check-clocks then gives.
+CLOCK_DIR := $(CHECKS)/clocks
+define clock_tree_run
+$(flat_env) FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(check_libs_slow)" FLAT_SDC=$(1) \
+  FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP),slow) FLAT_PARTITION_SPEF=$(2) \
+  CLOCK_REPORT_DIR=$(3) CLOCK_INSERTION_LIMIT=$(INSERTION_LIMIT_NS) CLOCK_SKEW_LIMIT=$(SKEW_LIMIT_NS); \
+sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/clock_skew.tcl > $(3)/clock_skew.log 2>&1; \
+echo $$? > $(3)/status
+endef
+
+$(CLOCK_DIR)/crossing_pairs.tsv: $(call check_spefs,slow) FORCE
+	@mkdir -p $(@D)
+	@$(call clock_tree_run,$(SDC_DIR)/$(CHECK_TOP)_func.sdc,$(call check_spef,$(CHECK_PARTITION),slow),$(@D))
+	@grep -q '^\(PASS\|FAIL\) clock tree:' $(@D)/clock_skew.log || \
+	  { tail -5 $(@D)/clock_skew.log; echo "FAIL clock tree: no result, see $(@D)/clock_skew.log"; exit 1; }
+
+check-clocks: $(CLOCK_DIR)/crossing_pairs.tsv
+	@grep -E '^(PASS|FAIL) ' $(CLOCK_DIR)/clock_skew.log
+	@exit $$(cat $(CLOCK_DIR)/status)
+
+# Crossing report. The summary is committed and the full listing stays in the build folder.
+CROSSING_REPORT ?= doc/generated/crossing_report.rst
+
+check-crossing-report: $(CLOCK_DIR)/crossing_pairs.tsv
+	@python3 scripts/crossing_report.py --pairs $(CLOCK_DIR)/crossing_pairs.tsv --run $(CLOCK_DIR)/run.txt \
+	  --summary $(CROSSING_REPORT) --full $(CHECKS)/crossing/crossing_report_full.rst
+
+# Utilization of the partition and channels of the top
+util_env = export TECH_LEF=$(TECH_LEF) UTIL_TARGET=$(UTILIZATION_TARGET) UTIL_TOLERANCE=$(UTILIZATION_TOLERANCE) \
+	UTIL_HALO=$(SRAM_HALO_UM) CHANNEL_PARTITION=$(CHECK_PARTITION) CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM)
+
+check-utilization:
+	@mkdir -p $(CHECKS)/utilization
+	@$(util_env) CELL_LEFS="$($(CHECK_PARTITION)_LEFS)" UTIL_DEF=$(call check_def,$(CHECK_PARTITION)); \
+	openroad -exit -no_init -no_splash scripts/check_utilization.tcl > $(CHECKS)/utilization/utilization.log 2>&1; \
+	first=$$?; grep -E '^(PASS|FAIL) ' $(CHECKS)/utilization/utilization.log || echo "FAIL utilization: no result"; \
+	$(util_env) CELL_LEFS="$($(CHECK_TOP)_LEFS)" CHANNEL_DEF=$(call check_def,$(CHECK_TOP)); \
+	openroad -exit -no_init -no_splash scripts/check_channels.tcl > $(CHECKS)/utilization/channels.log 2>&1; \
+	second=$$?; grep -E '^(PASS|FAIL) |^channel widths' $(CHECKS)/utilization/channels.log || echo "FAIL channels: no result"; \
+	exit $$((first || second))
+
+# Scan shift through every chain, of the partition alone and of the top with its partitions' netlists
+scan_models = --cell-liberty $(CELL_SLOW_LIB) --macro-liberty $(SRAM_SLOW_LIB) \
+	--clock-gate-model scripts/clock_gate_model.v --testbench scripts/scan_shift_tb.sv --threads $(CHECK_THREADS)
+SCAN_SEED ?= 1
+
+check-scan:
+	@python3 scripts/scan_shift.py --top $(CHECK_PARTITION) --netlist $(call check_netlist,$(CHECK_PARTITION)) \
+	  --chains $(BUILD)/$(CHECK_PARTITION)/reports/scan_chains.rpt $(scan_models) --seed $(SCAN_SEED) \
+	  --out $(CHECKS)/scan/$(CHECK_PARTITION); first=$$?; \
+	python3 scripts/scan_shift.py --top $(CHECK_TOP) --netlist $(call check_netlist,$(CHECK_TOP)) \
+	  --netlist $(call check_netlist,$(CHECK_PARTITION)) --chains $(BUILD)/$(CHECK_TOP)/reports/scan_chains.rpt \
+	  --partition-chains $(BUILD)/$(CHECK_PARTITION)/reports/scan_chains.rpt --partitions 4 $(scan_models) \
+	  --seed $(SCAN_SEED) --out $(CHECKS)/scan/$(CHECK_TOP); second=$$?; \
+	exit $$((first || second))
+
+# Four-state reset check of the RTL top
+KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+check-reset-x:
+	$(call reset_x_check,$(RTL),$(KIT_CELL_MODELS),scripts/reset_x_tb.sv,$(CHECKS)/reset_x)
+
+# Every check, each run whatever the others gave. One clock run serves the clock check and the
+# crossing report.
+checks:
+	@failed=0; for targets in check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan \
+	    check-reset-x; do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $$targets || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL checks: $$failed of 5 groups failed"; exit 1; fi; echo "PASS checks: 5 of 5 groups"
+
+# Negative tests: each check on a broken copy of its input must fail, and for the reason broken
+NEGATIVE_DIR := $(CHECKS)/negative
+
+# $(1) name, $(2) log, $(3) pattern the failure must show
+define expect_failure
+if [ $$status -eq 0 ]; then echo "NEGATIVE $(1): the check passed a broken input"; bad=$$((bad + 1)); \
+elif ! grep -q -- "$(3)" $(2); then echo "NEGATIVE $(1): failed, but not with: $(3)"; tail -3 $(2); bad=$$((bad + 1)); \
+else echo "negative $(1): failed as it must: $$(grep -m1 -- '$(3)' $(2) | cut -c1-200)"; fi;
+endef
+
+check-negatives: $(call check_spefs,slow)
+	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
+	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization
+	@bad=0; \
+	echo "flat timing with a partition SPEF that lacks every tenth net"; \
+	python3 tests/cases/drop_spef_nets.py $(call check_spef,$(CHECK_PARTITION),slow) $(NEGATIVE_DIR)/partition.spef; \
+	$(flat_env) FLAT_MODE=func FLAT_CORNER=slow FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_LIBS="$(check_libs_slow)" \
+	  FLAT_SDC=$(SDC_DIR)/$(CHECK_TOP)_func.sdc FLAT_REPORT_DIR=$(NEGATIVE_DIR)/flat_timing \
+	  FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP),slow) FLAT_PARTITION_SPEF=$(NEGATIVE_DIR)/partition.spef; \
+	sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl > $(NEGATIVE_DIR)/flat_timing.log 2>&1; \
+	status=$$?; $(call expect_failure,flat timing,$(NEGATIVE_DIR)/flat_timing.log,loaded nets without parasitics) \
+	echo "clock tree with 2 pF more on the partition's clk_bp pin net"; \
+	python3 tests/cases/load_clock_net.py $(call check_spef,$(CHECK_PARTITION),slow) $(NEGATIVE_DIR)/loaded.spef clk_bp 2.0; \
+	$(call clock_tree_run,$(SDC_DIR)/$(CHECK_TOP)_func.sdc,$(NEGATIVE_DIR)/loaded.spef,$(NEGATIVE_DIR)/clocks_load); \
+	status=$$(cat $(NEGATIVE_DIR)/clocks_load/status); \
+	$(call expect_failure,clock skew,$(NEGATIVE_DIR)/clocks_load/clock_skew.log,^FAIL crossing skew) \
+	echo "clock tree with a multicycle path between clk_bp and clk_core and no reason for it"; \
+	$(call clock_tree_run,tests/cases/crossing_multicycle.sdc,$(call check_spef,$(CHECK_PARTITION),slow),$(NEGATIVE_DIR)/clocks_exception); \
+	status=$$(cat $(NEGATIVE_DIR)/clocks_exception/status); \
+	$(call expect_failure,clock exceptions,$(NEGATIVE_DIR)/clocks_exception/clock_skew.log,^FAIL crossing exceptions) \
+	echo "crossing report of that run, and of a pair with an exception and no reason, and of an unparsed line"; \
+	python3 scripts/crossing_report.py --pairs $(NEGATIVE_DIR)/clocks_exception/crossing_pairs.tsv \
+	  --run $(NEGATIVE_DIR)/clocks_exception/run.txt --summary $(NEGATIVE_DIR)/crossing/run.rst \
+	  --full $(NEGATIVE_DIR)/crossing/run_full.rst > $(NEGATIVE_DIR)/crossing_run.log 2>&1; \
+	status=$$?; $(call expect_failure,crossing report of the run,$(NEGATIVE_DIR)/crossing_run.log,without a constraint and written reason) \
+	for case in no_reason unparsed; do \
+	  python3 scripts/crossing_report.py --pairs tests/cases/crossing_pairs_$$case.tsv --run tests/cases/crossing_run.txt \
+	    --summary $(NEGATIVE_DIR)/crossing/$$case.rst --full $(NEGATIVE_DIR)/crossing/$${case}_full.rst \
+	    > $(NEGATIVE_DIR)/crossing_$$case.log 2>&1; \
+	  status=$$?; $(call expect_failure,crossing report $$case,$(NEGATIVE_DIR)/crossing_$$case.log,^FAIL crossing report) \
+	done; \
+	echo "utilization of a partition with every second cell removed"; \
+	$(util_env) CELL_LEFS="$($(CHECK_PARTITION)_LEFS)" UTIL_SOURCE_DEF=$(call check_def,$(CHECK_PARTITION)) \
+	  UTIL_DEF=$(NEGATIVE_DIR)/utilization/thin.def; \
+	openroad -exit -no_init -no_splash tests/cases/thin_partition.tcl > $(NEGATIVE_DIR)/utilization/thin.log 2>&1; \
+	openroad -exit -no_init -no_splash scripts/check_utilization.tcl > $(NEGATIVE_DIR)/utilization.log 2>&1; \
+	status=$$?; $(call expect_failure,utilization,$(NEGATIVE_DIR)/utilization.log,^FAIL utilization) \
+	echo "channels of a top with u_pair1 moved 15 um east"; \
+	$(util_env) CELL_LEFS="$($(CHECK_TOP)_LEFS)" CHANNEL_SOURCE_DEF=$(call check_def,$(CHECK_TOP)) \
+	  CHANNEL_DEF=$(NEGATIVE_DIR)/utilization/wide.def; \
+	openroad -exit -no_init -no_splash tests/cases/widen_channel.tcl > $(NEGATIVE_DIR)/utilization/wide.log 2>&1; \
+	openroad -exit -no_init -no_splash scripts/check_channels.tcl > $(NEGATIVE_DIR)/channels.log 2>&1; \
+	status=$$?; $(call expect_failure,channels,$(NEGATIVE_DIR)/channels.log,u_pair0 to u_pair1 35.0 um) \
+	echo "scan shift through a partition netlist in which one scan link skips a flop"; \
+	python3 tests/cases/skip_scan_flop.py $(call check_netlist,$(CHECK_PARTITION)) $(NEGATIVE_DIR)/skipped.v; \
+	python3 scripts/scan_shift.py --top $(CHECK_PARTITION) --netlist $(NEGATIVE_DIR)/skipped.v \
+	  --chains $(BUILD)/$(CHECK_PARTITION)/reports/scan_chains.rpt $(scan_models) --seed $(SCAN_SEED) \
+	  --out $(NEGATIVE_DIR)/scan > $(NEGATIVE_DIR)/scan.log 2>&1; \
+	status=$$?; $(call expect_failure,scan shift,$(NEGATIVE_DIR)/scan.log,^FAIL scan shift $(CHECK_PARTITION): 1 of 4 chains) \
+	echo "reset check of an RTL copy in which pslverr has no reset and holds its value"; \
+	sh tests/cases/unreset_pslverr.sh $(RTL_DIR) $(NEGATIVE_DIR)/rtl; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-reset-x RTL_DIR=$(NEGATIVE_DIR)/rtl CHECKS=$(NEGATIVE_DIR) \
+	  > $(NEGATIVE_DIR)/reset_x.log 2>&1; \
+	status=$$?; $(call expect_failure,reset X check,$(NEGATIVE_DIR)/reset_x.log,pslverr is unknown) \
+	if [ $$bad -ne 0 ]; then echo "FAIL negative tests: $$bad checks did not fail as they must"; exit 1; fi; \
+	echo "PASS negative tests: every check failed on its broken input"
