@@ -252,3 +252,16 @@ signoff: final
 	signoff run -j $(THREADS) signoff/port_pair.toml
 	signoff run -j $(THREADS) signoff/kuskokwim_xbar.toml
 	$(MAKE) -k checks
+
+# Small pictures for the documents, committed: the routed partition and its global-route congestion
+.PHONY: doc-pictures
+doc-pictures: $(BUILD)/port_pair/final.def $(BUILD)/port_pair/grt.def
+	@export PICTURE_DEF=$(BUILD)/port_pair/final.def PICTURE_OUT=doc/pictures/port_pair_routed.png PICTURE_WIDTH=320 \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(port_pair_LEFS)" QT_QPA_PLATFORM=offscreen; \
+	openroad -gui -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/port_pair/logs/doc_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/port_pair/logs/doc_picture.log; exit 1; }
+	@$(call layout_env,port_pair) export PICTURE_DEF=$(BUILD)/port_pair/grt.def \
+	PICTURE_OUT=doc/pictures/port_pair_congestion.png PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen; \
+	openroad -gui -exit -no_splash scripts/congestion_picture.tcl > $(BUILD)/port_pair/logs/doc_congestion.log 2>&1 \
+	  || { tail -20 $(BUILD)/port_pair/logs/doc_congestion.log; exit 1; }
+	@rm -f doc/pictures/port_pair_congestion.csv

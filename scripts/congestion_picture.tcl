@@ -27,4 +27,4 @@ gui::dump_heatmap Routing [file rootname $::env(PICTURE_OUT)].csv
 
 set die [[ord::get_db_block] getDieArea]
 save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }] \
-  -width 1000 $::env(PICTURE_OUT)
+  -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}] $::env(PICTURE_OUT)

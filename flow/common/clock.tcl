@@ -171,6 +171,17 @@ proc keep_clock_pads {} {
   }
 }
 
+# Hold uncertainty at crossings whose clocks the level above brings to the pins apart, for hold repair only
+proc set_crossing_hold_uncertainty {} {
+  if {![info exists ::crossing_hold_uncertainty]} {
+    return
+  }
+  foreach crossing $::crossing_hold_uncertainty {
+    lassign $crossing launch capture uncertainty
+    set_clock_uncertainty -hold -from [get_clocks $launch] -to [get_clocks $capture] $uncertainty
+  }
+}
+
 # Latency and skew of each clock, and of the register pairs that cross between two clocks
 proc report_clock_latencies {file clock_names {partition_masters {}}} {
   set channel [open $file w]

@@ -34,6 +34,7 @@ report_stage_timing $reports_dir/cts_timing_before_repair.rpt "clocks propagated
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+set_crossing_hold_uncertainty
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -33,6 +33,7 @@ report_corner_timing $reports_dir/grt_timing_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+set_crossing_hold_uncertainty
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental

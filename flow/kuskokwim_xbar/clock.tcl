@@ -324,6 +324,25 @@ dict for {clock_name port} $forwarded {
   }
 }
 
+# The pclk tree is padded to the same arrival. In the shift mode clk_core drives it through the APB clock mux, and
+# its registers then shift and capture beside the others.
+set apb_mux_output {}
+foreach iterm [[[[$block findInst [lindex $input_buffers 1]] findITerm X] getNet] getITerms] {
+  if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+    set apb_mux_output [[$iterm getInst] findITerm X]
+  }
+}
+if {$apb_mux_output eq ""} {
+  error "the pclk input buffer drives no clock mux"
+}
+set apb_loads {}
+foreach iterm [[$apb_mux_output getNet] getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend apb_loads [pin_name $iterm]
+  }
+}
+lappend branches [list pclk_registers $apb_loads [clock_sinks pclk] {}]
+
 proc branch_latency {branch} {
   lassign $branch name loads sinks view_pin
   set latency [mean_clock_arrival_of $sinks]

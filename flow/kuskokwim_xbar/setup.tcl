@@ -61,9 +61,10 @@ set route_hold_margin 0.05
 
 # Global route
 # Metal3 keeps more of its tracks than in a partition. The top routes no signal on Metal1, so Metal3 and
-# Metal5 carry all its east-west wiring, the crossbar's source streams above all, and at 0.5 a gcell edge in
-# the crossbar slices was a track short.
-set layer_adjustments {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Metal5 carry all its east-west wiring, the crossbar's source streams above all. At 0.5, and again at 0.4 after
+# the partition shrank, a gcell edge in the crossbar slices was a track short, while the detailed router cleared its
+# first pass's 65 markers in two passes at 0.4, so 0.3 still leaves it room.
+set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Clock reports
 set clock_report_clocks {clk_core pclk}

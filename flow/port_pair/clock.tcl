@@ -1,4 +1,33 @@
 # port_pair clock trees
+
+# Clock gates beside their registers
+# The placer pulls a gate toward its enable logic, which put some transmit staging gates across the SRAM row from
+# their registers; the gated branch then started with a long wire on the gate's weak output and came 0.2 ns late.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {$loads > 0} {
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Trees
 # Each clock pin gets a tree of its own. The shorter trees are then padded at their pins to the latency of the
 # longest, because every core to link crossing needs the three trees level.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
@@ -7,7 +36,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 set clock_names {clk_core clk_bp clk_cab}
-set block [ord::get_db_block]
 foreach clock_name $clock_names {
   dict set root_loads $clock_name {}
   foreach iterm [[[$block findBTerm $clock_name] getNet] getITerms] {

@@ -15,13 +15,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set cell_area [expr {([standard_cell_area] + $scan_growth) * $routing_growth}]
 
+# The SRAMs stand back to back in one row, which keeps one halo around both.
 set srams [macro_instances]
-set keepout_area 0.0
+set row_sram_height 0.0
 foreach sram $srams {
-  set master [$sram getMaster]
-  set keepout_area [expr {$keepout_area + ([db_microns [$master getWidth]] + 2 * $macro_halo) \
-                                        * ([db_microns [$master getHeight]] + 2 * $macro_halo)}]
+  set row_sram_width [db_microns [[$sram getMaster] getWidth]]
+  set row_sram_height [expr {$row_sram_height + [db_microns [[$sram getMaster] getHeight]]}]
 }
+set keepout_area [expr {($row_sram_width + 2 * $macro_halo) * ($row_sram_height + 2 * $macro_halo)}]
 
 set row_height 3.78
 set core_width [expr {$die_width - 2 * $core_margin_x}]

@@ -7,15 +7,15 @@ set pin_vertical_layer Metal4
 set supply_pin_layer TopMetal1
 
 # Outline
-# Utilization is counted at routing, after the clock tree and repair add their cells. The height was
-# sized from the first full synthesis (STAGE_DEPTH 12): its cell area plus scan flops, grown by 15%, at
-# 52% of the core less the SRAMs and their halos, rounded up to 321 rows.
+# Utilization is counted at routing, after the clock tree and repair add their cells. The height gives
+# the routed cell area 52% of the core less the SRAM row and its halo, in 309 rows; the routed area came
+# out 12% above the synthesized one with scan flops.
 set die_width 800.0
-set die_height 1220.94
+set die_height 1175.58
 set core_margin_x 3.84
 set core_margin_y 3.78
 set target_utilization 0.52
-set routing_growth 1.15
+set routing_growth 1.12
 set macro_halo 10.0
 
 # Placement
@@ -37,6 +37,12 @@ set clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # Hold into the SRAMs needs 0.1 ns in hand after the tree.
 set setup_margin 0.1
 set hold_margin 0.1
+
+# Crossing hold
+# In the top the divided clocks reach these pins up to about 0.15 ns after clk_core at the fast corner, which the
+# partition's constraints, with the three clocks level at the pins, do not carry. Hold repair takes it on top of
+# the constraints' 0.05 ns of hold uncertainty at the core to link crossings.
+set crossing_hold_uncertainty {{clk_core clk_bp 0.2} {clk_core clk_cab 0.2}}
 set route_setup_margin 0.05
 set route_hold_margin 0.05
 
