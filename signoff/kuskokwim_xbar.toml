@@ -48,6 +48,18 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
+# The dividers and their re-phase pulse are clocked at the root of clk_core, ahead of every tree, so that the
+# divided trees start level with the clk_core tree one flop later. Their outputs are the clocks that the forwarded
+# clock ports carry, not port data.
+[[timing.offset]]
+name = ["u_clock_gen.bp_divider", "u_clock_gen.cab_divider", "u_clock_gen.released", "u_clock_gen.released_delayed"]
+reason = "clock generator flops at the clk_core root; the divided trees are built one flop later to the common insertion target"
+
+# The kit's extra DRC rules are left out at this level, as at a release of a block over 10,000 cells: they run on
+# one core each and took over half an hour on the whole die. The partition's runs keep them.
+[decks]
+extra_rules = false
+
 # Crossings
 [[crossing]]
 scheme = "other"
@@ -108,29 +120,53 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
-# Feed points on the top's TopMetal1 straps under the chip's TopMetal2 straps, taken as every 200 um, in the
-# north region and the channels between partitions. These are estimates until the grid is built
-# and its strap positions are known.
+# Feed points: the chip's TopMetal2 straps, taken as alternating VDD and VSS every 100 um from y 100 um, each
+# joined by vias to every TopMetal1 strap of its net that it crosses: the north region's straps (VDD from x 61.5 um,
+# VSS from 20.5 um, 82 um pitch, above the partitions) and the straps in the three channels between partitions.
 [power]
 sources.VDD = [
-    ["TopMetal1", 200.0, 1300.0], ["TopMetal1", 600.0, 1300.0], ["TopMetal1", 1000.0, 1300.0],
-    ["TopMetal1", 1400.0, 1300.0], ["TopMetal1", 1800.0, 1300.0], ["TopMetal1", 2200.0, 1300.0],
-    ["TopMetal1", 2600.0, 1300.0], ["TopMetal1", 3000.0, 1300.0], ["TopMetal1", 200.0, 1500.0],
-    ["TopMetal1", 600.0, 1500.0], ["TopMetal1", 1000.0, 1500.0], ["TopMetal1", 1400.0, 1500.0],
-    ["TopMetal1", 1800.0, 1500.0], ["TopMetal1", 2200.0, 1500.0], ["TopMetal1", 2600.0, 1500.0],
-    ["TopMetal1", 3000.0, 1500.0], ["TopMetal1", 815.0, 300.0], ["TopMetal1", 815.0, 700.0],
-    ["TopMetal1", 815.0, 1100.0], ["TopMetal1", 1635.0, 300.0], ["TopMetal1", 1635.0, 700.0],
-    ["TopMetal1", 1635.0, 1100.0], ["TopMetal1", 2455.0, 300.0], ["TopMetal1", 2455.0, 700.0],
-    ["TopMetal1", 2455.0, 1100.0],
+    ["TopMetal1", 61.5, 1300.0], ["TopMetal1", 143.5, 1300.0], ["TopMetal1", 225.5, 1300.0], ["TopMetal1", 307.5, 1300.0], ["TopMetal1", 389.5, 1300.0],
+    ["TopMetal1", 471.5, 1300.0], ["TopMetal1", 553.5, 1300.0], ["TopMetal1", 635.5, 1300.0], ["TopMetal1", 717.5, 1300.0], ["TopMetal1", 799.5, 1300.0],
+    ["TopMetal1", 881.5, 1300.0], ["TopMetal1", 963.5, 1300.0], ["TopMetal1", 1045.5, 1300.0], ["TopMetal1", 1127.5, 1300.0], ["TopMetal1", 1209.5, 1300.0],
+    ["TopMetal1", 1291.5, 1300.0], ["TopMetal1", 1373.5, 1300.0], ["TopMetal1", 1455.5, 1300.0], ["TopMetal1", 1537.5, 1300.0], ["TopMetal1", 1619.5, 1300.0],
+    ["TopMetal1", 1701.5, 1300.0], ["TopMetal1", 1783.5, 1300.0], ["TopMetal1", 1865.5, 1300.0], ["TopMetal1", 1947.5, 1300.0], ["TopMetal1", 2029.5, 1300.0],
+    ["TopMetal1", 2111.5, 1300.0], ["TopMetal1", 2193.5, 1300.0], ["TopMetal1", 2275.5, 1300.0], ["TopMetal1", 2357.5, 1300.0], ["TopMetal1", 2439.5, 1300.0],
+    ["TopMetal1", 2521.5, 1300.0], ["TopMetal1", 2603.5, 1300.0], ["TopMetal1", 2685.5, 1300.0], ["TopMetal1", 2767.5, 1300.0], ["TopMetal1", 2849.5, 1300.0],
+    ["TopMetal1", 2931.5, 1300.0], ["TopMetal1", 3013.5, 1300.0], ["TopMetal1", 3095.5, 1300.0], ["TopMetal1", 3177.5, 1300.0], ["TopMetal1", 3259.5, 1300.0],
+    ["TopMetal1", 61.5, 1500.0], ["TopMetal1", 143.5, 1500.0], ["TopMetal1", 225.5, 1500.0], ["TopMetal1", 307.5, 1500.0], ["TopMetal1", 389.5, 1500.0],
+    ["TopMetal1", 471.5, 1500.0], ["TopMetal1", 553.5, 1500.0], ["TopMetal1", 635.5, 1500.0], ["TopMetal1", 717.5, 1500.0], ["TopMetal1", 799.5, 1500.0],
+    ["TopMetal1", 881.5, 1500.0], ["TopMetal1", 963.5, 1500.0], ["TopMetal1", 1045.5, 1500.0], ["TopMetal1", 1127.5, 1500.0], ["TopMetal1", 1209.5, 1500.0],
+    ["TopMetal1", 1291.5, 1500.0], ["TopMetal1", 1373.5, 1500.0], ["TopMetal1", 1455.5, 1500.0], ["TopMetal1", 1537.5, 1500.0], ["TopMetal1", 1619.5, 1500.0],
+    ["TopMetal1", 1701.5, 1500.0], ["TopMetal1", 1783.5, 1500.0], ["TopMetal1", 1865.5, 1500.0], ["TopMetal1", 1947.5, 1500.0], ["TopMetal1", 2029.5, 1500.0],
+    ["TopMetal1", 2111.5, 1500.0], ["TopMetal1", 2193.5, 1500.0], ["TopMetal1", 2275.5, 1500.0], ["TopMetal1", 2357.5, 1500.0], ["TopMetal1", 2439.5, 1500.0],
+    ["TopMetal1", 2521.5, 1500.0], ["TopMetal1", 2603.5, 1500.0], ["TopMetal1", 2685.5, 1500.0], ["TopMetal1", 2767.5, 1500.0], ["TopMetal1", 2849.5, 1500.0],
+    ["TopMetal1", 2931.5, 1500.0], ["TopMetal1", 3013.5, 1500.0], ["TopMetal1", 3095.5, 1500.0], ["TopMetal1", 3177.5, 1500.0], ["TopMetal1", 3259.5, 1500.0],
+    ["TopMetal1", 825.5, 100.0], ["TopMetal1", 825.5, 300.0], ["TopMetal1", 825.5, 500.0], ["TopMetal1", 825.5, 700.0], ["TopMetal1", 825.5, 900.0],
+    ["TopMetal1", 825.5, 1100.0], ["TopMetal1", 825.5, 1300.0], ["TopMetal1", 825.5, 1500.0], ["TopMetal1", 1645.5, 100.0], ["TopMetal1", 1645.5, 300.0],
+    ["TopMetal1", 1645.5, 500.0], ["TopMetal1", 1645.5, 700.0], ["TopMetal1", 1645.5, 900.0], ["TopMetal1", 1645.5, 1100.0], ["TopMetal1", 1645.5, 1300.0],
+    ["TopMetal1", 1645.5, 1500.0], ["TopMetal1", 2465.5, 100.0], ["TopMetal1", 2465.5, 300.0], ["TopMetal1", 2465.5, 500.0], ["TopMetal1", 2465.5, 700.0],
+    ["TopMetal1", 2465.5, 900.0], ["TopMetal1", 2465.5, 1100.0], ["TopMetal1", 2465.5, 1300.0], ["TopMetal1", 2465.5, 1500.0],
 ]
 sources.VSS = [
-    ["TopMetal1", 400.0, 1300.0], ["TopMetal1", 800.0, 1300.0], ["TopMetal1", 1200.0, 1300.0],
-    ["TopMetal1", 1600.0, 1300.0], ["TopMetal1", 2000.0, 1300.0], ["TopMetal1", 2400.0, 1300.0],
-    ["TopMetal1", 2800.0, 1300.0], ["TopMetal1", 3200.0, 1300.0], ["TopMetal1", 400.0, 1500.0],
-    ["TopMetal1", 800.0, 1500.0], ["TopMetal1", 1200.0, 1500.0], ["TopMetal1", 1600.0, 1500.0],
-    ["TopMetal1", 2000.0, 1500.0], ["TopMetal1", 2400.0, 1500.0], ["TopMetal1", 2800.0, 1500.0],
-    ["TopMetal1", 3200.0, 1500.0], ["TopMetal1", 825.0, 300.0], ["TopMetal1", 825.0, 700.0],
-    ["TopMetal1", 825.0, 1100.0], ["TopMetal1", 1645.0, 300.0], ["TopMetal1", 1645.0, 700.0],
-    ["TopMetal1", 1645.0, 1100.0], ["TopMetal1", 2465.0, 300.0], ["TopMetal1", 2465.0, 700.0],
-    ["TopMetal1", 2465.0, 1100.0],
+    ["TopMetal1", 20.5, 1400.0], ["TopMetal1", 102.5, 1400.0], ["TopMetal1", 184.5, 1400.0], ["TopMetal1", 266.5, 1400.0], ["TopMetal1", 348.5, 1400.0],
+    ["TopMetal1", 430.5, 1400.0], ["TopMetal1", 512.5, 1400.0], ["TopMetal1", 594.5, 1400.0], ["TopMetal1", 676.5, 1400.0], ["TopMetal1", 758.5, 1400.0],
+    ["TopMetal1", 840.5, 1400.0], ["TopMetal1", 922.5, 1400.0], ["TopMetal1", 1004.5, 1400.0], ["TopMetal1", 1086.5, 1400.0], ["TopMetal1", 1168.5, 1400.0],
+    ["TopMetal1", 1250.5, 1400.0], ["TopMetal1", 1332.5, 1400.0], ["TopMetal1", 1414.5, 1400.0], ["TopMetal1", 1496.5, 1400.0], ["TopMetal1", 1578.5, 1400.0],
+    ["TopMetal1", 1660.5, 1400.0], ["TopMetal1", 1742.5, 1400.0], ["TopMetal1", 1824.5, 1400.0], ["TopMetal1", 1906.5, 1400.0], ["TopMetal1", 1988.5, 1400.0],
+    ["TopMetal1", 2070.5, 1400.0], ["TopMetal1", 2152.5, 1400.0], ["TopMetal1", 2234.5, 1400.0], ["TopMetal1", 2316.5, 1400.0], ["TopMetal1", 2398.5, 1400.0],
+    ["TopMetal1", 2480.5, 1400.0], ["TopMetal1", 2562.5, 1400.0], ["TopMetal1", 2644.5, 1400.0], ["TopMetal1", 2726.5, 1400.0], ["TopMetal1", 2808.5, 1400.0],
+    ["TopMetal1", 2890.5, 1400.0], ["TopMetal1", 2972.5, 1400.0], ["TopMetal1", 3054.5, 1400.0], ["TopMetal1", 3136.5, 1400.0], ["TopMetal1", 3218.5, 1400.0],
+    ["TopMetal1", 20.5, 1600.0], ["TopMetal1", 102.5, 1600.0], ["TopMetal1", 184.5, 1600.0], ["TopMetal1", 266.5, 1600.0], ["TopMetal1", 348.5, 1600.0],
+    ["TopMetal1", 430.5, 1600.0], ["TopMetal1", 512.5, 1600.0], ["TopMetal1", 594.5, 1600.0], ["TopMetal1", 676.5, 1600.0], ["TopMetal1", 758.5, 1600.0],
+    ["TopMetal1", 840.5, 1600.0], ["TopMetal1", 922.5, 1600.0], ["TopMetal1", 1004.5, 1600.0], ["TopMetal1", 1086.5, 1600.0], ["TopMetal1", 1168.5, 1600.0],
+    ["TopMetal1", 1250.5, 1600.0], ["TopMetal1", 1332.5, 1600.0], ["TopMetal1", 1414.5, 1600.0], ["TopMetal1", 1496.5, 1600.0], ["TopMetal1", 1578.5, 1600.0],
+    ["TopMetal1", 1660.5, 1600.0], ["TopMetal1", 1742.5, 1600.0], ["TopMetal1", 1824.5, 1600.0], ["TopMetal1", 1906.5, 1600.0], ["TopMetal1", 1988.5, 1600.0],
+    ["TopMetal1", 2070.5, 1600.0], ["TopMetal1", 2152.5, 1600.0], ["TopMetal1", 2234.5, 1600.0], ["TopMetal1", 2316.5, 1600.0], ["TopMetal1", 2398.5, 1600.0],
+    ["TopMetal1", 2480.5, 1600.0], ["TopMetal1", 2562.5, 1600.0], ["TopMetal1", 2644.5, 1600.0], ["TopMetal1", 2726.5, 1600.0], ["TopMetal1", 2808.5, 1600.0],
+    ["TopMetal1", 2890.5, 1600.0], ["TopMetal1", 2972.5, 1600.0], ["TopMetal1", 3054.5, 1600.0], ["TopMetal1", 3136.5, 1600.0], ["TopMetal1", 3218.5, 1600.0],
+    ["TopMetal1", 814.5, 200.0], ["TopMetal1", 814.5, 400.0], ["TopMetal1", 814.5, 600.0], ["TopMetal1", 814.5, 800.0], ["TopMetal1", 814.5, 1000.0],
+    ["TopMetal1", 814.5, 1200.0], ["TopMetal1", 814.5, 1400.0], ["TopMetal1", 814.5, 1600.0], ["TopMetal1", 1634.5, 200.0], ["TopMetal1", 1634.5, 400.0],
+    ["TopMetal1", 1634.5, 600.0], ["TopMetal1", 1634.5, 800.0], ["TopMetal1", 1634.5, 1000.0], ["TopMetal1", 1634.5, 1200.0], ["TopMetal1", 1634.5, 1400.0],
+    ["TopMetal1", 1634.5, 1600.0], ["TopMetal1", 2454.5, 200.0], ["TopMetal1", 2454.5, 400.0], ["TopMetal1", 2454.5, 600.0], ["TopMetal1", 2454.5, 800.0],
+    ["TopMetal1", 2454.5, 1000.0], ["TopMetal1", 2454.5, 1200.0], ["TopMetal1", 2454.5, 1400.0], ["TopMetal1", 2454.5, 1600.0],
 ]

@@ -92,9 +92,9 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
-# Feed points: the chip's TopMetal2 straps, taken as alternating VDD and VSS every 100 um from y 100 um, each
-# joined by vias to every TopMetal1 strap of its net that it crosses (VDD straps from x 51.5 um, VSS from 10.5 um,
-# both at an 82 um pitch).
+# Feed points: the chip's TopMetal2 straps, taken as alternating VDD and VSS every 100 um from y 100 um up to the
+# partition's top edge, each joined by vias to every TopMetal1 strap of its net that it crosses (VDD straps from
+# x 51.5 um, VSS from 10.5 um, both at an 82 um pitch).
 [power]
 sources.VDD = [
     ["TopMetal1", 51.5, 100.0], ["TopMetal1", 133.5, 100.0], ["TopMetal1", 215.5, 100.0], ["TopMetal1", 297.5, 100.0], ["TopMetal1", 379.5, 100.0],
@@ -121,6 +121,4 @@ sources.VSS = [
     ["TopMetal1", 420.5, 800.0], ["TopMetal1", 502.5, 800.0], ["TopMetal1", 584.5, 800.0], ["TopMetal1", 666.5, 800.0], ["TopMetal1", 748.5, 800.0],
     ["TopMetal1", 10.5, 1000.0], ["TopMetal1", 92.5, 1000.0], ["TopMetal1", 174.5, 1000.0], ["TopMetal1", 256.5, 1000.0], ["TopMetal1", 338.5, 1000.0],
     ["TopMetal1", 420.5, 1000.0], ["TopMetal1", 502.5, 1000.0], ["TopMetal1", 584.5, 1000.0], ["TopMetal1", 666.5, 1000.0], ["TopMetal1", 748.5, 1000.0],
-    ["TopMetal1", 10.5, 1200.0], ["TopMetal1", 92.5, 1200.0], ["TopMetal1", 174.5, 1200.0], ["TopMetal1", 256.5, 1200.0], ["TopMetal1", 338.5, 1200.0],
-    ["TopMetal1", 420.5, 1200.0], ["TopMetal1", 502.5, 1200.0], ["TopMetal1", 584.5, 1200.0], ["TopMetal1", 666.5, 1200.0], ["TopMetal1", 748.5, 1200.0],
 ]
