@@ -79,17 +79,22 @@ First review
      - About 243 signals had to pass the cable SRAM against about 250 channel tracks.
      - high
      - both SRAMs in one back-to-back row near the middle; about 180 signals cross
-     - global route of ``port_pair`` with its congestion map; the floorplan check in CI
+     - global route of ``port_pair`` with no overflow; congestion map doc/pictures/port_pair_congestion.png shows the
+       side channels at 95 to 100% of adjusted capacity (runs/05); the floorplan check in CI. 215 to 247 nets cross
+       the row, more than the plan's 180
    * - R11
      - The skew plan left out OCV, which adds about 0.37 ns at crossing pairs.
      - high
      - insertion target 3.5 ns, nominal skew 0.2 ns at crossing pairs, shared trunks
-     - the project's skew script after the first clock tree
+     - ``make check-clocks`` on the routed levels (runs/05): 0.54 to 0.59 ns with OCV at crossing pairs in the four
+       partitions, within 0.6 ns; the first tree gave 0.63 ns until the partition's clock gates were placed beside
+       their registers
    * - R12
      - The crossbar and request budgets added to 6.5 ns and left nothing for uncertainty, setup and skew.
      - medium
      - 1.1 ns of overheads come off first; 5.9 ns is shared
-     - partition port budgets (doc/timing.rst); flat timing across the hierarchy
+     - partition port budgets (doc/timing.rst); ``make check-flat-timing`` (runs/05): crossbar +0.92 ns, request to
+       grant +1.04 ns, ready +0.94 ns of setup slack at the slow corner, flat with every partition's parasitics
 
 Second review
 -------------

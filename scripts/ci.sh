@@ -31,7 +31,7 @@ step partition-sources signoff run -j "$threads" --out build/ci/signoff_partitio
 step flow-partition make THREADS="$threads" ci-flow
 step floorplan-check-negative make THREADS="$threads" check-floorplan-negative
 step early-partition signoff run -j "$threads" --out build/ci/early_partition --early build/port_pair/place.def signoff/port_pair.toml
-step flow-top make THREADS="$threads" place-kuskokwim_xbar equivalence-kuskokwim_xbar
+step flow-top make THREADS="$threads" views place-kuskokwim_xbar equivalence-kuskokwim_xbar
 step early-top signoff run -j "$threads" --out build/ci/early_top --early build/kuskokwim_xbar/place.def signoff/kuskokwim_xbar.toml
 
 echo "ci: $passed passed, $failed failed"
