@@ -363,8 +363,11 @@ Floorplan
 ---------
 
 Partition utilization is standard-cell area (fill and decap excluded) over the core area less the SRAMs and their
-10 um halos. The plan's first estimate is 380,000 um2 of cells at routing per partition, which at 52% needs a core of
-about 960,000 um2, or 800 x 1,200 um.
+10 um halos. The plan's first estimate was 380,000 um2 of cells at routing per partition, which at 52% needs a core
+of about 960,000 um2, or 800 x 1,200 um. The first routed partition had 371,000 um2 of cells, 12% more than its
+synthesized cells with scan flops, and reached only 49.6% in the first outline, which had counted a halo around each
+SRAM instead of one around the row. The partition is therefore 800 x 1,175.58 um (309 rows), sized from the synthesized
+area grown by 12% at 52% of the core less the SRAM row and its halo.
 
 The SRAM is 702.83 x 136.97 um with every pin on one long edge, and it blocks Metal1 to Metal4. Metal5 is horizontal, so
 the only vertical routes past an SRAM are its side channels, about 48 um on each side at a width of 800 um. The two
@@ -382,7 +385,7 @@ apart, with 10 um at the east and west edges, so no top channel is wider than 30
 
     4 x 800 + 3 x 20 + 2 x 10 = 3,280 um
 
-The 20 um south strip holds the top's port buffers and the forwarded clock drivers. The north region, about 420 um high,
+The 20 um south strip holds the top's port buffers and the forwarded clock drivers. The north region, 444 um high,
 holds the crossbar slices and allocators above their destination partitions, the eight 35-bit source trunks running
 east to west on Metal3 and Metal5, the APB block and counters at the centre, and ``clock_gen`` at the ``clk_core`` pin.
 The APB, scan and clock pins are on the north edge. PHY pins are on the south side of each partition, and its crossbar
@@ -422,3 +425,10 @@ other run prints these two figures. Other runs cover STOP/GO marks, timeout and 
 reset alone in mid-traffic with a stopped partner and an access in the first cycle after it ends, and the APB
 registers. Two small Murphi models check the link protocol and the path pipeline (doc/models.rst). The partition is
 tested where it stands, as ``dut.u_pair0`` of the top's bench.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit cd6e610, the last change to rtl/, made after the link model's finding on stored FRES
+words. Both levels were routed and run through the whole sign-off from it. From here on, an RTL change needs a reason from a report, a
+review or a failing test, and the run record that follows it names that reason.

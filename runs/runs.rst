@@ -57,3 +57,23 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 371,252
+   * - 04-top-first-signoff
+     - d957c2b
+     - ``kuskokwim_xbar``
+     - routed, whole sign-off stopped in DRC; ``clocks`` failed
+     - +0.476
+     - 0.000
+     - +0.099
+     - 0
+     - 0
+     - 232,350
+   * - 05-second-pass
+     - 1941108
+     - ``port_pair``
+     - routed, whole sign-off PASS
+     - +0.185
+     - 0.000
+     - +0.081
+     - 0
+     - 0
+     - 371,709
