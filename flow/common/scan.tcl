@@ -169,6 +169,26 @@ proc stitch_scan_chains {scan_in_ports scan_out_ports report} {
       set links [linsert [lreplace $links $tail $tail] end $moved]
     }
 
+    # Segment ends
+    # The same holds where the chain leaves one tree for the next, since the lockup latch there would read a
+    # synchronizer's first stage. An unsafe last flop of a segment changes places with the nearest safe one.
+    for {set index 0} {$index < $tail} {incr index} {
+      set tree [lindex $links $index 1]
+      if {[lindex $links [expr {$index + 1}] 1] eq $tree || [is_safe_chain_tail {*}[lindex $links $index]]} {
+        continue
+      }
+      set safe [expr {$index - 1}]
+      while {$safe >= 0 && [lindex $links $safe 1] eq $tree && ![is_safe_chain_tail {*}[lindex $links $safe]]} {
+        incr safe -1
+      }
+      if {$safe < 0 || [lindex $links $safe 1] ne $tree} {
+        error "chain $chain: no flop may end its segment on $tree"
+      }
+      set swap [lindex $links $safe]
+      lset links $safe [lindex $links $index]
+      lset links $index $swap
+    }
+
     set source [port_net [lindex $scan_in_ports $chain]]
     set source_tree ""
     set lockups 0
