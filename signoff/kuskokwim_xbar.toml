@@ -52,7 +52,7 @@ output_ns = [0.0, 20.0]
 # divided trees start level with the clk_core tree one flop later. Their outputs are the clocks that the forwarded
 # clock ports carry, not port data.
 [[timing.offset]]
-name = ["u_clock_gen.bp_divider", "u_clock_gen.cab_divider", "u_clock_gen.released", "u_clock_gen.released_delayed"]
+name = ["u_clock_gen.bp_divider*", "u_clock_gen.cab_divider*", "u_clock_gen.released*"]
 reason = "clock generator flops at the clk_core root; the divided trees are built one flop later to the common insertion target"
 
 # The kit's extra DRC rules are left out at this level, as at a release of a block over 10,000 cells: they run on
