@@ -77,3 +77,23 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 371,709
+   * - 06-both-levels-signed-off
+     - 593b160
+     - ``port_pair``
+     - routed, whole sign-off PASS
+     - +0.107
+     - 0.000
+     - +0.106
+     - 0
+     - 0
+     - 371,609
+   * - 06-both-levels-signed-off
+     - 593b160
+     - ``kuskokwim_xbar``
+     - routed, whole sign-off PASS
+     - +0.346
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 242,478
