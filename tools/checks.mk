@@ -13,3 +13,18 @@ define reset_x_check
 endef
 
 RESET_X_SEED ?= 1
+
+# Directed simulation of the counter bank alone, from sources $(1), kit models $(2) and testbench $(3) in
+# folder $(4). It is one shell command, so that a negative test can run it and read its status. As above,
+# only exit code 0 together with the bench's PASS line passes.
+define counter_wrap_check
+mkdir -p $(4); \
+{ echo "+define+FUNCTIONAL"; for file in $(1) $(2) $(3); do echo $$file; done; } > $(4)/files.f; \
+$(POPPY) sim -f $(4)/files.f --top counter_bank_wrap_tb --seed $(COUNTER_WRAP_SEED) --threads 2 --build-threads 2 \
+  > $(4)/run.log 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL) counter wrap|^ERROR' $(4)/run.log | head -12; \
+if [ $$status -ne 0 ] || ! grep -q '^PASS counter wrap' $(4)/run.log; then \
+  echo "FAIL counter wrap: simulator exit code $$status, see $(4)/run.log"; exit 1; fi
+endef
+
+COUNTER_WRAP_SEED ?= 1
