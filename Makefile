@@ -244,14 +244,20 @@ include models/model.mk
 
 # Checks that sign-off does not make
 include mk/checks.mk
+include mk/unit.mk
 
 # Sign-off of every level from the sources: the layout to GDS, the sign-off command on the partition and then the
 # top, and the project's own checks. Its failures are the next work.
-.PHONY: signoff
+.PHONY: signoff release
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run -j $(THREADS) signoff/port_pair.toml
-	signoff run -j $(THREADS) signoff/kuskokwim_xbar.toml
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/port_pair.toml
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml
 	$(MAKE) -k checks
+
+# The same steps with the release bars, under which an open item fails
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
 # Small pictures for the documents, committed: the routed partition and its global-route congestion
 .PHONY: doc-pictures

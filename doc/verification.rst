@@ -68,7 +68,12 @@ three survivors cannot be caught by any check at the pins that the documents sup
 Limits of the bench
 -------------------
 
-The 32-bit counter wrap is not tested, and STATUS bit 1 is checked only to clear. A partner reset again and again
+The 32-bit counter wrap is tested outside the bench by a directed simulation of the counter bank alone
+(``make check-counter-wrap``), which forces each of the 48 counters to two below its top, drives four event pulses into
+the bank and checks the snapshot read after each, so every 32-bit counter is seen to wrap from 0xFFFFFFFF to 0 and every
+16-bit counter to stay at 0xFFFF. Because the start value is forced into the flops and the reads use the bank's own
+snapshot handshake, it does not show a counter counting up to its top, nor a wrapped value read through APB. STATUS
+bit 1 is checked only to clear. A partner reset again and again
 while stopped, which the link model found able to overflow the buffer before the FRES rule was changed, has no bench
 case. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
 cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed.

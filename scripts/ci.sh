@@ -28,6 +28,7 @@ step() {
 step lock signoff lock
 step top-sources signoff run -j "$threads" --out build/ci/signoff_top --only lock,design,bench,coverage,mutants signoff/kuskokwim_xbar.toml
 step partition-sources signoff run -j "$threads" --out build/ci/signoff_partition --only lock,design,bench signoff/port_pair.toml
+step counter-wrap make check-counter-wrap check-counter-wrap-negative
 step flow-partition make THREADS="$threads" ci-flow
 step floorplan-check-negative make THREADS="$threads" check-floorplan-negative
 step early-partition signoff run -j "$threads" --out build/ci/early_partition --early build/port_pair/place.def signoff/port_pair.toml
