@@ -1,0 +1,34 @@
+
+.PHONY: pin-order pin-order-negative
+
+PIN_ORDER ?= doc/generated/pin_order.rst
+PIN_ORDER_NEGATIVE ?= $(BUILD)/checks/negative/pin_order
+
+# The top first, so that the document opens with the block's own pins
+PIN_ORDER_DEFS = $(BUILD)/kuskokwim_xbar/final.def $(BUILD)/port_pair/final.def
+
+# The DEFs are read as they stand and are not prerequisites, so that this target never starts a layout run. The
+# script fails on a missing DEF.
+pin-order:
+	@revision=$$(git describe --always --dirty) && test -n "$$revision" \
+	  || { echo "FAIL pin order: no revision"; exit 1; }; \
+	python3 scripts/pin_order.py --revision "$$revision" --out $(PIN_ORDER) $(PIN_ORDER_DEFS)
+
+# Negative tests: a partition DEF with one pin unplaced, one pin line cut short and one pin in no group
+pin-order-negative:
+	@mkdir -p $(PIN_ORDER_NEGATIVE)
+	@bad=0; \
+	for item in "unplaced:has no placement" "garbled:cannot parse" "stray:fits no interface group"; do \
+	  case=$${item%%:*}; reason=$${item#*:}; \
+	  python3 tests/cases/break_pin_def.py $$case $(BUILD)/port_pair/final.def $(PIN_ORDER_NEGATIVE)/$$case.def \
+	    > /dev/null || { echo "NEGATIVE pin order $$case: no broken DEF"; bad=$$((bad + 1)); continue; }; \
+	  python3 scripts/pin_order.py --revision negative --out $(PIN_ORDER_NEGATIVE)/$$case.rst \
+	    $(BUILD)/kuskokwim_xbar/final.def $(PIN_ORDER_NEGATIVE)/$$case.def > $(PIN_ORDER_NEGATIVE)/$$case.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "NEGATIVE pin order $$case: the script passed a broken DEF"; bad=$$((bad + 1)); \
+	  elif ! grep -q "^FAIL pin order: .*$$reason" $(PIN_ORDER_NEGATIVE)/$$case.log; then \
+	    echo "NEGATIVE pin order $$case: failed, but not with: $$reason"; bad=$$((bad + 1)); \
+	  else echo "negative pin order $$case: failed as it must: $$(cut -c1-200 $(PIN_ORDER_NEGATIVE)/$$case.log)"; fi; \
+	done; \
+	if [ $$bad -ne 0 ]; then echo "FAIL pin order negative tests: $$bad cases did not fail as they must"; exit 1; fi; \
+	echo "PASS pin order negative tests: every broken DEF failed"
