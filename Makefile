@@ -244,7 +244,11 @@ include models/model.mk
 
 # Checks that sign-off does not make
 include mk/checks.mk
+include mk/antenna.mk
 include mk/unit.mk
+
+# Documents generated from the routed layouts
+include mk/docs.mk
 
 # Sign-off of every level from the sources: the layout to GDS, the sign-off command on the partition and then the
 # top, and the project's own checks. Its failures are the next work.
@@ -259,9 +263,11 @@ signoff: final
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 
-# Small pictures for the documents, committed: the routed partition and its global-route congestion
+# Small pictures for the documents, committed: the routed partition, the whole routed block with its partitions,
+# and the global-route congestion of both levels
 .PHONY: doc-pictures
-doc-pictures: $(BUILD)/port_pair/final.def $(BUILD)/port_pair/grt.def
+doc-pictures: $(BUILD)/port_pair/final.def $(BUILD)/port_pair/grt.def $(BUILD)/kuskokwim_xbar/grt.def \
+	$(BUILD)/kuskokwim_xbar/final.gds
 	@export PICTURE_DEF=$(BUILD)/port_pair/final.def PICTURE_OUT=doc/pictures/port_pair_routed.png PICTURE_WIDTH=320 \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(port_pair_LEFS)" QT_QPA_PLATFORM=offscreen; \
 	openroad -gui -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/port_pair/logs/doc_picture.log 2>&1 \
@@ -271,3 +277,9 @@ doc-pictures: $(BUILD)/port_pair/final.def $(BUILD)/port_pair/grt.def
 	openroad -gui -exit -no_splash scripts/congestion_picture.tcl > $(BUILD)/port_pair/logs/doc_congestion.log 2>&1 \
 	  || { tail -20 $(BUILD)/port_pair/logs/doc_congestion.log; exit 1; }
 	@rm -f doc/pictures/port_pair_congestion.csv
+	@$(call layout_env,kuskokwim_xbar) export PICTURE_DEF=$(BUILD)/kuskokwim_xbar/grt.def \
+	PICTURE_OUT=doc/pictures/kuskokwim_xbar_congestion.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen; \
+	openroad -gui -exit -no_splash scripts/congestion_picture.tcl > $(BUILD)/kuskokwim_xbar/logs/doc_congestion.log 2>&1 \
+	  || { tail -20 $(BUILD)/kuskokwim_xbar/logs/doc_congestion.log; exit 1; }
+	@rm -f doc/pictures/kuskokwim_xbar_congestion.csv
+	@python3 scripts/gds_picture.py $(BUILD)/kuskokwim_xbar/final.gds kuskokwim_xbar doc/pictures/kuskokwim_xbar_routed.png 640
