@@ -92,33 +92,34 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
-# Feed points: the chip's TopMetal2 straps, taken as alternating VDD and VSS every 100 um from y 100 um up to the
-# partition's top edge, each joined by vias to every TopMetal1 strap of its net that it crosses (VDD straps from
-# x 51.5 um, VSS from 10.5 um, both at an 82 um pitch).
+# Feed points: the chip's TopMetal2 straps as the top's sign-off takes them, alternating VDD and VSS every 100 um from
+# y 100 um of the top, which is y 80 um here because the partition sits 20 um above the top's south edge. Each is
+# joined by vias to every TopMetal1 strap of its net that it crosses (VDD straps from x 51.5 um, VSS from 10.5 um, both
+# at an 82 um pitch).
 [power]
 sources.VDD = [
-    ["TopMetal1", 51.5, 100.0], ["TopMetal1", 133.5, 100.0], ["TopMetal1", 215.5, 100.0], ["TopMetal1", 297.5, 100.0], ["TopMetal1", 379.5, 100.0],
-    ["TopMetal1", 461.5, 100.0], ["TopMetal1", 543.5, 100.0], ["TopMetal1", 625.5, 100.0], ["TopMetal1", 707.5, 100.0], ["TopMetal1", 789.5, 100.0],
-    ["TopMetal1", 51.5, 300.0], ["TopMetal1", 133.5, 300.0], ["TopMetal1", 215.5, 300.0], ["TopMetal1", 297.5, 300.0], ["TopMetal1", 379.5, 300.0],
-    ["TopMetal1", 461.5, 300.0], ["TopMetal1", 543.5, 300.0], ["TopMetal1", 625.5, 300.0], ["TopMetal1", 707.5, 300.0], ["TopMetal1", 789.5, 300.0],
-    ["TopMetal1", 51.5, 500.0], ["TopMetal1", 133.5, 500.0], ["TopMetal1", 215.5, 500.0], ["TopMetal1", 297.5, 500.0], ["TopMetal1", 379.5, 500.0],
-    ["TopMetal1", 461.5, 500.0], ["TopMetal1", 543.5, 500.0], ["TopMetal1", 625.5, 500.0], ["TopMetal1", 707.5, 500.0], ["TopMetal1", 789.5, 500.0],
-    ["TopMetal1", 51.5, 700.0], ["TopMetal1", 133.5, 700.0], ["TopMetal1", 215.5, 700.0], ["TopMetal1", 297.5, 700.0], ["TopMetal1", 379.5, 700.0],
-    ["TopMetal1", 461.5, 700.0], ["TopMetal1", 543.5, 700.0], ["TopMetal1", 625.5, 700.0], ["TopMetal1", 707.5, 700.0], ["TopMetal1", 789.5, 700.0],
-    ["TopMetal1", 51.5, 900.0], ["TopMetal1", 133.5, 900.0], ["TopMetal1", 215.5, 900.0], ["TopMetal1", 297.5, 900.0], ["TopMetal1", 379.5, 900.0],
-    ["TopMetal1", 461.5, 900.0], ["TopMetal1", 543.5, 900.0], ["TopMetal1", 625.5, 900.0], ["TopMetal1", 707.5, 900.0], ["TopMetal1", 789.5, 900.0],
-    ["TopMetal1", 51.5, 1100.0], ["TopMetal1", 133.5, 1100.0], ["TopMetal1", 215.5, 1100.0], ["TopMetal1", 297.5, 1100.0], ["TopMetal1", 379.5, 1100.0],
-    ["TopMetal1", 461.5, 1100.0], ["TopMetal1", 543.5, 1100.0], ["TopMetal1", 625.5, 1100.0], ["TopMetal1", 707.5, 1100.0], ["TopMetal1", 789.5, 1100.0],
+    ["TopMetal1", 51.5, 80.0], ["TopMetal1", 133.5, 80.0], ["TopMetal1", 215.5, 80.0], ["TopMetal1", 297.5, 80.0], ["TopMetal1", 379.5, 80.0],
+    ["TopMetal1", 461.5, 80.0], ["TopMetal1", 543.5, 80.0], ["TopMetal1", 625.5, 80.0], ["TopMetal1", 707.5, 80.0], ["TopMetal1", 789.5, 80.0],
+    ["TopMetal1", 51.5, 280.0], ["TopMetal1", 133.5, 280.0], ["TopMetal1", 215.5, 280.0], ["TopMetal1", 297.5, 280.0], ["TopMetal1", 379.5, 280.0],
+    ["TopMetal1", 461.5, 280.0], ["TopMetal1", 543.5, 280.0], ["TopMetal1", 625.5, 280.0], ["TopMetal1", 707.5, 280.0], ["TopMetal1", 789.5, 280.0],
+    ["TopMetal1", 51.5, 480.0], ["TopMetal1", 133.5, 480.0], ["TopMetal1", 215.5, 480.0], ["TopMetal1", 297.5, 480.0], ["TopMetal1", 379.5, 480.0],
+    ["TopMetal1", 461.5, 480.0], ["TopMetal1", 543.5, 480.0], ["TopMetal1", 625.5, 480.0], ["TopMetal1", 707.5, 480.0], ["TopMetal1", 789.5, 480.0],
+    ["TopMetal1", 51.5, 680.0], ["TopMetal1", 133.5, 680.0], ["TopMetal1", 215.5, 680.0], ["TopMetal1", 297.5, 680.0], ["TopMetal1", 379.5, 680.0],
+    ["TopMetal1", 461.5, 680.0], ["TopMetal1", 543.5, 680.0], ["TopMetal1", 625.5, 680.0], ["TopMetal1", 707.5, 680.0], ["TopMetal1", 789.5, 680.0],
+    ["TopMetal1", 51.5, 880.0], ["TopMetal1", 133.5, 880.0], ["TopMetal1", 215.5, 880.0], ["TopMetal1", 297.5, 880.0], ["TopMetal1", 379.5, 880.0],
+    ["TopMetal1", 461.5, 880.0], ["TopMetal1", 543.5, 880.0], ["TopMetal1", 625.5, 880.0], ["TopMetal1", 707.5, 880.0], ["TopMetal1", 789.5, 880.0],
+    ["TopMetal1", 51.5, 1080.0], ["TopMetal1", 133.5, 1080.0], ["TopMetal1", 215.5, 1080.0], ["TopMetal1", 297.5, 1080.0], ["TopMetal1", 379.5, 1080.0],
+    ["TopMetal1", 461.5, 1080.0], ["TopMetal1", 543.5, 1080.0], ["TopMetal1", 625.5, 1080.0], ["TopMetal1", 707.5, 1080.0], ["TopMetal1", 789.5, 1080.0],
 ]
 sources.VSS = [
-    ["TopMetal1", 10.5, 200.0], ["TopMetal1", 92.5, 200.0], ["TopMetal1", 174.5, 200.0], ["TopMetal1", 256.5, 200.0], ["TopMetal1", 338.5, 200.0],
-    ["TopMetal1", 420.5, 200.0], ["TopMetal1", 502.5, 200.0], ["TopMetal1", 584.5, 200.0], ["TopMetal1", 666.5, 200.0], ["TopMetal1", 748.5, 200.0],
-    ["TopMetal1", 10.5, 400.0], ["TopMetal1", 92.5, 400.0], ["TopMetal1", 174.5, 400.0], ["TopMetal1", 256.5, 400.0], ["TopMetal1", 338.5, 400.0],
-    ["TopMetal1", 420.5, 400.0], ["TopMetal1", 502.5, 400.0], ["TopMetal1", 584.5, 400.0], ["TopMetal1", 666.5, 400.0], ["TopMetal1", 748.5, 400.0],
-    ["TopMetal1", 10.5, 600.0], ["TopMetal1", 92.5, 600.0], ["TopMetal1", 174.5, 600.0], ["TopMetal1", 256.5, 600.0], ["TopMetal1", 338.5, 600.0],
-    ["TopMetal1", 420.5, 600.0], ["TopMetal1", 502.5, 600.0], ["TopMetal1", 584.5, 600.0], ["TopMetal1", 666.5, 600.0], ["TopMetal1", 748.5, 600.0],
-    ["TopMetal1", 10.5, 800.0], ["TopMetal1", 92.5, 800.0], ["TopMetal1", 174.5, 800.0], ["TopMetal1", 256.5, 800.0], ["TopMetal1", 338.5, 800.0],
-    ["TopMetal1", 420.5, 800.0], ["TopMetal1", 502.5, 800.0], ["TopMetal1", 584.5, 800.0], ["TopMetal1", 666.5, 800.0], ["TopMetal1", 748.5, 800.0],
-    ["TopMetal1", 10.5, 1000.0], ["TopMetal1", 92.5, 1000.0], ["TopMetal1", 174.5, 1000.0], ["TopMetal1", 256.5, 1000.0], ["TopMetal1", 338.5, 1000.0],
-    ["TopMetal1", 420.5, 1000.0], ["TopMetal1", 502.5, 1000.0], ["TopMetal1", 584.5, 1000.0], ["TopMetal1", 666.5, 1000.0], ["TopMetal1", 748.5, 1000.0],
+    ["TopMetal1", 10.5, 180.0], ["TopMetal1", 92.5, 180.0], ["TopMetal1", 174.5, 180.0], ["TopMetal1", 256.5, 180.0], ["TopMetal1", 338.5, 180.0],
+    ["TopMetal1", 420.5, 180.0], ["TopMetal1", 502.5, 180.0], ["TopMetal1", 584.5, 180.0], ["TopMetal1", 666.5, 180.0], ["TopMetal1", 748.5, 180.0],
+    ["TopMetal1", 10.5, 380.0], ["TopMetal1", 92.5, 380.0], ["TopMetal1", 174.5, 380.0], ["TopMetal1", 256.5, 380.0], ["TopMetal1", 338.5, 380.0],
+    ["TopMetal1", 420.5, 380.0], ["TopMetal1", 502.5, 380.0], ["TopMetal1", 584.5, 380.0], ["TopMetal1", 666.5, 380.0], ["TopMetal1", 748.5, 380.0],
+    ["TopMetal1", 10.5, 580.0], ["TopMetal1", 92.5, 580.0], ["TopMetal1", 174.5, 580.0], ["TopMetal1", 256.5, 580.0], ["TopMetal1", 338.5, 580.0],
+    ["TopMetal1", 420.5, 580.0], ["TopMetal1", 502.5, 580.0], ["TopMetal1", 584.5, 580.0], ["TopMetal1", 666.5, 580.0], ["TopMetal1", 748.5, 580.0],
+    ["TopMetal1", 10.5, 780.0], ["TopMetal1", 92.5, 780.0], ["TopMetal1", 174.5, 780.0], ["TopMetal1", 256.5, 780.0], ["TopMetal1", 338.5, 780.0],
+    ["TopMetal1", 420.5, 780.0], ["TopMetal1", 502.5, 780.0], ["TopMetal1", 584.5, 780.0], ["TopMetal1", 666.5, 780.0], ["TopMetal1", 748.5, 780.0],
+    ["TopMetal1", 10.5, 980.0], ["TopMetal1", 92.5, 980.0], ["TopMetal1", 174.5, 980.0], ["TopMetal1", 256.5, 980.0], ["TopMetal1", 338.5, 980.0],
+    ["TopMetal1", 420.5, 980.0], ["TopMetal1", 502.5, 980.0], ["TopMetal1", 584.5, 980.0], ["TopMetal1", 666.5, 980.0], ["TopMetal1", 748.5, 980.0],
 ]

@@ -29,7 +29,7 @@ set north_top [expr {$die_height - $core_margin_y}]
 puts [format "North region: %.1f um high" [expr {$north_top - $north_bottom}]]
 
 # Pins
-# The clock pin sits at the middle of the north edge, at equal distance from the four partitions.
+# The clock pin goes into a 40 um slot at the middle of the north edge, nearly equal in distance from the four partitions.
 # The PHY pins of each port lie below the span of the same port's pins on its partition.
 set middle [expr {$die_width / 2}]
 place_pin_group top [expr {$middle - 600}] [expr {$middle - 40}] {paddr* psel penable pwrite pwdata* pstrb* pprot* prdata* pready pslverr pclk presetn}
