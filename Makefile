@@ -247,8 +247,9 @@ include mk/checks.mk
 include mk/antenna.mk
 include mk/unit.mk
 
-# Documents generated from the routed layouts
+# Documents generated from the routed layouts, and the hand-off views
 include mk/docs.mk
+include mk/handoff.mk
 
 # Sign-off of every level from the sources: the layout to GDS, the sign-off command on the partition and then the
 # top, and the project's own checks. Its failures are the next work.

@@ -1,0 +1,121 @@
+# Hand-off views of the top at the slow corner against one mode's constraints
+# Run in sta with the HANDOFF_* variables of mk/handoff.mk in the environment. Every finding is printed as a
+# warning, and the make target fails on any.
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set mode [setting HANDOFF_MODE]
+set top [setting HANDOFF_TOP]
+set partition [setting HANDOFF_PARTITION]
+
+# Views
+foreach lib [setting HANDOFF_LIBS] {
+  read_liberty $lib
+}
+read_verilog [setting HANDOFF_NETLIST]
+link_design $top
+
+# Parasitics of the top, and of the partition at each of its instances
+read_spef [setting HANDOFF_TOP_SPEF]
+set instances [get_cells -filter "ref_name == $partition" *]
+if {[llength $instances] == 0} {
+  puts "Error: no instance of $partition in $top"
+  exit 1
+}
+foreach instance $instances {
+  read_spef -path [get_full_name $instance] [setting HANDOFF_PARTITION_SPEF]
+}
+
+# Constraints, with the routed trees' latencies as at sign-off
+# An error stops the constraints where it stands, and check_setup still runs on what was read, so that the log
+# shows what the error left unconstrained.
+set ::clock_tree_built 1
+if {[catch {read_sdc [setting HANDOFF_SDC]} message]} {
+  puts "Error: the constraints stop at: $message"
+}
+
+check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
+
+# Unconstrained endpoints
+# A forwarded clock's output port is the source of its generated clock and carries no data, so it takes no
+# output delay. Those ports are listed apart, and every other endpoint without constraints is a finding.
+set clock_outputs {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_ports -quiet [get_full_name $source]]
+    if {$port ne "" && [get_property $port direction] eq "output"} {
+      lappend clock_outputs [get_full_name $port]
+    }
+  }
+}
+set report [capture {check_setup -verbose -unconstrained_endpoints}]
+set endpoints {}
+set counted 0
+foreach line [split $report "\n"] {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> counted]} {
+    continue
+  }
+  if {[regexp {^  (\S+)$} $line -> name]} {
+    lappend endpoints $name
+  } elseif {[string trim $line] ne ""} {
+    puts "Error: unparsed line of the unconstrained endpoint check: $line"
+  }
+}
+if {$counted != [llength $endpoints]} {
+  puts "Error: the unconstrained endpoint check counts $counted endpoints and lists [llength $endpoints]"
+}
+set findings {}
+set forwarded {}
+foreach name $endpoints {
+  if {$name in $clock_outputs} {
+    lappend forwarded $name
+  } else {
+    lappend findings $name
+  }
+}
+puts "Forwarded clock outputs without output delay, as they must be: [lsort $forwarded]"
+if {[llength $findings] > 0} {
+  puts "Warning: There are [llength $findings] unconstrained endpoints."
+  foreach name $findings {
+    puts "  $name"
+  }
+}
+
+# Loaded nets without parasitics
+# Unread inputs and open outputs drive no load, so they need none.
+set annotation [capture {report_parasitic_annotation -report_unannotated}]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  puts "Error: unparsed parasitic annotation report"
+  exit 1
+}
+set missing {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [[sta::top_instance] find_pin $name]
+  }
+  set net [$pin net]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  set connected [$net connected_pin_iterator]
+  while {[$connected has_next]} {
+    if {[[$connected next] is_load]} {
+      lappend missing $name
+      break
+    }
+  }
+  $connected finish
+}
+if {[llength $missing] > 0} {
+  puts "Warning: [llength $missing] loaded drivers have no parasitics"
+  foreach name $missing {
+    puts "  $name"
+  }
+}
+
+puts "handoff check $mode done: [llength $instances] instances of $partition, [llength $missing] loaded drivers without parasitics"
