@@ -39,6 +39,11 @@ set_timing_derate -late -net_delay 1.05
 # that shift paths are timed and repaired in this mode too.
 set_case_analysis 0 [get_ports scan_mode]
 
+# The clock search of OpenSTA's check_setup does not stop at that constant, and finds clk_core on the APB
+# registers through the APB mux. The muxes' scan clock inputs are therefore cut as well, which changes no timing.
+set scan_clock_muxes [get_cells {u_clock_gen.u_bp_mux.u_mux u_clock_gen.u_cab_mux.u_mux u_clock_gen.u_apb_mux.u_mux}]
+set_disable_timing -from A1 -to X $scan_clock_muxes
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
