@@ -260,6 +260,16 @@ signoff: final
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml
 	$(MAKE) -k checks
 
+# The top's DRC with the kit's extra rules, which its sign-off leaves out: the drc check alone, on a copy of the
+# configuration with the extra rules on, in a folder of its own
+EXTRA_RULES_CONFIG := $(BUILD)/signoff_variants/kuskokwim_xbar.toml
+.PHONY: drc-extra-rules
+drc-extra-rules:
+	@mkdir -p $(dir $(EXTRA_RULES_CONFIG))
+	@sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/kuskokwim_xbar.toml > $(EXTRA_RULES_CONFIG)
+	@grep -q '^extra_rules = true$$' $(EXTRA_RULES_CONFIG) || { echo "FAIL: the configuration has no extra_rules line"; exit 1; }
+	signoff run -j 4 --only drc --out $(BUILD)/drc_extra_rules $(EXTRA_RULES_CONFIG)
+
 # The same steps with the release bars, under which an open item fails
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
