@@ -96,12 +96,14 @@ check-clocks: $(CLOCK_DIR)/crossing_pairs.tsv
 	@grep -E '^(PASS|FAIL) ' $(CLOCK_DIR)/clock_skew.log
 	@exit $$(cat $(CLOCK_DIR)/status)
 
-# Crossing report. The summary is committed and the full listing stays in the build folder.
+# Crossing report. The summary is committed, and the full listing and its CSV for the hand-off views stay
+# in the build folder.
 CROSSING_REPORT ?= doc/generated/crossing_report.rst
 
 check-crossing-report: $(CLOCK_DIR)/crossing_pairs.tsv
 	@python3 scripts/crossing_report.py --pairs $(CLOCK_DIR)/crossing_pairs.tsv --run $(CLOCK_DIR)/run.txt \
-	  --summary $(CROSSING_REPORT) --full $(CHECKS)/crossing/crossing_report_full.rst
+	  --signoff signoff/$(CHECK_TOP).toml --summary $(CROSSING_REPORT) \
+	  --full $(CHECKS)/crossing/crossing_report_full.rst --csv $(CHECKS)/crossing/crossing_pairs.csv
 
 # Utilization of the partition and channels of the top
 util_env = export TECH_LEF=$(TECH_LEF) UTIL_TARGET=$(UTILIZATION_TARGET) UTIL_TOLERANCE=$(UTILIZATION_TOLERANCE) \
@@ -141,10 +143,14 @@ check-reset-x:
 
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.
+CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan check-reset-x \
+	check-antenna check-counter-wrap
+
 checks:
-	@failed=0; for targets in check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan \
-	    check-reset-x; do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $$targets || failed=$$((failed + 1)); done; \
-	if [ $$failed -ne 0 ]; then echo "FAIL checks: $$failed of 5 groups failed"; exit 1; fi; echo "PASS checks: 5 of 5 groups"
+	@failed=0; groups=0; for targets in $(CHECK_GROUPS); do groups=$$((groups + 1)); \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $$targets || failed=$$((failed + 1)); done; \
+	if [ $$failed -ne 0 ]; then echo "FAIL checks: $$failed of $$groups groups failed"; exit 1; fi; \
+	echo "PASS checks: $$groups of $$groups groups"
 
 # Negative tests: each check on a broken copy of its input must fail, and for the reason broken
 NEGATIVE_DIR := $(CHECKS)/negative
@@ -156,7 +162,15 @@ elif ! grep -q -- "$(3)" $(2); then echo "NEGATIVE $(1): failed, but not with: $
 else echo "negative $(1): failed as it must: $$(grep -m1 -- '$(3)' $(2) | cut -c1-200)"; fi;
 endef
 
-check-negatives: $(call check_spefs,slow)
+# Crossing report of a test input. $(1) case, $(2) reason that the failure must give
+define crossing_report_case
+python3 scripts/crossing_report.py --pairs tests/cases/crossing_pairs_$(1).tsv --run tests/cases/crossing_run.txt \
+  --signoff signoff/$(CHECK_TOP).toml --summary $(NEGATIVE_DIR)/crossing/$(1).rst \
+  --full $(NEGATIVE_DIR)/crossing/$(1)_full.rst > $(NEGATIVE_DIR)/crossing_$(1).log 2>&1; \
+status=$$?; $(call expect_failure,crossing report $(1),$(NEGATIVE_DIR)/crossing_$(1).log,^FAIL crossing report: .*$(2))
+endef
+
+check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization
 	@bad=0; \
@@ -176,17 +190,15 @@ check-negatives: $(call check_spefs,slow)
 	$(call clock_tree_run,tests/cases/crossing_multicycle.sdc,$(call check_spef,$(CHECK_PARTITION),slow),$(NEGATIVE_DIR)/clocks_exception); \
 	status=$$(cat $(NEGATIVE_DIR)/clocks_exception/status); \
 	$(call expect_failure,clock exceptions,$(NEGATIVE_DIR)/clocks_exception/clock_skew.log,^FAIL crossing exceptions) \
-	echo "crossing report of that run, and of a pair with an exception and no reason, and of an unparsed line"; \
+	echo "crossing report of that run, of a pair with an exception and no reason, of an unparsed line and of rows short of the run's pairs"; \
 	python3 scripts/crossing_report.py --pairs $(NEGATIVE_DIR)/clocks_exception/crossing_pairs.tsv \
-	  --run $(NEGATIVE_DIR)/clocks_exception/run.txt --summary $(NEGATIVE_DIR)/crossing/run.rst \
-	  --full $(NEGATIVE_DIR)/crossing/run_full.rst > $(NEGATIVE_DIR)/crossing_run.log 2>&1; \
+	  --run $(NEGATIVE_DIR)/clocks_exception/run.txt --signoff signoff/$(CHECK_TOP).toml \
+	  --summary $(NEGATIVE_DIR)/crossing/run.rst --full $(NEGATIVE_DIR)/crossing/run_full.rst \
+	  > $(NEGATIVE_DIR)/crossing_run.log 2>&1; \
 	status=$$?; $(call expect_failure,crossing report of the run,$(NEGATIVE_DIR)/crossing_run.log,without a constraint and written reason) \
-	for case in no_reason unparsed; do \
-	  python3 scripts/crossing_report.py --pairs tests/cases/crossing_pairs_$$case.tsv --run tests/cases/crossing_run.txt \
-	    --summary $(NEGATIVE_DIR)/crossing/$$case.rst --full $(NEGATIVE_DIR)/crossing/$${case}_full.rst \
-	    > $(NEGATIVE_DIR)/crossing_$$case.log 2>&1; \
-	  status=$$?; $(call expect_failure,crossing report $$case,$(NEGATIVE_DIR)/crossing_$$case.log,^FAIL crossing report) \
-	done; \
+	$(call crossing_report_case,no_reason,without a constraint and written reason) \
+	$(call crossing_report_case,unparsed,[0-9]* fields) \
+	$(call crossing_report_case,uncounted,the rows cover 1 pairs) \
 	echo "utilization of a partition with every second cell removed"; \
 	$(util_env) CELL_LEFS="$($(CHECK_PARTITION)_LEFS)" UTIL_SOURCE_DEF=$(call check_def,$(CHECK_PARTITION)) \
 	  UTIL_DEF=$(NEGATIVE_DIR)/utilization/thin.def; \

@@ -2,7 +2,7 @@
 .PHONY: pin-order pin-order-negative
 
 PIN_ORDER ?= doc/generated/pin_order.rst
-PIN_ORDER_NEGATIVE ?= $(BUILD)/checks/negative/pin_order
+PIN_ORDER_NEGATIVE ?= $(BUILD)/checks/pin_order/negative
 
 # The top first, so that the document opens with the block's own pins
 PIN_ORDER_DEFS = $(BUILD)/kuskokwim_xbar/final.def $(BUILD)/port_pair/final.def

@@ -516,12 +516,98 @@ proc timing_of {launch data_pin} {
   return $found
 }
 
+# Worst setup and hold slack of the paths from some launch registers to some data pins, by launch
+# register, data pin and check
+proc path_slacks {launches ends} {
+  global pin_of
+  set found {}
+  foreach path_end [find_timing_paths -from [lmap name $launches {dict get $pin_of $name}] \
+                      -to [lmap name $ends {dict get $pin_of $name}] -path_delay min_max \
+                      -group_path_count [llength $ends] -endpoint_path_count 1] {
+    set start [get_full_name [[[[$path_end path] start_path] pin] instance]]
+    set check [expr {[$path_end min_max] eq "max" ? "setup" : "hold"}]
+    dict set found $start [get_full_name [$path_end pin]] $check [sta::time_sta_ui [$path_end slack]]
+  }
+  return $found
+}
+
+# Slack of every pair. A query for each launch register alone costs about 30 ms, 5 minutes in all, so
+# launch registers are queried together in batches in which no two share a data pin. Where another
+# register of the batch has the worst path to a data pin, the launch register is queried again alone.
+set targets {}
+dict for {key data_pins} $pairs {
+  dict lappend targets [lindex $key 0] {*}$data_pins
+}
+set next_batch {}
+set batches {}
+dict for {launch ends} $targets {
+  set index 0
+  foreach end $ends {
+    if {[dict exists $next_batch $end]} {
+      set index [expr {max($index, [dict get $next_batch $end])}]
+    }
+  }
+  foreach end $ends {
+    dict set next_batch $end [expr {$index + 1}]
+  }
+  dict lappend batches $index $launch
+}
+
+set started [clock milliseconds]
+set slacks {}
+set alone {}
+dict for {index launches} $batches {
+  set ends [concat {*}[lmap launch $launches {dict get $targets $launch}]]
+  set found [path_slacks $launches $ends]
+  foreach launch $launches {
+    set instance [get_full_name [[dict get $pin_of $launch] instance]]
+    foreach end [dict get $targets $launch] {
+      if {[dict exists $found $instance $end setup] && [dict exists $found $instance $end hold]} {
+        dict set slacks $launch $end [dict get $found $instance $end]
+      } else {
+        dict lappend alone $launch $end
+      }
+    }
+  }
+}
+dict for {launch ends} $alone {
+  set instance [get_full_name [[dict get $pin_of $launch] instance]]
+  set found [path_slacks [list $launch] $ends]
+  foreach end $ends {
+    foreach check {setup hold} {
+      if {[dict exists $found $instance $end $check]} {
+        dict set slacks $launch $end $check [dict get $found $instance $end $check]
+      }
+    }
+  }
+}
+puts [format "pair slacks: %d launch registers in %d batches, %d queried again alone, %.0f s" [dict size $targets] \
+  [dict size $batches] [dict size $alone] [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+# The least slack of a pair over its data pins, or - where no path is timed
+proc pair_slack {launch data_pins check} {
+  global slacks
+  set least ""
+  foreach data_pin $data_pins {
+    if {[dict exists $slacks $launch $data_pin $check]} {
+      set slack [dict get $slacks $launch $data_pin $check]
+      if {$least eq "" || $slack < $least} {
+        set least $slack
+      }
+    }
+  }
+  if {$least eq ""} {
+    return -
+  }
+  format %.4f $least
+}
+
 # Edge pairs follow from the clocks and the registers' cells, so one path of each kind stands for the
 # rest, unless an exception can reach the pair: then the pair's own paths are read.
 set kinds {}
 set pair_report [open $report_dir/crossing_pairs.tsv w]
 puts $pair_report [join {instance launch launch_clock capture capture_clock data_pins setup_edges hold_edges \
-  exception reason skew_ns} "\t"]
+  exception reason skew_ns setup_slack_ns hold_slack_ns} "\t"]
 set crossing {}
 set unexplained 0
 dict for {key data_pins} $pairs {
@@ -591,7 +677,7 @@ dict for {key data_pins} $pairs {
   puts $pair_report [join [list $instance $launch $launch_clock $capture $capture_clock [join $data_pins " "] \
     [join [lsort -unique $setup_edges] ", "] [join [lsort -unique $hold_edges] ", "] \
     [expr {[llength $notes] ? "$exception_text ([join $notes {, }])" : $exception_text}] $reason \
-    [format %.4f $skew]] "\t"]
+    [format %.4f $skew] [pair_slack $launch $data_pins setup] [pair_slack $launch $data_pins hold]] "\t"]
   dict lappend crossing $instance [list $skew $launch $capture]
 }
 close $pair_report
@@ -608,9 +694,57 @@ if {[dict size $crossing] == 0} {
 }
 lappend results [list [expr {$unexplained ? "FAIL" : "PASS"}] "crossing exceptions" \
   "$unexplained of [dict size $pairs] pairs untimed, bounded or multicycle without a constraint and its written reason"]
+
+# A disabled cell arc hides no pair where case analysis has already disabled it. Anything else that
+# set_disable_timing names counts as hiding pairs.
+proc hides_paths {arguments} {
+  set from ""
+  set to ""
+  set objects {}
+  for {set index 0} {$index < [llength $arguments]} {incr index} {
+    switch -- [lindex $arguments $index] {
+      -from {set from [lindex $arguments [incr index]]}
+      -to {set to [lindex $arguments [incr index]]}
+      default {lappend objects {*}[lindex $arguments $index]}
+    }
+  }
+  if {$from eq "" || $to eq "" || [llength $objects] == 0} {
+    return 1
+  }
+  foreach object $objects {
+    if {![string match *_p_Instance $object]} {
+      return 1
+    }
+    set arcs 0
+    foreach pin [get_pins -of_objects $object] {
+      if {[get_name [$pin port]] ne $from} {
+        continue
+      }
+      foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+          set edge [$edges next]
+          if {[get_name [[$edge to_pin] port]] eq $to} {
+            incr arcs
+            if {![$edge is_disabled_constant]} {
+              $edges finish
+              return 1
+            }
+          }
+        }
+        $edges finish
+      }
+    }
+    if {$arcs == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set disabled {}
 foreach exception $exceptions {
-  if {[lindex $exception 0] eq "set_disable_timing"} {
+  if {[lindex $exception 0] eq "set_disable_timing" && [hides_paths [lindex $exception 1]]} {
     lappend disabled [lindex $exception 2]
   }
 }
@@ -629,11 +763,20 @@ foreach name [array names path_cache] {
     }
   }
 }
+if {[catch {exec git describe --always --dirty 2>/dev/null} revision]} {
+  set revision unknown
+}
+set counts [lmap instance [lsort [dict keys $crossing]] {format %s=%d $instance [llength [dict get $crossing $instance]]}]
 set channel [open $report_dir/run.txt w]
-foreach {key value} [list top_netlist [setting FLAT_TOP_NETLIST] partition_netlist [setting FLAT_PARTITION_NETLIST] \
-                       top_spef [setting FLAT_TOP_SPEF] partition_spef [setting FLAT_PARTITION_SPEF] \
-                       constraints [setting FLAT_SDC] parasitics $::parasitics corner [setting FLAT_CORNER] mode func \
-                       skew_limit_ns $skew_limit clock_buffers [dict size $tree_cells]] {
+puts $channel "revision\t$revision"
+foreach {key variable} {top_netlist FLAT_TOP_NETLIST partition_netlist FLAT_PARTITION_NETLIST top_spef FLAT_TOP_SPEF
+                        partition_spef FLAT_PARTITION_SPEF constraints FLAT_SDC} {
+  set file [setting $variable]
+  puts $channel "$key\t$file"
+  puts $channel "${key}_md5\t[lindex [exec md5sum $file] 0]"
+}
+foreach {key value} [list parasitics $::parasitics corner [setting FLAT_CORNER] mode func skew_limit_ns $skew_limit \
+                       clock_buffers [dict size $tree_cells] crossing_pairs [join $counts " "]] {
   puts $channel "$key\t$value"
 }
 close $channel
