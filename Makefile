@@ -6,6 +6,12 @@ RTL_DIR ?= rtl
 SDC_DIR ?= constraints
 THREADS ?= 8
 
+# Revision of the sources, taken once when make starts, before a run writes its records and generated documents
+ifndef REVISION
+REVISION := $(shell git describe --always --dirty 2>/dev/null)
+endif
+export REVISION
+
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route gds views final pictures early ci-flow equivalence check-floorplan \
 	check-floorplan-negative FORCE

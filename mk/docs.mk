@@ -10,9 +10,8 @@ PIN_ORDER_DEFS = $(BUILD)/kuskokwim_xbar/final.def $(BUILD)/port_pair/final.def
 # The DEFs are read as they stand and are not prerequisites, so that this target never starts a layout run. The
 # script fails on a missing DEF.
 pin-order:
-	@revision=$$(git describe --always --dirty) && test -n "$$revision" \
-	  || { echo "FAIL pin order: no revision"; exit 1; }; \
-	python3 scripts/pin_order.py --revision "$$revision" --out $(PIN_ORDER) $(PIN_ORDER_DEFS)
+	@test -n "$(REVISION)" || { echo "FAIL pin order: no revision"; exit 1; }
+	@python3 scripts/pin_order.py --revision "$(REVISION)" --out $(PIN_ORDER) $(PIN_ORDER_DEFS)
 
 # Negative tests: a partition DEF with one pin unplaced, one pin line cut short and one pin in no group
 pin-order-negative:

@@ -763,7 +763,9 @@ foreach name [array names path_cache] {
     }
   }
 }
-if {[catch {exec git describe --always --dirty 2>/dev/null} revision]} {
+if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
+  set revision $::env(REVISION)
+} elseif {[catch {exec git describe --always --dirty 2>/dev/null} revision]} {
   set revision unknown
 }
 set counts [lmap instance [lsort [dict keys $crossing]] {format %s=%d $instance [llength [dict get $crossing $instance]]}]
