@@ -99,6 +99,8 @@ def main():
     parser.add_argument("--report", help="read this report instead of running the deck")
     args = parser.parse_args()
 
+    # KLayout takes a relative report path from the layout's folder, so every path it gets is absolute
+    args.out = os.path.abspath(args.out)
     os.makedirs(args.out, exist_ok=True)
     report = args.report
     if report is None:
