@@ -5,7 +5,7 @@ kuskokwim_xbar,cell_area_um2,242478
 kuskokwim_xbar,core_area_um2,5.33094e+06
 kuskokwim_xbar,die_area_um2,5.3792e+06
 kuskokwim_xbar,excepted_endpoints,1298
-kuskokwim_xbar,exceptions,9
+kuskokwim_xbar,exceptions,10
 kuskokwim_xbar,hold_slack_ns,0.106674
 kuskokwim_xbar,max_delays_ns,7
 kuskokwim_xbar,period_ns,7
