@@ -97,3 +97,43 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 242,478
+   * - 07-clean-signoff-and-release
+     - 2042e45
+     - ``port_pair``
+     - clean-checkout ``make signoff``, whole sign-off PASS
+     - +0.107
+     - 0.000
+     - +0.106
+     - 0
+     - 0
+     - 371,609
+   * - 07-clean-signoff-and-release
+     - 2042e45
+     - ``kuskokwim_xbar``
+     - clean-checkout ``make signoff``, whole sign-off PASS
+     - +0.346
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 242,478
+   * - 07-clean-signoff-and-release
+     - a5d3e5c
+     - ``port_pair``
+     - clean-checkout ``make release``, whole sign-off PASS
+     - +0.107
+     - 0.000
+     - +0.106
+     - 0
+     - 0
+     - 371,609
+   * - 07-clean-signoff-and-release
+     - a5d3e5c
+     - ``kuskokwim_xbar``
+     - clean-checkout ``make release``, whole sign-off PASS
+     - +0.346
+     - 0.000
+     - +0.107
+     - 0
+     - 0
+     - 242,478

@@ -1,0 +1,469 @@
+Integration notes
+=================
+
+kuskokwim-xbar reaches the chip as one hard block, ``kuskokwim_xbar``, of 3,280 x 1,640 um in IHP SG13G2. Four
+``port_pair`` partitions of 800 x 1,175.58 um sit along its south edge, 20 um above it and 20 um apart, ``u_pair0`` in
+the west. Partition N serves backplane port N and cable port N through the link PHYs south of the block. The crossbar,
+the allocators, the APB registers and the clock generator fill the north region. The block takes the core clock and
+the APB clock, makes the two link clocks itself and drives them out to the PHYs. It routes up to TopMetal1 and leaves
+TopMetal2 to the chip.
+
+Release 1.0 is commit a5d3e5c. From a fresh clone of it, ``make release`` gave SIGNOFF PASS at both levels under the
+release bars, and every check of the project's own passed. ``make signoff`` from a fresh clone of the commit before
+it, which differs only in the sign-off record, gave the same (runs/07). The figures below come from those runs unless
+they name another. ``make handoff`` builds the views that this document refers to (*Hand-off views* below).
+
+Outline and pins
+----------------
+
+All signal pins are on the north and south edges, as the table shows for the layouts of runs/07. They are Metal4
+shapes 0.2 um wide along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Pins
+     - What they are
+   * - South
+     - 568
+     - the eight PHY ports, 71 pins each (receive data and flag, transmit data and flag, forwarded clock). Each
+       port lies directly below the same port's pins on its partition, the backplane port west of the cable port.
+   * - North
+     - 130
+     - APB with ``pclk`` and ``presetn`` west of the middle, ``clk_core`` near the middle, ``rst_n`` and the scan
+       pins east of it
+   * - East, west
+     - 0
+     -
+
+The bits of a bus are not in index order along the edge, because the pin placer orders them for short routes
+inside the block. Connect by name and take every position from the pin order document (*Pin order*), which
+``make pin-order`` generates from the routed DEFs of both levels. It lists every signal pin with its side, its order
+along that side, layer, centre and width, grouped by interface, and the supply pins of both levels. Its header names
+the two DEFs by md5. The committed copy was generated from the layouts of the release run.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 40 32
+
+   * - Clock
+     - Period (ns)
+     - Defined on
+     - Notes
+   * - ``clk_core``
+     - 7.0
+     - input pin ``clk_core``
+     - from the PHYs' clock synthesizer
+   * - ``clk_bp``
+     - 14.0
+     - divide-by-2 of ``clk_core``, on ``u_clock_gen.u_bp_mux.u_mux/X``
+     - backplane link domains in the partitions
+   * - ``clk_cab``
+     - 28.0
+     - divide-by-4 of ``clk_core``, on ``u_clock_gen.u_cab_mux.u_mux/X``
+     - cable link domains in the partitions
+   * - ``bp0_clk`` to ``bp3_clk``
+     - 14.0
+     - generated from ``clk_bp``, divide by 1, on each output port
+     - forwarded to backplane PHY N
+   * - ``cab0_clk`` to ``cab3_clk``
+     - 28.0
+     - generated from ``clk_cab``, divide by 1, on each output port
+     - forwarded to cable PHY N
+   * - ``pclk``
+     - 20.0
+     - input pin ``pclk``
+     - APB, asynchronous to the others
+
+The dividers are flops clocked at the root of ``clk_core``, and each divided clock is defined one gate later, on its
+test clock mux, because a clock defined on the divider flop stops the clock tree builder. Both keep running through
+``rst_n``, so the PHYs always have a clock. In the first core cycle after ``rst_n`` is released they are re-phased
+once. That can lengthen one phase of a forwarded clock, never shorten a phase or a period.
+
+The three related trees and the eight forwarded clock outputs are padded to one latency, that of the latest branch,
+about 3.2 ns nominal at the slow corner (doc/timing.rst, section Skew with on-chip variation). Measured from the
+block pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - Insertion to the registers, flat, 5% late derate (limit 4.6 ns), ``clk_core``, ``clk_bp``, ``clk_cab``
+     - 3.50, 3.54, 3.47 ns
+     - 2.27, 2.31, 2.25 ns
+     - 1.58, 1.61, 1.55 ns
+   * - Mean ``clk_core`` arrival at the top's port registers
+     - 3.30 ns
+     - 2.07 ns
+     - 1.38 ns
+
+The slow figures come from ``make check-clocks`` and the others from the same script run by hand at the typical and
+fast corners, all on the layouts of runs/07 with the one set of extracted parasitics that the kit's rules give. The
+mean arrivals are the sign-off's own figures of runs/07. The forwarded clock outputs are built to the same latency as
+the registers, and their pins carry no data budget of their own.
+
+The chip's constraints take over the block's functional constraints (*Timing constraints*) as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Block constraint
+     - In the chip
+   * - ``clk_core`` at 7.0 ns and ``pclk`` at 20.0 ns on their pins
+     - defined at the chip's own sources, which reach the block pins through the chip's trees
+   * - ``clk_bp`` and ``clk_cab`` generated on the two clock mux outputs
+     - taken over as they are, under the block's instance name
+   * - ``bpN_clk`` and ``cabN_clk`` generated on the block's output ports
+     - moved to the point where each clock leaves the chip for its PHY, with the same masters, so that the PHY
+       timing keeps counting from the forwarded clock
+   * - ``set_max_delay 7.0 -ignore_clock_latency`` with ``set_false_path -hold`` between ``pclk`` and ``clk_core``,
+       both ways
+     - taken over, limited to the block's registers. The block's file states them from clock to clock, which at the
+       chip would also relax the chip's own paths between those clocks.
+   * - the same bound from ``rst_n`` and ``presetn``
+     - taken over from the chip's reset sources through the block's reset pins
+   * - ``set_case_analysis 0`` on ``scan_mode``
+     - taken over on the net that drives ``scan_mode``
+   * - PHY, APB and scan port delays, input drivers and output loads
+     - replaced by the chip's own pads, PHYs and tester. The block was closed against the budgets below.
+   * - 0.2 ns setup and 0.05 ns hold uncertainty, 5% early and late derates
+     - the chip's own. Larger values come out of the slack that runs/07 left (see Weak points).
+
+The shift mode's file makes the same changes: every clock mux passes ``clk_core`` at 40.0 ns, the forwarded clocks
+become generated clocks of ``clk_core``, and ``scan_mode`` and ``scan_en`` are held at 1.
+
+Resets
+------
+
+``rst_n`` resets the core and link domains and ``presetn`` the APB domain. Both are asynchronous and active low, and
+each domain leaves reset through a two-flop synchronizer on its own clock. ``rst_n`` enters every partition
+unsynchronized and is synchronized there. The block bounds the spread of both resets from its pins to the
+synchronizers at 7.0 ns. When ``scan_mode`` is 1 the synchronizers are bypassed and both pins reach their flops
+directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 44
+
+   * - Synchronizer
+     - Level
+     - Clock
+     - Releases
+   * - ``u_core_reset``
+     - top
+     - ``clk_core``
+     - the top's core domain and the clock generator's re-phase
+   * - ``u_core_reset_pclk``
+     - top
+     - ``pclk``
+     - the APB side's view of the core reset (STATUS bit 0, errors on counter reads, the handshakes)
+   * - ``u_apb_reset``
+     - top
+     - ``pclk``
+     - the APB registers
+   * - ``u_reset_core``, ``u_reset_bp``, ``u_reset_cab``
+     - each partition
+     - ``clk_core``, ``clk_bp``, ``clk_cab``
+     - the partition's core, backplane and cable domains
+
+A reset of one domain alone shows at the pins as follows. The full behaviour is in the interface document
+(*Interface of kuskokwim-xbar*, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_n``
+     - Every receive port drops what arrives and every transmit port sends IDLE with ``data`` 0. The forwarded clocks
+       keep running. APB stays served, and a counter read ends at once with ``pslverr``.
+     - The forwarded clocks are re-phased once. Each transmit port sends FRES, then GO, and waits for the partner's
+       STOP or GO. Each receive port discards words up to the next packet boundary. Counters read 0 and the core
+       reloads the programmed marks and timeouts.
+   * - ``presetn``
+     - ``pready`` stays low and no APB transfer is accepted. Packets keep flowing.
+     - The APB registers hold their defaults and are pushed to the core, which takes them within 16 core cycles
+       of the push.
+
+APB
+---
+
+The APB port is an APB4 slave on ``pclk`` with a 12-bit byte address, of which bits [1:0] are ignored, 32-bit data and
+byte strobes. ``pprot`` is ignored. ``prdata``, ``pready`` and ``pslverr`` each come from a flop. A transfer is
+decoded in its setup phase and answered in the access phase, and ``penable`` is not read, so the master must follow
+every setup phase with its access phase. ``pready`` stays low only for a counter read and for a configuration write
+that meets an earlier push still on its way. The register map and every ``pslverr`` case are in the interface document
+(*Interface of kuskokwim-xbar*, section APB registers).
+
+Scan
+----
+
+The block has full scan with 18 chains, four through each partition and two in the top. ``scan_mode`` is held at 1 for
+the whole test. It makes every clock mux pass ``clk_core``, so the dividers are bypassed and every flop shifts on the
+``clk_core`` pin, at 25 MHz (40.0 ns). The forwarded clock pins then carry ``clk_core`` too. ``scan_en`` selects the
+scan inputs and opens every clock gate. ``rst_n`` and ``presetn`` reach the flops directly in scan mode, so the tester
+holds them high while shifting.
+
+.. list-table:: Chains of the layouts of runs/07
+   :header-rows: 1
+   :widths: 28 18 12 12 30
+
+   * - Ports
+     - Chain
+     - Flops
+     - Lockup latches
+     - Clock trees, in chain order
+   * - ``scan_in[4N]``, ``scan_out[4N]``
+     - ``u_pairN`` chain 0
+     - 883
+     - 0
+     - ``clk_bp``
+   * - ``scan_in[4N+1]``, ``scan_out[4N+1]``
+     - ``u_pairN`` chain 1
+     - 883
+     - 1
+     - ``clk_bp``, ``clk_cab``
+   * - ``scan_in[4N+2]``, ``scan_out[4N+2]``
+     - ``u_pairN`` chain 2
+     - 883
+     - 1
+     - ``clk_cab``, ``clk_core``
+   * - ``scan_in[4N+3]``, ``scan_out[4N+3]``
+     - ``u_pairN`` chain 3
+     - 883
+     - 0
+     - ``clk_core``
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - top chain 0
+     - 892
+     - 2
+     - ``clk_core`` pin (clock generator), ``pclk`` branch, core branch
+   * - ``scan_in[17]``, ``scan_out[17]``
+     - top chain 1
+     - 892
+     - 0
+     - core branch
+
+The lengths come from the stitcher's chain reports of the layouts of runs/07, and the scan shift check of that run
+(``make checks``) saw a pattern leave each of the 18 chains after exactly its length at 40 ns. A load of the longest
+chain takes 892 shifts, 35.7 us. The partitions' chains pass through the top without extra flops.
+
+Power
+-----
+
+Each level's supply pins are TopMetal1 straps 2.2 um wide, with VDD and VSS each at an 82 um pitch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level
+     - TopMetal1 straps
+   * - Partition
+     - VSS from x 10.5 um and VDD from x 51.5 um, ten each, over the full height, and one strap of each net about
+       304 um long that the grid generator adds beside the SRAM row (VDD at x 21.32 um, VSS at x 779.0 um)
+   * - Top
+     - VSS from x 20.5 um and VDD from x 61.5 um, forty each, over the north region and the 20 um south strip, where
+       they meet the partitions' straps end to end. A VSS and VDD pair runs the full height of each channel between
+       partitions.
+
+The partitions' straps line up with the top's, since 82 um divides the partition pitch of 820 um, so over the
+partitions each strap runs from the south edge of the block to the north edge. TopMetal2 is left to the chip, whose
+straps must cross these and be joined to them by vias. The exact shapes are in the pin order document (*Pin order*,
+supply pins).
+
+The static IR figures assume the chip's TopMetal2 straps alternate VDD and VSS every 100 um, each joined to every
+TopMetal1 strap of its net that it crosses. The sign-off configurations give these feed points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - Level
+     - Feed points
+     - Where, in the level's own coordinates
+     - Static drop, worst rail (runs/07)
+   * - Partition
+     - 60 VDD, 50 VSS
+     - VDD at y 80 to 1,080 um and VSS at y 180 to 980 um, every 200 um, on its ten straps of each net, which are
+       the top's rows less the partition's 20 um offset
+     - 0.10% (limit 2.0%)
+   * - Top
+     - 104 VDD, 104 VSS
+     - VDD at y 1,300 and 1,500 um and VSS at 1,400 and 1,600 um on the forty straps of each net, and on the channel
+       straps VDD at y 100 to 1,500 um and VSS at 200 to 1,600 um, every 200 um
+     - 0.25% (limit 1.0%)
+
+The two levels' drops add, against the specification's 3% per rail. The block drew 75.4 mW on the bench's workload,
+17.2 mW of it in each partition (runs/07). No run fed fewer points, so the drop with a sparser TopMetal2 grid was
+not measured, and the chip's own IR analysis must cover it.
+
+Fill and density
+----------------
+
+Every free site of both levels holds a filler cell (``sg13g2_fill_1`` to ``sg13g2_fill_8``). There are no decap cells,
+because the kit's decap cells break rule M1.b. The block also carries antenna diodes, one beside the first gate behind
+every input of each level and those that antenna repair added.
+
+No metal fill of any layer was inserted. The flow places filler cells and writes the GDS without a fill step. The
+kit's density rules were not run, and the sign-off's DRC in runs/07 notes at both levels that density was not
+checked. The chip must add the fill of every layer over the block and run the density rules on the assembled chip.
+
+DRC, LVS and antennas
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Run (runs/07)
+     - Rules
+     - Result
+   * - ``make signoff``, partition
+     - the kit's main and extra rules
+     - 0 DRC markers, 0 router violations, LVS clean, sign-off antenna check passed
+   * - ``make signoff``, top
+     - the kit's main rules
+     - 0 DRC markers, 0 router violations, LVS clean, sign-off antenna check passed
+   * - ``make release``, both levels
+     - the kit's main rules, as the release bars take them for a block of over 10,000 cells
+     - 0 DRC markers, LVS clean
+   * - ``make drc-extra-rules``, top
+     - the kit's main and extra rules
+     - 0 DRC markers
+   * - ``make check-antenna``, both levels
+     - the kit's antenna deck with each metal and via step protected only by the diodes that the layers up to that
+       step join, a ratio of up to 220 allowed
+     - 0 markers at both levels
+
+The top's DRC and LVS take each partition as a black box, accepted on the partition's own pass on the same GDS, and
+the partition's take the SRAMs as the kit's black boxes. No run has checked the whole block flat in DRC or LVS. The
+stricter antenna check reads each level's whole GDS, the top's with its partitions merged in.
+
+A level's abstract carries no antenna areas, so a router above it does not see the gates behind its inputs. That is
+why each input has its own diode inside the block. The chip's antenna check of the assembled GDS is the one that sees
+its nets into the block whole.
+
+Port budgets
+------------
+
+The PHY budgets count against the forwarded clock at its own block pin, so the clock's latency to that pin is part of
+both the launch and the capture time. The APB budget counts against ``pclk`` at its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 20 14 14 14
+
+   * - Ports
+     - Mode
+     - Against
+     - Input (ns)
+     - Output (ns)
+     - Left inside (ns)
+   * - ``bpN_rx_*``, ``bpN_tx_*``
+     - func
+     - ``bpN_clk`` at its pin
+     - valid 9.1 after the edge
+     - required 9.1 before the next edge
+     - 4.9 each way
+   * - ``cabN_rx_*``, ``cabN_tx_*``
+     - func
+     - ``cabN_clk`` at its pin
+     - 12.6
+     - 12.6
+     - 15.4 each way
+   * - APB inputs and outputs
+     - func
+     - ``pclk`` at its pin
+     - 9.0
+     - 9.0
+     - 11.0 each way
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - func
+     - mean ``clk_core`` arrival
+     - 1.0
+     - 1.0
+     - the rest of the cycle
+   * - every data port
+     - shift
+     - mean ``clk_core`` arrival
+     - 20.0
+     - 20.0
+     - 20.0 of the 40.0
+   * - ``rst_n``, ``presetn``
+     - func
+     - none
+     - spread of 7.0 to the synchronizers
+     -
+     -
+
+Every minimum input and output delay is 0.0 ns. The block was timed with ``sg13g2_buf_4`` driving every input and
+20 fF on every output, and the chip's drivers and loads at the pins must be no worse.
+
+Hand-off views
+--------------
+
+``make handoff`` writes, under build/handoff/ for ``kuskokwim_xbar`` and for ``port_pair``, the GDS (the top's with
+its partitions and the kit's SRAM cells), the LEF abstract, Liberty timing views at the slow, typical and fast
+corners (each written in a session with that corner alone), the final Verilog netlist (the top's with the
+partition's), the sign-off's SPEF at each corner, the SDC of both modes, the item 8 per-bit CSV and the pin order,
+with a manifest of md5 sums that names the commit. ``make handoff-check`` loads the top's netlist with the kit's
+Liberty, both levels' SPEF and each mode's SDC in a fresh timing session and runs ``check_setup``. The eight forwarded
+clock outputs are the sources of their generated clocks, carry no data and take no output delay, so the check lists
+them apart. It found nothing else in either mode (runs/07).
+
+Two limits of these views should be known. The kit's extraction rules have one corner, so the three SPEF files differ
+only in name. Both levels' constraints source the sign-off's SDC helper for ``at_mean_arrival``, which places the scan
+and partition port delays at the mean clock arrival, so a chip that reads them needs that helper or the figures it
+gives.
+
+Weak points and open items
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Skew at core to link register pairs, with OCV
+     - 0.47 to 0.52 ns against 0.6 ns, about 0.08 ns left
+     - runs/07
+   * - Cut-through latency for a cable output whose refresh slot meets a packet's first word
+     - 9 backplane cycles, the limit
+     - runs/07
+   * - Setup and hold slack of the partition
+     - +0.107 ns, +0.106 ns
+     - runs/07
+   * - Hold slack across both levels, flat, worst of modes and corners
+     - +0.078 ns
+     - runs/07
+   * - SRAM side channels in each partition
+     - up to 104% of the capacity that detailed routing can fill, 215 to 247 nets across the SRAM row against the
+       plan's 180
+     - runs/05
+   * - Top global-route congestion in the north region
+     - 321 of 27,300 tiles at 90% or more, in the crossbar band and along the APB region
+     - runs/07
+   * - Metal fill and density
+     - no fill inserted, density not checked
+     - runs/07
+   * - Whole-block DRC and LVS, flat
+     - not run
+     - none
+   * - Static drop with fewer feed points
+     - not measured
+     - none
