@@ -33,6 +33,39 @@ proc parasitics_kind {spef} {
 }
 
 # The failures in reading the design, its parasitics and its constraints, none when all read cleanly
+# Drivers of loaded nets without parasitics, or an error on a report that can't be read. Unread ports and
+# outputs left open have no load and need no parasitics.
+proc loaded_unannotated_drivers {} {
+  set annotation [capture {report_parasitic_annotation -report_unannotated}]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+    error "unparsed annotation report"
+  }
+  set missing {}
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [[sta::top_instance] find_pin $name]
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {[[$connected next] is_load]} {
+        lappend missing $name
+        break
+      }
+    }
+    $connected finish
+  }
+  return $missing
+}
+
 proc open_flat_design {sdc propagated} {
   foreach file [concat [setting FLAT_LIBS] [setting FLAT_PARTITION_NETLIST] [setting FLAT_TOP_NETLIST] \
                   [setting FLAT_PARTITION_SPEF] [setting FLAT_TOP_SPEF] $sdc] {
@@ -66,34 +99,9 @@ proc open_flat_design {sdc propagated} {
     return [list "the constraints do not read cleanly on the flat netlist: $warning"]
   }
 
-  # Every driven net with a load must be annotated, or its delay is a guess. Unread ports and
-  # outputs left open have no load and need no parasitics.
-  set annotation [capture {report_parasitic_annotation -report_unannotated}]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-    return [list "unparsed annotation report"]
-  }
-  set ::unannotated {}
-  foreach line [lrange [split $annotation "\n"] 1 end] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [[sta::top_instance] find_pin $name]
-    }
-    set net [$pin net]
-    if {$net eq "NULL" || $net eq ""} {
-      continue
-    }
-    set connected [$net connected_pin_iterator]
-    while {[$connected has_next]} {
-      if {[[$connected next] is_load]} {
-        lappend ::unannotated $name
-        break
-      }
-    }
-    $connected finish
+  # Every driven net with a load must be annotated, or its delay is a guess.
+  if {[catch {loaded_unannotated_drivers} ::unannotated]} {
+    return [list $::unannotated]
   }
   if {[llength $::unannotated] > 0} {
     return [list "[llength $::unannotated] loaded nets without parasitics, first [lindex $::unannotated 0]"]

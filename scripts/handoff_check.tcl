@@ -83,33 +83,9 @@ if {[llength $findings] > 0} {
 
 # Loaded nets without parasitics
 # Unread inputs and open outputs drive no load, so they need none.
-set annotation [capture {report_parasitic_annotation -report_unannotated}]
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  puts "Error: unparsed parasitic annotation report"
+if {[catch {loaded_unannotated_drivers} missing]} {
+  puts "Error: $missing"
   exit 1
-}
-set missing {}
-foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [[sta::top_instance] find_pin $name]
-  }
-  set net [$pin net]
-  if {$net eq "NULL" || $net eq ""} {
-    continue
-  }
-  set connected [$net connected_pin_iterator]
-  while {[$connected has_next]} {
-    if {[[$connected next] is_load]} {
-      lappend missing $name
-      break
-    }
-  }
-  $connected finish
 }
 if {[llength $missing] > 0} {
   puts "Warning: [llength $missing] loaded drivers have no parasitics"
