@@ -276,6 +276,18 @@ drc-extra-rules:
 	@grep -q '^extra_rules = true$$' $(EXTRA_RULES_CONFIG) || { echo "FAIL: the configuration has no extra_rules line"; exit 1; }
 	signoff run -j 4 --only drc --out $(BUILD)/drc_extra_rules $(EXTRA_RULES_CONFIG)
 
+# Static drop with half the chip's feed points: every second TopMetal2 row of each net, the power and ir checks on
+# copies of both configurations
+SPARSE_CONFIGS := $(BUILD)/signoff_variants/sparse
+.PHONY: ir-sparse-feed
+ir-sparse-feed:
+	@mkdir -p $(SPARSE_CONFIGS)
+	@python3 scripts/sparse_feed.py signoff/port_pair.toml $(SPARSE_CONFIGS)/port_pair.toml
+	@python3 scripts/sparse_feed.py signoff/kuskokwim_xbar.toml $(SPARSE_CONFIGS)/kuskokwim_xbar.toml \
+	  port_pair=$(BUILD)/signoff/port_pair/report.json
+	signoff run -j 4 --only power,ir --out $(BUILD)/ir_sparse/port_pair $(SPARSE_CONFIGS)/port_pair.toml
+	signoff run -j 4 --only power,ir --out $(BUILD)/ir_sparse/kuskokwim_xbar $(SPARSE_CONFIGS)/kuskokwim_xbar.toml
+
 # The same steps with the release bars, under which an open item fails
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"

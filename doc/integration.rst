@@ -307,8 +307,33 @@ TopMetal1 strap of its net that it crosses. The sign-off configurations give the
      - 0.25% (limit 1.0%)
 
 The two levels' drops add, against the specification's 3% per rail. The block drew 75.4 mW on the bench's workload,
-17.2 mW of it in each partition (runs/07). No run fed fewer points, so the drop with a sparser TopMetal2 grid was
-not measured, and the chip's own IR analysis must cover it.
+17.2 mW of it in each partition (runs/07). With half the feed points, every second TopMetal2 row of each net so
+that the chip's straps of one net stand 400 um apart, the worst drop rose as follows (``make ir-sparse-feed``,
+runs/07):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - VDD, all rows
+     - VDD, half
+     - VSS, all rows
+     - VSS, half
+   * - Partition
+     - 0.073%
+     - 0.152%
+     - 0.098%
+     - 0.098%
+   * - Top
+     - 0.159%
+     - 0.159%
+     - 0.251%
+     - 0.252%
+
+The top's worst point lies in the south strip at its west end, fed through the channel straps, and the partition's
+near its north edge, so the sum stays under 0.4% per rail. A chip grid sparser than that, or one that misses the
+channel straps, was not measured, and the chip's own IR analysis must cover it.
 
 Fill and density
 ----------------

@@ -232,6 +232,30 @@ clocks and carry no data. Before the functional constraints cut the clock muxes'
 ``make handoff-check-negative`` saw it fail on a stale sign-off report, a top GDS with an empty partition cell, the
 functional constraints without ``clk_core`` and a top SPEF without every tenth net.
 
+Static drop with half the feed points
+-------------------------------------
+
+``make ir-sparse-feed`` ran the power and IR checks alone on copies of both configurations that keep every second
+TopMetal2 row of each net (30 of 60 VDD and 30 of 50 VSS points in the partition, 52 of 104 of each in the top). A
+power check run alone counts a partition only by its Liberty view, so the copy of the top's configuration gives each
+partition the 17.171 mW of its own run. The same copy with all rows gave the whole run's figures again (0.1585% and
+0.25083%), so the two are comparable::
+
+    port_pair        drop/VDD 0.15208 % (at most 2), 1.82 mV at hold6642 (6.21, 1164.41)
+    port_pair        drop/VSS 0.097833 % (at most 2), 1.17 mV at clkbuf_leaf_134_clk_core (66.896, 1160.15)
+    kuskokwim_xbar   drop/VDD 0.1585 % (at most 1), 1.9 mV at clk_bp_forward_bottom_04224 (9.84, 7.052)
+    kuskokwim_xbar   drop/VSS 0.25175 % (at most 1), 3.02 mV at clk_bp_forward_bottom_04224 (9.84, 4.169)
+
+The partition's VDD drop doubled from 0.073%, and the others barely moved, since the top's worst point is fed through
+the channel straps, whose rows near it stay.
+
+After the release
+-----------------
+
+4cd0c50 moved the search for loaded nets without parasitics, which flat timing, the clock run and the hand-off check
+each carried, into one procedure. On the release layouts flat timing gave the same four results and the hand-off
+check the same pass in both modes, and the broken SPEF cases the same 8283 and 1791 findings.
+
 Table row
 ---------
 
