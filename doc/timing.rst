@@ -115,14 +115,20 @@ budget). Within a level, timing takes this skew from the propagated clocks. Wher
 another, each level is timed alone against its own registers, so the core-cycle budget below sets 0.6 ns aside for it.
 
 The 3.5 ns is not a target that the flow chooses. The top pads every branch of its tree to the latest one, and the
-latest is a divided clock's branch into an outer partition. In the layouts of runs/06 that branch arrived at 3.22 ns
-before padding (nominal, slow corner, from the top's clock-tree log), of which 1.40 ns lies inside the partition,
-where the ``clk_core`` tree drives 1,722 sinks at the kit's fanout limit of 8 with 53 mm of wire. The remaining 1.8 ns
-runs from the ``clk_core`` pin through the divider flop and its clock-to-output, and along about 1.7 mm of trunk to
-the partition's clock pin. A lower insertion delay was not tried. Each nanosecond less would take 0.1 ns off the OCV
-term, but it needs a shallower partition tree or a shorter trunk. The partition tree is already at the depth that its
-fanout limit sets, and the trunk length follows from one clock pin on the north edge feeding four partitions along the
-south edge.
+latest is a divided clock's branch into an outer partition. In the layouts of runs/06 and runs/07 that branch arrived
+at 3.22 ns before padding (nominal, slow corner, from the top's clock-tree log), of which 1.40 ns lies inside the
+partition, where the ``clk_core`` tree drives 1,722 sinks at the kit's fanout limit of 8 with 53 mm of wire. The
+remaining 1.8 ns runs from the ``clk_core`` pin through the divider flop and its clock-to-output, and along about 1.7
+mm of trunk to the partition's clock pin. A lower insertion delay was not tried. Each nanosecond less would take 0.1
+ns off the OCV term, but it needs a shallower partition tree or a shorter trunk. The partition tree is already at the
+depth that its fanout limit sets, and the trunk length follows from one clock pin on the north edge feeding four
+partitions along the south edge.
+
+The item 8 report, doc/generated/crossing_report.rst, comes from the clock run of ``make checks``. It lists every
+register pair among the three related clocks, grouped by launch and capture register bus, with the edge pairs, the
+exception and its reason, the worst skew and the least setup and hold slack of each group. Both slacks are taken at
+the slow corner with the run's derates, since that run loads the slow libraries only. Fast-corner hold at those
+registers is covered by the sign-off's timing and by flat timing.
 
 Port budgets at the top
 -----------------------
