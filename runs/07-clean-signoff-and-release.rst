@@ -249,6 +249,25 @@ partition the 17.171 mW of its own run. The same copy with all rows gave the who
 The partition's VDD drop doubled from 0.073%, and the others barely moved, since the top's worst point is fed through
 the channel straps, whose rows near it stay.
 
+Density of the partition
+------------------------
+
+``make density-partition`` ran the partition's ``drc`` check alone with the kit's density rules on, in 471 s. The
+flow inserts no metal fill, so it fails, as expected, on 12 density rules. The deck's table::
+
+    Activ      Density % = 34.68%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 21.77%  [Min = 15.00%]
+    Metal1     Density % = 28.97%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 16.10%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 16.99%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 14.65%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % =  4.04%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % =  5.64%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+
+The other rules of that run (main and extra) passed. The top's density was not run. Fill is left to the chip, and
+the integration notes list these figures.
+
 After the release
 -----------------
 
