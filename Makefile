@@ -288,17 +288,20 @@ ir-sparse-feed:
 	signoff run -j 4 --only power,ir --out $(BUILD)/ir_sparse/port_pair $(SPARSE_CONFIGS)/port_pair.toml
 	signoff run -j 4 --only power,ir --out $(BUILD)/ir_sparse/kuskokwim_xbar $(SPARSE_CONFIGS)/kuskokwim_xbar.toml
 
-# The partition's DRC with the kit's density rules, on a copy of its configuration. The flow inserts no metal fill,
-# so the sign-off's verdict is FAIL, and the target prints the densities that the chip's fill must make up.
-.PHONY: density-partition
-density-partition:
+# Each level's DRC with the kit's density rules, on a copy of its configuration. The flow inserts no metal fill, so
+# the sign-off's verdict is FAIL, and the target prints the densities that the chip's fill must make up.
+.PHONY: density
+density:
 	@mkdir -p $(BUILD)/signoff_variants/density
-	@sed -e 's/^\[decks\]$$/[decks]\ndensity = true/' signoff/port_pair.toml > $(BUILD)/signoff_variants/density/port_pair.toml
-	@grep -q '^density = true$$' $(BUILD)/signoff_variants/density/port_pair.toml || \
-	  printf '\n[decks]\ndensity = true\n' >> $(BUILD)/signoff_variants/density/port_pair.toml
-	-signoff run -j 4 --only drc --out $(BUILD)/density/port_pair $(BUILD)/signoff_variants/density/port_pair.toml
-	@grep -h 'Density % =' $(BUILD)/density/port_pair/drc/density.log | sed 's/.*) : //' \
-	  || { echo "FAIL density: no density table in $(BUILD)/density/port_pair/drc/density.log"; exit 1; }
+	@for level in $(LEVELS); do \
+	  config=$(BUILD)/signoff_variants/density/$$level.toml; \
+	  sed -e 's/^\[decks\]$$/[decks]\ndensity = true/' signoff/$$level.toml > $$config; \
+	  grep -q '^density = true$$' $$config || printf '\n[decks]\ndensity = true\n' >> $$config; \
+	  signoff run -j 4 --only drc --out $(BUILD)/density/$$level $$config; \
+	done; \
+	for level in $(LEVELS); do table=$(BUILD)/density/$$level/drc/density.log; echo "density of $$level"; \
+	  grep -q 'Density % =' $$table || { echo "FAIL density: no density table in $$table"; exit 1; }; \
+	  grep -h 'Density % =' $$table | sed 's/.*) : //'; done
 
 # The same steps with the release bars, under which an open item fails
 release:

@@ -344,40 +344,48 @@ every input of each level and those that antenna repair added.
 
 No metal fill of any layer was inserted. The flow places filler cells and writes the GDS without a fill step, and
 the sign-off's DRC in runs/07 notes at both levels that density was not checked. The kit's density rules were run on
-the partition alone (``make density-partition``, runs/07), and give the global densities that the chip's fill must
-raise:
+each level's GDS (``make density``, runs/07), the top's with its partitions merged in, and give the global densities
+that the chip's fill must raise:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - Layer
      - Partition
+     - Whole block
      - Kit's range
    * - Activ
      - 34.7%
+     - 32.7%
      - 35% to 55%
    * - GatPoly
      - 21.8%
+     - 24.0%
      - 15% at least
    * - Metal1
      - 29.0%
+     - 24.8%
      - 35% to 60%
    * - Metal2, Metal3, Metal4
      - 16.1%, 17.0%, 14.7%
+     - 12.2%, 14.7%, 11.6%
      - 35% to 60%
    * - Metal5
      - 4.0%
+     - 5.8%
      - 35% to 60%
    * - TopMetal1
      - 5.6%
+     - 5.9%
      - 25% to 70%
    * - TopMetal2
      - 0%
+     - 0%
      - 25% to 70%
 
-Every layer but GatPoly is short, and the 800 um window rules for Metal2 to Metal5 fail too. The top's density was
-not run. The chip must add the fill of every layer over the block and run the density rules on the assembled chip.
+Every layer but GatPoly is short, and the window rules of Metal2 to Metal5 fail too. The chip must add the fill of
+every layer over the block and run the density rules on the assembled chip.
 
 DRC, LVS and antennas
 ---------------------

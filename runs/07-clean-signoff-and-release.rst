@@ -249,24 +249,66 @@ partition the 17.171 mW of its own run. The same copy with all rows gave the who
 The partition's VDD drop doubled from 0.073%, and the others barely moved, since the top's worst point is fed through
 the channel straps, whose rows near it stay.
 
-Density of the partition
-------------------------
+Density
+-------
 
-``make density-partition`` ran the partition's ``drc`` check alone with the kit's density rules on, in 471 s. The
-flow inserts no metal fill, so it fails, as expected, on 12 density rules. The deck's table::
+``make density`` ran each level's ``drc`` check alone with the kit's density rules on, the partition in 471 s and
+the top in 1,196 s. The flow inserts no metal fill, so both fail, as expected, on the density rules::
 
-    Activ      Density % = 34.68%  [Min = 35.00%,  Max = 55.00%]
-    GatPoly    Density % = 21.77%  [Min = 15.00%]
-    Metal1     Density % = 28.97%  [Min = 35.00%,  Max = 60.00%]
-    Metal2     Density % = 16.10%  [Min = 35.00%,  Max = 60.00%]
-    Metal3     Density % = 16.99%  [Min = 35.00%,  Max = 60.00%]
-    Metal4     Density % = 14.65%  [Min = 35.00%,  Max = 60.00%]
-    Metal5     Density % =  4.04%  [Min = 35.00%,  Max = 60.00%]
-    TopMetal1  Density % =  5.64%  [Min = 25.00%,  Max = 70.00%]
-    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    FAIL  drc          3 of 15 items passed, 471 s      (port_pair: 12 density rules)
+    FAIL  drc          3 of 18 items passed, 1196 s     (kuskokwim_xbar: 13 density rules, M2.b, NW.b)
 
-The other rules of that run (main and extra) passed. The top's density was not run. Fill is left to the chip, and
-the integration notes list these figures.
+The deck's global densities:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``port_pair``
+     - ``kuskokwim_xbar`` with its partitions
+     - Kit's range
+   * - Activ
+     - 34.68%
+     - 32.70%
+     - 35% to 55%
+   * - GatPoly
+     - 21.77%
+     - 24.01%
+     - 15% at least
+   * - Metal1
+     - 28.97%
+     - 24.82%
+     - 35% to 60%
+   * - Metal2
+     - 16.10%
+     - 12.20%
+     - 35% to 60%
+   * - Metal3
+     - 16.99%
+     - 14.73%
+     - 35% to 60%
+   * - Metal4
+     - 14.65%
+     - 11.57%
+     - 35% to 60%
+   * - Metal5
+     - 4.04%
+     - 5.84%
+     - 35% to 60%
+   * - TopMetal1
+     - 5.64%
+     - 5.90%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00%
+     - 0.00%
+     - 25% to 70%
+
+The partition's other rules, main and extra, passed. In the top's run the partitions were not taken as black boxes
+(its notes name none), and markers inside the SRAMs appear: 4,136 of M2.b, four times the 1,034 that the partition's
+raw report holds inside its two SRAMs, which every partition run leaves out as the kit's black box, and 16 of NW.b,
+all at the same height, y 606.79 um, in the SRAM rows. Fill is left to the chip, and the integration notes list these
+figures.
 
 After the release
 -----------------
