@@ -391,6 +391,28 @@ east to west on Metal3 and Metal5, the APB block and counters at the centre, and
 The APB, scan and clock pins are on the north edge. PHY pins are on the south side of each partition, and its crossbar
 pins on its north side.
 
+Both levels carry spare cells, so that a logic fix found after tape-out needs new metal masks only. They stand in
+clusters, and every register of a level lies within 200 um (Manhattan) of a spare of each kind. That distance is what
+the weakest spare output, ``sg13g2_o21ai_1``, drives on Metal2 to Metal4 at the slow corner with its output transition
+held to 0.7 ns, a tenth of the 7.0 ns clock. Its Liberty table gives 44 fF at that transition for a 0.2 ns input. Less
+the 3 fF of the gate that it drives, 41 fF is 200 um of wire at 0.205 fF/um, which is the flow's 0.183 fF/um for
+Metal3, the largest of the three layers, with the slow corner's 12% more capacitance. The gate then takes 0.64 ns, and
+the wire's own RC adds about 10 ps. The spare buffer (``sg13g2_buf_2``) drives five times that length at the same
+transition, for a fix that must reach farther.
+
+The clusters stand on a staggered grid within the free bands of the core: the partition's core below and above the
+SRAM row, and the top's north region. The band of the SRAM row with its halo, and 30 um on either side of it, where the
+wires out of the side channels fan out, holds no cluster, so the side channels get no spare cells and no spare nets.
+In the top, the partitions and the channels between them hold none either, since each partition carries its own. In
+each band, rows of clusters run from the bottom edge to the top edge. With rows v apart, clusters 2(2r - v) apart in a
+row and every second row shifted by half of that, no point lies farther than r from a cluster's centre. We take r as
+the 200 um less the cluster's half width and height (12 um and 7.6 to 9.5 um) and 10 um for the moves of registers in
+later legalization, about 170 um. The flow then adds a cluster at the nearest free place for each register that the
+grid leaves out of reach (in the side channels and at the band edges), drops a cluster whose registers all have another
+one within reach, and adds clusters once more after the incremental global placement has moved the registers. The
+clusters are placed FIRM at their planned sites after the first global placement, so that the other cells are placed
+round them.
+
 Power
 -----
 
@@ -411,6 +433,95 @@ logic cells (buffers and ties aside) per partition at depth 8 and 14,262 at dept
 depth is 12. The top has 8,828 logic cells. The planned sizes are therefore corrected to about 14,300 logic cells per
 partition and about 8,800 in the top, about 66,000 in all. The counts for every depth are in the run record of the first
 synthesis (runs/).
+
+Spare cells come on top of the logic. A cluster holds what a small fix needs: inverters and a buffer, two-input NAND
+and NOR gates, an AOI and an OAI gate, an XOR gate, a 2:1 mux, and flops. Every flop of the kit has a reset pin, so a
+spare flop serves with or without reset, its ``RESET_B`` tied or used by the fix, and the scan flop can join a chain
+in a later metal fix. Every input is tied to a tie-low cell of the cluster (eight inputs to each, Liberty's fanout
+limit), clock and reset pins included, so a spare never switches and is on no clock tree and in no scan chain. The
+outputs are open. Instance names are ``spare_<cluster>_<kind>_<index>``, and the hand-off lists each spare with its
+cell and place.
+
+.. list-table:: Spare cluster contents
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Partition cluster
+     - Top cluster
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 1
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - 1
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 1
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 1
+   * - ``a21oi``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - 1
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+   * - ``flop``
+     - ``sg13g2_dfrbp_1``
+     - 2
+     - 1
+   * - ``scan_flop``
+     - ``sg13g2_sdfrbp_1``
+     - 1
+     - 1
+   * - tie-low
+     - ``sg13g2_tielo``
+     - 5
+     - 4
+
+The top's cluster holds one of each kind, because its north region is long and low and needs more clusters for the
+same reach, and it still comes out above the usual 2%. The number of clusters follows from the grid and the
+registers' places at placement, so it can change by a few with the placement.
+
+.. list-table:: Spare cells at each level (routed layouts of the spare cell change)
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Tie cells
+     - Area
+     - Share of the level's placed cells
+   * - ``port_pair``
+     - 24
+     - 336
+     - 120
+     - 7,446 um2
+     - 1.7% of 20,039
+   * - ``kuskokwim_xbar``
+     - 34
+     - 340
+     - 136
+     - 7,835 um2
+     - 2.3% of 14,675
+
+The partition's spare cells and ties take 7,446 um2, which raises its utilization from 52.1% to 53.4%, within the
+project's tolerance of 2 points about the 52% target. The outline is unchanged.
 
 Verification
 ------------

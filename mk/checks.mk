@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 .PHONY: checks check-flat-timing check-clocks check-crossing-report check-utilization check-scan check-reset-x \
-	check-negatives
+	check-spares check-negatives
 
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -134,6 +134,22 @@ check-scan:
 	  --seed $(SCAN_SEED) --out $(CHECKS)/scan/$(CHECK_TOP); second=$$?; \
 	exit $$((first || second))
 
+# Spare cells of each level against the flow's plan of clusters. $(1) level, $(2) layout, $(3) plan, $(4) log
+define spare_check_run
+export LEVEL=$(1) SPARE_DEF=$(2) SPARE_PLAN=$(3) TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)"; \
+openroad -exit -no_init -no_splash scripts/check_spares.tcl > $(4) 2>&1; status=$$?; \
+grep -E '^(PASS|FAIL) |^spare cells of|^nets routed' $(4) || echo "FAIL spares of $(1): no result, see $(4)";
+endef
+spare_plan = $(BUILD)/$(1)/reports/spare_plan.rpt
+
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	@failed=0; \
+	$(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(call spare_check_run,$(level),$(call check_def,$(level)),$(call spare_plan,$(level)),$(CHECKS)/spares/$(level).log) \
+	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); fi;) \
+	if [ $$failed -ne 0 ]; then echo "FAIL spares: $$failed of 2 levels failed"; exit 1; fi; \
+	echo "PASS spares: both levels"
+
 # Four-state reset check of the RTL top
 KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -144,7 +160,7 @@ check-reset-x:
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.
 CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan check-reset-x \
-	check-antenna check-counter-wrap
+	check-antenna check-counter-wrap check-spares
 
 checks:
 	@failed=0; groups=0; for targets in $(CHECK_GROUPS); do groups=$$((groups + 1)); \
@@ -172,7 +188,7 @@ endef
 
 check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
-	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization
+	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization $(NEGATIVE_DIR)/spares
 	@bad=0; \
 	echo "flat timing with a partition SPEF that lacks every tenth net"; \
 	python3 tests/cases/drop_spef_nets.py $(call check_spef,$(CHECK_PARTITION),slow) $(NEGATIVE_DIR)/partition.spef; \
@@ -211,6 +227,15 @@ check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-w
 	openroad -exit -no_init -no_splash tests/cases/widen_channel.tcl > $(NEGATIVE_DIR)/utilization/wide.log 2>&1; \
 	openroad -exit -no_init -no_splash scripts/check_channels.tcl > $(NEGATIVE_DIR)/channels.log 2>&1; \
 	status=$$?; $(call expect_failure,channels,$(NEGATIVE_DIR)/channels.log,u_pair0 to u_pair1 35.0 um) \
+	echo "spare check of a partition without its first cluster, and of one whose spare drives a buffer"; \
+	for case in drop_spare_cluster use_spare_output; do \
+	  export TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(CHECK_PARTITION)_LEFS)" SPARE_SOURCE_DEF=$(call check_def,$(CHECK_PARTITION)) \
+	    SPARE_DEF=$(NEGATIVE_DIR)/spares/$$case.def; \
+	  openroad -exit -no_init -no_splash tests/cases/$$case.tcl > $(NEGATIVE_DIR)/spares/$$case.log 2>&1; done; \
+	$(call spare_check_run,$(CHECK_PARTITION),$(NEGATIVE_DIR)/spares/drop_spare_cluster.def,$(call spare_plan,$(CHECK_PARTITION)),$(NEGATIVE_DIR)/spares_cluster.log) \
+	$(call expect_failure,spare clusters,$(NEGATIVE_DIR)/spares_cluster.log,^FAIL clusters: [0-9]* of [0-9]* planned clusters complete {spare_00) \
+	$(call spare_check_run,$(CHECK_PARTITION),$(NEGATIVE_DIR)/spares/use_spare_output.def,$(call spare_plan,$(CHECK_PARTITION)),$(NEGATIVE_DIR)/spares_output.log) \
+	$(call expect_failure,spare outputs,$(NEGATIVE_DIR)/spares_output.log,^FAIL outputs open: 1 spare outputs with loads) \
 	echo "scan shift through a partition netlist in which one scan link skips a flop"; \
 	python3 tests/cases/skip_scan_flop.py $(call check_netlist,$(CHECK_PARTITION)) $(NEGATIVE_DIR)/skipped.v; \
 	python3 scripts/scan_shift.py --top $(CHECK_PARTITION) --netlist $(NEGATIVE_DIR)/skipped.v \

@@ -41,7 +41,7 @@ $(foreach kind,$(VIEW_KINDS),$(eval $(call top_view_rules,$(kind))))
 
 # Files of one level. $(1) level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc) _spares.csv)
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_files,$(level))) \
 	$(HANDOFF)/kuskokwim_xbar/crossing_pairs.csv $(HANDOFF)/kuskokwim_xbar/pin_order.rst
 
@@ -77,6 +77,12 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(
 	$(HANDOFF_WORK)/$(1)_signoff.txt
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# Spare cells for chip ECOs: instance, cell and place, read from the routed layout
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(BUILD)/$(1)/final.def scripts/spare_list.py $(HANDOFF_WORK)/$(1)_signoff.txt
+	@mkdir -p $$(@D)
+	python3 scripts/spare_list.py $$< $(1) > $$@.new
+	mv $$@.new $$@
 endef
 
 # Timing view and sign-off parasitics of one level at one corner. $(1) level, $(2) corner

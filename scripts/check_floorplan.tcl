@@ -419,10 +419,16 @@ proc chain_successor {net} {
   return {}
 }
 
+# Spare flops stand outside the chains with their scan inputs tied, which the spare check holds.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[is_scan_flop $inst]} {
-    incr scan_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set lengths {}
@@ -493,7 +499,8 @@ foreach bit $scan_chain_bits {
   verdict "chain $bit" [expr {$length > 0 && $ending eq "scan_out\[$bit\]" && $safe_tail && $unlatched_changes == 0}] \
     "scan_in\[$bit\]: $length flops, $lockups lockup latches, $unlatched_changes clock tree changes without one, ends at $ending, last flop fed from its own clock: $safe_tail"
 }
-verdict "chains cover all scan flops" [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on chains"
+verdict "chains cover all scan flops" [expr {$chained == $scan_flops}] \
+  "$chained of $scan_flops scan flops on chains, $spare_flops spare scan flops left out"
 if {[llength $lengths] > 0} {
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
@@ -507,6 +514,9 @@ set off_enable {}
 set gates 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[is_scan_flop $inst] || [regexp {^sg13g2_slgcp_} $master]} {
     if {[regexp {^sg13g2_slgcp_} $master]} {
       incr gates

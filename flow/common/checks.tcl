@@ -77,3 +77,61 @@ proc check_floating_inputs {file} {
     error "[llength $faults] cell inputs on no net, first [lindex $faults 0]"
   }
 }
+
+# Spare flops have their clock pin tied low, so the timer counts them as unclocked registers. Their pins move
+# from a check_setup report to a report of their own, each only where a tie cell drives it.
+proc set_aside_spare_clocks {file spare_file} {
+  set block [ord::get_db_block]
+  set channel [open $file r]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  set kept {}
+  set spare_pins {}
+  set section ""
+  set items {}
+  foreach line [concat $lines [list "Warning: end"]] {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> kind] || $line eq "Warning: end"} {
+      if {$section ne "" && [llength $items] > 0} {
+        set verb [expr {[llength $items] == 1 ? "is" : "are"}]
+        lappend kept "Warning: There $verb [llength $items] $section." {*}$items
+      }
+      set section [expr {$line eq "Warning: end" ? "" : $kind}]
+      set items {}
+      continue
+    }
+    if {$section eq "" || ![regexp {^  (spare_\d+_\w+)/CLK$} $line -> name]} {
+      if {$section eq ""} {
+        lappend kept $line
+      } else {
+        lappend items $line
+      }
+      continue
+    }
+    set inst [$block findInst $name]
+    set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm CLK] getNet]}]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in [list $::tie_low_cell $::tie_high_cell]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      lappend spare_pins "$name/CLK"
+    } else {
+      lappend items $line
+    }
+  }
+  set channel [open $file w]
+  foreach line $kept {
+    puts $channel $line
+  }
+  close $channel
+  set channel [open $spare_file w]
+  puts $channel "spare flop clock pins tied low: [llength $spare_pins]"
+  foreach pin $spare_pins {
+    puts $channel "  $pin"
+  }
+  close $channel
+}

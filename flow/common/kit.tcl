@@ -18,8 +18,17 @@ proc is_scan_flop {master_name} {
   expr {[lsearch -exact {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2} $master_name] >= 0}
 }
 
+# Registers of the design: every flop of the kit has a reset pin
+proc is_register {master_name} {
+  regexp {^sg13g2_s?dfrbpq?_[0-9]+$} $master_name
+}
+
 set lockup_latch sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+
+# Liberty's default fanout limit holds for tie cells too.
+set tie_fanout 8
 
 # Plain fill only: the decap cells break rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -57,6 +57,28 @@ set clock_report_clocks {clk_core clk_bp clk_cab}
 set crossing_clock_pairs {{clk_core clk_bp} {clk_bp clk_core} {clk_core clk_cab} {clk_cab clk_core}}
 set partition_masters {}
 
+# Spare cells
+# Every register lies within 200 um of each kind of spare, the length of Metal2 to Metal4 that the weakest spare
+# (o21ai_1) drives at the slow corner within a tenth of the clock period of output transition. No cluster stands
+# in the SRAM row's band, so the side channels get none, nor within 30 um of it, where the wires out of the
+# channels fan out: a cluster beside a channel mouth overflowed the global route there. Each kind is a name, a
+# cell and a count per cluster.
+set spare_reach 200.0
+set spare_cluster_width 24.0
+set spare_band_clearance 30.0
+set spare_cluster {
+  inv sg13g2_inv_1 2
+  buf sg13g2_buf_2 1
+  nand2 sg13g2_nand2_1 2
+  nor2 sg13g2_nor2_1 2
+  a21oi sg13g2_a21oi_1 1
+  o21ai sg13g2_o21ai_1 1
+  xor2 sg13g2_xor2_1 1
+  mux2 sg13g2_mux2_1 1
+  flop sg13g2_dfrbp_1 2
+  scan_flop sg13g2_sdfrbp_1 1
+}
+
 # ECO
 set eco_setup_margin 0.02
 set eco_hold_margin 0.03
