@@ -98,18 +98,19 @@ block pins:
      - Typical
      - Fast
    * - Insertion to the registers, flat, 5% late derate (limit 4.6 ns), ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 3.50, 3.54, 3.47 ns
+     - 3.62, 3.63, 3.55 ns
      - 2.27, 2.31, 2.25 ns
-     - 1.58, 1.61, 1.55 ns
+     - 1.54, 1.56, 1.52 ns
    * - Mean ``clk_core`` arrival at the top's port registers
      - 3.30 ns
      - 2.07 ns
      - 1.38 ns
 
-The slow figures come from ``make check-clocks`` and the others from the same script run by hand at the typical and
-fast corners, all on the layouts of runs/07 with the one set of extracted parasitics that the kit's rules give. The
-mean arrivals are the sign-off's own figures of runs/07. The forwarded clock outputs are built to the same latency as
-the registers, and their pins carry no data budget of their own.
+The slow and fast figures come from the two runs of ``make check-clocks`` and the typical ones from the same script
+run by hand, all on the layouts of runs/07 and each with its corner's parasitics as the sign-off has them (the kit's
+extraction at nominal values, with 1.12 times the capacitance at slow and 0.88 times at fast). The mean arrivals
+are the sign-off's own figures of runs/07. The forwarded clock outputs are built to the same latency as the
+registers, and their pins carry no data budget of their own.
 
 The chip's constraints take over the block's functional constraints (*Timing constraints*) as follows:
 
@@ -490,10 +491,14 @@ Liberty, both levels' SPEF and each mode's SDC in a fresh timing session and run
 clock outputs are the sources of their generated clocks, carry no data and take no output delay, so the check lists
 them apart. It found nothing else in either mode (runs/07).
 
-Two limits of these views should be known. The kit's extraction rules have one corner, so the three SPEF files differ
-only in name. Both levels' constraints source the sign-off's SDC helper for ``at_mean_arrival``, which places the scan
-and partition port delays at the mean clock arrival, so a chip that reads them needs that helper or the figures it
-gives.
+Each level's three SPEF files hold one extraction of its routed layout with the kit's rules, written by the sign-off
+with each corner's units. The nets and their values are the same in all three, and the capacitance unit sets the
+corner: ``*C_UNIT 1.12 PF`` in the slow file (the sign-off's maximum RC), ``1 PF`` in the typical one and ``0.88 PF``
+in the fast one (minimum RC). ``*R_UNIT`` is ``1 OHM`` in all three, so resistance is the same at every corner.
+
+One limit of these views should be known. Both levels' constraints source the sign-off's SDC helper for
+``at_mean_arrival``, which places the scan and partition port delays at the mean clock arrival, so a chip that reads
+them needs that helper or the figures it gives.
 
 Weak points and open items
 --------------------------

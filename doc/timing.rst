@@ -124,11 +124,17 @@ ns off the OCV term, but it needs a shallower partition tree or a shorter trunk.
 depth that its fanout limit sets, and the trunk length follows from one clock pin on the north edge feeding four
 partitions along the south edge.
 
-The item 8 report, doc/generated/crossing_report.rst, comes from the clock run of ``make checks``. It lists every
-register pair among the three related clocks, grouped by launch and capture register bus, with the edge pairs, the
-exception and its reason, the worst skew and the least setup and hold slack of each group. Both slacks are taken at
-the slow corner with the run's derates, since that run loads the slow libraries only. Fast-corner hold at those
-registers is covered by the sign-off's timing and by flat timing.
+The project's own timing checks (flat timing, the clock runs and the item 8 report) take each corner's parasitics
+as the sign-off does. Each level is extracted once with the kit's rules at their nominal values, and the slow and
+fast SPEF are that extraction with 1.12 and 0.88 times its capacitance unit, which are the units of the sign-off's
+own SPEF at those corners. Resistance is the same at both corners, as in the sign-off's files. Each session loads one
+corner's libraries and parasitics alone.
+
+The item 8 report, doc/generated/crossing_report.rst, comes from the two clock runs of ``make checks``, one at the
+slow and one at the fast corner. It lists every register pair among the three related clocks, grouped by launch and
+capture register bus, with the edge pairs, the exception and its reason, and for each group the worst skew and the
+least setup and hold slack at the slow corner, and the least hold slack at the fast corner, where the sign-off judges
+hold. The skew figures and the specification's insertion and skew targets are taken from the slow run.
 
 Port budgets at the top
 -----------------------

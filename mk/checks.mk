@@ -36,10 +36,16 @@ UTILIZATION_TARGET := 0.52
 # 4% of the cell area. A larger miss means that the estimate behind the outline was wrong.
 UTILIZATION_TOLERANCE := 0.02
 
-# Parasitics. SPEF_<level>_<corner> names a SPEF. Without one, each level's layout is extracted with
-# the kit's rules into one SPEF for both corners, since the rules have one corner.
-check_spef = $(or $(SPEF_$(1)_$(2)),$(CHECKS)/parasitics/$(CHECK_STAGE)/$(1).spef)
+# Parasitics. SPEF_<level>_<corner> names a SPEF. Without one, each level's layout is extracted once with
+# the kit's rules at their nominal values, and each corner's SPEF is that extraction with the corner's units.
+check_spef = $(or $(SPEF_$(1)_$(2)),$(CHECKS)/parasitics/$(CHECK_STAGE)/$(2)/$(1).spef)
 check_spefs = $(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach corner,$(1),$(call check_spef,$(level),$(corner))))
+
+# Corner scaling of capacitance and resistance, as the sign-off's timing has it. Its SPEF of each level and
+# corner is one extraction with the kit's rules, written with C_UNIT 1.12 PF at slow (its max RC corner),
+# 0.88 PF at fast (min RC) and 1 PF at typical, and R_UNIT 1 OHM at all three.
+PARASITICS_SCALE_slow := 1.12 1.0
+PARASITICS_SCALE_fast := 0.88 1.0
 
 # The flow's outputs are read, never made, from here. A missing one fails the check that reads it.
 # A SPEF is extracted again only when its layout or the script changed.
@@ -52,6 +58,14 @@ $(CHECKS)/parasitics/$(CHECK_STAGE)/%.spef: FORCE
 	  RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(CHECK_THREADS); \
 	openroad -exit -no_init -no_splash scripts/parasitics.tcl > $@.log 2>&1 || { tail -5 $@.log; exit 1; }; \
 	echo "$$stamp" > $@.md5; tail -1 $@.log
+
+# A corner without its scaling fails here.
+# $(1) level, $(2) corner
+define corner_spef_rule
+$(CHECKS)/parasitics/$(CHECK_STAGE)/$(2)/$(1).spef: $(CHECKS)/parasitics/$(CHECK_STAGE)/$(1).spef scripts/corner_spef.tcl
+	@tclsh scripts/corner_spef.tcl $$< $$@ $(2) $(PARASITICS_SCALE_$(2))
+endef
+$(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach corner,$(CHECK_CORNERS),$(eval $(call corner_spef_rule,$(level),$(corner)))))
 
 flat_env = export FLAT_TOP=$(CHECK_TOP) FLAT_PARTITION=$(CHECK_PARTITION) \
 	FLAT_TOP_NETLIST=$(call check_netlist,$(CHECK_TOP)) FLAT_PARTITION_NETLIST=$(call check_netlist,$(CHECK_PARTITION))
@@ -75,33 +89,44 @@ check-flat-timing: $(call check_spefs,$(CHECK_CORNERS))
 	if [ $$failed -ne 0 ]; then echo "FAIL flat timing: $$failed of $$runs mode and corner runs failed"; exit 1; fi; \
 	echo "PASS flat timing: $$runs of $$runs mode and corner runs pass"
 
-# Clock tree at the slow corner in the functional mode. The run writes every crossing pair for the
+# Clock tree in the functional mode, a session for each corner with that corner's libraries and parasitics.
+# The slow run gives the specification's insertion and skew figures, and the fast run the hold slack of the
+# crossing pairs at the corner that sign-off judges hold at. Each run writes every crossing pair for the
 # report, so it counts as done when it reaches its verdict, which check-clocks then gives.
 CLOCK_DIR := $(CHECKS)/clocks
+
+# $(1) constraints, $(2) partition SPEF, $(3) report folder, $(4) corner
 define clock_tree_run
-$(flat_env) FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(check_libs_slow)" FLAT_SDC=$(1) \
-  FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP),slow) FLAT_PARTITION_SPEF=$(2) \
+$(flat_env) FLAT_MODE=func FLAT_CORNER=$(4) FLAT_LIBS="$(check_libs_$(4))" FLAT_SDC=$(1) \
+  FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP),$(4)) FLAT_PARTITION_SPEF=$(2) \
   CLOCK_REPORT_DIR=$(3) CLOCK_INSERTION_LIMIT=$(INSERTION_LIMIT_NS) CLOCK_SKEW_LIMIT=$(SKEW_LIMIT_NS); \
 sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/clock_skew.tcl > $(3)/clock_skew.log 2>&1; \
 echo $$? > $(3)/status
 endef
 
-$(CLOCK_DIR)/crossing_pairs.tsv: $(call check_spefs,slow) FORCE
-	@mkdir -p $(@D)
-	@$(call clock_tree_run,$(SDC_DIR)/$(CHECK_TOP)_func.sdc,$(call check_spef,$(CHECK_PARTITION),slow),$(@D))
-	@grep -q '^\(PASS\|FAIL\) clock tree:' $(@D)/clock_skew.log || \
-	  { tail -5 $(@D)/clock_skew.log; echo "FAIL clock tree: no result, see $(@D)/clock_skew.log"; exit 1; }
+# $(1) corner
+define clock_corner_rules
+$(CLOCK_DIR)/$(1)/crossing_pairs.tsv: $(call check_spefs,$(1)) FORCE
+	@mkdir -p $$(@D)
+	@$$(call clock_tree_run,$(SDC_DIR)/$(CHECK_TOP)_func.sdc,$(call check_spef,$(CHECK_PARTITION),$(1)),$$(@D),$(1))
+	@grep -q '^\(PASS\|FAIL\) clock tree:' $$(@D)/clock_skew.log || \
+	  { tail -5 $$(@D)/clock_skew.log; echo "FAIL clock tree $(1): no result, see $$(@D)/clock_skew.log"; exit 1; }
+endef
+$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_corner_rules,$(corner))))
 
-check-clocks: $(CLOCK_DIR)/crossing_pairs.tsv
-	@grep -E '^(PASS|FAIL) ' $(CLOCK_DIR)/clock_skew.log
-	@exit $$(cat $(CLOCK_DIR)/status)
+check-clocks: $(foreach corner,$(CHECK_CORNERS),$(CLOCK_DIR)/$(corner)/crossing_pairs.tsv)
+	@failed=0; for corner in $(CHECK_CORNERS); do echo "clock tree at the $$corner corner:"; \
+	  grep -E '^(PASS|FAIL) ' $(CLOCK_DIR)/$$corner/clock_skew.log; \
+	  if [ "$$(cat $(CLOCK_DIR)/$$corner/status)" != 0 ]; then failed=$$((failed + 1)); fi; done; \
+	exit $$failed
 
 # Crossing report. The summary is committed, and the full listing and its CSV for the hand-off views stay
-# in the build folder.
+# in the build folder. Setup and hold slack come from the slow run, and hold slack again from the fast run.
 CROSSING_REPORT ?= doc/generated/crossing_report.rst
 
-check-crossing-report: $(CLOCK_DIR)/crossing_pairs.tsv
-	@python3 scripts/crossing_report.py --pairs $(CLOCK_DIR)/crossing_pairs.tsv --run $(CLOCK_DIR)/run.txt \
+check-crossing-report: $(CLOCK_DIR)/slow/crossing_pairs.tsv $(CLOCK_DIR)/fast/crossing_pairs.tsv
+	@python3 scripts/crossing_report.py --pairs $(CLOCK_DIR)/slow/crossing_pairs.tsv --run $(CLOCK_DIR)/slow/run.txt \
+	  --fast-pairs $(CLOCK_DIR)/fast/crossing_pairs.tsv --fast-run $(CLOCK_DIR)/fast/run.txt \
 	  --signoff signoff/$(CHECK_TOP).toml --summary $(CROSSING_REPORT) \
 	  --full $(CHECKS)/crossing/crossing_report_full.rst --csv $(CHECKS)/crossing/crossing_pairs.csv
 
@@ -162,14 +187,17 @@ elif ! grep -q -- "$(3)" $(2); then echo "NEGATIVE $(1): failed, but not with: $
 else echo "negative $(1): failed as it must: $$(grep -m1 -- '$(3)' $(2) | cut -c1-200)"; fi;
 endef
 
-# Crossing report of a test input. $(1) case, $(2) reason that the failure must give
+# Crossing report of a test input. $(1) case, $(2) reason that the failure must give, $(3) fast case
 define crossing_report_case
 python3 scripts/crossing_report.py --pairs tests/cases/crossing_pairs_$(1).tsv --run tests/cases/crossing_run.txt \
+  --fast-pairs tests/cases/crossing_pairs_$(or $(3),$(1)).tsv --fast-run tests/cases/crossing_run_fast.txt \
   --signoff signoff/$(CHECK_TOP).toml --summary $(NEGATIVE_DIR)/crossing/$(1).rst \
-  --full $(NEGATIVE_DIR)/crossing/$(1)_full.rst > $(NEGATIVE_DIR)/crossing_$(1).log 2>&1; \
-status=$$?; $(call expect_failure,crossing report $(1),$(NEGATIVE_DIR)/crossing_$(1).log,^FAIL crossing report: .*$(2))
+  --full $(NEGATIVE_DIR)/crossing/$(1)_full.rst > $(NEGATIVE_DIR)/crossing_$(1)$(addprefix _fast_,$(3)).log 2>&1; \
+status=$$?; $(call expect_failure,crossing report $(1)$(if $(3), against fast $(3)),$(NEGATIVE_DIR)/crossing_$(1)$(addprefix _fast_,$(3)).log,^FAIL crossing report: .*$(2))
 endef
 
+# The crossing report of the exception run takes that slow run, relabelled, as its fast run too, since only
+# the exception is under test there.
 check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization
@@ -181,24 +209,36 @@ check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-w
 	  FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP),slow) FLAT_PARTITION_SPEF=$(NEGATIVE_DIR)/partition.spef; \
 	sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl > $(NEGATIVE_DIR)/flat_timing.log 2>&1; \
 	status=$$?; $(call expect_failure,flat timing,$(NEGATIVE_DIR)/flat_timing.log,loaded nets without parasitics) \
+	echo "flat timing with no fast SPEF of the partition"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-timing CHECK_CORNERS=fast \
+	  SPEF_$(CHECK_PARTITION)_fast=$(NEGATIVE_DIR)/missing/$(CHECK_PARTITION).spef > $(NEGATIVE_DIR)/flat_timing_missing.log 2>&1; \
+	status=$$?; $(call expect_failure,flat timing without a corner SPEF,$(NEGATIVE_DIR)/flat_timing_missing.log,missing/$(CHECK_PARTITION).spef) \
+	echo "corner parasitics of a SPEF without its capacitance unit"; \
+	grep -v '^\*C_UNIT' $(CHECKS)/parasitics/$(CHECK_STAGE)/$(CHECK_PARTITION).spef > $(NEGATIVE_DIR)/no_unit.spef; \
+	tclsh scripts/corner_spef.tcl $(NEGATIVE_DIR)/no_unit.spef $(NEGATIVE_DIR)/no_unit_slow.spef slow $(PARASITICS_SCALE_slow) \
+	  > $(NEGATIVE_DIR)/corner_spef.log 2>&1; \
+	status=$$?; $(call expect_failure,corner parasitics,$(NEGATIVE_DIR)/corner_spef.log,no \*C_UNIT) \
 	echo "clock tree with 2 pF more on the partition's clk_bp pin net"; \
 	python3 tests/cases/load_clock_net.py $(call check_spef,$(CHECK_PARTITION),slow) $(NEGATIVE_DIR)/loaded.spef clk_bp 2.0; \
-	$(call clock_tree_run,$(SDC_DIR)/$(CHECK_TOP)_func.sdc,$(NEGATIVE_DIR)/loaded.spef,$(NEGATIVE_DIR)/clocks_load); \
+	$(call clock_tree_run,$(SDC_DIR)/$(CHECK_TOP)_func.sdc,$(NEGATIVE_DIR)/loaded.spef,$(NEGATIVE_DIR)/clocks_load,slow); \
 	status=$$(cat $(NEGATIVE_DIR)/clocks_load/status); \
 	$(call expect_failure,clock skew,$(NEGATIVE_DIR)/clocks_load/clock_skew.log,^FAIL crossing skew) \
 	echo "clock tree with a multicycle path between clk_bp and clk_core and no reason for it"; \
-	$(call clock_tree_run,tests/cases/crossing_multicycle.sdc,$(call check_spef,$(CHECK_PARTITION),slow),$(NEGATIVE_DIR)/clocks_exception); \
+	$(call clock_tree_run,tests/cases/crossing_multicycle.sdc,$(call check_spef,$(CHECK_PARTITION),slow),$(NEGATIVE_DIR)/clocks_exception,slow); \
 	status=$$(cat $(NEGATIVE_DIR)/clocks_exception/status); \
 	$(call expect_failure,clock exceptions,$(NEGATIVE_DIR)/clocks_exception/clock_skew.log,^FAIL crossing exceptions) \
-	echo "crossing report of that run, of a pair with an exception and no reason, of an unparsed line and of rows short of the run's pairs"; \
+	echo "crossing report of that run, of a pair with an exception and no reason, of an unparsed line, of rows short of the run's pairs and of a fast run short of a pair"; \
+	sed 's/^corner\tslow$$/corner\tfast/' $(NEGATIVE_DIR)/clocks_exception/run.txt > $(NEGATIVE_DIR)/clocks_exception/run_fast.txt; \
 	python3 scripts/crossing_report.py --pairs $(NEGATIVE_DIR)/clocks_exception/crossing_pairs.tsv \
-	  --run $(NEGATIVE_DIR)/clocks_exception/run.txt --signoff signoff/$(CHECK_TOP).toml \
+	  --run $(NEGATIVE_DIR)/clocks_exception/run.txt --fast-pairs $(NEGATIVE_DIR)/clocks_exception/crossing_pairs.tsv \
+	  --fast-run $(NEGATIVE_DIR)/clocks_exception/run_fast.txt --signoff signoff/$(CHECK_TOP).toml \
 	  --summary $(NEGATIVE_DIR)/crossing/run.rst --full $(NEGATIVE_DIR)/crossing/run_full.rst \
 	  > $(NEGATIVE_DIR)/crossing_run.log 2>&1; \
 	status=$$?; $(call expect_failure,crossing report of the run,$(NEGATIVE_DIR)/crossing_run.log,without a constraint and written reason) \
 	$(call crossing_report_case,no_reason,without a constraint and written reason) \
 	$(call crossing_report_case,unparsed,[0-9]* fields) \
 	$(call crossing_report_case,uncounted,the rows cover 1 pairs) \
+	$(call crossing_report_case,no_reason,the fast run found 1 pairs,uncounted) \
 	echo "utilization of a partition with every second cell removed"; \
 	$(util_env) CELL_LEFS="$($(CHECK_PARTITION)_LEFS)" UTIL_SOURCE_DEF=$(call check_def,$(CHECK_PARTITION)) \
 	  UTIL_DEF=$(NEGATIVE_DIR)/utilization/thin.def; \
