@@ -31,3 +31,10 @@ pin-order-negative:
 	done; \
 	if [ $$bad -ne 0 ]; then echo "FAIL pin order negative tests: $$bad cases did not fail as they must"; exit 1; fi; \
 	echo "PASS pin order negative tests: every broken DEF failed"
+
+# Nets across the partition's SRAM row, by channel, layer and module, from the routed DEF
+.PHONY: side-channels
+side-channels: $(BUILD)/port_pair/final.def
+	@mkdir -p $(BUILD)/reports
+	@python3 scripts/side_channels.py --def $< --macro $(SRAM) --lef $(SRAM_LEF) --pitch 0.48 \
+	  > $(BUILD)/reports/side_channels.txt; status=$$?; cat $(BUILD)/reports/side_channels.txt; exit $$status
