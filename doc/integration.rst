@@ -484,16 +484,100 @@ Hand-off views
 ``make handoff`` writes, under build/handoff/ for ``kuskokwim_xbar`` and for ``port_pair``, the GDS (the top's with
 its partitions and the kit's SRAM cells), the LEF abstract, Liberty timing views at the slow, typical and fast
 corners (each written in a session with that corner alone), the final Verilog netlist (the top's with the
-partition's), the sign-off's SPEF at each corner, the SDC of both modes, the item 8 per-bit CSV and the pin order,
-with a manifest of md5 sums that names the commit. ``make handoff-check`` loads the top's netlist with the kit's
-Liberty, both levels' SPEF and each mode's SDC in a fresh timing session and runs ``check_setup``. The eight forwarded
-clock outputs are the sources of their generated clocks, carry no data and take no output delay, so the check lists
-them apart. It found nothing else in either mode (runs/07).
+partition's), the sign-off's SPEF at each corner, the SDC of both modes for each corner (*Hand-off constraints*
+below), the item 8 per-bit CSV and the pin order, with a manifest of md5 sums that names the commit. ``make
+handoff-check`` loads the top's netlist with the kit's Liberty, both levels' SPEF and each mode's hand-off SDC of the
+slow corner in a fresh timing session and runs ``check_setup``. The eight forwarded clock outputs are the sources of
+their generated clocks, carry no data and take no output delay, so the check lists them apart. It found nothing else
+in either mode (runs/07, and again with the hand-off constraints on the same layouts).
 
-Two limits of these views should be known. The kit's extraction rules have one corner, so the three SPEF files differ
-only in name. Both levels' constraints source the sign-off's SDC helper for ``at_mean_arrival``, which places the scan
-and partition port delays at the mean clock arrival, so a chip that reads them needs that helper or the figures it
-gives.
+One limit of these views should be known. The kit's extraction rules have one corner, so the three SPEF files differ
+only in name.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The committed constraints place the scan ports of both levels and the crossbar ports of the partition against the
+mean clock arrival at the level's registers, which the sign-off's SDC helper finds on the routed layout. The chip's
+timing session has no such helper, so the hand-off carries constraints that need none. For each level, mode and
+corner, ``make handoff`` reads the committed file in a timing session with the hand-off netlist and that corner's
+SPEF, notes the register that the helper picks, and writes ``LEVEL_MODE_CORNER.sdc`` (``kuskokwim_xbar_func_slow.sdc``
+and so on). The helper's source line is gone, the clocks are propagated without the flow's ``::clock_tree_built``, and
+each clock's port delays count from the clock pin of that register. The functional file of the top at the slow corner
+holds, for example::
+
+    # Register nearest the mean clk_core arrival, 3.316 ns
+    set core [list -clock clk_core -reference_pin [get_pins {u_pair2/u_bp_rx_read.fifo[3][5]$_DFFE_PP_/CLK}]]
+    set inputs [get_ports {scan_en scan_in*}]
+    set outputs [get_ports scan_out*]
+    set_input_delay {*}$core -max 1.0 $inputs
+
+All other lines are the committed file's. The header names the script, the source file and the commit. The PHY and
+APB delays count from ``bpN_clk``, ``cabN_clk`` and ``pclk`` and need no helper in any file.
+
+The chip times each corner with that corner's file, as the sign-off does, one corner a session. The helper picks the
+register nearest the mean at every corner of its session, but no register stays at the mean at slow and fast alike.
+In a trial with the register that a session of all three corners picked, slack on the port paths moved by up to
+17 ps against one-corner sessions, which is why each corner has its own file. The top's files can name registers inside a
+partition, so they read with the hand-off netlist, which holds the partitions, and not with the partitions' Liberty
+views.
+
+Where the chip takes the block through its Liberty views, each such delay becomes a number for each corner: the
+budget plus the mean arrival of its clock, counted from the clock edge at the block pin. For example the chip must
+bring ``scan_in`` to the block pins no later than 1.0 + 3.316 = 4.316 ns after the ``clk_core`` edge at the pin in
+the functional mode at the slow corner. The mean arrivals, from ``make handoff`` on the layouts of runs/07 (ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 16 16 18
+
+   * - Level
+     - Mode
+     - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``kuskokwim_xbar``
+     - func
+     - ``clk_core``
+     - 3.316
+     - 2.073
+     - 1.380
+   * - ``kuskokwim_xbar``
+     - shift
+     - ``clk_core``
+     - 2.983
+     - 1.876
+     - 1.262
+   * - ``port_pair``
+     - func
+     - ``clk_core``, ``clk_bp``, ``clk_cab``
+     - 1.454, 1.479, 1.469
+     - 0.898, 0.936, 0.922
+     - 0.586, 0.625, 0.614
+   * - ``port_pair``
+     - shift
+     - ``clk_core``
+     - 1.464
+     - 0.914
+     - 0.603
+
+The top's means are over every ``clk_core`` register of the netlist, the partitions' included. The top's sign-off
+reads the partitions as Liberty views and so averages over the top's own registers only (3.30 ns at the slow corner
+in runs/07).
+
+``make handoff-check`` reads each hand-off file where the helper cannot be found: in a mount namespace with empty
+folders over the sign-off's folder and the committed constraints, with nothing in the environment but PATH and the
+session's own settings. It fails if the file sources anything or defines the helper's procedures. It then times each
+level and mode at the slow and fast corners with the hand-off file and, in a second session with the same netlist
+and SPEF, with the committed file and the helper, as flat timing does. The worst setup and hold slack of the level and
+of the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/07 all 48 figures
+agreed exactly, for example the partition's functional mode at +0.025 ns setup at the slow corner and +0.091 ns hold
+at the fast corner, and the top's shift mode at +0.080 ns hold at the fast corner. These sessions read the kit's
+Liberty files, where the sign-off reads the flow platform's copies of an earlier revision, so their figures differ from
+the sign-off's. A run of the committed side with the platform's files gave the sign-off's +0.107 ns setup and
++0.309 ns hold for that partition mode at the slow corner. ``make handoff-check-negative`` sees the check fail on a
+hand-off file that still sources the helper.
 
 Weak points and open items
 --------------------------

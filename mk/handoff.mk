@@ -41,7 +41,7 @@ $(foreach kind,$(VIEW_KINDS),$(eval $(call top_view_rules,$(kind))))
 
 # Files of one level. $(1) level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_files,$(level))) \
 	$(HANDOFF)/kuskokwim_xbar/crossing_pairs.csv $(HANDOFF)/kuskokwim_xbar/pin_order.rst
 
@@ -72,12 +72,23 @@ $(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v $(foreach box,$($(1)_BLACKBOXES),$
 	$(HANDOFF_WORK)/$(1)_signoff.txt
 	@mkdir -p $$(@D)
 	cat $$(filter %.v,$$^) > $$@
-
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: $(SDC_DIR)/$(1)_%.sdc \
-	$(HANDOFF_WORK)/$(1)_signoff.txt
-	@mkdir -p $$(@D)
-	cp $$< $$@
 endef
+
+# The level's SPEF at a corner and its partitions'. $(1) level, $(2) corner
+handoff_spefs = $(HANDOFF)/$(1)/$(1)_$(2).spef $(foreach box,$($(1)_BLACKBOXES),$(HANDOFF)/$(box)/$(box)_$(2).spef)
+
+# Settings of a session for a level's partition and its SPEF at a corner. $(1) prefix, $(2) level, $(3) corner
+handoff_partition_env = $(foreach box,$($(2)_BLACKBOXES),$(1)_PARTITION=$(box) $(1)_PARTITION_SPEF=$(HANDOFF)/$(box)/$(box)_$(3).spef)
+
+# Kit libraries of each corner
+handoff_libs_slow := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
+handoff_libs_typ := $(CELL_TYP_LIB) $(SRAM_TYP_LIB)
+handoff_libs_fast := $(CELL_FAST_LIB) $(SRAM_FAST_LIB)
+
+# The commit that the hand-off constraints name, rewritten only when it changes
+$(HANDOFF_WORK)/revision.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(REVISION)" | cmp -s - $@ || echo "$(REVISION)" > $@
 
 # Timing view and sign-off parasitics of one level at one corner. $(1) level, $(2) corner
 define handoff_corner_rules
@@ -90,8 +101,25 @@ $(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/signoff/$(1)/parasitics/$(signoff_corne
 	cp $$< $$@
 endef
 
+# Constraints of one level and mode for timing at one corner, written from the committed ones in a session
+# with the routed netlist and that corner's sign-off parasitics. Each port delay of the sign-off's helper
+# becomes the register clock pin that it picked there. $(1) level, $(2) mode, $(3) corner
+define handoff_sdc_rules
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(SDC_DIR)/$(1)_$(2).sdc scripts/handoff_sdc.tcl scripts/flat_design.tcl \
+	$(HANDOFF)/$(1)/$(1).v $(call handoff_spefs,$(1),$(3)) $(HANDOFF_WORK)/revision.txt $(HANDOFF_WORK)/$(1)_signoff.txt
+	@mkdir -p $$(@D) $(HANDOFF)/logs
+	@export HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SOURCE_SDC=$$< HANDOFF_OUT=$$@ \
+	  HANDOFF_LIBS="$(handoff_libs_$(3))" HANDOFF_NETLISTS=$(HANDOFF)/$(1)/$(1).v \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef $(call handoff_partition_env,HANDOFF,$(1),$(3)); \
+	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+	  > $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log 2>&1 || { tail -5 $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log; exit 1; }
+	@grep '^reference of' $(HANDOFF)/logs/sdc_$(1)_$(2)_$(3).log | sed 's/^/$(1) $(2): /'
+endef
+
 $(foreach level,$(LEVELS),$(eval $(call handoff_level_rules,$(level))))
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_rules,$(level),$(mode),$(corner))))))
 
 $(HANDOFF)/kuskokwim_xbar/crossing_pairs.csv: $(CROSSING_PAIRS)
 	@mkdir -p $(@D)
@@ -117,17 +145,24 @@ handoff: $(HANDOFF)/MANIFEST.txt
 	@echo "hand-off of $(LEVELS): $$(grep -vc '^#' $<) files in $(HANDOFF)"
 
 # Hand-off check
-# The top's netlist with its partitions, the kit's slow Liberty and the sign-off SPEFs of both levels are read in
-# a fresh session for each mode, with that mode's committed constraints. Every warning fails it, from reading
-# the views and the constraints as from check_setup.
+# Every session that reads the hand-off constraints runs where the sign-off's helper and the committed
+# constraints cannot be found: in a mount namespace with an empty folder over each, with no environment
+# beyond PATH and its own settings. The top's netlist with its partitions, the kit's slow Liberty and the
+# sign-off SPEFs of both levels are read in a session for each mode, which runs check_setup. Every warning
+# fails it, from reading the views and the constraints as from check_setup.
 HANDOFF_CHECK_DIR := $(HANDOFF)/check
+HANDOFF_HIDDEN := /opt/signoff $(abspath $(SDC_DIR))
+
+# $(1) settings
+standalone_session = env -i PATH="$$PATH" HOME=$(abspath $(HANDOFF_CHECK_DIR)) $(1) \
+  sh scripts/without_helper.sh $(HANDOFF_HIDDEN) --
 
 # $(1) mode, $(2) constraints, $(3) log, $(4) the top's SPEF if not the hand-off's
 define handoff_check_run
-export HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_TOP=kuskokwim_xbar HANDOFF_PARTITION=port_pair \
+$(call standalone_session,HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_TOP=kuskokwim_xbar HANDOFF_PARTITION=port_pair \
   HANDOFF_NETLIST=$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar.v HANDOFF_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)" \
   HANDOFF_TOP_SPEF=$(or $(4),$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_slow.spef) \
-  HANDOFF_PARTITION_SPEF=$(HANDOFF)/port_pair/port_pair_slow.spef; \
+  HANDOFF_PARTITION_SPEF=$(HANDOFF)/port_pair/port_pair_slow.spef HANDOFF_HIDDEN="$(HANDOFF_HIDDEN)") \
 sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_check.tcl > $(3) 2>&1; \
 status=$$?; \
 findings=$$(grep -ciE '^(\[)?(warning|error)' $(3)); \
@@ -137,18 +172,55 @@ if [ $$status -ne 0 ] || [ $$findings -ne 0 ] || ! grep -q "^handoff check $(1) 
 else echo "PASS handoff check $(1)"; fi
 endef
 
+HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_CHECK_VIEWS := $(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar.v $(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_slow.spef \
-	$(HANDOFF)/port_pair/port_pair_slow.spef
+	$(HANDOFF)/port_pair/port_pair_slow.spef $(HANDOFF_SDCS)
 
-handoff-check: $(HANDOFF_CHECK_VIEWS) scripts/handoff_check.tcl
+# Slack with the hand-off constraints against flat timing with the committed ones
+# Both sides read the same hand-off netlist and SPEF of a level at one corner a session, as flat timing does,
+# and differ only in the constraints. The committed side finds the helper as the sign-off does.
+HANDOFF_TIMING := $(HANDOFF_CHECK_DIR)/timing
+HANDOFF_TIMING_CORNERS := slow fast
+HANDOFF_TIMING_LIMIT_PS := 5
+handoff_timing_sdc_handoff = $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc
+handoff_timing_sdc_committed = $(SDC_DIR)/$(1)_$(2).sdc
+
+# $(1) settings of the session
+handoff_timing_session_handoff = $(call standalone_session,$(1) TIMING_HIDDEN="$(HANDOFF_HIDDEN)")
+handoff_timing_session_committed = export $(1);
+
+# $(1) level, $(2) mode, $(3) corner, $(4) side
+define handoff_timing_rules
+$(HANDOFF_TIMING)/$(1)_$(2)_$(3)_$(4).log: $(call handoff_timing_sdc_$(4),$(1),$(2),$(3)) $(HANDOFF)/$(1)/$(1).v \
+	$(call handoff_spefs,$(1),$(3)) scripts/handoff_timing.tcl scripts/flat_design.tcl scripts/without_helper.sh FORCE
+	@mkdir -p $$(@D)
+	@$$(call handoff_timing_session_$(4),TIMING_LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SIDE=$(4) \
+	  TIMING_SDC=$(call handoff_timing_sdc_$(4),$(1),$(2),$(3)) TIMING_LIBS="$(handoff_libs_$(3))" \
+	  TIMING_NETLISTS=$(HANDOFF)/$(1)/$(1).v TIMING_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
+	  $(call handoff_partition_env,TIMING,$(1),$(3))) \
+	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_timing.tcl > $$@ 2>&1; \
+	grep -E '^(slack|FAIL) ' $$@ || echo "FAIL handoff timing $(1) $(2) $(3) $(4): no result, see $$@"
+endef
+
+HANDOFF_TIMING_LOGS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+	$(foreach side,handoff committed,$(HANDOFF_TIMING)/$(level)_$(mode)_$(corner)_$(side).log))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+	$(foreach side,handoff committed,$(eval $(call handoff_timing_rules,$(level),$(mode),$(corner),$(side)))))))
+
+handoff-check: $(HANDOFF_CHECK_VIEWS) scripts/handoff_check.tcl scripts/handoff_compare.py $(HANDOFF_TIMING_LOGS)
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@failed=0; for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_check_run,$$mode,$(SDC_DIR)/kuskokwim_xbar_$$mode.sdc,$(HANDOFF_CHECK_DIR)/$$mode.log) \
+	  $(call handoff_check_run,$$mode,$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_$${mode}_slow.sdc,$(HANDOFF_CHECK_DIR)/$$mode.log) \
 	  || failed=$$((failed + 1)); done; \
+	python3 scripts/handoff_compare.py --limit-ps $(HANDOFF_TIMING_LIMIT_PS) $(HANDOFF_TIMING_LOGS) \
+	  | tee $(HANDOFF_CHECK_DIR)/timing.rpt; \
+	if [ $${PIPESTATUS[0]} -ne 0 ]; then failed=$$((failed + 1)); fi; \
 	exit $$failed
 
 # The checks on broken inputs: a sign-off report whose DEF hash no longer matches, the top's GDS with an empty
-# partition cell, the functional constraints without the core clock, and a top SPEF without every tenth net
+# partition cell, the functional constraints without the core clock or with the helper's source line again,
+# and a top SPEF without every tenth net
 HANDOFF_NEGATIVE := $(HANDOFF)/negative
 
 handoff-check-negative: $(HANDOFF_CHECK_VIEWS) $(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar.gds
@@ -170,7 +242,7 @@ handoff-check-negative: $(HANDOFF_CHECK_VIEWS) $(HANDOFF)/kuskokwim_xbar/kuskokw
 	  || { cat $(HANDOFF_NEGATIVE)/gds.log; echo "GDS check failed, but not on the partition cell"; exit 1; }; \
 	grep -E '^(  |FAIL)' $(HANDOFF_NEGATIVE)/gds.log; \
 	echo "GDS check failed on the empty partition cell, as it must"
-	@sh tests/cases/drop_core_clock.sh $(SDC_DIR)/kuskokwim_xbar_func.sdc $(HANDOFF_NEGATIVE)/no_core_clock.sdc
+	@sh tests/cases/drop_core_clock.sh $(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_func_slow.sdc $(HANDOFF_NEGATIVE)/no_core_clock.sdc
 	@if { $(call handoff_check_run,func,$(HANDOFF_NEGATIVE)/no_core_clock.sdc,$(HANDOFF_NEGATIVE)/check_func.log); }; then \
 	  echo "hand-off check passed constraints without clk_core"; exit 1; fi; \
 	for finding in "'clk_core' clock not found" 'unclocked register/latch pins'; do \
@@ -178,8 +250,25 @@ handoff-check-negative: $(HANDOFF_CHECK_VIEWS) $(HANDOFF)/kuskokwim_xbar/kuskokw
 	    || { echo "hand-off check failed, but did not report: $$finding"; exit 1; }; done; \
 	echo "hand-off check failed on the constraints without clk_core, as it must"
 	@python3 tests/cases/drop_spef_nets.py $(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_slow.spef $(HANDOFF_NEGATIVE)/thin.spef
-	@if { $(call handoff_check_run,func,$(SDC_DIR)/kuskokwim_xbar_func.sdc,$(HANDOFF_NEGATIVE)/check_spef.log,$(HANDOFF_NEGATIVE)/thin.spef); }; \
+	@if { $(call handoff_check_run,func,$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_func_slow.sdc,$(HANDOFF_NEGATIVE)/check_spef.log,$(HANDOFF_NEGATIVE)/thin.spef); }; \
 	  then echo "hand-off check passed a SPEF without every tenth net"; exit 1; fi; \
 	grep -q 'loaded drivers have no parasitics' $(HANDOFF_NEGATIVE)/check_spef.log \
 	  || { echo "hand-off check failed, but did not report the nets without parasitics"; exit 1; }; \
 	echo "hand-off check failed on the SPEF without every tenth net, as it must"
+	@sh tests/cases/source_missing_helper.sh $(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_func_slow.sdc \
+	  $(HANDOFF_NEGATIVE)/sources_helper.sdc
+	@if { $(call handoff_check_run,func,$(HANDOFF_NEGATIVE)/sources_helper.sdc,$(HANDOFF_NEGATIVE)/check_source.log); }; then \
+	  echo "hand-off check passed constraints that source the helper"; exit 1; fi; \
+	grep -q 'couldn.t read file "/opt/signoff/sdc.tcl"' $(HANDOFF_NEGATIVE)/check_source.log \
+	  || { echo "hand-off check failed, but not on the missing file"; exit 1; }; \
+	echo "hand-off check failed on the constraints that source the helper, as it must"
+	@$(call handoff_timing_session_handoff,TIMING_LEVEL=kuskokwim_xbar TIMING_MODE=func TIMING_CORNER=slow \
+	  TIMING_SIDE=handoff TIMING_SDC=$(HANDOFF_NEGATIVE)/sources_helper.sdc TIMING_LIBS="$(handoff_libs_slow)" \
+	  TIMING_NETLISTS=$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar.v TIMING_SPEF=$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_slow.spef \
+	  $(call handoff_partition_env,TIMING,kuskokwim_xbar,slow)) \
+	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF_NEGATIVE)/timing_source.log 2>&1; \
+	status=$$?; grep -E '^(slack|FAIL) ' $(HANDOFF_NEGATIVE)/timing_source.log; \
+	if [ $$status -eq 0 ]; then echo "hand-off timing passed constraints that source the helper"; exit 1; fi; \
+	grep -q '^FAIL handoff timing .*couldn.t read file "/opt/signoff/sdc.tcl"' $(HANDOFF_NEGATIVE)/timing_source.log \
+	  || { echo "hand-off timing failed, but not on the missing file"; exit 1; }; \
+	echo "hand-off timing failed on the constraints that source the helper, as it must"

@@ -1,4 +1,4 @@
-# Hand-off views of the top at the slow corner against one mode's constraints
+# Hand-off views of the top at the slow corner against one mode's hand-off constraints
 # Run in sta with the HANDOFF_* variables of mk/handoff.mk in the environment. Every finding is printed as a
 # warning, and the make target fails on any.
 
@@ -7,6 +7,14 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set mode [setting HANDOFF_MODE]
 set top [setting HANDOFF_TOP]
 set partition [setting HANDOFF_PARTITION]
+
+# The session must not see the sign-off's helper nor the committed constraints.
+foreach path [setting HANDOFF_HIDDEN] {
+  if {[llength [glob -nocomplain -directory $path *]] > 0} {
+    puts "Error: $path can be read in this session"
+  }
+}
+puts "session: [join [lsort [array names ::env]] { }] in the environment, [join [setting HANDOFF_HIDDEN] { and }] empty"
 
 # Views
 foreach lib [setting HANDOFF_LIBS] {
@@ -26,12 +34,27 @@ foreach instance $instances {
   read_spef -path [get_full_name $instance] [setting HANDOFF_PARTITION_SPEF]
 }
 
-# Constraints, with the routed trees' latencies as at sign-off
+# Hand-off constraints
+# They propagate the routed trees themselves and may source no file nor define the sign-off's procedures.
 # An error stops the constraints where it stands, and check_setup still runs on what was read, so that the log
 # shows what the error left unconstrained.
-set ::clock_tree_built 1
-if {[catch {read_sdc [setting HANDOFF_SDC]} message]} {
+set sdc [setting HANDOFF_SDC]
+set ::sourced {}
+proc note_source {command operation} {
+  lappend ::sourced [file normalize [lindex $command end]]
+}
+trace add execution source enter note_source
+if {[catch {read_sdc $sdc} message]} {
   puts "Error: the constraints stop at: $message"
+}
+trace remove execution source enter note_source
+foreach file [lsearch -all -inline -not -exact $::sourced [file normalize $sdc]] {
+  puts "Error: the constraints source $file"
+}
+foreach command {at_mean_arrival mean_clock_arrival} {
+  if {[info commands $command] ne ""} {
+    puts "Error: the constraints define $command"
+  }
 }
 
 check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
