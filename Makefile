@@ -92,7 +92,7 @@ cts_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/cts.tcl flow/$(1)/clock.tcl
 grt_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/grt.tcl
 route_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/route.tcl
 eco_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/eco.tcl flow/$(1)/eco.tcl
-final_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/final.tcl
+final_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/fill.tcl flow/common/final.tcl
 cts_INPUT = place.odb
 grt_INPUT = cts.odb
 route_INPUT = grt.odb
@@ -288,20 +288,30 @@ ir-sparse-feed:
 	signoff run -j 4 --only power,ir --out $(BUILD)/ir_sparse/port_pair $(SPARSE_CONFIGS)/port_pair.toml
 	signoff run -j 4 --only power,ir --out $(BUILD)/ir_sparse/kuskokwim_xbar $(SPARSE_CONFIGS)/kuskokwim_xbar.toml
 
-# Each level's DRC with the kit's density rules, on a copy of its configuration. The flow inserts no metal fill, so
-# the sign-off's verdict is FAIL, and the target prints the densities that the chip's fill must make up.
+# The kit's density deck alone on each level's GDS, the top's with its partitions merged in. The sign-off runs
+# the same deck in its drc check; this one stands in where that check cannot judge the merged layout alone.
+# TopMetal2 is the chip's, so its minimum (TM2.c) is left to the chip, and any other marker fails.
+DENSITY_DECK := $(KLAYOUT_TECH)/drc/rule_decks/density.drc
 .PHONY: density
 density:
-	@mkdir -p $(BUILD)/signoff_variants/density
 	@for level in $(LEVELS); do \
-	  config=$(BUILD)/signoff_variants/density/$$level.toml; \
-	  sed -e 's/^\[decks\]$$/[decks]\ndensity = true/' signoff/$$level.toml > $$config; \
-	  grep -q '^density = true$$' $$config || printf '\n[decks]\ndensity = true\n' >> $$config; \
-	  signoff run -j 4 --only drc --out $(BUILD)/density/$$level $$config; \
-	done; \
-	for level in $(LEVELS); do table=$(BUILD)/density/$$level/drc/density.log; echo "density of $$level"; \
-	  grep -q 'Density % =' $$table || { echo "FAIL density: no density table in $$table"; exit 1; }; \
-	  grep -h 'Density % =' $$table | sed 's/.*) : //'; done
+	  out=$(abspath $(BUILD))/density/$$level; rm -rf $$out; mkdir -p $$out; \
+	  echo "density of $$level"; \
+	  test -r $(BUILD)/$$level/final.gds || { echo "FAIL density $$level: no GDS"; exit 1; }; \
+	  klayout -b -r $(DENSITY_DECK) -rd input=$(BUILD)/$$level/final.gds -rd topcell=$$level \
+	    -rd report=$$out/density.lyrdb -rd threads=4 -rd log=$$out/density.log > $$out/run.log 2>&1 \
+	    || { tail -5 $$out/run.log; echo "FAIL density $$level: the deck did not finish"; exit 1; }; \
+	  grep -q 'Density % =' $$out/density.log || { echo "FAIL density $$level: no density table"; exit 1; }; \
+	  grep -h 'Density % =' $$out/density.log | sed 's/.*) : //'; \
+	  python3 scripts/density_markers.py $$out/density.lyrdb TM2.c || exit 1; \
+	done
+
+# The density verdict on a report of an unfilled layout, where it must fail
+.PHONY: density-negative
+density-negative:
+	@if python3 scripts/density_markers.py tests/cases/density_unfilled.lyrdb TM2.c; then \
+	  echo "density check passed an unfilled layout"; exit 1; fi; \
+	echo "density check failed on the unfilled layout, as it must"
 
 # The same steps with the release bars, under which an open item fails
 release:

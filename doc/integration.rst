@@ -338,14 +338,55 @@ channel straps, was not measured, and the chip's own IR analysis must cover it.
 Fill and density
 ----------------
 
-Every free site of both levels holds a filler cell (``sg13g2_fill_1`` to ``sg13g2_fill_8``). There are no decap cells,
-because the kit's decap cells break rule M1.b. The block also carries antenna diodes, one beside the first gate behind
-every input of each level and those that antenna repair added.
+Each level carries its own fill in its database, so the fill is in the DEF and the GDS that the level hands off.
+After routing, every gap of four sites or more in a row gets ``sg13g2_decap_4`` cells, and the rest
+``sg13g2_fill_2`` and ``sg13g2_fill_1``. The decaps hold about half their area in Activ and more than half in Metal1,
+where the eight-site filler of release 1.0 held about a third and a quarter, and they lift both layers over the kit's
+minimum. Although they go in after routing, the router's checker and the kit's rules (the main and extra rules in the
+partition, the main rules in the top) find nothing at them. OpenROAD's ``density_fill`` then adds metal fill on
+Metal1 to TopMetal1 in the core of the level, from a rules file that the final stage writes from the kit's filler
+rules:
 
-No metal fill of any layer was inserted. The flow places filler cells and writes the GDS without a fill step, and
-the sign-off's DRC in runs/07 notes at both levels that density was not checked. The kit's density rules were run on
-each level's GDS (``make density``, runs/07), the top's with its partitions merged in, and give the global densities
-that the chip's fill must raise:
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 21 21
+
+   * - Layer
+     - Shapes, um
+     - Space to fill
+     - Space to other shapes
+   * - Metal1
+     - squares and bars of 1 to 5 on a side
+     - 0.5 um
+     - 1.0 um
+   * - Metal2, Metal3
+     - squares and bars of 1 to 5 on a side
+     - 0.5 um
+     - 0.5 um
+   * - Metal4
+     - squares and bars of 1 to 5 on a side
+     - 0.6 um
+     - 0.6 um
+   * - Metal5
+     - 5 x 5, 5 x 2, 2 x 2
+     - 1.4 um
+     - 0.6 um
+   * - TopMetal1
+     - 10 x 10, 10 x 5, 5 x 5
+     - 3.1 um
+     - 3.1 um
+
+The kit asks for 1 to 5 um of width and 0.42 um of space on Metal1 to Metal5, and 5 to 10 um of width and 3 um of
+space on TopMetal1. Metal1 keeps 1 um from the cells, because their LEF shapes only stand in for their layout, and the
+wide spacing on Metal5 keeps that nearly empty layer under its 60% maximum. Fill keeps its distance from wires, pins,
+cells and the SRAMs as from any other shape. The top's fill stays out of the partitions, since their abstracts block
+Metal1 to TopMetal1 over the whole outline, and the final stage stops if a fill shape of the top comes within 0.42 um
+of a partition. The GDS step writes the fill on the kit's filler datatype (22) in each level's own top cell, and the
+top's GDS holds each partition's fill inside the partition's cell. TopMetal2 belongs to the chip and carries no fill of
+the block's.
+
+Both sign-off configurations run the kit's density rules in the drc check (``[decks] density = true``). The densities
+that the deck reported:
 
 .. list-table::
    :header-rows: 1
@@ -356,36 +397,88 @@ that the chip's fill must raise:
      - Whole block
      - Kit's range
    * - Activ
-     - 34.7%
-     - 32.7%
+     - 37.2%
+     - 37.1%
      - 35% to 55%
    * - GatPoly
-     - 21.8%
-     - 24.0%
+     - 20.9%
+     - 23.3%
      - 15% at least
    * - Metal1
-     - 29.0%
-     - 24.8%
+     - 39.1%
+     - 41.0%
      - 35% to 60%
-   * - Metal2, Metal3, Metal4
-     - 16.1%, 17.0%, 14.7%
-     - 12.2%, 14.7%, 11.6%
+   * - Metal2
+     - 36.3%
+     - 42.2%
+     - 35% to 60%
+   * - Metal3
+     - 40.0%
+     - 41.8%
+     - 35% to 60%
+   * - Metal4
+     - 43.9%
+     - 46.0%
      - 35% to 60%
    * - Metal5
-     - 4.0%
-     - 5.8%
+     - 46.2%
+     - 42.1%
      - 35% to 60%
    * - TopMetal1
-     - 5.6%
-     - 5.9%
+     - 50.1%
+     - 48.9%
      - 25% to 70%
    * - TopMetal2
      - 0%
      - 0%
      - 25% to 70%
 
-Every layer but GatPoly is short, and the window rules of Metal2 to Metal5 fail too. The chip must add the fill of
-every layer over the block and run the density rules on the assembled chip.
+Every window rule passes too. The only rule that fails is TM2.c, the 25% minimum of TopMetal2, which the chip's
+straps and fill over the block must meet. Metal2 in the partition has the least room, 1.3 points over its minimum.
+With density on, the top's drc check reads the partitions flat and also reports the kit's SRAMs from inside (4,136
+markers of M2.b and 16 of NW.b, all on the line where the two SRAMs of a partition abut), which the partition's own
+check leaves to the kit as a black box. ``make density`` runs the same density deck alone on each level's GDS and
+fails on any marker but TM2.c.
+
+The sign-off's extraction and the project's own timing checks do not see this fill: OpenROAD's extractor leaves the
+DEF's fill shapes out, and the partition's SPEF gives 143.04 pF of net capacitance with its fill and without it. The
+hand-off SPEF files are the sign-off's, so they leave the fill out as well. The layout tool's extraction counts the
+fill. The flow's own reports and the partition's timing views come from it, so the top is built against the loads of
+the filled partitions. In that extraction the fill raises the net capacitance by 10.5% in the partition and 7.7% in
+the top, and by 15.3% and 13.9% on the clock nets. With the layout tool's SPEF of each level, with the fill and
+without it, the flat timing and clock checks gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure, slow corner unless named
+     - Without fill
+     - With fill
+   * - Flat setup slack, functional mode
+     - +0.358 ns
+     - +0.239 ns
+   * - Flat hold slack, fast corner, worst mode
+     - +0.067 ns
+     - +0.058 ns
+   * - Insertion delay ``clk_core``, ``clk_bp``, ``clk_cab``
+     - 3.65, 3.50, 3.58 ns
+     - 3.73, 3.66, 3.70 ns
+   * - Skew within ``clk_core``
+     - 0.57 ns
+     - 0.50 ns
+   * - Skew at core to link register pairs, worst partition
+     - 0.62 ns (``u_pair3``)
+     - 0.59 ns (``u_pair3``)
+
+The fill lengthens every clock tree by 0.08 to 0.16 ns, and the hold slack loses 9 ps. The skew figures move both
+ways, because the fill also shields wires from their neighbours, and in this extraction the crossing skew of
+``u_pair3`` passes with the fill and fails without it. Taken as grounded metal in OpenROAD's extractor, which is the
+upper bound of its load, the fill lengthens the trees by 0.21 to 0.25 ns and takes the crossing skew of ``u_pair3``
+from 0.58 to 0.63 ns. ``make check-clocks``, which does not see the fill, gives 0.53 to 0.58 ns on the same
+layouts. So the crossing skew has lost its margin: 5% early and late derates on about 3.6 ns of insertion make up
+0.36 ns of the 0.6 ns limit before the trees differ at all, and each layout of the top moves the rest by several
+tens of picoseconds. The chip's timing with its own extraction of the filled block must check it.
 
 DRC, LVS and antennas
 ---------------------
@@ -525,8 +618,12 @@ Weak points and open items
      - 321 of 27,300 tiles at 90% or more, in the crossbar band and along the APB region
      - runs/07
    * - Metal fill and density
-     - no fill inserted, density not checked
-     - runs/07
+     - both levels filled, every density rule met but TopMetal2's minimum, which is the chip's; the sign-off's
+       timing does not see the fill
+     - the drc checks of both levels with density on
+   * - Skew at core to link register pairs with the fill extracted
+     - 0.59 ns in the layout tool's extraction, 0.63 ns with the fill taken as grounded metal
+     - extractions of the filled layouts with the fill
    * - Whole-block DRC and LVS, flat
      - not run
      - none

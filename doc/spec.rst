@@ -401,6 +401,10 @@ belongs to the chip, whose straps feed both levels. Static IR drop is limited to
 partition and 1.0% in the top, because the drops of the two levels add. The feed points given to sign-off are the
 chip's assumed TopMetal2 crossings.
 
+Each level carries its own fill for the kit's density rules: decap cells in the rows for Activ and Metal1, and metal
+fill on Metal1 to TopMetal1 in its core, where the top's fill keeps out of the partitions. TopMetal2 gets no fill of
+the block's.
+
 Size
 ----
 

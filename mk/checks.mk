@@ -170,7 +170,8 @@ python3 scripts/crossing_report.py --pairs tests/cases/crossing_pairs_$(1).tsv -
 status=$$?; $(call expect_failure,crossing report $(1),$(NEGATIVE_DIR)/crossing_$(1).log,^FAIL crossing report: .*$(2))
 endef
 
-check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative
+check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative \
+	density-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization
 	@bad=0; \

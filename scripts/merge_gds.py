@@ -22,6 +22,14 @@ top = layout.cell(design)
 if top is None:
     sys.exit(f"the DEF holds no cell {design}")
 
+# The DEF's fill comes in a cell of its own, which goes flat into the top cell, where the sign-off
+# takes fill shapes.
+fill = layout.cell(f"{design}_DEF_FILL")
+if fill is not None:
+    for instance in [instance for instance in top.each_inst() if instance.cell_index == fill.cell_index()]:
+        instance.flatten()
+    fill.delete()
+
 # Cells from the LEF views are cleared and filled from the GDS files; the DEF's vias stay.
 placeholders = set()
 for cell in layout.each_cell():

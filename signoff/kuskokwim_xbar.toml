@@ -56,9 +56,11 @@ name = ["u_clock_gen.bp_divider*", "u_clock_gen.cab_divider*", "u_clock_gen.rele
 reason = "clock generator flops at the clk_core root; the divided trees are built one flop later to the common insertion target"
 
 # The kit's extra DRC rules are left out at this level, as at a release of a block over 10,000 cells: they run on
-# one core each and took over half an hour on the whole die. The partition's runs keep them.
+# one core each and took over half an hour on the whole die. The partition's runs keep them. The density rules
+# judge the whole filled block, the partitions' own fill included.
 [decks]
 extra_rules = false
+density = true
 
 # Crossings
 [[crossing]]

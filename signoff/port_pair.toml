@@ -92,6 +92,10 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
+# The kit's density rules, on the layout with its decap rows and metal fill
+[decks]
+density = true
+
 # Feed points: the chip's TopMetal2 straps as the top's sign-off takes them, alternating VDD and VSS every 100 um from
 # y 100 um of the top, which is y 80 um here because the partition sits 20 um above the top's south edge. Each is
 # joined by vias to every TopMetal1 strap of its net that it crosses (VDD straps from x 51.5 um, VSS from 10.5 um, both

@@ -4,6 +4,7 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/common/clock.tcl
 source flow/common/reports.tcl
+source flow/common/fill.tcl
 
 set extraction_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 open_stage eco
@@ -13,6 +14,14 @@ read_constraints
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# Metal fill
+# The rules file is written at run time from the kit's filler rules. Fill goes into the core, clear of every
+# shape of the level and of its partitions, whose abstracts block Metal1 to TopMetal1 over their whole outline.
+write_fill_rules $results_dir/fill_rules.json
+density_fill -rules $results_dir/fill_rules.json
+check_fill_outside_blocks
+report_fill $reports_dir/final_fill.rpt
 
 # Extraction drops the router's patches, so the layout is written first.
 write_db $results_dir/final.odb

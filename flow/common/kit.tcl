@@ -21,8 +21,6 @@ proc is_scan_flop {master_name} {
 set lockup_latch sg13g2_dllrq_1
 set tie_high_cell sg13g2_tiehi
 
-# Plain fill only: the decap cells break rule M1.b.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 
 # Port buffers drive wires across a partition and into the top, so they are taken at four times the
