@@ -30,8 +30,6 @@ set tie_low_cell sg13g2_tielo
 # Liberty's default fanout limit holds for tie cells too.
 set tie_fanout 8
 
-# Plain fill only: the decap cells break rule M1.b.
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
 
 # Port buffers drive wires across a partition and into the top, so they are taken at four times the
