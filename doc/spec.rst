@@ -373,6 +373,8 @@ The SRAM is 702.83 x 136.97 um with every pin on one long edge, and it blocks Me
 the only vertical routes past an SRAM are its side channels, about 48 um on each side at a width of 800 um. The two
 SRAMs therefore form one row, back to back near the middle of the partition, with their pin edges facing outward: the
 backplane SRAM is the lower one with its pins facing south, the cable SRAM the upper one with its pins facing north.
+They stand one row (3.78 um) apart. Abutted, their own Metal2 and NWell shapes at the shared edge come closer than
+rules M2.b and NW.b allow, which a DRC run that takes each SRAM as a black box does not see.
 The south half holds the PHY input and output registers, the backplane ``rx_link`` and buffer write logic, and both
 ``tx_port``s. The north half holds the cable ``rx_link`` and buffer write logic, both ``rx_read``s and the crossbar
 boundary registers. Every core to link crossing then stays on one side of the row. Only the two receive streams going

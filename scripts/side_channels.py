@@ -54,7 +54,7 @@ ys = [int(y) / units for _, _, y, _ in places]
 row_left = min(xs)
 row_right = row_left + args.width
 row_bottom = min(ys)
-row_top = row_bottom + 2 * args.height
+row_top = max(ys) + args.height
 channels = {"west": (core_left, row_left), "east": (row_right, die_width - core_left)}
 
 # Vertical wire segments beside the row

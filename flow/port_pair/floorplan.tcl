@@ -15,14 +15,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set cell_area [expr {([standard_cell_area] + $scan_growth) * $routing_growth}]
 
-# The SRAMs stand back to back in one row, which keeps one halo around both.
+# The SRAMs stand back to back in one row, a row apart, which keeps one halo around both.
 set srams [macro_instances]
 set row_sram_height 0.0
 foreach sram $srams {
   set row_sram_width [db_microns [[$sram getMaster] getWidth]]
   set row_sram_height [expr {$row_sram_height + [db_microns [[$sram getMaster] getHeight]]}]
 }
-set keepout_area [expr {($row_sram_width + 2 * $macro_halo) * ($row_sram_height + 2 * $macro_halo)}]
+set keepout_area [expr {($row_sram_width + 2 * $macro_halo) * ($row_sram_height + $sram_gap + 2 * $macro_halo)}]
 
 set row_height 3.78
 set core_width [expr {$die_width - 2 * $core_margin_x}]
@@ -57,7 +57,7 @@ set site_width 0.48
 set sram_x [expr {$core_margin_x + round(($core_width - $sram_width) / 2 / $site_width) * $site_width}]
 set sram_y [expr {$core_margin_y + round(($core_height / 2 - $sram_height) / $row_height) * $row_height}]
 place_macro -macro_name [$bp_sram getName] -location [list $sram_x $sram_y] -orientation R0 -exact
-place_macro -macro_name [$cab_sram getName] -location [list $sram_x [expr {$sram_y + $sram_height}]] \
+place_macro -macro_name [$cab_sram getName] -location [list $sram_x [expr {$sram_y + $sram_height + $sram_gap}]] \
   -orientation MX -exact
 foreach sram $srams {
   $sram setPlacementStatus FIRM
@@ -68,7 +68,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Side channels
 # About 180 signals pass the SRAM row through the two side channels, so cells there are held sparse.
 set row_bottom [expr {$sram_y - $macro_halo}]
-set row_top [expr {$sram_y + 2 * $sram_height + $macro_halo}]
+set row_top [expr {$sram_y + 2 * $sram_height + $sram_gap + $macro_halo}]
 create_blockage -region [list $core_margin_x $row_bottom [expr {$sram_x - $macro_halo}] $row_top] -max_density 30
 create_blockage -region [list [expr {$sram_x + $sram_width + $macro_halo}] $row_bottom \
   [expr {$die_width - $core_margin_x}] $row_top] -max_density 30

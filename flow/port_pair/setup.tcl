@@ -18,6 +18,10 @@ set target_utilization 0.52
 set routing_growth 1.12
 set macro_halo 10.0
 
+# The two SRAMs stand one row apart, not abutted: abutted, their own Metal2 and NWell shapes at the shared edge
+# break M2.b and NW.b, which a run that takes the SRAMs as black boxes does not see.
+set sram_gap 3.78
+
 # Placement
 set placement_density 0.60
 
@@ -39,10 +43,12 @@ set setup_margin 0.1
 set hold_margin 0.1
 
 # Crossing hold
-# In the top the divided clocks reach these pins up to about 0.15 ns after clk_core at the fast corner, which the
-# partition's constraints, with the three clocks level at the pins, do not carry. Hold repair takes it on top of
-# the constraints' 0.05 ns of hold uncertainty at the core to link crossings.
-set crossing_hold_uncertainty {{clk_core clk_bp 0.2} {clk_core clk_cab 0.2}}
+# In the top the divided clocks reach these pins up to about 0.15 ns after clk_core at the fast corner, and in scan
+# shift, where the clock muxes bypass the dividers, up to about 0.2 ns before it. The partition's constraints, with
+# the three clocks level at the pins, carry neither. Hold repair takes the first on core to link paths and the
+# second on link to core paths, on top of the constraints' 0.05 ns of hold uncertainty. Both are set on the
+# functional clocks, which name the same paths as the shift mode's one clock.
+set crossing_hold_uncertainty {{clk_core clk_bp 0.2} {clk_core clk_cab 0.2} {clk_bp clk_core 0.25} {clk_cab clk_core 0.25}}
 set route_setup_margin 0.05
 set route_hold_margin 0.05
 
