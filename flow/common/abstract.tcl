@@ -26,6 +26,12 @@ close $channel
 # The view carries the tree's own latency, so the top can build its trunks to it.
 set ::clock_tree_built 1
 read_sdc $view_constraints
+
+# The sign-off's extraction leaves the metal fill out, so the view does too, and the top is built against the
+# loads that the sign-off times.
+foreach fill [[ord::get_db_block] getFills] {
+  odb::dbFill_destroy $fill
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_extraction_rules_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
