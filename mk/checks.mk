@@ -290,3 +290,37 @@ check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-w
 	status=$$?; $(call expect_failure,reset X check,$(NEGATIVE_DIR)/reset_x.log,pslverr is unknown) \
 	if [ $$bad -ne 0 ]; then echo "FAIL negative tests: $$bad checks did not fail as they must"; exit 1; fi; \
 	echo "PASS negative tests: every check failed on its broken input"
+
+# Timing with the metal fill
+# The extraction from the DEF, which the sign-off and the checks above read, leaves the fill out. These runs
+# extract each level by the layout tool, once with its fill and once with the fill taken out, and repeat flat
+# timing and the clock checks on each, so that the fill's own effect is the difference of the two.
+FILL_CHECKS := $(BUILD)/checks_fill
+FILL_MODES := with without
+fill_spef = $(FILL_CHECKS)/$(3)/parasitics/$(2)/$(1).spef
+
+# $(1) level, $(2) with or without
+define fill_parasitics_rules
+$(FILL_CHECKS)/$(2)/parasitics/$(1).spef: FORCE
+	@mkdir -p $$(@D)
+	@test -r $(BUILD)/$(1)/final.odb || { echo "FAIL fill parasitics of $(1): cannot read $(BUILD)/$(1)/final.odb"; exit 1; }; \
+	stamp=$$$$(cat $(BUILD)/$(1)/final.odb scripts/fill_parasitics.tcl | md5sum); \
+	if [ -s $$@ ] && [ "$$$$stamp" = "$$$$(cat $$@.md5 2>/dev/null)" ]; then exit 0; fi; \
+	export FILL_ODB=$(BUILD)/$(1)/final.odb FILL_SPEF=$$@ FILL_MODE=$(2) THREADS=$(CHECK_THREADS) \
+	  RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules; \
+	$$(call run_layout,scripts/fill_parasitics.tcl,$$(@D)/$(1).log) && echo "$$$$stamp" > $$@.md5
+
+$(foreach corner,$(CHECK_CORNERS),$(call fill_spef,$(1),$(corner),$(2))): $(FILL_CHECKS)/$(2)/parasitics/%/$(1).spef: \
+	$(FILL_CHECKS)/$(2)/parasitics/$(1).spef scripts/corner_spef.tcl
+	@mkdir -p $$(@D)
+	@tclsh scripts/corner_spef.tcl $$< $$@ $$* $$(PARASITICS_SCALE_$$*)
+endef
+$(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach mode,$(FILL_MODES),$(eval $(call fill_parasitics_rules,$(level),$(mode)))))
+
+.PHONY: check-fill-timing
+check-fill-timing: $(foreach mode,$(FILL_MODES),$(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach corner,$(CHECK_CORNERS),$(call fill_spef,$(level),$(corner),$(mode)))))
+	@failed=0; for mode in $(FILL_MODES); do echo "layout tool's extraction, $$mode fill:"; \
+	  $(MAKE) --no-print-directory check-flat-timing check-clocks CHECKS=$(FILL_CHECKS)/$$mode \
+	    $(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach corner,$(CHECK_CORNERS),SPEF_$(level)_$(corner)=$(FILL_CHECKS)/$$mode/parasitics/$(corner)/$(level).spef)) \
+	    || failed=$$((failed + 1)); done; \
+	exit $$failed
