@@ -1,0 +1,64 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 is the same block as 1.0 with the same RTL (frozen at cd6e610) and the same constraints. The layouts, the
+flow, the sign-off configurations, the project's own checks and the hand-off change. Release 1.0 stays buildable from
+its own commit (tag ``v1.0``). The figures of 1.1 and their comparison with 1.0 are in the run record of the release
+(runs/08).
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels now carry spare cells, so that a logic fix found after tape-out needs new metal masks only. Clusters of
+inverters, a buffer, two-input NAND and NOR gates, an AOI, an OAI, an XOR, a 2:1 mux and flops with and without scan
+stand on a grid that keeps every register within 200 um of each kind, with every input tied low and every output
+open, in no scan chain and on no clock tree. The provision is described in the specification (sections Floorplan
+and Size). ``make check-spares`` holds the routed layouts to it, and the hand-off lists every spare with its cell
+and place for chip ECOs.
+
+Metal fill and density
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each level now carries its own fill in its database: four-site decap cells in every row gap that takes one, and
+metal fill on Metal1 to TopMetal1 from rules that the flow writes from the kit's filler rules. The kit's density
+rules run in both sign-off configurations, and pass at both levels except the TopMetal2 minimum, which the chip's
+straps and fill must meet. That one rule stands open as a fault of the sign-off command in signoff/pending, and
+``make density`` stands in for it. The sign-off's extraction does not see the fill, so ``make check-fill-timing``
+measures its effect with the layout tool's extraction, with the fill and without it (integration notes, section Fill
+and density).
+
+SRAM spacing
+~~~~~~~~~~~~
+
+The two SRAMs of each partition now stand one row (3.78 um) apart. Abutted, as in 1.0, their own Metal2 and NWell
+shapes at the shared edge broke rules M2.b and NW.b at 1,034 and 4 places in each partition. Each level's regular
+DRC takes the SRAMs as black boxes and did not see it, and the top's DRC found it once density was on, because that
+run reads the partitions' layouts whole.
+
+Timing checks at each corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's own flat timing, clock checks and item 8 report read each corner's parasitics as the sign-off does,
+with capacitance 1.12 times nominal at the slow corner and 0.88 times at the fast one. In 1.0 they read the nominal
+extraction at both corners. The item 8 report gives each row's least hold slack at the fast corner too, from a run
+with that corner's libraries and parasitics alone.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC no longer sources the sign-off's SDC helper. ``make handoff`` writes one file for each level, mode
+and corner, with the port delays that the helper placed at the mean clock arrival written as plain
+``-reference_pin`` forms. ``make handoff-check`` reads them where the helper cannot be found and holds their worst
+setup and hold slack to flat timing with the committed constraints within 5 ps.
+
+Closure changes
+~~~~~~~~~~~~~~~
+
+The partition's hold repair now also takes 0.25 ns of extra hold uncertainty on link to core paths, because in scan
+shift the clock muxes bypass the dividers and the link clocks reach the partition pins about 0.2 ns before
+``clk_core``. A first layout of 1.1 missed flat hold in the shift mode at the fast corner by 8 ps on such a path. The
+partition's timing views are written without the metal fill, as the sign-off extracts it, so that the top is built
+against the loads that the sign-off times.
