@@ -215,7 +215,7 @@ endef
 # The crossing report of the exception run takes that slow run, relabelled, as its fast run too, since only
 # the exception is under test there.
 check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative \
-	density-negative
+	density-negative check-fill-timing-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization $(NEGATIVE_DIR)/spares
 	@bad=0; \
@@ -324,3 +324,14 @@ check-fill-timing: $(foreach mode,$(FILL_MODES),$(foreach level,$(CHECK_PARTITIO
 	    $(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach corner,$(CHECK_CORNERS),SPEF_$(level)_$(corner)=$(FILL_CHECKS)/$$mode/parasitics/$(corner)/$(level).spef)) \
 	    || failed=$$((failed + 1)); done; \
 	exit $$failed
+
+# The fill extraction on a layout without fill, where it must fail
+.PHONY: check-fill-timing-negative
+check-fill-timing-negative:
+	@mkdir -p $(FILL_CHECKS)/negative
+	@export FILL_ODB=$(BUILD)/$(CHECK_PARTITION)/place.odb FILL_SPEF=$(FILL_CHECKS)/negative/place.spef FILL_MODE=with \
+	  THREADS=$(CHECK_THREADS) RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules; \
+	if $(call run_layout,scripts/fill_parasitics.tcl,$(FILL_CHECKS)/negative/place.log) > /dev/null; then \
+	  echo "fill extraction passed a layout without fill"; exit 1; fi; \
+	grep -q 'no fill shapes' $(FILL_CHECKS)/negative/place.log || { echo "fill extraction failed for another reason"; exit 1; }; \
+	echo "fill extraction failed on a layout without fill, as it must"
