@@ -504,30 +504,31 @@ The top's cluster holds one of each kind, because its north region is long and l
 same reach, and it still comes out above the usual 2%. The number of clusters follows from the grid and the
 registers' places at placement, so it can change by a few with the placement.
 
-.. list-table:: Spare cells at each level (routed layouts of the spare cell change)
+.. list-table:: Spare cells at each level (layouts of release 1.1, runs/08)
    :header-rows: 1
 
    * - Level
      - Clusters
      - Spare cells
      - Tie cells
-     - Area
-     - Share of the level's placed cells
+     - Area with the ties
+     - Share of the level's placed cells (fill and decap excluded)
    * - ``port_pair``
-     - 24
-     - 336
-     - 120
-     - 7,446 um2
-     - 1.7% of 20,039
+     - 27
+     - 378
+     - 135
+     - 8,377 um2
+     - 1.9% of 20,044
    * - ``kuskokwim_xbar``
-     - 34
-     - 340
-     - 136
-     - 7,835 um2
-     - 2.3% of 14,675
+     - 35
+     - 350
+     - 140
+     - 8,065 um2
+     - 2.3% of 14,979
 
-The partition's spare cells and ties take 7,446 um2, which raises its utilization from 52.1% to 53.4%, within the
-project's tolerance of 2 points about the 52% target. The outline is unchanged.
+The partition's spare cells and ties take 8,377 um2. With them, and with the SRAMs one row apart, its utilization is
+53.7% against 52.1% in release 1.0, within the project's tolerance of 2 points about the 52% target. The outline is
+unchanged.
 
 Verification
 ------------
