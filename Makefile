@@ -261,10 +261,14 @@ include mk/handoff.mk
 # top, and the project's own checks. Its failures are the next work.
 .PHONY: signoff release
 SIGNOFF_FLAGS ?=
+# Each step runs whatever the one before it gave, so that one run reports both levels and every check, and the
+# target fails at the end if any of them failed.
 signoff: final
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/port_pair.toml
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml
-	$(MAKE) -k checks
+	@status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/port_pair.toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
 # The top's DRC with the kit's extra rules, which its sign-off leaves out: the drc check alone, on a copy of the
 # configuration with the extra rules on, in a folder of its own

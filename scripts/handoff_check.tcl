@@ -57,7 +57,51 @@ foreach command {at_mean_arrival mean_clock_arrival} {
   }
 }
 
-check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -multiple_clock -loops -generated_clocks
+
+# Unclocked registers
+# A spare flop has its clock pin on a tie-low cell, so it is unclocked by design. Those pins are listed apart, and
+# every other unclocked register is a finding.
+set report [capture {check_setup -verbose -no_clock}]
+set unclocked {}
+set counted 0
+foreach line [split $report "\n"] {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> counted]} {
+    continue
+  }
+  if {[regexp {^  (\S+)$} $line -> name]} {
+    lappend unclocked $name
+  } elseif {[string trim $line] ne ""} {
+    puts "Error: unparsed line of the unclocked register check: $line"
+  }
+}
+if {$counted != [llength $unclocked]} {
+  puts "Error: the unclocked register check counts $counted pins and lists [llength $unclocked]"
+}
+set spare_clocks {}
+set findings {}
+foreach name $unclocked {
+  set tied 0
+  if {[regexp {(^|/)spare_[^/]*/CLK$} $name]} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction == output"] {
+      if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+        set tied 1
+      }
+    }
+  }
+  if {$tied} {
+    lappend spare_clocks $name
+  } else {
+    lappend findings $name
+  }
+}
+puts "Spare flop clock pins on a tie-low cell, unclocked as they must be: [llength $spare_clocks]"
+if {[llength $findings] > 0} {
+  puts "Warning: There are [llength $findings] unclocked register/latch pins."
+  foreach name $findings {
+    puts "  $name"
+  }
+}
 
 # Unconstrained endpoints
 # A forwarded clock's output port is the source of its generated clock and carries no data, so it takes no
