@@ -8,15 +8,15 @@ the allocators, the APB registers and the clock generator fill the north region.
 the APB clock, makes the two link clocks itself and drives them out to the PHYs. It routes up to TopMetal1 and leaves
 TopMetal2 to the chip.
 
-Release 1.0 is commit a5d3e5c. From a fresh clone of it, ``make release`` gave SIGNOFF PASS at both levels under the
-release bars, and every check of the project's own passed. ``make signoff`` from a fresh clone of the commit before
-it, which differs only in the sign-off record, gave the same (runs/07). The figures below come from those runs unless
-they name another. ``make handoff`` builds the views that this document refers to (*Hand-off views* below).
+This document describes release 1.1, whose release run is runs/08. The figures below come from that run and the
+``make signoff`` run before it, whose layouts are the same, unless they name another. What changed from release 1.0
+(commit a5d3e5c, tag ``v1.0``) is in doc/release_notes.rst. ``make handoff`` builds the views that this document
+refers to (*Hand-off views* below).
 
 Outline and pins
 ----------------
 
-All signal pins are on the north and south edges, as the table shows for the layouts of runs/07. They are Metal4
+All signal pins are on the north and south edges, as the table shows for the layouts of runs/08. They are Metal4
 shapes 0.2 um wide along the edge.
 
 .. list-table::
@@ -86,31 +86,26 @@ test clock mux, because a clock defined on the divider flop stops the clock tree
 once. That can lengthen one phase of a forwarded clock, never shorten a phase or a period.
 
 The three related trees and the eight forwarded clock outputs are padded to one latency, that of the latest branch,
-about 3.2 ns nominal at the slow corner (doc/timing.rst, section Skew with on-chip variation). Measured from the
-block pins:
+about 3.4 ns nominal at the slow corner (doc/timing.rst, section Skew with on-chip variation). Measured from the
+block pins on the release layouts (runs/08):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 46 27 27
 
    * - Figure
      - Slow
-     - Typical
      - Fast
    * - Insertion to the registers, flat, 5% late derate (limit 4.6 ns), ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 3.62, 3.63, 3.55 ns
-     - 2.27, 2.31, 2.25 ns
-     - 1.54, 1.56, 1.52 ns
-   * - Mean ``clk_core`` arrival at the top's port registers
-     - 3.30 ns
-     - 2.07 ns
-     - 1.38 ns
+     - 3.83, 3.81, 3.76 ns
+     - 1.64, 1.62, 1.63 ns
 
-The slow and fast figures come from the two runs of ``make check-clocks`` and the typical ones from the same script
-run by hand, all on the layouts of runs/07 and each with its corner's parasitics as the sign-off has them (the kit's
-extraction at nominal values, with 1.12 times the capacitance at slow and 0.88 times at fast). The mean arrivals
-are the sign-off's own figures of runs/07. The forwarded clock outputs are built to the same latency as the
-registers, and their pins carry no data budget of their own.
+Both come from the two runs of ``make check-clocks``, each with its corner's parasitics as the sign-off has them
+(the kit's extraction at nominal values, with 1.12 times the capacitance at slow and 0.88 times at fast), which
+leave the metal fill out. With the fill's parasitics the slow figures are 0.12 to 0.18 ns longer (*Fill and
+density*). The typical corner was measured for release 1.0 only (2.27, 2.31 and 2.25 ns). The mean clock arrivals
+that the port budgets count from are in *Hand-off constraints*. The forwarded clock outputs are built to the same
+latency as the registers, and their pins carry no data budget of their own.
 
 The chip's constraints take over the block's functional constraints (*Timing constraints*) as follows:
 
@@ -138,7 +133,7 @@ The chip's constraints take over the block's functional constraints (*Timing con
    * - PHY, APB and scan port delays, input drivers and output loads
      - replaced by the chip's own pads, PHYs and tester. The block was closed against the budgets below.
    * - 0.2 ns setup and 0.05 ns hold uncertainty, 5% early and late derates
-     - the chip's own. Larger values come out of the slack that runs/07 left (see Weak points).
+     - the chip's own. Larger values come out of the slack that runs/08 left (see Weak points).
 
 The shift mode's file makes the same changes: every clock mux passes ``clk_core`` at 40.0 ns, the forwarded clocks
 become generated clocks of ``clk_core``, and ``scan_mode`` and ``scan_en`` are held at 1.
@@ -217,7 +212,7 @@ the whole test. It makes every clock mux pass ``clk_core``, so the dividers are 
 scan inputs and opens every clock gate. ``rst_n`` and ``presetn`` reach the flops directly in scan mode, so the tester
 holds them high while shifting.
 
-.. list-table:: Chains of the layouts of runs/07
+.. list-table:: Chains of the layouts of runs/08
    :header-rows: 1
    :widths: 28 18 12 12 30
 
@@ -257,7 +252,7 @@ holds them high while shifting.
      - 0
      - core branch
 
-The lengths come from the stitcher's chain reports of the layouts of runs/07, and the scan shift check of that run
+The lengths come from the stitcher's chain reports of the layouts of runs/08, and the scan shift check of that run
 (``make checks``) saw a pattern leave each of the 18 chains after exactly its length at 40 ns. A load of the longest
 chain takes 892 shifts, 35.7 us. The partitions' chains pass through the top without extra flops.
 
@@ -295,22 +290,23 @@ TopMetal1 strap of its net that it crosses. The sign-off configurations give the
    * - Level
      - Feed points
      - Where, in the level's own coordinates
-     - Static drop, worst rail (runs/07)
+     - Static drop, worst rail (runs/08)
    * - Partition
      - 60 VDD, 50 VSS
      - VDD at y 80 to 1,080 um and VSS at y 180 to 980 um, every 200 um, on its ten straps of each net, which are
        the top's rows less the partition's 20 um offset
-     - 0.10% (limit 2.0%)
+     - 0.097% (limit 2.0%)
    * - Top
      - 104 VDD, 104 VSS
      - VDD at y 1,300 and 1,500 um and VSS at 1,400 and 1,600 um on the forty straps of each net, and on the channel
        straps VDD at y 100 to 1,500 um and VSS at 200 to 1,600 um, every 200 um
-     - 0.25% (limit 1.0%)
+     - 0.252% (limit 1.0%)
 
-The two levels' drops add, against the specification's 3% per rail. The block drew 75.4 mW on the bench's workload,
-17.2 mW of it in each partition (runs/07). With half the feed points, every second TopMetal2 row of each net so
-that the chip's straps of one net stand 400 um apart, the worst drop rose as follows (``make ir-sparse-feed``,
-runs/07):
+The two levels' drops add, against the specification's 3% per rail. The block drew 77.3 mW on the bench's workload,
+17.6 mW of it in each partition (runs/08), against 75.4 and 17.2 mW in release 1.0 before the spare cells and decaps.
+With half the feed points, every second TopMetal2 row of each net so that the chip's straps of one net stand 400 um
+apart, the worst drop on the layouts of release 1.0 rose as follows (``make ir-sparse-feed``, runs/07, not run again
+for 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +383,7 @@ top's GDS holds each partition's fill inside the partition's cell. TopMetal2 bel
 the block's.
 
 Both sign-off configurations run the kit's density rules in the drc check (``[decks] density = true``). The densities
-that the deck reported:
+of the release layouts (runs/08):
 
 .. list-table::
    :header-rows: 1
@@ -402,32 +398,32 @@ that the deck reported:
      - 37.1%
      - 35% to 55%
    * - GatPoly
-     - 20.9%
-     - 23.3%
+     - 20.7%
+     - 23.1%
      - 15% at least
    * - Metal1
-     - 39.1%
-     - 41.0%
+     - 39.0%
+     - 40.9%
      - 35% to 60%
    * - Metal2
-     - 36.3%
-     - 42.2%
-     - 35% to 60%
-   * - Metal3
-     - 40.0%
+     - 35.8%
      - 41.8%
      - 35% to 60%
+   * - Metal3
+     - 39.9%
+     - 41.5%
+     - 35% to 60%
    * - Metal4
-     - 43.9%
-     - 46.0%
+     - 44.2%
+     - 46.1%
      - 35% to 60%
    * - Metal5
-     - 46.2%
+     - 46.3%
      - 42.1%
      - 35% to 60%
    * - TopMetal1
      - 50.1%
-     - 48.9%
+     - 49.0%
      - 25% to 70%
    * - TopMetal2
      - 0%
@@ -435,51 +431,57 @@ that the deck reported:
      - 25% to 70%
 
 Every window rule passes too. The only rule that fails is TM2.c, the 25% minimum of TopMetal2, which the chip's
-straps and fill over the block must meet. Metal2 in the partition has the least room, 1.3 points over its minimum.
-With density on, the top's drc check reads the partitions flat and also reports the kit's SRAMs from inside (4,136
-markers of M2.b and 16 of NW.b, all on the line where the two SRAMs of a partition abut), which the partition's own
-check leaves to the kit as a black box. ``make density`` runs the same density deck alone on each level's GDS and
-fails on any marker but TM2.c.
+straps and fill over the block must meet. It stands open in signoff/pending as a rule that the sign-off holds a block
+to although the chip owns the layer, and ``make density``, which runs the same deck alone on each level's GDS and
+fails on any marker but TM2.c, stands in for it. Metal2 in the partition has the least room, 0.8 points over its
+minimum, so a change that thins the partition's Metal2 fill must be checked against it.
 
-The sign-off's extraction and the project's own timing checks do not see this fill: OpenROAD's extractor leaves the
-DEF's fill shapes out, and the partition's SPEF gives 143.04 pF of net capacitance with its fill and without it. The
-hand-off SPEF files are the sign-off's, so they leave the fill out as well. The layout tool's extraction counts the
-fill. The flow's own reports and the partition's timing views come from it, so the top is built against the loads of
-the filled partitions. In that extraction the fill raises the net capacitance by 10.5% in the partition and 7.7% in
-the top, and by 15.3% and 13.9% on the clock nets. With the layout tool's SPEF of each level, with the fill and
-without it, the flat timing and clock checks gave:
+With density on, the top's drc check reads the partitions' layouts whole, SRAMs included. That run found the two
+SRAMs of each partition abutted in release 1.0 too close at their shared edge (4,136 markers of M2.b and 16 of NW.b
+over the four partitions), which the runs that take the SRAMs as black boxes had not seen. The SRAMs now stand one
+row apart (specification, section Floorplan).
+
+The sign-off's extraction and the project's own timing checks do not see the fill: OpenROAD's extractor leaves the
+DEF's fill shapes out. The hand-off SPEF files are the sign-off's, so they leave the fill out as well, and so do the
+partition's timing views, which the flow writes without the fill so that the top is built against the loads that
+the sign-off times. The layout tool's extraction counts the fill, and ``make check-fill-timing`` runs flat timing and
+the clock checks on it, once with each level's fill and once with the fill taken out. In that extraction the fill
+raises the net capacitance by 10.3% in the partition and 7.9% in the top, and by about 15% on the clock nets. On the
+release layouts (runs/08):
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure, slow corner unless named
-     - Without fill
-     - With fill
+     - Sign-off's extraction, no fill
+     - Layout tool's, without fill
+     - Layout tool's, with fill
    * - Flat setup slack, functional mode
-     - +0.358 ns
-     - +0.239 ns
+     - +0.128 ns
+     - +0.065 ns
+     - +0.005 ns
    * - Flat hold slack, fast corner, worst mode
-     - +0.067 ns
-     - +0.058 ns
+     - +0.064 ns
+     - +0.094 ns
+     - +0.093 ns
    * - Insertion delay ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 3.65, 3.50, 3.58 ns
-     - 3.73, 3.66, 3.70 ns
+     - 3.83, 3.81, 3.76 ns
+     - 3.78, 3.75, 3.71 ns
+     - 3.94, 3.93, 3.83 ns
    * - Skew within ``clk_core``
-     - 0.57 ns
-     - 0.50 ns
-   * - Skew at core to link register pairs, worst partition
-     - 0.62 ns (``u_pair3``)
-     - 0.59 ns (``u_pair3``)
+     - 0.56 ns
+     - 0.52 ns
+     - 0.60 ns
+   * - Skew at core to link register pairs, the four partitions
+     - 0.53 to 0.58 ns
+     - 0.51 to 0.57 ns
+     - 0.60 to 0.66 ns
 
-The fill lengthens every clock tree by 0.08 to 0.16 ns, and the hold slack loses 9 ps. The skew figures move both
-ways, because the fill also shields wires from their neighbours, and in this extraction the crossing skew of
-``u_pair3`` passes with the fill and fails without it. Taken as grounded metal in OpenROAD's extractor, which is the
-upper bound of its load, the fill lengthens the trees by 0.21 to 0.25 ns and takes the crossing skew of ``u_pair3``
-from 0.58 to 0.63 ns. ``make check-clocks``, which does not see the fill, gives 0.53 to 0.58 ns on the same
-layouts. So the crossing skew has lost its margin: 5% early and late derates on about 3.6 ns of insertion make up
-0.36 ns of the 0.6 ns limit before the trees differ at all, and each layout of the top moves the rest by several
-tens of picoseconds. The chip's timing with its own extraction of the filled block must check it.
+The fill lengthens the trees by 0.12 to 0.18 ns, and with the 5% derates on both clocks of a pair that takes the
+crossing skew past the specification's 0.6 ns in all four partitions. This is the block's main open item (signoff/
+pending, ``fill_crossing_skew``). Its cause is the insertion delay itself, 3.8 ns, whose derates alone take 0.39 ns
+of the limit. The chip's timing with an extraction that sees the fill must check these pairs.
 
 DRC, LVS and antennas
 ---------------------
@@ -488,29 +490,34 @@ DRC, LVS and antennas
    :header-rows: 1
    :widths: 22 38 40
 
-   * - Run (runs/07)
+   * - Run
      - Rules
      - Result
-   * - ``make signoff``, partition
-     - the kit's main and extra rules
-     - 0 DRC markers, 0 router violations, LVS clean, sign-off antenna check passed
-   * - ``make signoff``, top
-     - the kit's main rules
-     - 0 DRC markers, 0 router violations, LVS clean, sign-off antenna check passed
-   * - ``make release``, both levels
-     - the kit's main rules, as the release bars take them for a block of over 10,000 cells
-     - 0 DRC markers, LVS clean
-   * - ``make drc-extra-rules``, top
+   * - ``make signoff``, partition (runs/08)
+     - the kit's main, extra and density rules
+     - 0 DRC markers but TM2.c, 0 router violations, LVS clean, sign-off antenna check passed
+   * - ``make signoff``, top (runs/08)
+     - the kit's main and density rules, on the partitions' layouts whole
+     - 0 DRC markers but TM2.c, 0 router violations, sign-off antenna check passed, LVS of the top's own
+       netlist refused while the partition's run is open (both in signoff/pending)
+   * - ``make release``, both levels (runs/08)
+     - the kit's main and density rules, as the release bars take them for a block of over 10,000 cells
+     - 0 DRC markers but TM2.c, the partition's LVS clean, and the top's LVS refused as above
+   * - ``make density``, both levels (runs/08)
+     - the kit's density deck alone on each level's GDS
+     - no marker but TM2.c
+   * - ``make drc-extra-rules``, top (runs/07, release 1.0)
      - the kit's main and extra rules
      - 0 DRC markers
-   * - ``make check-antenna``, both levels
+   * - ``make check-antenna``, both levels (runs/08)
      - the kit's antenna deck with each metal and via step protected only by the diodes that the layers up to that
        step join, a ratio of up to 220 allowed
      - 0 markers at both levels
 
-The top's DRC and LVS take each partition as a black box, accepted on the partition's own pass on the same GDS, and
-the partition's take the SRAMs as the kit's black boxes. No run has checked the whole block flat in DRC or LVS. The
-stricter antenna check reads each level's whole GDS, the top's with its partitions merged in.
+With the density rules on, the top's DRC reads each partition's layout whole, SRAMs included. Its LVS takes each
+partition as a black box, accepted on the partition's own run on the same GDS, and the partition's takes the SRAMs as
+the kit's black boxes. No run has checked the whole block flat in LVS. The stricter antenna check reads each level's
+whole GDS, the top's with its partitions merged in.
 
 A level's abstract carries no antenna areas, so a router above it does not see the gates behind its inputs. That is
 why each input has its own diode inside the block. The chip's antenna check of the assembled GDS is the one that sees
@@ -579,11 +586,12 @@ Hand-off views
 its partitions and the kit's SRAM cells), the LEF abstract, Liberty timing views at the slow, typical and fast
 corners (each written in a session with that corner alone), the final Verilog netlist (the top's with the
 partition's), the sign-off's SPEF at each corner, the SDC of both modes for each corner (*Hand-off constraints*
-below), the item 8 per-bit CSV and the pin order, with a manifest of md5 sums that names the commit. ``make
+below), the item 8 per-bit CSV, the pin order and each level's spare cell list (instance, cell and place in um),
+with a manifest of md5 sums that names the commit. ``make
 handoff-check`` loads the top's netlist with the kit's Liberty, both levels' SPEF and each mode's hand-off SDC of the
 slow corner in a fresh timing session and runs ``check_setup``. The eight forwarded clock outputs are the sources of
-their generated clocks, carry no data and take no output delay, so the check lists them apart. It found nothing else
-in either mode (runs/07, and again with the hand-off constraints on the same layouts).
+their generated clocks, carry no data and take no output delay, so the check lists them apart, as it does the spare
+flops' clock pins, each tied to a tie-low cell. It found nothing else in either mode (runs/08).
 
 Each level's three SPEF files hold one extraction of its routed layout with the kit's rules, written by the sign-off
 with each corner's units. The nets and their values are the same in all three, and the capacitance unit sets the
@@ -602,8 +610,8 @@ and so on). The helper's source line is gone, the clocks are propagated without 
 each clock's port delays count from the clock pin of that register. The functional file of the top at the slow corner
 holds, for example::
 
-    # Register nearest the mean clk_core arrival, 3.316 ns
-    set core [list -clock clk_core -reference_pin [get_pins {u_pair2/u_bp_rx_read.fifo[3][5]$_DFFE_PP_/CLK}]]
+    # Register nearest the mean clk_core arrival, 3.534 ns
+    set core [list -clock clk_core -reference_pin [get_pins {u_pair2/u_cab_tx_port.g_entry[3].stored[8]$_DFF_P_/CLK}]]
     set inputs [get_ports {scan_en scan_in*}]
     set outputs [get_ports scan_out*]
     set_input_delay {*}$core -max 1.0 $inputs
@@ -620,8 +628,8 @@ views.
 
 Where the chip takes the block through its Liberty views, each such delay becomes a number for each corner: the
 budget plus the mean arrival of its clock, counted from the clock edge at the block pin. For example the chip must
-bring ``scan_in`` to the block pins no later than 1.0 + 3.316 = 4.316 ns after the ``clk_core`` edge at the pin in
-the functional mode at the slow corner. The mean arrivals, from ``make handoff`` on the layouts of runs/07 (ns):
+bring ``scan_in`` to the block pins no later than 1.0 + 3.534 = 4.534 ns after the ``clk_core`` edge at the pin in
+the functional mode at the slow corner. The mean arrivals, from ``make handoff`` on the layouts of runs/08 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -636,44 +644,44 @@ the functional mode at the slow corner. The mean arrivals, from ``make handoff``
    * - ``kuskokwim_xbar``
      - func
      - ``clk_core``
-     - 3.316
-     - 2.073
-     - 1.380
+     - 3.534
+     - 2.221
+     - 1.483
    * - ``kuskokwim_xbar``
      - shift
      - ``clk_core``
-     - 2.983
-     - 1.876
-     - 1.262
+     - 3.245
+     - 2.041
+     - 1.370
    * - ``port_pair``
      - func
      - ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 1.454, 1.479, 1.469
-     - 0.898, 0.936, 0.922
-     - 0.586, 0.625, 0.614
+     - 1.630, 1.586, 1.568
+     - 1.012, 0.987, 0.989
+     - 0.663, 0.651, 0.667
    * - ``port_pair``
      - shift
      - ``clk_core``
-     - 1.464
-     - 0.914
-     - 0.603
+     - 1.603
+     - 1.000
+     - 0.661
 
 The top's means are over every ``clk_core`` register of the netlist, the partitions' included. The top's sign-off
-reads the partitions as Liberty views and so averages over the top's own registers only (3.30 ns at the slow corner
-in runs/07).
+reads the partitions as Liberty views and so averages over the top's own registers only (3.43 ns at the slow corner
+in runs/08).
 
 ``make handoff-check`` reads each hand-off file where the helper cannot be found: in a mount namespace with empty
 folders over the sign-off's folder and the committed constraints, with nothing in the environment but PATH and the
 session's own settings. It fails if the file sources anything or defines the helper's procedures. It then times each
 level and mode at the slow and fast corners with the hand-off file and, in a second session with the same netlist
 and SPEF, with the committed file and the helper, as flat timing does. The worst setup and hold slack of the level and
-of the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/07 all 48 figures
-agreed exactly, for example the partition's functional mode at +0.025 ns setup at the slow corner and +0.091 ns hold
-at the fast corner, and the top's shift mode at +0.080 ns hold at the fast corner. These sessions read the kit's
+of the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/08 all 48 figures
+agreed exactly, for example the partition's functional mode at +0.010 ns setup at the slow corner and +0.064 ns hold
+at the fast corner, and the top's shift mode at +0.064 ns hold at the fast corner. These sessions read the kit's
 Liberty files, where the sign-off reads the flow platform's copies of an earlier revision, so their figures differ from
-the sign-off's. A run of the committed side with the platform's files gave the sign-off's +0.107 ns setup and
-+0.309 ns hold for that partition mode at the slow corner. ``make handoff-check-negative`` sees the check fail on a
-hand-off file that still sources the helper.
+the sign-off's, which gives the partition +0.101 ns setup at the slow corner. On the layouts of runs/07 a run of the
+committed side with the platform's files gave the sign-off's figures exactly.
+``make handoff-check-negative`` sees the check fail on a hand-off file that still sources the helper.
 
 Weak points and open items
 --------------------------
@@ -685,35 +693,61 @@ Weak points and open items
    * - Item
      - Figure
      - Run
-   * - Skew at core to link register pairs, with OCV
-     - 0.47 to 0.52 ns against 0.6 ns, about 0.08 ns left
-     - runs/07
+   * - Skew at core to link register pairs with the fill's parasitics
+     - 0.60 to 0.66 ns against 0.6 ns in all four partitions, open (``fill_crossing_skew`` in signoff/pending)
+     - runs/08, ``make check-fill-timing``
+   * - Skew at core to link register pairs, the sign-off's extraction
+     - 0.53 to 0.58 ns against 0.6 ns, 0.02 ns left
+     - runs/08, ``make check-clocks``
+   * - Skew within ``clk_core``, the sign-off's extraction and with the fill's parasitics
+     - 0.56 ns and 0.60 ns against 0.6 ns
+     - runs/08, ``make check-clocks`` and ``make check-fill-timing``
+   * - Flat setup with the fill's parasitics
+     - +0.005 ns, against +0.128 ns in the sign-off's extraction
+     - runs/08, ``make check-fill-timing``
    * - Cut-through latency for a cable output whose refresh slot meets a packet's first word
      - 9 backplane cycles, the limit
-     - runs/07
+     - runs/08, sign-off bench
    * - Setup and hold slack of the partition
-     - +0.107 ns, +0.106 ns
-     - runs/07
+     - +0.101 ns, +0.091 ns
+     - runs/08, sign-off of ``port_pair``
    * - Hold slack across both levels, flat, worst of modes and corners
-     - +0.078 ns
-     - runs/07
+     - +0.064 ns
+     - runs/08, ``make check-flat-timing``
    * - SRAM side channels in each partition
-     - up to 104% of the capacity that detailed routing can fill, 215 to 247 nets across the SRAM row against the
-       plan's 180
-     - runs/05
+     - 112 and 113 nets cross the SRAM row, on up to 72 of the 93 vertical tracks of Metal2 and 66 of Metal4 in a
+       channel (*SRAM side channels* below)
+     - runs/08, ``make side-channels``
    * - Top global-route congestion in the north region
      - 321 of 27,300 tiles at 90% or more, in the crossbar band and along the APB region
      - runs/07
-   * - Metal fill and density
-     - both levels filled, every density rule met but TopMetal2's minimum, which is the chip's; the sign-off's
-       timing does not see the fill
-     - the drc checks of both levels with density on
-   * - Skew at core to link register pairs with the fill extracted
-     - 0.59 ns in the layout tool's extraction, 0.63 ns with the fill taken as grounded metal
-     - extractions of the filled layouts with the fill
-   * - Whole-block DRC and LVS, flat
-     - not run
+   * - Partition Metal2 density
+     - 35.8% against the kit's 35% minimum
+     - runs/08, ``make density``
+   * - TopMetal2 density
+     - 0% against the kit's 25%, left to the chip (TM2.c in signoff/pending)
+     - runs/08, sign-off ``drc``
+   * - Whole-block LVS, flat
+     - not run; the top's LVS takes each partition as a black box
      - none
-   * - Static drop with fewer feed points
-     - not measured
-     - none
+   * - Static drop with half the chip's feed points
+     - partition VDD 0.152%, top 0.159% and 0.252%, under 0.4% per rail summed
+     - runs/07, ``make ir-sparse-feed``, on the layouts of release 1.0
+   * - Liberty revision
+     - the flow and the project's checks read the kit's files (0.1.4), the sign-off the flow platform's (0.1.3)
+     - runs/08
+
+SRAM side channels
+~~~~~~~~~~~~~~~~~~
+
+The only vertical routes past a partition's SRAM row are its two side channels, 44.6 um wide beside the SRAM halos.
+On the release layouts 112 nets cross the row in the west channel and 113 in the east one. The west channel carries
+the backplane side: the staging writes of ``u_bp_tx_port`` from the destination pins and the crossbar, the
+backplane ``u_bp_rx_read`` source and request signals going north, the backplane ``u_bp_rx_link`` marks and events,
+and 14 nets of the cable ``u_cab_rx_link``. The east channel carries mostly the cable ``u_cab_tx_port`` (62 nets) and
+``u_cab_rx_link`` (14), with the cable destination data from the pins. Clocks, reset and a few scan links cross too,
+and no spare cell net. Of the 93 vertical tracks of each channel, Metal2 uses up to 72 and Metal4 up to 66 over the
+row, so about 20 tracks of each layer are left in each channel. The placer holds cells in the channels to 30%
+density, and those cells take Metal2 for their pins, so a fix that adds a few nets across the row can route, and one
+that adds tens of nets there cannot. Every cluster of spare cells stands at least 30 um from the row, and the hand-off's spare list gives each
+spare's place, so a fix can take spares from its own side of the row.

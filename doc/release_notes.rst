@@ -62,3 +62,16 @@ shift the clock muxes bypass the dividers and the link clocks reach the partitio
 ``clk_core``. A first layout of 1.1 missed flat hold in the shift mode at the fast corner by 8 ps on such a path. The
 partition's timing views are written without the metal fill, as the sign-off extracts it, so that the top is built
 against the loads that the sign-off times.
+
+Sign-off and open items
+~~~~~~~~~~~~~~~~~~~~~~~
+
+With density on, each level's ``drc`` check fails TM2.c, the TopMetal2 minimum, which the block cannot meet since
+the chip owns that layer. It stands in signoff/pending as a fault of the sign-off command, together with the top's
+``levels`` and ``lvs`` checks, which accept the partition only on a PASS of its own run. The release bars allow no
+open item, so the release run's verdict is SIGNOFF FAIL at both levels on these rows alone. ``make signoff`` now
+runs both levels and the checks whatever each step gives, so that one run reports everything.
+
+With an extraction that sees the metal fill, the skew at core to link register pairs is 0.60 to 0.66 ns against the
+specification's 0.6 ns (``fill_crossing_skew`` in signoff/pending). The sign-off's extraction leaves the fill out and
+gives 0.53 to 0.58 ns. The fix is a lower insertion delay, which this release does not make.

@@ -376,8 +376,8 @@ backplane SRAM is the lower one with its pins facing south, the cable SRAM the u
 They stand one row (3.78 um) apart. Abutted, their own Metal2 and NWell shapes at the shared edge come closer than
 rules M2.b and NW.b allow, which a DRC run that takes each SRAM as a black box does not see.
 The south half holds the PHY input and output registers, the backplane ``rx_link`` and buffer write logic, and both
-``tx_port``s. The north half holds the cable ``rx_link`` and buffer write logic, both ``rx_read``s and the crossbar
-boundary registers. Every core to link crossing then stays on one side of the row. Only the two receive streams going
+transmit ports (``tx_port``). The north half holds the cable ``rx_link`` and buffer write logic, both read sides
+(``rx_read``) and the crossbar boundary registers. Every core to link crossing then stays on one side of the row. Only the two receive streams going
 north, the two destination streams going south, the backplane marks, a few events, clocks, reset and scan cross the
 row, about 180 signals, or about 55% of the channel tracks on Metal2 and Metal4. Macros are placed only in N, FS, S or
 FN.

@@ -120,9 +120,16 @@ at 3.22 ns before padding (nominal, slow corner, from the top's clock-tree log),
 partition, where the ``clk_core`` tree drives 1,722 sinks at the kit's fanout limit of 8 with 53 mm of wire. The
 remaining 1.8 ns runs from the ``clk_core`` pin through the divider flop and its clock-to-output, and along about 1.7
 mm of trunk to the partition's clock pin. A lower insertion delay was not tried. Each nanosecond less would take 0.1
-ns off the OCV term, but it needs a shallower partition tree or a shorter trunk. The partition tree is already at the
-depth that its fanout limit sets, and the trunk length follows from one clock pin on the north edge feeding four
-partitions along the south edge.
+ns off the OCV term, but it needs a shallower partition tree or a shorter trunk. The trunk length follows from one
+clock pin on the north edge feeding four partitions along the south edge. The partition's ``clk_core`` tree, though,
+has ten buffer levels from its pin to a register in the flat path reports of runs/08, where the fanout limit of 8
+needs four for its 1,722 sinks, so a shallower partition tree is the first thing to try.
+
+In release 1.1 the insertion delay rose to 3.83, 3.81 and 3.76 ns at the slow corner (runs/08), which makes the OCV
+term 0.38 ns. The partition's ``clk_core`` tree came out about 0.1 ns longer than in 1.0 and the top padded every
+branch to it. The metal fill, which the sign-off's extraction leaves out, adds about 0.15 ns more, and with it the
+skew at core to link register pairs exceeds 0.6 ns (integration notes, section Fill and density). A lower insertion
+delay is therefore the next change to the clock structure.
 
 The project's own timing checks (flat timing, the clock runs and the item 8 report) take each corner's parasitics
 as the sign-off does. Each level is extracted once with the kit's rules at their nominal values, and the slow and

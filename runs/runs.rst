@@ -137,3 +137,43 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 242,478
+   * - 08-release-1.1
+     - 3dc4fe5
+     - ``port_pair``
+     - routed with spare cells and fill, sign-off with ``--record``, OPEN on TM2.c alone
+     - +0.101
+     - 0.000
+     - +0.091
+     - 0
+     - 1 (TM2.c)
+     - 380,922
+   * - 08-release-1.1
+     - 3dc4fe5
+     - ``kuskokwim_xbar``
+     - routed with spare cells and fill, sign-off with ``--record``, FAIL on lvs and levels refusing the open partition
+     - +0.297
+     - 0.000
+     - +0.094
+     - 0
+     - 1 (TM2.c)
+     - 258,147
+   * - 08-release-1.1
+     - 21f2d67
+     - ``port_pair``
+     - clean-checkout ``make release``, FAIL on the TM2.c ``tool:`` row alone
+     - +0.101
+     - 0.000
+     - +0.091
+     - 0
+     - 1 (TM2.c)
+     - 380,922
+   * - 08-release-1.1
+     - 21f2d67
+     - ``kuskokwim_xbar``
+     - clean-checkout ``make release``, FAIL on ``tool:`` rows alone (TM2.c, lvs and levels)
+     - +0.297
+     - 0.000
+     - +0.094
+     - 0
+     - 1 (TM2.c)
+     - 258,147
