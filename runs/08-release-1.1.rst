@@ -290,7 +290,8 @@ The fill's effect
 
 The sign-off's extraction leaves the DEF's fill shapes out, so ``make check-fill-timing`` runs flat timing and the
 clock checks on the layout tool's extraction of each level, with the fill and with the fill taken out. The fill adds
-10.3% to the partition's net capacitance and 7.9% to the top's, and about 15% to the clock nets. At the slow corner::
+10.3% to the partition's net capacitance and 7.9% to the top's, and about 15% to the clock nets. At the slow corner, in
+the clone of the release run, where the target exited 2 on the four failures::
 
     without fill  PASS crossing skew u_pair0: 0.573 ns ... u_pair1: 0.539 ns ... u_pair2: 0.525 ns ... u_pair3: 0.508 ns
     with fill     FAIL crossing skew u_pair0: 0.655 ns ... u_pair1: 0.629 ns ... u_pair2: 0.607 ns ... u_pair3: 0.604 ns
