@@ -72,7 +72,11 @@ set_output_delay {*}$cab -max 13.0 $outputs
 set_output_delay {*}$cab -min 0.0 $outputs
 
 # Scan ports
-set inputs [get_ports {scan_en scan_in*}]
+# Scan enable has 2.0 ns for the top's tree that carries it across the die to every partition, scan in and out
+# 1.0 ns for the top's wiring.
+set_input_delay {*}$core -max 3.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+set inputs [get_ports scan_in*]
 set outputs [get_ports scan_out*]
 set_input_delay {*}$core -max 2.0 $inputs
 set_input_delay {*}$core -min 0.0 $inputs

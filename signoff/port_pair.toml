@@ -61,9 +61,14 @@ modes = ["func"]
 input_ns = [0.0, 13.0]
 output_ns = [0.0, 13.0]
 
-# Scan ports: the top's 1.0 ns plus 1.0 ns of its wiring
+# Scan ports: the top's 1.0 ns plus 2.0 ns of its scan-enable tree, or 1.0 ns of its wiring to the chain ends
 [[timing.port]]
-name = ["scan_en", "scan_in*", "scan_out*"]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]

@@ -39,15 +39,18 @@ set scan_chain_bits {16 17}
 
 # Clock tree
 # The top's own registers get a tree from the tree builder, with Liberty's fanout limit of 8 on its
-# clusters. The trunks to the partitions are built here from the strongest buffer, one every 400 um at most,
+# clusters. The trunks to the partitions are built here from the strongest buffer, one every 1,000 um at most,
 # and padded with small buffers, which track the trees' own cells over the corners better than delay cells do.
-# They run east to west just above the crossbar slices, out of the slices' own wiring next to the partitions.
+# They run east to west just above the crossbar slices, out of the slices' own wiring next to the partitions,
+# and the router takes them to Metal5. On Metal5 a stage of 400 um cost the buffer's own delay, about 0.12 ns at
+# the slow corner, for little wire delay, and a repeater every 400 um made the outer partitions' branches, which
+# set every other branch's padding, 0.26 ns later than one every 1,000 um.
 set cts_cluster_size 8
 set cts_buffer_distance 400.0
 set cts_max_skew 0.1
 set trunk_cell sg13g2_buf_16
 set trunk_height [expr {$slice_gap + $slice_height + 20.0}]
-set trunk_repeater_distance 400.0
+set trunk_repeater_distance 1000.0
 set clock_pad_cell sg13g2_buf_2
 set clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set partition_master port_pair

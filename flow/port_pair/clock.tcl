@@ -30,7 +30,7 @@ estimate_parasitics -placement
 # Trees
 # Each clock pin gets a tree of its own. The shorter trees are then padded at their pins to the latency of the
 # longest, because every core to link crossing needs the three trees level.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf $cts_root_cell -buf_list $cts_cells \
   -max_skew $cts_max_skew -no_gate_clones
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -29,10 +29,14 @@ set placement_density 0.60
 set scan_chain_bits {0 1 2 3}
 
 # Clock tree
-# Liberty's fanout limit of 8 binds the tree's clusters too. Buffers stand up to 400 um apart, which keeps the
-# tree about ten levels deep from a pin on the north edge.
+# Liberty's fanout limit of 8 binds the tree's clusters too. The tree is built from buffers alone, with the
+# strongest at its root, and with no limit on the distance between its cells. Held to 400 um apart, the cells
+# made the clk_core tree ten levels deep from the pin on the north edge, with weak cells on the long wires at its
+# root, and 1.5 ns of latency; the metal fill then added most of its delay there. Free, the builder drives the
+# long wires round the SRAM row from strong cells, and the tree is six levels deep with 1.1 ns.
 set cts_cluster_size 8
-set cts_buffer_distance 400.0
+set cts_root_cell sg13g2_buf_16
+set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_max_skew 0.1
 set clock_pad_cell sg13g2_buf_2
 set clock_pad_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
