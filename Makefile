@@ -57,6 +57,9 @@ kuskokwim_xbar_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(PARTITION_VIEWS)/port
 kuskokwim_xbar_TYP_LIBS := $(CELL_TYP_LIB) $(SRAM_TYP_LIB) $(PARTITION_VIEWS)/port_pair_typ.lib
 kuskokwim_xbar_FAST_LIBS := $(CELL_FAST_LIB) $(SRAM_FAST_LIB) $(PARTITION_VIEWS)/port_pair_fast.lib
 kuskokwim_xbar_LEFS := $(CELL_LEF) $(SRAM_LEF) $(PARTITION_VIEWS)/port_pair.lef
+# Beside its slow view, the partition's mean register latency less the view's, for the top's clock padding
+PARTITION_LATENCY := $(PARTITION_VIEWS)/port_pair_latency.txt
+kuskokwim_xbar_VIEW_FILES := $(PARTITION_LATENCY)
 kuskokwim_xbar_GDS := $(CELL_GDS) $(SRAM_GDS) $(BUILD)/port_pair/final.gds
 kuskokwim_xbar_BLACKBOXES := port_pair
 kuskokwim_xbar_CLOCKS := clk_core pclk
@@ -73,7 +76,8 @@ $(1): $(2) FORCE
 endef
 
 # Flow scripts read by each stage
-STAGE_COMMON = flow/common/setup.tcl flow/$(1)/setup.tcl $(PLATFORM_DIR)/setRC.tcl $(SDC_DIR)/$(1)_func.sdc $($(1)_LIBS)
+STAGE_COMMON = flow/common/setup.tcl flow/$(1)/setup.tcl $(PLATFORM_DIR)/setRC.tcl $(SDC_DIR)/$(1)_func.sdc $($(1)_LIBS) \
+	$($(1)_VIEW_FILES)
 ROUTE_COMMON = $(call STAGE_COMMON,$(1)) $(SDC_DIR)/$(1)_shift.sdc $($(1)_FAST_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	flow/common/kit.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/reports.tcl flow/common/routing.tcl
 floorplan_SCRIPTS = flow/common/kit.tcl flow/common/pins.tcl flow/common/groups.tcl flow/common/floorplan.tcl flow/$(1)/floorplan.tcl
@@ -193,10 +197,13 @@ $(call content_stamp,$(BUILD)/port_pair/stamps/view_$(1).md5,$(BUILD)/port_pair/
 $(port_pair_view_$(1)): $(BUILD)/port_pair/stamps/view_$(1).md5
 	@mkdir -p $(PARTITION_VIEWS)
 	@echo "view $(1) of port_pair"
-	@$(call layout_env,port_pair) export VIEWS_DIR=$(PARTITION_VIEWS) VIEW=$(1) CORNERS=$(if $(filter lef,$(1)),slow,$(1)); \
+	@$(call layout_env,port_pair) export VIEWS_DIR=$(PARTITION_VIEWS) VIEW=$(1) CORNERS=$(if $(filter lef,$(1)),slow,$(1)) \
+	$(if $(filter slow,$(1)),LATENCY_FILE=$(PARTITION_LATENCY)); \
 	$$(call run_layout,flow/common/abstract.tcl,$(BUILD)/port_pair/logs/view_$(1).log)
 endef
 $(foreach kind,$(VIEW_KINDS),$(eval $(call view_rules,$(kind))))
+$(PARTITION_LATENCY): $(port_pair_view_slow)
+	@test -s $@ || { echo "FAIL: the slow view's session wrote no $@"; exit 1; }
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -204,7 +211,7 @@ place: $(foreach level,$(LEVELS),place-$(level))
 cts: $(foreach level,$(LEVELS),cts-$(level))
 route: $(foreach level,$(LEVELS),route-$(level))
 gds: $(foreach level,$(LEVELS),gds-$(level))
-views: $(foreach kind,$(VIEW_KINDS),$(port_pair_view_$(kind))) $(BUILD)/port_pair/final.gds
+views: $(foreach kind,$(VIEW_KINDS),$(port_pair_view_$(kind))) $(PARTITION_LATENCY) $(BUILD)/port_pair/final.gds
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pictures/layout.png) $(BUILD)/port_pair/pictures/congestion.png
 
 # Both levels to GDS, the partition first, with its views and the pictures

@@ -65,6 +65,26 @@ proc view_clock_latency {view pin_name slew} {
   return $latency
 }
 
+# Latency inside a hardened partition for the top's padding and reports: the view's middle, plus the difference
+# between the partition's mean register latency and that middle, which its flow writes beside the view
+proc partition_clock_latency {view pin_name slew} {
+  set file [file join [file dirname $view] [regsub {_[a-z]+\.lib$} [file tail $view] {}]_latency.txt]
+  set channel [open $file]
+  set offsets {}
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(\S+) (-?[0-9.]+)$} $line -> name value]} {
+      dict set offsets $name $value
+    } elseif {[string trim $line] ne "" && ![string match "#*" $line]} {
+      error "$file: unparsed line: $line"
+    }
+  }
+  close $channel
+  if {![dict exists $offsets $pin_name]} {
+    error "$file has no latency of pin $pin_name"
+  }
+  expr {[view_clock_latency $view $pin_name $slew] + [dict get $offsets $pin_name]}
+}
+
 # Clock pins of the registers and SRAMs of a clock, without clock gates and hardened partitions. Registers that
 # the clock reaches only through a test mux under case analysis are left out too.
 proc clock_sinks {clock_name {partition_masters {}}} {
@@ -142,6 +162,31 @@ proc pad_clock_branch {load_pins sinks target cell sizes name} {
     }
     set pads [lrange $pads 0 end-1]
     set now $earlier
+  }
+
+  # A branch that is early by less than a pad's delay gets one pad, if a size of it brings the branch nearer the
+  # target than none does.
+  if {[llength $pads] == 0 && $now < $target} {
+    lassign [branch_start [lindex $load_pins 0]] x y
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pins] -location [list $x $y] \
+      -buffer_name ${name} -net_name ${name}]
+    set best [list [expr {$target - $now}] {}]
+    foreach size $sizes {
+      replace_cell $buffer $size
+      estimate_parasitics -placement
+      set error [expr {abs([mean_clock_arrival_of $sinks] - $target)}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $size]
+      }
+    }
+    if {[lindex $best 1] eq ""} {
+      remove_buffers [list $buffer]
+    } else {
+      replace_cell $buffer [lindex $best 1]
+      lappend pads [get_full_name $buffer]
+    }
+    estimate_parasitics -placement
+    set now [mean_clock_arrival_of $sinks]
   }
 
   if {[llength $pads] > 0} {
@@ -257,7 +302,7 @@ proc report_partition_clocks {file partition_master} {
   set view [lsearch -inline -glob $::env(LIBS_slow) *${partition_master}_slow.lib]
   set channel [open $file a]
   puts $channel ""
-  puts $channel "Latency at the slow corner of partition registers (pin arrival and the view's internal latency) and of"
+  puts $channel "Latency at the slow corner of partition registers (pin arrival and the mean internal latency) and of"
   puts $channel "forwarded clock pins (ns)"
   puts $channel [format "%-22s %-10s %8s %8s %8s" pin clock arrival internal latency]
   set latencies {}
@@ -276,7 +321,7 @@ proc report_partition_clocks {file partition_master} {
       }
       set clock_name [get_name $clocks]
       set arrival [clock_arrival $pin $clock_name]
-      set internal [view_clock_latency $view [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]
+      set internal [partition_clock_latency $view [[$iterm getMTerm] getName] [get_property $pin slew_max_rise]]
       lappend latencies [expr {$arrival + $internal}]
       puts $channel [format "%-22s %-10s %8.3f %8.3f %8.3f" [get_full_name $pin] $clock_name $arrival $internal \
         [expr {$arrival + $internal}]]

@@ -288,10 +288,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Branches to pad: the top's registers, the partitions' registers and the forwarded clock pins. A partition's
-# branch ends at its pin, and its registers lie the view's latency behind it.
+# branch ends at its pin, and its registers lie behind it by the view's latency and the difference that the
+# partition's flow writes beside the view, which together give their mean.
 set partition_view [lsearch -inline -glob $::env(LIBS_slow) *${partition_master}_slow.lib]
 proc internal_latency {pin_name clock_name} {
-  view_clock_latency $::partition_view $clock_name [get_property [get_pins $pin_name] slew_max_rise]
+  partition_clock_latency $::partition_view $clock_name [get_property [get_pins $pin_name] slew_max_rise]
 }
 
 set register_sinks {}
