@@ -504,7 +504,7 @@ The top's cluster holds one of each kind, because its north region is long and l
 same reach, and it still comes out above the usual 2%. The number of clusters follows from the grid and the
 registers' places at placement, so it can change by a few with the placement.
 
-.. list-table:: Spare cells at each level (layouts of release 1.1, runs/08)
+.. list-table:: Spare cells at each level (layouts of release 1.1.1, runs/09)
    :header-rows: 1
 
    * - Level
@@ -514,21 +514,21 @@ registers' places at placement, so it can change by a few with the placement.
      - Area with the ties
      - Share of the level's placed cells (fill and decap excluded)
    * - ``port_pair``
-     - 27
-     - 378
-     - 135
-     - 8,377 um2
-     - 1.9% of 20,044
-   * - ``kuskokwim_xbar``
-     - 35
-     - 350
+     - 28
+     - 392
      - 140
-     - 8,065 um2
-     - 2.3% of 14,979
+     - 8,687 um2
+     - 2.0% of 19,999
+   * - ``kuskokwim_xbar``
+     - 36
+     - 360
+     - 144
+     - 8,295 um2
+     - 2.4% of 14,790
 
-The partition's spare cells and ties take 8,377 um2. With them, and with the SRAMs one row apart, its utilization is
-53.7% against 52.1% in release 1.0, within the project's tolerance of 2 points about the 52% target. The outline is
-unchanged.
+Release 1.1 had 27 and 35 clusters (378 and 350 spare cells) on the layouts of runs/08. The partition's spare cells
+and ties take 8,687 um2. With them, and with the SRAMs one row apart, its utilization is 53.5% against 52.1% in release
+1.0, within the project's tolerance of 2 points about the 52% target. The outline is unchanged.
 
 Verification
 ------------
