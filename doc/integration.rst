@@ -8,15 +8,15 @@ the allocators, the APB registers and the clock generator fill the north region.
 the APB clock, makes the two link clocks itself and drives them out to the PHYs. It routes up to TopMetal1 and leaves
 TopMetal2 to the chip.
 
-This document describes release 1.1, whose release run is runs/08. The figures below come from that run and the
-``make signoff`` run before it, whose layouts are the same, unless they name another. What changed from release 1.0
-(commit a5d3e5c, tag ``v1.0``) is in doc/release_notes.rst. ``make handoff`` builds the views that this document
+This document describes release 1.1.1, whose release run is runs/09. The figures below come from that run and the
+sign-off record run before it, whose layouts are the same, unless they name another. What changed from releases 1.0
+(commit a5d3e5c, tag ``v1.0``) and 1.1 (21f2d67, tag ``v1.1``) is in doc/release_notes.rst. ``make handoff`` builds the views that this document
 refers to (*Hand-off views* below).
 
 Outline and pins
 ----------------
 
-All signal pins are on the north and south edges, as the table shows for the layouts of runs/08. They are Metal4
+All signal pins are on the north and south edges, as the table shows for the layouts of runs/09. They are Metal4
 shapes 0.2 um wide along the edge.
 
 .. list-table::
@@ -86,8 +86,8 @@ test clock mux, because a clock defined on the divider flop stops the clock tree
 once. That can lengthen one phase of a forwarded clock, never shorten a phase or a period.
 
 The three related trees and the eight forwarded clock outputs are padded to one latency, that of the latest branch,
-about 3.4 ns nominal at the slow corner (doc/timing.rst, section Skew with on-chip variation). Measured from the
-block pins on the release layouts (runs/08):
+about 2.8 ns nominal at the slow corner (doc/timing.rst, section Skew with on-chip variation). Measured from the
+block pins on the release layouts (runs/09):
 
 .. list-table::
    :header-rows: 1
@@ -97,13 +97,14 @@ block pins on the release layouts (runs/08):
      - Slow
      - Fast
    * - Insertion to the registers, flat, 5% late derate (limit 4.6 ns), ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 3.83, 3.81, 3.76 ns
-     - 1.64, 1.62, 1.63 ns
+     - 3.15, 3.20, 3.07 ns
+     - 1.38, 1.44, 1.30 ns
 
 Both come from the two runs of ``make check-clocks``, each with its corner's parasitics as the sign-off has them
 (the kit's extraction at nominal values, with 1.12 times the capacitance at slow and 0.88 times at fast), which
-leave the metal fill out. With the fill's parasitics the slow figures are 0.12 to 0.18 ns longer (*Fill and
-density*). The typical corner was measured for release 1.0 only (2.27, 2.31 and 2.25 ns). The mean clock arrivals
+leave the metal fill out. With the fill's parasitics the slow figures are 0.13 to 0.16 ns longer (*Fill and
+density*). The typical corner was measured for release 1.0 only (2.27, 2.31 and 2.25 ns), when the insertion delay
+at the slow corner was 3.5 ns. The mean clock arrivals
 that the port budgets count from are in *Hand-off constraints*. The forwarded clock outputs are built to the same
 latency as the registers, and their pins carry no data budget of their own.
 
@@ -133,7 +134,7 @@ The chip's constraints take over the block's functional constraints (*Timing con
    * - PHY, APB and scan port delays, input drivers and output loads
      - replaced by the chip's own pads, PHYs and tester. The block was closed against the budgets below.
    * - 0.2 ns setup and 0.05 ns hold uncertainty, 5% early and late derates
-     - the chip's own. Larger values come out of the slack that runs/08 left (see Weak points).
+     - the chip's own. Larger values come out of the slack that runs/09 left (see Weak points).
 
 The shift mode's file makes the same changes: every clock mux passes ``clk_core`` at 40.0 ns, the forwarded clocks
 become generated clocks of ``clk_core``, and ``scan_mode`` and ``scan_en`` are held at 1.
@@ -212,7 +213,7 @@ the whole test. It makes every clock mux pass ``clk_core``, so the dividers are 
 scan inputs and opens every clock gate. ``rst_n`` and ``presetn`` reach the flops directly in scan mode, so the tester
 holds them high while shifting.
 
-.. list-table:: Chains of the layouts of runs/08
+.. list-table:: Chains of the layouts of runs/08 and runs/09, which are the same
    :header-rows: 1
    :widths: 28 18 12 12 30
 
@@ -252,7 +253,7 @@ holds them high while shifting.
      - 0
      - core branch
 
-The lengths come from the stitcher's chain reports of the layouts of runs/08, and the scan shift check of that run
+The lengths come from the stitcher's chain reports of the layouts of runs/09, and the scan shift check of that run
 (``make checks``) saw a pattern leave each of the 18 chains after exactly its length at 40 ns. A load of the longest
 chain takes 892 shifts, 35.7 us. The partitions' chains pass through the top without extra flops.
 
@@ -290,23 +291,24 @@ TopMetal1 strap of its net that it crosses. The sign-off configurations give the
    * - Level
      - Feed points
      - Where, in the level's own coordinates
-     - Static drop, worst rail (runs/08)
+     - Static drop, worst rail (runs/09)
    * - Partition
      - 60 VDD, 50 VSS
      - VDD at y 80 to 1,080 um and VSS at y 180 to 980 um, every 200 um, on its ten straps of each net, which are
        the top's rows less the partition's 20 um offset
-     - 0.097% (limit 2.0%)
+     - 0.098% (limit 2.0%)
    * - Top
      - 104 VDD, 104 VSS
      - VDD at y 1,300 and 1,500 um and VSS at 1,400 and 1,600 um on the forty straps of each net, and on the channel
        straps VDD at y 100 to 1,500 um and VSS at 200 to 1,600 um, every 200 um
-     - 0.252% (limit 1.0%)
+     - 0.249% (limit 1.0%)
 
-The two levels' drops add, against the specification's 3% per rail. The block drew 77.3 mW on the bench's workload,
-17.6 mW of it in each partition (runs/08), against 75.4 and 17.2 mW in release 1.0 before the spare cells and decaps.
+The two levels' drops add, against the specification's 3% per rail. The block drew 75.5 mW on the bench's workload,
+17.2 mW of it in each partition (runs/09), against 77.3 and 17.6 mW in release 1.1, whose clock trees were deeper,
+and 75.4 and 17.2 mW in release 1.0 before the spare cells and decaps.
 With half the feed points, every second TopMetal2 row of each net so that the chip's straps of one net stand 400 um
-apart, the worst drop on the layouts of release 1.0 rose as follows (``make ir-sparse-feed``, runs/07, not run again
-for 1.1):
+apart, the worst drop on the release layouts rose as follows (``make ir-sparse-feed`` on the layouts of runs/09,
+with each partition at the 17.234 mW of its own run; runs/07 gave the same picture for release 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -318,17 +320,17 @@ for 1.1):
      - VSS, all rows
      - VSS, half
    * - Partition
-     - 0.073%
-     - 0.152%
+     - 0.090%
+     - 0.166%
      - 0.098%
      - 0.098%
    * - Top
-     - 0.159%
-     - 0.159%
-     - 0.251%
-     - 0.252%
+     - 0.146%
+     - 0.146%
+     - 0.249%
+     - 0.250%
 
-The top's worst point lies in the south strip at its west end, fed through the channel straps, and the partition's
+The top's worst points lie in the south strip at its west and east ends, fed through the channel straps, and the partition's
 near its north edge, so the sum stays under 0.4% per rail. A chip grid sparser than that, or one that misses the
 channel straps, was not measured, and the chip's own IR analysis must cover it.
 
@@ -383,7 +385,7 @@ top's GDS holds each partition's fill inside the partition's cell. TopMetal2 bel
 the block's.
 
 Both sign-off configurations run the kit's density rules in the drc check (``[decks] density = true``). The densities
-of the release layouts (runs/08):
+of the release layouts (``make density``, runs/09):
 
 .. list-table::
    :header-rows: 1
@@ -406,20 +408,20 @@ of the release layouts (runs/08):
      - 40.9%
      - 35% to 60%
    * - Metal2
-     - 35.8%
-     - 41.8%
+     - 36.2%
+     - 41.9%
      - 35% to 60%
    * - Metal3
-     - 39.9%
-     - 41.5%
+     - 40.1%
+     - 41.7%
      - 35% to 60%
    * - Metal4
      - 44.2%
-     - 46.1%
+     - 45.9%
      - 35% to 60%
    * - Metal5
-     - 46.3%
-     - 42.1%
+     - 46.8%
+     - 42.5%
      - 35% to 60%
    * - TopMetal1
      - 50.1%
@@ -433,7 +435,7 @@ of the release layouts (runs/08):
 Every window rule passes too. The only rule that fails is TM2.c, the 25% minimum of TopMetal2, which the chip's
 straps and fill over the block must meet. It stands open in signoff/pending as a rule that the sign-off holds a block
 to although the chip owns the layer, and ``make density``, which runs the same deck alone on each level's GDS and
-fails on any marker but TM2.c, stands in for it. Metal2 in the partition has the least room, 0.8 points over its
+fails on any marker but TM2.c, stands in for it. Metal2 in the partition has the least room, 1.2 points over its
 minimum, so a change that thins the partition's Metal2 fill must be checked against it.
 
 With density on, the top's drc check reads the partitions' layouts whole, SRAMs included. That run found the two
@@ -446,8 +448,8 @@ DEF's fill shapes out. The hand-off SPEF files are the sign-off's, so they leave
 partition's timing views, which the flow writes without the fill so that the top is built against the loads that
 the sign-off times. The layout tool's extraction counts the fill, and ``make check-fill-timing`` runs flat timing and
 the clock checks on it, once with each level's fill and once with the fill taken out. In that extraction the fill
-raises the net capacitance by 10.3% in the partition and 7.9% in the top, and by about 15% on the clock nets. On the
-release layouts (runs/08):
+raised the net capacitance by 10.3% in the partition and 7.9% in the top, and by about 15% on the clock nets, on the
+layouts of release 1.1 (runs/08). On the release layouts (runs/09):
 
 .. list-table::
    :header-rows: 1
@@ -458,30 +460,31 @@ release layouts (runs/08):
      - Layout tool's, without fill
      - Layout tool's, with fill
    * - Flat setup slack, functional mode
-     - +0.128 ns
-     - +0.065 ns
-     - +0.005 ns
+     - +0.231 ns
+     - +0.244 ns
+     - +0.187 ns
    * - Flat hold slack, fast corner, worst mode
-     - +0.064 ns
-     - +0.094 ns
-     - +0.093 ns
+     - +0.069 ns
+     - +0.082 ns
+     - +0.096 ns
    * - Insertion delay ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 3.83, 3.81, 3.76 ns
-     - 3.78, 3.75, 3.71 ns
-     - 3.94, 3.93, 3.83 ns
+     - 3.15, 3.20, 3.07 ns
+     - 3.05, 3.10, 3.02 ns
+     - 3.20, 3.22, 3.18 ns
    * - Skew within ``clk_core``
-     - 0.56 ns
-     - 0.52 ns
-     - 0.60 ns
+     - 0.43 ns
+     - 0.36 ns
+     - 0.43 ns
    * - Skew at core to link register pairs, the four partitions
-     - 0.53 to 0.58 ns
-     - 0.51 to 0.57 ns
-     - 0.60 to 0.66 ns
+     - 0.475 to 0.541 ns
+     - 0.445 to 0.472 ns
+     - 0.482 to 0.514 ns
 
-The fill lengthens the trees by 0.12 to 0.18 ns, and with the 5% derates on both clocks of a pair that takes the
-crossing skew past the specification's 0.6 ns in all four partitions. This is the block's main open item (signoff/
-pending, ``fill_crossing_skew``). Its cause is the insertion delay itself, 3.8 ns, whose derates alone take 0.39 ns
-of the limit. The chip's timing with an extraction that sees the fill must check these pairs.
+The fill lengthens the trees by 0.13 to 0.16 ns and adds 0.03 to 0.04 ns to the crossing skew, which stays under the
+specification's 0.6 ns in all four partitions. In release 1.1 it added 0.08 ns and took the skew to 0.60 to 0.66 ns:
+the partition's ``clk_core`` tree then had weak cells on its long wires, which the fill slowed by more than the
+padding chains of the other two trees, and the insertion delay was 3.8 ns (runs/08, runs/09). The chip's timing with
+an extraction that sees the fill should still check these pairs, since the two extractors differ by up to 0.07 ns.
 
 DRC, LVS and antennas
 ---------------------
@@ -493,23 +496,23 @@ DRC, LVS and antennas
    * - Run
      - Rules
      - Result
-   * - ``make signoff``, partition (runs/08)
+   * - ``signoff run --record``, partition (runs/09)
      - the kit's main, extra and density rules
      - 0 DRC markers but TM2.c, 0 router violations, LVS clean, sign-off antenna check passed
-   * - ``make signoff``, top (runs/08)
+   * - ``signoff run --record``, top (runs/09)
      - the kit's main and density rules, on the partitions' layouts whole
      - 0 DRC markers but TM2.c, 0 router violations, sign-off antenna check passed, LVS of the top's own
        netlist refused while the partition's run is open (both in signoff/pending)
-   * - ``make release``, both levels (runs/08)
+   * - ``make release``, both levels (runs/09)
      - the kit's main and density rules, as the release bars take them for a block of over 10,000 cells
      - 0 DRC markers but TM2.c, the partition's LVS clean, and the top's LVS refused as above
-   * - ``make density``, both levels (runs/08)
+   * - ``make density``, both levels (runs/09)
      - the kit's density deck alone on each level's GDS
      - no marker but TM2.c
-   * - ``make drc-extra-rules``, top (runs/07, release 1.0)
-     - the kit's main and extra rules
-     - 0 DRC markers
-   * - ``make check-antenna``, both levels (runs/08)
+   * - ``make drc-extra-rules``, top (runs/09)
+     - the kit's main, extra and density rules, on the partitions' layouts whole
+     - 0 DRC markers but TM2.c
+   * - ``make check-antenna``, both levels (runs/09)
      - the kit's antenna deck with each metal and via step protected only by the diodes that the layers up to that
        step join, a ratio of up to 220 allowed
      - 0 markers at both levels
@@ -591,7 +594,7 @@ with a manifest of md5 sums that names the commit. ``make
 handoff-check`` loads the top's netlist with the kit's Liberty, both levels' SPEF and each mode's hand-off SDC of the
 slow corner in a fresh timing session and runs ``check_setup``. The eight forwarded clock outputs are the sources of
 their generated clocks, carry no data and take no output delay, so the check lists them apart, as it does the spare
-flops' clock pins, each tied to a tie-low cell. It found nothing else in either mode (runs/08).
+flops' clock pins, each tied to a tie-low cell. It found nothing else in either mode (runs/09).
 
 Each level's three SPEF files hold one extraction of its routed layout with the kit's rules, written by the sign-off
 with each corner's units. The nets and their values are the same in all three, and the capacitance unit sets the
@@ -610,8 +613,8 @@ and so on). The helper's source line is gone, the clocks are propagated without 
 each clock's port delays count from the clock pin of that register. The functional file of the top at the slow corner
 holds, for example::
 
-    # Register nearest the mean clk_core arrival, 3.534 ns
-    set core [list -clock clk_core -reference_pin [get_pins {u_pair2/u_cab_tx_port.g_entry[3].stored[8]$_DFF_P_/CLK}]]
+    # Register nearest the mean clk_core arrival, 2.832 ns
+    set core [list -clock clk_core -reference_pin [get_pins {u_pair0/u_bp_tx_port.g_entry[11].stored[26]$_DFF_P_/CLK}]]
     set inputs [get_ports {scan_en scan_in*}]
     set outputs [get_ports scan_out*]
     set_input_delay {*}$core -max 1.0 $inputs
@@ -628,8 +631,8 @@ views.
 
 Where the chip takes the block through its Liberty views, each such delay becomes a number for each corner: the
 budget plus the mean arrival of its clock, counted from the clock edge at the block pin. For example the chip must
-bring ``scan_in`` to the block pins no later than 1.0 + 3.534 = 4.534 ns after the ``clk_core`` edge at the pin in
-the functional mode at the slow corner. The mean arrivals, from ``make handoff`` on the layouts of runs/08 (ns):
+bring ``scan_in`` to the block pins no later than 1.0 + 2.832 = 3.832 ns after the ``clk_core`` edge at the pin in
+the functional mode at the slow corner. The mean arrivals, from ``make handoff`` on the layouts of runs/09 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -644,42 +647,42 @@ the functional mode at the slow corner. The mean arrivals, from ``make handoff``
    * - ``kuskokwim_xbar``
      - func
      - ``clk_core``
-     - 3.534
-     - 2.221
-     - 1.483
+     - 2.832
+     - 1.803
+     - 1.223
    * - ``kuskokwim_xbar``
      - shift
      - ``clk_core``
-     - 3.245
-     - 2.041
-     - 1.370
+     - 2.509
+     - 1.600
+     - 1.090
    * - ``port_pair``
      - func
      - ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 1.630, 1.586, 1.568
-     - 1.012, 0.987, 0.989
-     - 0.663, 0.651, 0.667
+     - 1.189, 1.177, 1.130
+     - 0.778, 0.771, 0.699
+     - 0.540, 0.536, 0.456
    * - ``port_pair``
      - shift
      - ``clk_core``
-     - 1.603
-     - 1.000
-     - 0.661
+     - 1.171
+     - 0.756
+     - 0.517
 
 The top's means are over every ``clk_core`` register of the netlist, the partitions' included. The top's sign-off
-reads the partitions as Liberty views and so averages over the top's own registers only (3.43 ns at the slow corner
-in runs/08).
+reads the partitions as Liberty views and so averages over the top's own registers only (2.79 ns at the slow corner
+in runs/09).
 
 ``make handoff-check`` reads each hand-off file where the helper cannot be found: in a mount namespace with empty
 folders over the sign-off's folder and the committed constraints, with nothing in the environment but PATH and the
 session's own settings. It fails if the file sources anything or defines the helper's procedures. It then times each
 level and mode at the slow and fast corners with the hand-off file and, in a second session with the same netlist
 and SPEF, with the committed file and the helper, as flat timing does. The worst setup and hold slack of the level and
-of the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/08 all 48 figures
-agreed exactly, for example the partition's functional mode at +0.010 ns setup at the slow corner and +0.064 ns hold
-at the fast corner, and the top's shift mode at +0.064 ns hold at the fast corner. These sessions read the kit's
+of the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/09 all 48 figures
+agreed exactly, for example the partition's functional mode at +0.124 ns setup at the slow corner and +0.069 ns hold
+at the fast corner, and the top's shift mode at +0.069 ns hold at the fast corner. These sessions read the kit's
 Liberty files, where the sign-off reads the flow platform's copies of an earlier revision, so their figures differ from
-the sign-off's, which gives the partition +0.101 ns setup at the slow corner. On the layouts of runs/07 a run of the
+the sign-off's, which gives the partition +0.184 ns setup at the slow corner. On the layouts of runs/07 a run of the
 committed side with the platform's files gave the sign-off's figures exactly.
 ``make handoff-check-negative`` sees the check fail on a hand-off file that still sources the helper.
 
@@ -693,61 +696,61 @@ Weak points and open items
    * - Item
      - Figure
      - Run
-   * - Skew at core to link register pairs with the fill's parasitics
-     - 0.60 to 0.66 ns against 0.6 ns in all four partitions, open (``fill_crossing_skew`` in signoff/pending)
-     - runs/08, ``make check-fill-timing``
    * - Skew at core to link register pairs, the sign-off's extraction
-     - 0.53 to 0.58 ns against 0.6 ns, 0.02 ns left
-     - runs/08, ``make check-clocks``
+     - 0.475 to 0.541 ns against 0.6 ns, 0.059 ns left in ``u_pair0``
+     - runs/09, ``make check-clocks``
+   * - Skew at core to link register pairs with the fill's parasitics, the layout tool's extraction
+     - 0.482 to 0.514 ns against 0.6 ns
+     - runs/09, ``make check-fill-timing``
    * - Skew within ``clk_core``, the sign-off's extraction and with the fill's parasitics
-     - 0.56 ns and 0.60 ns against 0.6 ns
-     - runs/08, ``make check-clocks`` and ``make check-fill-timing``
+     - 0.43 ns and 0.43 ns against 0.6 ns
+     - runs/09, ``make check-clocks`` and ``make check-fill-timing``
    * - Flat setup with the fill's parasitics
-     - +0.005 ns, against +0.128 ns in the sign-off's extraction
-     - runs/08, ``make check-fill-timing``
+     - +0.187 ns, against +0.231 ns in the sign-off's extraction
+     - runs/09, ``make check-fill-timing``
    * - Cut-through latency for a cable output whose refresh slot meets a packet's first word
      - 9 backplane cycles, the limit
-     - runs/08, sign-off bench
+     - runs/09, sign-off bench
    * - Setup and hold slack of the partition
-     - +0.101 ns, +0.091 ns
-     - runs/08, sign-off of ``port_pair``
+     - +0.184 ns, +0.081 ns (hold at the backplane SRAM's data inputs)
+     - runs/09, sign-off of ``port_pair``
    * - Hold slack across both levels, flat, worst of modes and corners
-     - +0.064 ns
-     - runs/08, ``make check-flat-timing``
+     - +0.069 ns
+     - runs/09, ``make check-flat-timing``
    * - SRAM side channels in each partition
-     - 112 and 113 nets cross the SRAM row, on up to 72 of the 93 vertical tracks of Metal2 and 66 of Metal4 in a
+     - 115 and 111 nets cross the SRAM row, on up to 70 of the 93 vertical tracks of Metal2 and 77 of Metal4 in a
        channel (*SRAM side channels* below)
-     - runs/08, ``make side-channels``
+     - runs/09, ``make side-channels``
    * - Top global-route congestion in the north region
      - 321 of 27,300 tiles at 90% or more, in the crossbar band and along the APB region
      - runs/07
    * - Partition Metal2 density
-     - 35.8% against the kit's 35% minimum
-     - runs/08, ``make density``
+     - 36.2% against the kit's 35% minimum
+     - runs/09, ``make density``
    * - TopMetal2 density
      - 0% against the kit's 25%, left to the chip (TM2.c in signoff/pending)
-     - runs/08, sign-off ``drc``
+     - runs/09, sign-off ``drc``
    * - Whole-block LVS, flat
      - not run; the top's LVS takes each partition as a black box
      - none
    * - Static drop with half the chip's feed points
-     - partition VDD 0.152%, top 0.159% and 0.252%, under 0.4% per rail summed
-     - runs/07, ``make ir-sparse-feed``, on the layouts of release 1.0
+     - partition VDD 0.166%, top 0.146% and 0.250%, under 0.4% per rail summed
+     - runs/09, ``make ir-sparse-feed``
    * - Liberty revision
      - the flow and the project's checks read the kit's files (0.1.4), the sign-off the flow platform's (0.1.3)
-     - runs/08
+     - runs/09
 
 SRAM side channels
 ~~~~~~~~~~~~~~~~~~
 
 The only vertical routes past a partition's SRAM row are its two side channels, 44.6 um wide beside the SRAM halos.
-On the release layouts 112 nets cross the row in the west channel and 113 in the east one. The west channel carries
-the backplane side: the staging writes of ``u_bp_tx_port`` from the destination pins and the crossbar, the
-backplane ``u_bp_rx_read`` source and request signals going north, the backplane ``u_bp_rx_link`` marks and events,
-and 14 nets of the cable ``u_cab_rx_link``. The east channel carries mostly the cable ``u_cab_tx_port`` (62 nets) and
-``u_cab_rx_link`` (14), with the cable destination data from the pins. Clocks, reset and a few scan links cross too,
-and no spare cell net. Of the 93 vertical tracks of each channel, Metal2 uses up to 72 and Metal4 up to 66 over the
-row, so about 20 tracks of each layer are left in each channel. The placer holds cells in the channels to 30%
-density, and those cells take Metal2 for their pins, so a fix that adds a few nets across the row can route, and one
-that adds tens of nets there cannot. Every cluster of spare cells stands at least 30 um from the row, and the hand-off's spare list gives each
+On the release layouts 115 nets cross the row in the west channel and 111 in the east one. The west channel carries
+the backplane side: the staging writes of ``u_bp_tx_port`` (41 nets) from the destination pins and the crossbar, the
+backplane ``u_bp_rx_read`` source and request signals going north (26), the backplane ``u_bp_rx_link`` marks and
+events (12), and 14 nets of the cable ``u_cab_rx_link``. The east channel carries mostly the cable ``u_cab_tx_port``
+(75 nets) and ``u_cab_rx_link`` (19), with the cable destination data from the pins. Clocks, reset and a few scan
+links cross too, and no spare cell net. Of the 93 vertical tracks of each channel, Metal2 uses up to 70 and Metal4
+up to 77 over the row, so 16 to 25 tracks of each layer are left in each channel. The placer holds cells in the
+channels to 30% density, and those cells take Metal2 for their pins, so a fix that adds a few nets across the row can
+route, and one that adds tens of nets there cannot. Every cluster of spare cells stands at least 30 um from the row, and the hand-off's spare list gives each
 spare's place, so a fix can take spares from its own side of the row.

@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 closes the design item that 1.1 left open: with the metal fill's parasitics the skew at core to link
+register pairs was 0.60 to 0.66 ns against the specification's 0.6 ns. The RTL is unchanged (cd6e610). The clock tree
+settings and padding of both levels, and the partition's scan-enable budget, change. The figures and their
+comparison with 1.1 are in the run record of the release (runs/09).
+
+Lower insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition's clock trees are built from buffers alone, with the strongest at their root and no limit on the
+distance between their cells. Held to 400 um apart, the tree builder had made the ``clk_core`` tree ten levels deep
+with weak cells on the long wires round the SRAM row; it is now six levels deep, and its latency fell from 1.65 to
+1.17 ns. The top's trunk repeaters stand up to 1,000 um apart on Metal5, where one every 400 um cost more buffer
+delay than it saved in wire. The insertion delay at the slow corner fell from 3.8 to 3.2 ns, and the fill's share of
+the crossing skew from 0.08 to 0.04 ns. With the fill's parasitics the crossing skew is now 0.482 to 0.514 ns, and
+0.475 to 0.541 ns in the sign-off's extraction, which leaves the fill out.
+
+Clock padding at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top pads each branch into a partition to the mean latency of the partition's registers. The partition's flow
+writes, beside its slow timing view, how far that mean lies from the middle of the view's shortest and longest clock
+tree paths, and the top adds it. A branch that is early by less than one padding buffer now gets one buffer of the
+size that brings it nearest. The outer partitions' ``clk_bp`` branches had stayed about 0.08 ns early.
+
+Scan enable budget
+~~~~~~~~~~~~~~~~~~
+
+The partition's ``scan_en`` input delay is 3.0 ns where it was 2.0 ns: the top's scan-enable tree across the die takes
+about 1.1 ns, over the 1.0 ns that the old budget left it, and the partition had built its own tree from
+single-drive cells that the fill slowed further. With the new trees and the old budget, flat setup with the fill's
+parasitics failed by 0.049 ns on these paths; it is now +0.187 ns.
+
+Sign-off and open items
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``tool:`` rows of 1.1 stand: TM2.c at both levels, and the top's ``lvs`` and ``levels`` checks, which accept the
+partition only on a PASS of its own run. Under the release bars each level's verdict is SIGNOFF FAIL on these rows
+alone. The row ``fill_crossing_skew`` has left signoff/pending, and ``make check-fill-timing`` passes.
+
 Release 1.1
 -----------
 

@@ -115,21 +115,25 @@ budget). Within a level, timing takes this skew from the propagated clocks. Wher
 another, each level is timed alone against its own registers, so the core-cycle budget below sets 0.6 ns aside for it.
 
 The 3.5 ns is not a target that the flow chooses. The top pads every branch of its tree to the latest one, and the
-latest is a divided clock's branch into an outer partition. In the layouts of runs/06 and runs/07 that branch arrived
-at 3.22 ns before padding (nominal, slow corner, from the top's clock-tree log), of which 1.40 ns lies inside the
-partition, where the ``clk_core`` tree drives 1,722 sinks at the kit's fanout limit of 8 with 53 mm of wire. The
-remaining 1.8 ns runs from the ``clk_core`` pin through the divider flop and its clock-to-output, and along about 1.7
-mm of trunk to the partition's clock pin. A lower insertion delay was not tried. Each nanosecond less would take 0.1
-ns off the OCV term, but it needs a shallower partition tree or a shorter trunk. The trunk length follows from one
-clock pin on the north edge feeding four partitions along the south edge. The partition's ``clk_core`` tree, though,
-has ten buffer levels from its pin to a register in the flat path reports of runs/08, where the fanout limit of 8
-needs four for its 1,722 sinks, so a shallower partition tree is the first thing to try.
+latest is a branch into an outer partition. Up to release 1.1 the insertion delay at the slow corner was 3.5 to 3.8
+ns (runs/07, runs/08). The partition's ``clk_core`` tree then had ten buffer levels and 1.5 to 1.65 ns of latency,
+because its cells were held to 400 um apart and the builder strung weak cells along the long wires from the pin on
+the north edge round the SRAM row to the south half. The top's trunks had a repeater every 400 um or less on
+Metal5, where a stage costs about 0.12 ns of buffer delay for little wire delay. With the metal fill in the
+extraction the skew at core to link register pairs then passed 0.6 ns, mostly because the weak cells at the root of
+the partition's ``clk_core`` tree slowed by more than the short padding chains of its other two trees.
 
-In release 1.1 the insertion delay rose to 3.83, 3.81 and 3.76 ns at the slow corner (runs/08), which makes the OCV
-term 0.38 ns. The partition's ``clk_core`` tree came out about 0.1 ns longer than in 1.0 and the top padded every
-branch to it. The metal fill, which the sign-off's extraction leaves out, adds about 0.15 ns more, and with it the
-skew at core to link register pairs exceeds 0.6 ns (integration notes, section Fill and density). A lower insertion
-delay is therefore the next change to the clock structure.
+Since release 1.1.1 the partition's trees are built from buffers alone, with the strongest at the root and no limit
+on the distance between their cells: ``clk_core`` has six levels and about 1.17 ns of latency. The top's trunks have
+a repeater every 1,000 um at most. The latest branch before padding fell from 3.39 to 2.71 ns in the top's clock
+tree log, and the insertion delay at the slow corner to 3.07 to 3.20 ns (runs/09), which makes the OCV term about
+0.32 ns. The fill's effect on the crossing skew fell with it, from about 0.08 ns to about 0.04 ns.
+
+The top pads each branch into a partition to the mean latency of the partition's registers behind that pin. The
+partition's timing view gives only the shortest and longest clock tree paths, so the partition's flow writes, beside
+the slow view, the difference between its registers' mean latency and the middle of those two paths for each clock
+pin, and the top adds it. A branch that is early by less than one padding buffer's delay gets one buffer of the size
+that brings it nearest to the target.
 
 The project's own timing checks (flat timing, the clock runs and the item 8 report) take each corner's parasitics
 as the sign-off does. Each level is extracted once with the kit's rules at their nominal values, and the slow and
@@ -238,7 +242,11 @@ lies outside the partition:
      - the block's 12.6 plus 0.4 for the top's south strip
      - 28.0 - 13.0 = 15.0
      - 13.0 each way
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``
+     - the top's 1.0 plus 2.0 for its scan-enable tree across the die
+     - 7.0 - 3.0 = 4.0
+     - input 3.0, func
+   * - ``scan_in``, ``scan_out``
      - the top's 1.0 plus 1.0 for its wiring to the partition
      - 7.0 - 2.0 = 5.0
      - 2.0 each way, func
@@ -246,6 +254,11 @@ lies outside the partition:
      - the tester's 20.0 plus 2.0 for the top's wiring
      - 40.0 - 22.0 = 18.0
      - 22.0 each way, shift
+
+Scan enable had 2.0 ns until release 1.1. The top's scan-enable tree to the farthest partition then took about
+1.1 ns at the slow corner, over its 1.0 ns, and the partition's own tree, which had a 5.0 ns share, was built of
+single-drive buffers that the metal fill slowed by another 0.16 ns. Flat setup with the fill then failed on these
+paths (runs/09). With 3.0 ns the partition builds that tree faster, and the top has room for its own.
 
 The output delay of 6.0 ns holds both uses of a registered output: 3.4 + 1.7 + 0.3 + 0.6 for the source stream and
 5.1 + 0.3 + 0.6 for the request. Minimum input and output delays are 0.0, which assumes that the far register's

@@ -177,3 +177,83 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 1 (TM2.c)
      - 258,147
+   * - 09-release-1.1.1
+     - f8e9bf7, trial settings
+     - ``port_pair``
+     - clock tree stage from the 1.1 placement, tree without a distance limit (flow estimate)
+     - +0.140
+     - 0.000
+     - +0.100
+     - 
+     - 
+     - 
+   * - 09-release-1.1.1
+     - f8e9bf7, trial settings
+     - ``kuskokwim_xbar``
+     - routed in the flow, new partition tree, trunk repeaters 400 um apart (flow report with the fill)
+     - +0.432
+     - 0.000
+     - +0.087
+     - 
+     - 
+     - 
+   * - 09-release-1.1.1
+     - f8e9bf7, trial settings
+     - ``kuskokwim_xbar``
+     - the same with repeaters 1,000 um apart; flat setup with the fill -0.049 ns
+     - +0.275
+     - 0.000
+     - +0.085
+     - 
+     - 
+     - 
+   * - 09-release-1.1.1
+     - 8fe1182
+     - ``port_pair``
+     - routed in the flow, ``scan_en`` at 3.0 ns (flow report with the fill)
+     - +0.126
+     - 0.000
+     - +0.079
+     - 
+     - 
+     - 
+   * - 09-release-1.1.1
+     - 8fe1182
+     - ``port_pair``
+     - sign-off with ``--record``, OPEN on TM2.c alone
+     - +0.184
+     - 0.000
+     - +0.081
+     - 0
+     - 1 (TM2.c)
+     - 379,937
+   * - 09-release-1.1.1
+     - fa74b91
+     - ``kuskokwim_xbar``
+     - sign-off with ``--record``, OPEN on ``tool:`` rows alone (TM2.c, lvs and levels)
+     - +0.599
+     - 0.000
+     - +0.113
+     - 0
+     - 1 (TM2.c)
+     - 255,143
+   * - 09-release-1.1.1
+     - 2c64dea
+     - ``port_pair``
+     - clean-checkout ``make release``, FAIL on the TM2.c ``tool:`` row alone
+     - +0.184
+     - 0.000
+     - +0.081
+     - 0
+     - 1 (TM2.c)
+     - 379,937
+   * - 09-release-1.1.1
+     - 2c64dea
+     - ``kuskokwim_xbar``
+     - clean-checkout ``make release``, FAIL on ``tool:`` rows alone (TM2.c, lvs and levels)
+     - +0.599
+     - 0.000
+     - +0.113
+     - 0
+     - 1 (TM2.c)
+     - 255,143
