@@ -277,15 +277,32 @@ signoff: final
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# The top's DRC with the kit's extra rules, which its sign-off leaves out: the drc check alone, on a copy of the
-# configuration with the extra rules on, in a folder of its own
+# DRC with the kit's extra rules, which the release bars leave out at both levels: the drc check alone at each level,
+# in folders of its own. The partition's configuration runs them outside the release bars as it stands. The top's
+# copy turns them on, and turns on the density deck too, with which the top's drc reads the partitions' layouts
+# whole; its TopMetal2 minimum (TM2.c) is then the one marker that the chip's straps and fill answer.
 EXTRA_RULES_CONFIG := $(BUILD)/signoff_variants/kuskokwim_xbar.toml
 .PHONY: drc-extra-rules
 drc-extra-rules:
 	@mkdir -p $(dir $(EXTRA_RULES_CONFIG))
-	@sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/kuskokwim_xbar.toml > $(EXTRA_RULES_CONFIG)
+	@sed -e 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/kuskokwim_xbar.toml > $(EXTRA_RULES_CONFIG)
 	@grep -q '^extra_rules = true$$' $(EXTRA_RULES_CONFIG) || { echo "FAIL: the configuration has no extra_rules line"; exit 1; }
-	signoff run -j 4 --only drc --out $(BUILD)/drc_extra_rules $(EXTRA_RULES_CONFIG)
+	@status=0; \
+	signoff run -j 4 --only drc --out $(BUILD)/drc_extra_rules/port_pair signoff/port_pair.toml > /dev/null; \
+	python3 scripts/drc_verdict.py $(BUILD)/drc_extra_rules/port_pair/report.json | sed 's/^/port_pair: /'; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	signoff run -j 4 --only drc --out $(BUILD)/drc_extra_rules/kuskokwim_xbar $(EXTRA_RULES_CONFIG) > /dev/null; \
+	python3 scripts/drc_verdict.py $(BUILD)/drc_extra_rules/kuskokwim_xbar/report.json rule/TM2.c \
+	  | sed 's/^/kuskokwim_xbar: /'; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	exit $$status
+
+# The verdict on a report with one marker beside TM2.c, where it must fail
+.PHONY: drc-verdict-negative
+drc-verdict-negative:
+	@if python3 scripts/drc_verdict.py tests/cases/drc_report_marker.json rule/TM2.c; then \
+	  echo "NEGATIVE drc verdict: passed a report with an M2.b marker"; exit 1; fi; \
+	echo "negative drc verdict: failed on the M2.b marker, as it must"
 
 # Static drop with half the chip's feed points: every second TopMetal2 row of each net, the power and ir checks on
 # copies of both configurations
@@ -299,30 +316,42 @@ ir-sparse-feed:
 	signoff run -j 4 --only power,ir --out $(BUILD)/ir_sparse/port_pair $(SPARSE_CONFIGS)/port_pair.toml
 	signoff run -j 4 --only power,ir --out $(BUILD)/ir_sparse/kuskokwim_xbar $(SPARSE_CONFIGS)/kuskokwim_xbar.toml
 
-# The kit's density deck alone on each level's GDS, the top's with its partitions merged in. The sign-off runs
-# the same deck in its drc check; this one stands in where that check cannot judge the merged layout alone.
-# TopMetal2 is the chip's, so its minimum (TM2.c) is left to the chip, and any other marker fails.
+# The kit's density deck on each level's GDS, the top's with its partitions merged in, as a group of the project's
+# checks. The sign-off's configurations leave its density deck off: the kit's density rules are chip-wide, and
+# TopMetal2 is the chip's (specification, Floorplan), so its minimum (TM2.c) is left to the chip and printed as not
+# judged. Any other marker fails, and each layer's margin is printed with the lowest.
 DENSITY_DECK := $(KLAYOUT_TECH)/drc/rule_decks/density.drc
+DENSITY_CHIP_RULES := TM2.c=TopMetal2
 .PHONY: density
 density:
 	@for level in $(LEVELS); do \
 	  out=$(abspath $(BUILD))/density/$$level; rm -rf $$out; mkdir -p $$out; \
 	  echo "density of $$level"; \
 	  test -r $(BUILD)/$$level/final.gds || { echo "FAIL density $$level: no GDS"; exit 1; }; \
-	  klayout -b -r $(DENSITY_DECK) -rd input=$(BUILD)/$$level/final.gds -rd topcell=$$level \
+	  klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(BUILD))/$$level/final.gds -rd topcell=$$level \
 	    -rd report=$$out/density.lyrdb -rd threads=4 -rd log=$$out/density.log > $$out/run.log 2>&1 \
 	    || { tail -5 $$out/run.log; echo "FAIL density $$level: the deck did not finish"; exit 1; }; \
-	  grep -q 'Density % =' $$out/density.log || { echo "FAIL density $$level: no density table"; exit 1; }; \
-	  grep -h 'Density % =' $$out/density.log | sed 's/.*) : //'; \
-	  python3 scripts/density_markers.py $$out/density.lyrdb TM2.c || exit 1; \
+	  python3 scripts/density_markers.py $$out/density.lyrdb --log $$out/density.log \
+	    $(addprefix --chip ,$(DENSITY_CHIP_RULES)) | sed "s/^/$$level: /"; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
-# The density verdict on a report of an unfilled layout, where it must fail
+# The density verdict on a report of an unfilled layout and on a log with a line that cannot be parsed, where it
+# must fail
 .PHONY: density-negative
 density-negative:
-	@if python3 scripts/density_markers.py tests/cases/density_unfilled.lyrdb TM2.c; then \
-	  echo "density check passed an unfilled layout"; exit 1; fi; \
-	echo "density check failed on the unfilled layout, as it must"
+	@bad=0; \
+	for case in "unfilled:tests/cases/density_unfilled.lyrdb::FAIL M2.j" \
+	    "garbled:tests/cases/density_filled.lyrdb:tests/cases/density_garbled.log:cannot parse"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; report=$${rest%%:*}; rest=$${rest#*:}; log=$${rest%%:*}; reason=$${rest#*:}; \
+	  output=$$(python3 scripts/density_markers.py $$report $${log:+--log $$log} $(addprefix --chip ,$(DENSITY_CHIP_RULES))); \
+	  if [ $$? -eq 0 ]; then echo "NEGATIVE density $$name: the check passed"; bad=$$((bad + 1)); \
+	  elif ! echo "$$output" | grep -q "$$reason"; then echo "NEGATIVE density $$name: failed, but not with: $$reason"; \
+	    bad=$$((bad + 1)); \
+	  else echo "negative density $$name: failed as it must: $$(echo "$$output" | grep -m1 "$$reason")"; fi; \
+	done; \
+	if [ $$bad -ne 0 ]; then echo "FAIL density negative tests"; exit 1; fi; \
+	echo "PASS density negative tests: the unfilled report and the garbled log both failed"
 
 # The same steps with the release bars, under which an open item fails
 release:

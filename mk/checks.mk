@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 .PHONY: checks check-flat-timing check-clocks check-crossing-report check-utilization check-scan check-reset-x \
-	check-spares check-negatives
+	check-spares check-negatives check-generated check-generated-negative doc-generated
 
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -120,9 +120,10 @@ check-clocks: $(foreach corner,$(CHECK_CORNERS),$(CLOCK_DIR)/$(corner)/crossing_
 	  if [ "$$(cat $(CLOCK_DIR)/$$corner/status)" != 0 ]; then failed=$$((failed + 1)); fi; done; \
 	exit $$failed
 
-# Crossing report. The summary is committed, and the full listing and its CSV for the hand-off views stay
-# in the build folder. Setup and hold slack come from the slow run, and hold slack again from the fast run.
-CROSSING_REPORT ?= doc/generated/crossing_report.rst
+# Crossing report. The summary, the full listing and its CSV for the hand-off views are written in the build
+# folder; make doc-generated copies the summary into doc/generated, and check-generated compares the two. Setup
+# and hold slack come from the slow run, and hold slack again from the fast run.
+CROSSING_REPORT ?= $(CHECKS)/crossing/crossing_report.rst
 
 check-crossing-report: $(CLOCK_DIR)/slow/crossing_pairs.tsv $(CLOCK_DIR)/fast/crossing_pairs.tsv
 	@python3 scripts/crossing_report.py --pairs $(CLOCK_DIR)/slow/crossing_pairs.tsv --run $(CLOCK_DIR)/slow/run.txt \
@@ -185,7 +186,7 @@ check-reset-x:
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.
 CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan check-reset-x \
-	check-antenna check-counter-wrap check-spares
+	check-antenna check-counter-wrap check-spares density check-generated
 
 checks:
 	@failed=0; groups=0; for targets in $(CHECK_GROUPS); do groups=$$((groups + 1)); \
@@ -203,6 +204,13 @@ elif ! grep -q -- "$(3)" $(2); then echo "NEGATIVE $(1): failed, but not with: $
 else echo "negative $(1): failed as it must: $$(grep -m1 -- '$(3)' $(2) | cut -c1-200)"; fi;
 endef
 
+# The same on a check's output held in $$output. $(1) name, $(2) pattern
+define expect_failure_output
+if [ $$status -eq 0 ]; then echo "NEGATIVE $(1): the check passed a broken input"; bad=$$((bad + 1)); \
+elif ! echo "$$output" | grep -q -- "$(2)"; then echo "NEGATIVE $(1): failed, but not with: $(2)"; bad=$$((bad + 1)); \
+else echo "negative $(1): failed as it must: $$(echo "$$output" | grep -m1 -- "$(2)" | cut -c1-200)"; fi;
+endef
+
 # Crossing report of a test input. $(1) case, $(2) reason that the failure must give, $(3) fast case
 define crossing_report_case
 python3 scripts/crossing_report.py --pairs tests/cases/crossing_pairs_$(1).tsv --run tests/cases/crossing_run.txt \
@@ -215,7 +223,7 @@ endef
 # The crossing report of the exception run takes that slow run, relabelled, as its fast run too, since only
 # the exception is under test there.
 check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative \
-	density-negative check-fill-timing-negative
+	density-negative check-fill-timing-negative check-generated-negative drc-verdict-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization $(NEGATIVE_DIR)/spares
 	@bad=0; \
@@ -335,3 +343,31 @@ check-fill-timing-negative:
 	  echo "fill extraction passed a layout without fill"; exit 1; fi; \
 	grep -q 'no fill shapes' $(FILL_CHECKS)/negative/place.log || { echo "fill extraction failed for another reason"; exit 1; }; \
 	echo "fill extraction failed on a layout without fill, as it must"
+
+# Committed copies of the generated reports. The checks write each report in the build folder, and only this
+# target copies them into doc/generated.
+GENERATED_REPORTS = $(CROSSING_REPORT):doc/generated/crossing_report.rst $(PIN_ORDER):doc/generated/pin_order.rst
+
+doc-generated: check-crossing-report pin-order
+	@for pair in $(GENERATED_REPORTS); do cp $${pair%%:*} $${pair#*:} && echo "wrote $${pair#*:}"; done
+
+# Each committed report against the one built from this layout; only run names may differ
+check-generated: check-crossing-report pin-order
+	@failed=0; for pair in $(GENERATED_REPORTS); do \
+	  python3 scripts/compare_generated.py $${pair%%:*} $${pair#*:} || failed=$$((failed + 1)); done; \
+	exit $$failed
+
+# The comparison on a committed report with one row changed, and on a missing built report
+check-generated-negative: check-crossing-report
+	@mkdir -p $(NEGATIVE_DIR)/generated
+	@sed '0,/^   \* - /s/^   \* - \(.*\)$$/   * - changed \1/' doc/generated/crossing_report.rst \
+	  > $(NEGATIVE_DIR)/generated/changed_row.rst
+	@bad=0; \
+	for case in "changed_row:$(CROSSING_REPORT):$(NEGATIVE_DIR)/generated/changed_row.rst:differs from" \
+	    "missing:$(NEGATIVE_DIR)/generated/none.rst:doc/generated/crossing_report.rst:cannot read"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; built=$${rest%%:*}; rest=$${rest#*:}; committed=$${rest%%:*}; \
+	  reason=$${rest#*:}; output=$$(python3 scripts/compare_generated.py $$built $$committed); status=$$?; \
+	  $(call expect_failure_output,generated $$name,$$reason) \
+	done; \
+	if [ $$bad -ne 0 ]; then echo "FAIL generated negative tests"; exit 1; fi; \
+	echo "PASS generated negative tests: a changed row and a missing report both failed"

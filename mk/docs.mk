@@ -1,7 +1,7 @@
 
 .PHONY: pin-order pin-order-negative
 
-PIN_ORDER ?= doc/generated/pin_order.rst
+PIN_ORDER ?= $(BUILD)/reports/pin_order.rst
 PIN_ORDER_NEGATIVE ?= $(BUILD)/checks/pin_order/negative
 
 # The top first, so that the document opens with the block's own pins
@@ -11,6 +11,7 @@ PIN_ORDER_DEFS = $(BUILD)/kuskokwim_xbar/final.def $(BUILD)/port_pair/final.def
 # script fails on a missing DEF.
 pin-order:
 	@test -n "$(REVISION)" || { echo "FAIL pin order: no revision"; exit 1; }
+	@mkdir -p $(dir $(PIN_ORDER))
 	@python3 scripts/pin_order.py --revision "$(REVISION)" --out $(PIN_ORDER) $(PIN_ORDER_DEFS)
 
 # Negative tests: a partition DEF with one pin unplaced, one pin line cut short and one pin in no group

@@ -15,7 +15,7 @@ signoff_corner_fast := fast_1p32V_m40C
 
 # Reports of other checks, read here and never made
 CROSSING_PAIRS := $(BUILD)/checks/crossing/crossing_pairs.csv
-PIN_ORDER ?= doc/generated/pin_order.rst
+PIN_ORDER ?= $(BUILD)/reports/pin_order.rst
 
 # Placements that the GDS check counts in each level's tree
 port_pair_GDS_COUNTS := $(SRAM)=2
@@ -130,9 +130,9 @@ $(HANDOFF)/kuskokwim_xbar/crossing_pairs.csv: $(CROSSING_PAIRS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/kuskokwim_xbar/pin_order.rst: $(PIN_ORDER)
+$(HANDOFF)/kuskokwim_xbar/pin_order.rst: pin-order
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(PIN_ORDER) $@
 
 # Manifest, written again at every run so that it names the checkout it came from
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE

@@ -13,6 +13,23 @@ gds = "build/kuskokwim_xbar/final.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# Corners: the kit's standard-cell Liberty files at its three corners, the revision that the flow builds with and
+# that the hand-off carries, in place of the flow platform's older copies
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kuskokwim_xbar_func.sdc"]
@@ -56,11 +73,11 @@ name = ["u_clock_gen.bp_divider*", "u_clock_gen.cab_divider*", "u_clock_gen.rele
 reason = "clock generator flops at the clk_core root; the divided trees are built one flop later to the common insertion target"
 
 # The kit's extra DRC rules are left out at this level, as at a release of a block over 10,000 cells: they run on
-# one core each and took over half an hour on the whole die. The partition's runs keep them. The density rules
-# judge the whole filled block, the partitions' own fill included.
+# one core each and took over half an hour on the whole die; make drc-extra-rules runs them. The kit's density deck
+# is left off: its rules are chip-wide, and TopMetal2, whose minimum it holds every layout to, belongs to the chip
+# (specification, Floorplan). make density runs the same deck on the block's own layers, partitions merged in.
 [decks]
 extra_rules = false
-density = true
 
 # Crossings
 [[crossing]]

@@ -13,6 +13,23 @@ gds = "build/port_pair/final.gds"
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# Corners: the kit's standard-cell Liberty files at its three corners, the revision that the flow builds with and
+# that the hand-off carries, in place of the flow platform's older copies
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/port_pair_func.sdc"]
@@ -97,9 +114,8 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the next"
 
-# The kit's density rules, on the layout with its decap rows and metal fill
-[decks]
-density = true
+# The kit's density deck is left off: its rules are chip-wide, and TopMetal2, whose minimum it holds every layout to,
+# belongs to the chip (specification, Floorplan). make density runs the same deck on the block's own layers.
 
 # Feed points: the chip's TopMetal2 straps as the top's sign-off takes them, alternating VDD and VSS every 100 um from
 # y 100 um of the top, which is y 80 um here because the partition sits 20 um above the top's south edge. Each is
