@@ -7,6 +7,32 @@ Each level is constrained in two modes, functional (``func``) and scan shift (``
 Before the clock tree the clocks are ideal and port delays count from the clock edge. After it the flow sets
 ``::clock_tree_built`` and reads the file again, so that the clocks propagate and the port delays follow the tree.
 
+Libraries and corners
+---------------------
+
+Every step times the design with the kit's standard-cell Liberty files, revision 0.1.4, and the kit's SRAM views.
+Sign-off names the kit's files in a ``[[corner]]`` entry for each corner, since by default it would read the flow
+platform's copies of the standard cells, which are of revision 0.1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Corners
+   * - Synthesis
+     - slow (1.08 V, 125 C)
+   * - Layout, placement
+     - slow
+   * - Layout, clock tree to final, and each timing view in a session of its own
+     - slow and fast (1.32 V, -40 C; the SRAM's fast view is at -55 C)
+   * - Project's checks and hand-off views
+     - slow and fast, the hand-off views at typical (1.20 V, 25 C) too
+   * - Sign-off
+     - slow, typical and fast
+
+On the release 1.1.1 layouts the older revision gave the partition 0.060 ns more setup slack and 0.018 ns more hold
+slack than the one that the block is built with, and the top 0.060 and 0.020 ns more (runs/10).
+
 Clocks
 ------
 

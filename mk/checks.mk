@@ -351,8 +351,9 @@ GENERATED_REPORTS = $(CROSSING_REPORT):doc/generated/crossing_report.rst $(PIN_O
 doc-generated: check-crossing-report pin-order
 	@for pair in $(GENERATED_REPORTS); do cp $${pair%%:*} $${pair#*:} && echo "wrote $${pair#*:}"; done
 
-# Each committed report against the one built from this layout; only run names may differ
-check-generated: check-crossing-report pin-order
+# Each committed report against the one built from this layout; only run names may differ. The crossing report
+# is read as the clock group of make checks left it, and a missing one fails.
+check-generated: pin-order
 	@failed=0; for pair in $(GENERATED_REPORTS); do \
 	  python3 scripts/compare_generated.py $${pair%%:*} $${pair#*:} || failed=$$((failed + 1)); done; \
 	exit $$failed

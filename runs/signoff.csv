@@ -6,11 +6,11 @@ kuskokwim_xbar,core_area_um2,5.33094e+06
 kuskokwim_xbar,die_area_um2,5.3792e+06
 kuskokwim_xbar,excepted_endpoints,1298
 kuskokwim_xbar,exceptions,10
-kuskokwim_xbar,hold_slack_ns,0.112533
+kuskokwim_xbar,hold_slack_ns,0.092137
 kuskokwim_xbar,max_delays_ns,7
 kuskokwim_xbar,period_ns,7
-kuskokwim_xbar,power_mw,75.4808
-kuskokwim_xbar,setup_slack_ns,0.599004
+kuskokwim_xbar,power_mw,76.1416
+kuskokwim_xbar,setup_slack_ns,0.538657
 kuskokwim_xbar,synth_cells,9585
 kuskokwim_xbar,timed_endpoints,14959
 kuskokwim_xbar,wire_length_um,2.12521e+06
@@ -21,11 +21,11 @@ port_pair,core_area_um2,925072
 port_pair,die_area_um2,940464
 port_pair,excepted_endpoints,20
 port_pair,exceptions,5
-port_pair,hold_slack_ns,0.081494
+port_pair,hold_slack_ns,0.063644
 port_pair,max_delays_ns,7
 port_pair,period_ns,7
-port_pair,power_mw,17.2343
-port_pair,setup_slack_ns,0.184118
+port_pair,power_mw,17.386
+port_pair,setup_slack_ns,0.123659
 port_pair,synth_cells,15301
 port_pair,timed_endpoints,19186
 port_pair,wire_length_um,1.05385e+06
