@@ -342,7 +342,7 @@ density:
 density-negative:
 	@bad=0; \
 	for case in "unfilled:tests/cases/density_unfilled.lyrdb::FAIL M2.j" \
-	    "garbled:tests/cases/density_filled.lyrdb:tests/cases/density_garbled.log:cannot parse"; do \
+	    "garbled:tests/cases/density_filled.lyrdb:tests/cases/density_garbled.txt:cannot parse"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; report=$${rest%%:*}; rest=$${rest#*:}; log=$${rest%%:*}; reason=$${rest#*:}; \
 	  output=$$(python3 scripts/density_markers.py $$report $${log:+--log $$log} $(addprefix --chip ,$(DENSITY_CHIP_RULES))); \
 	  if [ $$? -eq 0 ]; then echo "NEGATIVE density $$name: the check passed"; bad=$$((bad + 1)); \
