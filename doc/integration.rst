@@ -8,9 +8,10 @@ the allocators, the APB registers and the clock generator fill the north region.
 the APB clock, makes the two link clocks itself and drives them out to the PHYs. It routes up to TopMetal1 and leaves
 TopMetal2 to the chip.
 
-This document describes release 1.1.1, whose release run is runs/09. The figures below come from that run and the
-sign-off record run before it, whose layouts are the same, unless they name another. What changed from releases 1.0
-(commit a5d3e5c, tag ``v1.0``) and 1.1 (21f2d67, tag ``v1.1``) is in doc/release_notes.rst. ``make handoff`` builds the views that this document
+This document describes release 1.1.2, whose release run is runs/10. Its layouts are those of release 1.1.1
+(runs/09), byte for byte in the routed DEFs, so the figures of runs/09 hold for it unless the Liberty revision or the
+density check changes them, and each figure below names its run. What changed from releases 1.0 (commit a5d3e5c, tag
+``v1.0``), 1.1 (21f2d67, tag ``v1.1``) and 1.1.1 (2c64dea, tag ``v1.1.1``) is in doc/release_notes.rst. ``make handoff`` builds the views that this document
 refers to (*Hand-off views* below).
 
 Outline and pins
@@ -291,21 +292,22 @@ TopMetal1 strap of its net that it crosses. The sign-off configurations give the
    * - Level
      - Feed points
      - Where, in the level's own coordinates
-     - Static drop, worst rail (runs/09)
+     - Static drop, worst rail (runs/10)
    * - Partition
      - 60 VDD, 50 VSS
      - VDD at y 80 to 1,080 um and VSS at y 180 to 980 um, every 200 um, on its ten straps of each net, which are
        the top's rows less the partition's 20 um offset
-     - 0.098% (limit 2.0%)
+     - 0.099% (limit 2.0%)
    * - Top
      - 104 VDD, 104 VSS
      - VDD at y 1,300 and 1,500 um and VSS at 1,400 and 1,600 um on the forty straps of each net, and on the channel
        straps VDD at y 100 to 1,500 um and VSS at 200 to 1,600 um, every 200 um
-     - 0.249% (limit 1.0%)
+     - 0.251% (limit 1.0%)
 
-The two levels' drops add, against the specification's 3% per rail. The block drew 75.5 mW on the bench's workload,
-17.2 mW of it in each partition (runs/09), against 77.3 and 17.6 mW in release 1.1, whose clock trees were deeper,
-and 75.4 and 17.2 mW in release 1.0 before the spare cells and decaps.
+The two levels' drops add, against the specification's 3% per rail. The block drew 76.1 mW on the bench's workload,
+17.4 mW of it in each partition, with the kit's Liberty files (runs/10). With the platform's older copies the same
+layouts gave 75.5 and 17.2 mW (runs/09), release 1.1, whose clock trees were deeper, 77.3 and 17.6 mW, and release 1.0,
+before the spare cells and decaps, 75.4 and 17.2 mW.
 With half the feed points, every second TopMetal2 row of each net so that the chip's straps of one net stand 400 um
 apart, the worst drop on the release layouts rose as follows (``make ir-sparse-feed`` on the layouts of runs/09,
 with each partition at the 17.234 mW of its own run; runs/07 gave the same picture for release 1.0):
@@ -384,8 +386,9 @@ of a partition. The GDS step writes the fill on the kit's filler datatype (22) i
 top's GDS holds each partition's fill inside the partition's cell. TopMetal2 belongs to the chip and carries no fill of
 the block's.
 
-Both sign-off configurations run the kit's density rules in the drc check (``[decks] density = true``). The densities
-of the release layouts (``make density``, runs/09):
+The sign-off's drc check leaves the kit's density deck out: its rules are chip-wide and hold every layout to
+TopMetal2's minimum, and TopMetal2 is the chip's. ``make density``, a group of ``make checks``, runs the same deck on
+each level's GDS, the top's with its partitions merged in. The densities of the release layouts (runs/10):
 
 .. list-table::
    :header-rows: 1
@@ -432,13 +435,13 @@ of the release layouts (``make density``, runs/09):
      - 0%
      - 25% to 70%
 
-Every window rule passes too. The only rule that fails is TM2.c, the 25% minimum of TopMetal2, which the chip's
-straps and fill over the block must meet. It stands open in signoff/pending as a rule that the sign-off holds a block
-to although the chip owns the layer, and ``make density``, which runs the same deck alone on each level's GDS and
-fails on any marker but TM2.c, stands in for it. Metal2 in the partition has the least room, 1.2 points over its
-minimum, so a change that thins the partition's Metal2 fill must be checked against it.
+Every window rule passes too. The only marker is TM2.c, the 25% minimum of TopMetal2, which ``make density`` prints as
+left to the chip and does not count as a pass: the chip's TopMetal2 straps and fill over the block must meet it. Any
+other marker fails the check. Metal2 in the partition has the least room, 1.15 points over its minimum, and Activ in
+the whole block 2.13 points, so a change that thins the partition's Metal2 fill must be checked against it.
 
-With density on, the top's drc check reads the partitions' layouts whole, SRAMs included. That run found the two
+With the density deck on, the top's drc check reads the partitions' layouts whole, SRAMs included, and ``make
+drc-extra-rules`` turns it on in its copy of the top's configuration for that reason. Such a run found the two
 SRAMs of each partition abutted in release 1.0 too close at their shared edge (4,136 markers of M2.b and 16 of NW.b
 over the four partitions), which the runs that take the SRAMs as black boxes had not seen. The SRAMs now stand one
 row apart (specification, section Floorplan).
@@ -496,30 +499,28 @@ DRC, LVS and antennas
    * - Run
      - Rules
      - Result
-   * - ``signoff run --record``, partition (runs/09)
-     - the kit's main, extra and density rules
-     - 0 DRC markers but TM2.c, 0 router violations, LVS clean, sign-off antenna check passed
-   * - ``signoff run --record``, top (runs/09)
-     - the kit's main and density rules, on the partitions' layouts whole
-     - 0 DRC markers but TM2.c, 0 router violations, sign-off antenna check passed, LVS of the top's own
-       netlist refused while the partition's run is open (both in signoff/pending)
-   * - ``make release``, both levels (runs/09)
-     - the kit's main and density rules, as the release bars take them for a block of over 10,000 cells
-     - 0 DRC markers but TM2.c, the partition's LVS clean, and the top's LVS refused as above
-   * - ``make density``, both levels (runs/09)
-     - the kit's density deck alone on each level's GDS
-     - no marker but TM2.c
-   * - ``make drc-extra-rules``, top (runs/09)
-     - the kit's main, extra and density rules, on the partitions' layouts whole
-     - 0 DRC markers but TM2.c
+   * - ``signoff run --record``, partition (runs/10)
+     - the kit's main and extra rules
+     - 0 DRC markers, 0 router violations, LVS clean, sign-off antenna check passed
+   * - ``signoff run --record``, top (runs/10)
+     - the kit's main rules, each partition a black box accepted on its own run
+     - 0 DRC markers, 0 router violations, LVS clean, sign-off antenna check passed
+   * - ``make release``, both levels (runs/10)
+     - the kit's main rules, as the release bars take them for a block of over 10,000 cells
+     - 0 DRC markers, LVS clean, SIGNOFF PASS at both levels
+   * - ``make density``, both levels (runs/10)
+     - the kit's density deck on each level's GDS, the top's with its partitions merged in
+     - no marker but TM2.c, left to the chip
+   * - ``make drc-extra-rules``, both levels (runs/10)
+     - the kit's main and extra rules; at the top the density deck too, on the partitions' layouts whole
+     - 0 DRC markers at the partition (730 s); at the top none but TM2.c, left to the chip (1,284 s)
    * - ``make check-antenna``, both levels (runs/09)
      - the kit's antenna deck with each metal and via step protected only by the diodes that the layers up to that
        step join, a ratio of up to 220 allowed
      - 0 markers at both levels
 
-With the density rules on, the top's DRC reads each partition's layout whole, SRAMs included. Its LVS takes each
-partition as a black box, accepted on the partition's own run on the same GDS, and the partition's takes the SRAMs as
-the kit's black boxes. No run has checked the whole block flat in LVS. The stricter antenna check reads each level's
+The sign-off's top DRC and LVS take each partition as a black box, accepted on the partition's own run on the same
+GDS, and the partition's take the SRAMs as the kit's black boxes. No run has checked the whole block flat in LVS. The stricter antenna check reads each level's
 whole GDS, the top's with its partitions merged in.
 
 A level's abstract carries no antenna areas, so a router above it does not see the gates behind its inputs. That is
@@ -678,12 +679,10 @@ folders over the sign-off's folder and the committed constraints, with nothing i
 session's own settings. It fails if the file sources anything or defines the helper's procedures. It then times each
 level and mode at the slow and fast corners with the hand-off file and, in a second session with the same netlist
 and SPEF, with the committed file and the helper, as flat timing does. The worst setup and hold slack of the level and
-of the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/09 all 48 figures
+of the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/10 all 48 figures
 agreed exactly, for example the partition's functional mode at +0.124 ns setup at the slow corner and +0.069 ns hold
 at the fast corner, and the top's shift mode at +0.069 ns hold at the fast corner. These sessions read the kit's
-Liberty files, where the sign-off reads the flow platform's copies of an earlier revision, so their figures differ from
-the sign-off's, which gives the partition +0.184 ns setup at the slow corner. On the layouts of runs/07 a run of the
-committed side with the platform's files gave the sign-off's figures exactly.
+Liberty files, as the sign-off does since release 1.1.2, and the partition's setup equals the sign-off's.
 ``make handoff-check-negative`` sees the check fail on a hand-off file that still sources the helper.
 
 Weak points and open items
@@ -712,8 +711,8 @@ Weak points and open items
      - 9 backplane cycles, the limit
      - runs/09, sign-off bench
    * - Setup and hold slack of the partition
-     - +0.184 ns, +0.081 ns (hold at the backplane SRAM's data inputs)
-     - runs/09, sign-off of ``port_pair``
+     - +0.124 ns, +0.064 ns (hold in the shift mode; +0.069 ns at the backplane SRAM's data inputs)
+     - runs/10, sign-off of ``port_pair``
    * - Hold slack across both levels, flat, worst of modes and corners
      - +0.069 ns
      - runs/09, ``make check-flat-timing``
@@ -726,19 +725,16 @@ Weak points and open items
      - runs/07
    * - Partition Metal2 density
      - 36.2% against the kit's 35% minimum
-     - runs/09, ``make density``
+     - runs/10, ``make density``
    * - TopMetal2 density
-     - 0% against the kit's 25%, left to the chip (TM2.c in signoff/pending)
-     - runs/09, sign-off ``drc``
+     - 0% against the kit's 25%, left to the chip (TM2.c, not judged by the block's checks)
+     - runs/10, ``make density``
    * - Whole-block LVS, flat
      - not run; the top's LVS takes each partition as a black box
      - none
    * - Static drop with half the chip's feed points
      - partition VDD 0.166%, top 0.146% and 0.250%, under 0.4% per rail summed
      - runs/09, ``make ir-sparse-feed``
-   * - Liberty revision
-     - the flow and the project's checks read the kit's files (0.1.4), the sign-off the flow platform's (0.1.3)
-     - runs/09
 
 SRAM side channels
 ~~~~~~~~~~~~~~~~~~

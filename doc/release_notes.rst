@@ -1,6 +1,41 @@
 Release notes
 =============
 
+Release 1.1.2
+-------------
+
+Release 1.1.2 is signed off: SIGNOFF PASS at both levels under the release bars, with every group of the project's
+own checks passing (runs/10). It changes no layout, and the routed DEFs are those of 1.1.1. The RTL is unchanged
+(cd6e610).
+
+Density
+~~~~~~~
+
+The sign-off configurations no longer run the kit's density deck. Its rules are chip-wide, and it holds every layout
+to TopMetal2's 25% minimum (TM2.c), but TopMetal2 belongs to the chip, so no block can meet it. Turning the deck on at
+block level in release 1.1 was our setting, and the three ``tool:`` rows that it led to were wrong as written; they are
+gone, and signoff/pending is empty. ``make density`` runs the same deck on each level's GDS, the top's with its
+partitions merged in, as a group of ``make checks``. It fails on any marker of a layer that the block owns, prints each
+layer's margin, and prints TM2.c as left to the chip without counting it as a pass. The chip must meet TM2.c with its
+own TopMetal2 straps and fill over the block. The lowest margins are Metal2 in the partition (36.2% against 35%) and
+Activ in the whole block (37.1% against 35%).
+
+Liberty revision
+~~~~~~~~~~~~~~~~
+
+The sign-off now reads the kit's standard-cell Liberty files (revision 0.1.4) at all three corners, the ones that the
+flow, the checks and the hand-off read, where it had read the flow platform's copies of revision 0.1.3. The partition
+signs off at +0.124 ns setup and +0.064 ns hold, against +0.184 and +0.081 ns on the older files, and the top at
++0.539 and +0.092 ns, against +0.599 and +0.113 ns.
+
+Generated documents and the hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks write the item 8 report and the pin order into the build folder, and only ``make doc-generated`` updates
+the copies in doc/generated. ``make checks`` compares the committed copies with the built ones and fails if a row
+differs. A release clone therefore stays clean, and the hand-off manifest names a clean commit. ``make drc-extra-rules``
+runs both levels now.
+
 Release 1.1.1
 -------------
 

@@ -257,3 +257,43 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 1 (TM2.c)
      - 255,143
+   * - 10-release-1.1.2
+     - e0fbad0
+     - ``port_pair``
+     - sign-off with ``--record``, kit's Liberty, density deck off: PASS
+     - +0.124
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 379,937
+   * - 10-release-1.1.2
+     - e0fbad0
+     - ``kuskokwim_xbar``
+     - sign-off with ``--record``, kit's Liberty, density deck off: PASS
+     - +0.539
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 255,143
+   * - 10-release-1.1.2
+     - e0fbad0
+     - ``port_pair``
+     - clean-checkout ``make release``: PASS
+     - +0.124
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 379,937
+   * - 10-release-1.1.2
+     - e0fbad0
+     - ``kuskokwim_xbar``
+     - clean-checkout ``make release``: PASS
+     - +0.539
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 255,143
