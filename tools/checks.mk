@@ -28,3 +28,12 @@ if [ $$status -ne 0 ] || ! grep -q '^PASS counter wrap' $(4)/run.log; then \
 endef
 
 COUNTER_WRAP_SEED ?= 1
+
+# Run of the top's testbench with plusargs $(3), from design and bench sources $(1) and kit models $(2), in folder
+# $(4). It is one shell command, whose status is the simulator's, so that a test that must fail can read it.
+define top_bench_run
+mkdir -p $(4); \
+{ echo "+define+FUNCTIONAL"; for file in $(2) $(1); do echo $$file; done; } > $(4)/files.f; \
+$(POPPY) sim -f $(4)/files.f --top kuskokwim_xbar_tb --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 $(3) \
+  > $(4)/run.log 2>&1
+endef
