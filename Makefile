@@ -263,18 +263,24 @@ include mk/unit.mk
 # Documents generated from the routed layouts, and the hand-off views
 include mk/docs.mk
 include mk/handoff.mk
+include mk/rev2.mk
+include mk/mask.mk
 
 # Sign-off of every level from the sources: the layout to GDS, the sign-off command on the partition and then the
-# top, and the project's own checks. Its failures are the next work.
+# top, and the project's own checks; then revision 2 of the top by its ECO, its sign-off and the checks on it. Its
+# failures are the next work.
 .PHONY: signoff release
 SIGNOFF_FLAGS ?=
-# Each step runs whatever the one before it gave, so that one run reports both levels and every check, and the
-# target fails at the end if any of them failed.
+# Each step runs whatever the one before it gave, so that one run reports both levels, revision 2 of the top and
+# every check, and the target fails at the end if any of them failed.
 signoff: final
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/port_pair.toml || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) rev2-config-check rev2-gds || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar_rev2.toml || status=1; \
+	$(MAKE) -k checks-rev2 || status=1; \
 	exit $$status
 
 # DRC with the kit's extra rules, which the release bars leave out at both levels: the drc check alone at each level,
@@ -325,10 +331,11 @@ DENSITY_CHIP_RULES := TM2.c=TopMetal2
 .PHONY: density
 density:
 	@for level in $(LEVELS); do \
-	  out=$(abspath $(BUILD))/density/$$level; rm -rf $$out; mkdir -p $$out; \
+	  out=$(abspath $(CHECKS))/density/$$level; rm -rf $$out; mkdir -p $$out; \
 	  echo "density of $$level"; \
-	  test -r $(BUILD)/$$level/final.gds || { echo "FAIL density $$level: no GDS"; exit 1; }; \
-	  klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(BUILD))/$$level/final.gds -rd topcell=$$level \
+	  gds=$$(if [ $$level = $(CHECK_TOP) ]; then echo $(abspath $(CHECK_TOP_DIR)); else echo $(abspath $(BUILD))/$$level; fi)/final.gds; \
+	  test -r $$gds || { echo "FAIL density $$level: no GDS"; exit 1; }; \
+	  klayout -b -r $(DENSITY_DECK) -rd input=$$gds -rd topcell=$$level \
 	    -rd report=$$out/density.lyrdb -rd threads=4 -rd log=$$out/density.log > $$out/run.log 2>&1 \
 	    || { tail -5 $$out/run.log; echo "FAIL density $$level: the deck did not finish"; exit 1; }; \
 	  python3 scripts/density_markers.py $$out/density.lyrdb --log $$out/density.log \

@@ -14,8 +14,12 @@ CHECK_CORNERS := slow fast
 
 # Stage checked, final after routing or place before it
 CHECK_STAGE ?= final
-check_netlist = $(BUILD)/$(1)/$(CHECK_STAGE).v
-check_def = $(BUILD)/$(1)/$(CHECK_STAGE).def
+
+# Folder of each level's layout. A revision of the top names its own folder in CHECK_TOP_DIR.
+CHECK_TOP_DIR ?= $(BUILD)/$(CHECK_TOP)
+level_dir = $(if $(filter $(CHECK_TOP),$(1)),$(CHECK_TOP_DIR),$(BUILD)/$(1))
+check_netlist = $(call level_dir,$(1))/$(CHECK_STAGE).v
+check_def = $(call level_dir,$(1))/$(CHECK_STAGE).def
 
 # Clocks propagate once the layout has a tree
 FLAT_CLOCKS ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
@@ -162,9 +166,10 @@ check-scan:
 
 # Spare cells of each level against the flow's plan of clusters. $(1) level, $(2) layout, $(3) plan, $(4) log
 define spare_check_run
-export LEVEL=$(1) SPARE_DEF=$(2) SPARE_PLAN=$(3) TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)"; \
+export LEVEL=$(1) SPARE_DEF=$(2) SPARE_PLAN=$(3) TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" \
+  SPARE_USED="$(if $(filter $(CHECK_TOP),$(1)),$(CHECK_SPARES_USED))"; \
 openroad -exit -no_init -no_splash scripts/check_spares.tcl > $(4) 2>&1; status=$$?; \
-grep -E '^(PASS|FAIL) |^spare cells of|^nets routed' $(4) || echo "FAIL spares of $(1): no result, see $(4)";
+grep -E '^(PASS|FAIL) |^spare cells of|^spares used|^nets routed' $(4) || echo "FAIL spares of $(1): no result, see $(4)";
 endef
 spare_plan = $(BUILD)/$(1)/reports/spare_plan.rpt
 
@@ -180,8 +185,11 @@ check-spares:
 KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT)/sg13g2_sram/verilog/$(SRAM).v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# RTL of the four-state reset check; a revision of the top names its own
+RESET_X_RTL ?= $(RTL)
+
 check-reset-x:
-	$(call reset_x_check,$(RTL),$(KIT_CELL_MODELS),scripts/reset_x_tb.sv,$(CHECKS)/reset_x)
+	$(call reset_x_check,$(RESET_X_RTL),$(KIT_CELL_MODELS),scripts/reset_x_tb.sv,$(CHECKS)/reset_x)
 
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.
@@ -311,10 +319,10 @@ fill_spef = $(FILL_CHECKS)/$(3)/parasitics/$(2)/$(1).spef
 define fill_parasitics_rules
 $(FILL_CHECKS)/$(2)/parasitics/$(1).spef: FORCE
 	@mkdir -p $$(@D)
-	@test -r $(BUILD)/$(1)/final.odb || { echo "FAIL fill parasitics of $(1): cannot read $(BUILD)/$(1)/final.odb"; exit 1; }; \
-	stamp=$$$$(cat $(BUILD)/$(1)/final.odb scripts/fill_parasitics.tcl | md5sum); \
+	@test -r $(call level_dir,$(1))/final.odb || { echo "FAIL fill parasitics of $(1): cannot read $(call level_dir,$(1))/final.odb"; exit 1; }; \
+	stamp=$$$$(cat $(call level_dir,$(1))/final.odb scripts/fill_parasitics.tcl | md5sum); \
 	if [ -s $$@ ] && [ "$$$$stamp" = "$$$$(cat $$@.md5 2>/dev/null)" ]; then exit 0; fi; \
-	export FILL_ODB=$(BUILD)/$(1)/final.odb FILL_SPEF=$$@ FILL_MODE=$(2) THREADS=$(CHECK_THREADS) \
+	export FILL_ODB=$(call level_dir,$(1))/final.odb FILL_SPEF=$$@ FILL_MODE=$(2) THREADS=$(CHECK_THREADS) \
 	  RCX_RULES=$(PLATFORM_DIR)/IHP_rcx_patterns.rules; \
 	$$(call run_layout,scripts/fill_parasitics.tcl,$$(@D)/$(1).log) && echo "$$$$stamp" > $$@.md5
 

@@ -95,6 +95,14 @@ foreach {kind master count} $spare_cluster {
 }
 set spares {}
 set found {}
+set used {}
+set used_spares {}
+
+# Spares that an ECO uses, named in SPARE_USED; any other spare with a load fails below
+set allowed_used {}
+if {[info exists ::env(SPARE_USED)]} {
+  set allowed_used $::env(SPARE_USED)
+}
 set ties {}
 set strays {}
 foreach inst [$block getInsts] {
@@ -114,9 +122,29 @@ foreach inst [$block getInsts] {
     lappend strays "$name ($master)"
     continue
   }
+  set output_net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output_net [$iterm getNet]
+    }
+  }
+  if {$name in $allowed_used && $output_net ne "NULL"
+      && ([llength [$output_net getITerms]] > 1 || [llength [$output_net getBTerms]] > 0)} {
+    lappend used_spares "$name ($master) drives [$output_net getName]"
+    dict lappend used $cluster,$kind $inst
+    continue
+  }
   lappend spares $inst
   dict lappend found $cluster,$kind $inst
 }
+puts "spares used by an ECO: [llength $used_spares] [lrange $used_spares 0 4]"
+set unused_listed {}
+foreach name $allowed_used {
+  if {[lsearch -glob $used_spares "$name *"] < 0} {
+    lappend unused_listed $name
+  }
+}
+verdict "spares of the ECO" [expr {[llength $unused_listed] == 0}]   "[llength $used_spares] used as the ECO lists them, [llength $unused_listed] listed but not in use [lrange $unused_listed 0 4]"
 verdict "spare names" [expr {[llength $strays] == 0}] \
   "[llength $strays] spare instances outside the plan's clusters or kinds [lrange $strays 0 4]"
 
@@ -126,6 +154,9 @@ dict for {cluster place} $planned {
   set short {}
   dict for {kind item} $kinds {
     set have [expr {[dict exists $found $cluster,$kind] ? [llength [dict get $found $cluster,$kind]] : 0}]
+    if {[dict exists $used $cluster,$kind]} {
+      incr have [llength [dict get $used $cluster,$kind]]
+    }
     if {$have != [lindex $item 1]} {
       lappend short "$kind $have of [lindex $item 1]"
     }
@@ -145,10 +176,17 @@ dict for {kind item} $kinds {
       incr have [llength $insts]
     }
   }
+  set taken 0
+  dict for {key insts} $used {
+    if {[lindex [split $key ,] 1] eq $kind} {
+      incr taken [llength $insts]
+    }
+  }
   set expected [expr {$count * [dict size $planned]}]
   set cell [[ord::get_db] findMaster $master]
   set area [expr {$area + $have * [um [$cell getWidth]] * [um [$cell getHeight]]}]
-  verdict "count of $kind" [expr {$have == $expected}] "$have $master, planned $expected ($count in each of [dict size $planned] clusters)"
+  verdict "count of $kind" [expr {$have + $taken == $expected}] \
+    "$have $master free and $taken used, planned $expected ($count in each of [dict size $planned] clusters)"
 }
 set tie_count 0
 foreach cluster [dict keys $planned] {
