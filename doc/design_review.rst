@@ -144,3 +144,78 @@ Second review
      - medium
      - only DATA, TAIL and forced CONTROL words count
      - bench run ``workload``
+
+Review of the revision 2 ECO plan
+---------------------------------
+
+The plan of revision 2 (specification, Revision 2) was reviewed by a reviewer who had no part in it and got the
+requirements, the interface document and the ECO plan: the change, the cones, the edits and spares chosen with their
+distances, and the routing and timing plan. A first version of the planning script and the ECO stage had already run
+once when the review took place, and every fix below went into them before the sign-off runs of runs/11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The planning script read neither the partition's Liberty buses nor the concatenations on its pins. None of the
+       832 partition input bits was an endpoint, and two netlists with ``u_pair0.bp_cfg_go_mark[1:0]`` or two bits of
+       ``bp_src_data`` swapped passed as equal. The partition's ``scan_mode`` pin was read as an output.
+     - high
+     - bus groups, bit ranges and types are read from the Liberty files, connections are split into bits, and any
+       connection or pin that cannot be resolved fails the plan
+     - sign-off ``equiv`` and ``rtl`` of revision 2 (every register, output and partition input); the plan now counts
+       6,722 endpoints where it counted 5,890
+   * - E2
+     - A tied input joined ``spare_15_low_2``, which then drove 9 inputs against the tie cells' limit of 8.
+     - medium
+     - the spare gates are wired first, and each tie goes to the nearest tie-low net with room for one more load
+       within the 200 um reach; none left fails the stage
+     - the ECO stage's change list gives each tie net's loads (at most 8); sign-off ``electrical``
+   * - E3
+     - A counter write while the core was in reset ended without an error, against the rule that no port accepts a
+       transfer while the logic behind it is in reset.
+     - high
+     - the patch keeps the error for a counter write in a core reset; ID and STATUS writes end without one
+     - bench ``apb`` of revision 2 (its read-only write part), and the same part on the base RTL, which fails
+   * - E4
+     - The interface document still gave ``pslverr`` 1 for every read-only write and ID version 1, and the
+       specification had no section for revision 2.
+     - medium
+     - the interface document gives both revisions in place, and the specification has a Revision 2 section with
+       the targets and their derivation
+     - this review's second reading
+   * - E5
+     - Nothing in ``make signoff`` built revision 2 or signed it off, and its configuration was written by hand.
+     - high
+     - ``make signoff`` and ``make release`` build the ECO and run its sign-off and checks; the configuration is
+       written by ``make rev2-config`` and compared by ``make rev2-config-check``
+     - runs/11 release run
+   * - E6
+     - The ECO could route a changed net on TopMetal1, which the sign-off holds frozen, without failing.
+     - low
+     - the stage fails if a net routed again has a wire on TopMetal1 or TopMetal2
+     - sign-off ``frozen`` (layer TopMetal1); the mask report
+   * - E7
+     - The count of nets routed again was the plan's, not a measurement, so the router's neighbours went unseen.
+     - low
+     - the stage compares every net's wire before and after and fails on any net outside the plan
+     - the ECO stage; sign-off ``goals`` (``nets_rerouted``)
+   * - E8
+     - The stage only wrote DRC, antenna and timing reports, and took a spare at any distance.
+     - low
+     - it fails on a router or DRC marker, an antenna violation, a failing endpoint in any scene, and a spare or tie
+       beyond the 200 um reach
+     - the ECO stage
+   * - E9
+     - Fill is drawn again over whole layers, so a change to the fill rules since the base would change fill across
+       the die.
+     - note
+     - none: only the layers of the new wires are drawn again, with the flow's own rules, and the mask report gives
+       each layer's changed shapes
+     - the mask report of runs/11

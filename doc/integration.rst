@@ -750,3 +750,22 @@ up to 77 over the row, so 16 to 25 tracks of each layer are left in each channel
 channels to 30% density, and those cells take Metal2 for their pins, so a fix that adds a few nets across the row can
 route, and one that adds tens of nets there cannot. Every cluster of spare cells stands at least 30 um from the row, and the hand-off's spare list gives each
 spare's place, so a fix can take spares from its own side of the row.
+
+Revision 2
+----------
+
+Revision 2 of the top changes what software sees of the APB slave and nothing else (specification, Revision 2). A
+write to a read-only register (ID, STATUS or a counter) ends with ``pslverr`` 0 and no effect, where revision 1 ended
+it with ``pslverr`` 1, so a driver can restore a port's 32 bytes in one burst of eight writes. A counter write while
+the core domain is in reset still fails, as a counter read does, and writes to unmapped addresses still fail. ID reads
+0x4B58_0802, so software can tell the revisions apart by reading it.
+
+Revision 2 is a metal-only change of the routed top of release 1.1.2. It ties three gate inputs to spare tie-low nets
+and uses one spare ``sg13g2_xor2_1`` of the top's clusters, and it routes seven nets again on Metal1 to Metal5, with
+those layers' fill drawn again. No cell moves, and no shape below Metal1 changes, so the chip needs new masks only for
+Metal2 to Metal5 and Via1 to Via4, whose fill it must take from the revision's GDS (the mask report in the hand-off
+lists each layer's changed shapes). TopMetal1 and TopMetal2 are as they were. The pins, the pin order and the LEF
+abstract are those of release 1.1.2, and the partition, its GDS and all its views are the release's. The top's
+Liberty views are the release's too: the change lies on ``pclk`` paths with over 1.9 ns of setup slack, inside the
+block. ``make handoff-rev2`` builds the revision's GDS, netlist, SPEF and constraints, its spare list with the used
+spare marked, the ECO's change list and the mask report, in build/handoff/kuskokwim_xbar_rev2.

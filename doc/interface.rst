@@ -229,8 +229,11 @@ APB registers
 Registers are 32 bits wide at word addresses. Reads of unused bits return 0. Writes honour ``pstrb`` per byte.
 ``pready`` is 1 in the access phase, except for a counter read (``pready`` stays low until the value is back from the
 core, which takes at most 16 pclk cycles) and for a configuration write that meets a push still on its way (it waits
-until the earlier push is taken). ``pslverr`` is 1, with ``prdata`` 0, for an address not in the table, for a write
-to a read-only register (the write has no effect), and for a counter read while the core domain is in reset. Any
+until the earlier push is taken). ``pslverr`` is 1, with ``prdata`` 0, for an address not in the table and for a
+counter read or write while the core domain is in reset. A write to a read-only register has no effect. In revision 1
+it ends with ``pslverr`` 1. In revision 2 it ends with ``pslverr`` 0, except for a counter write while the core
+domain is in reset, so that a driver can restore a port's 32 bytes (MARKS, TIMEOUT and the six counters) with one
+burst of eight writes. ID tells the revisions apart. Any
 access of a register at the same time as a reset of its domain is lost.
 
 .. list-table::
@@ -244,8 +247,8 @@ access of a register at the same time as a reset of its domain is lost.
    * - 0x000
      - ID
      - RO
-     - 0x4B58_0801
-     - "KX", 8 ports, version 1
+     - 0x4B58_0801, revision 2 0x4B58_0802
+     - "KX", 8 ports, version (1 or 2)
    * - 0x004
      - STATUS
      - RO
@@ -326,6 +329,10 @@ Cases where requests meet
      - either count (order free)
    * - Counter read while ``rst_n`` is low
      - at once, ``pslverr`` 1, ``prdata`` 0
+   * - Counter write while ``rst_n`` is low
+     - at once, ``pslverr`` 1, ``prdata`` 0, no effect
+   * - Write to ID or STATUS while ``rst_n`` is low
+     - at once, no effect; ``pslverr`` 1 in revision 1, 0 in revision 2
    * - Any access while ``presetn`` is low
      - not accepted (``pready`` low)
    * - A counter at its 16-bit maximum

@@ -550,3 +550,67 @@ RTL freeze
 The RTL is frozen at commit cd6e610, the last change to rtl/, made after the link model's finding on stored FRES
 words. Both levels were routed and run through the whole sign-off from it. From here on, an RTL change needs a reason from a report, a
 review or a failing test, and the run record that follows it names that reason.
+
+Revision 2
+----------
+
+The management controller restores a port's register block with one burst of eight writes over the port's 32 bytes
+(MARKS, TIMEOUT and the six counters), and its driver stops at the first slave error. In revision 1 a write to a
+read-only register ends with ``pslverr`` 1, so every restore stopped after TIMEOUT. In revision 2 such a write ends
+with ``pslverr`` 0 and no effect, and ID reads version 2 (0x4B58_0802). A counter write while the core domain is in
+reset still ends with ``pslverr`` 1, as a counter read does, since no port accepts a transfer while the logic behind it
+is in reset. Nothing else changes at the pins (interface document, APB registers). The change lies in ``u_apb_regs``
+on ``pclk``, and the partition does not change.
+
+Revision 2 is made as a metal-only ECO of the routed top of release 1.1.2, with the spare cells. The RTL, scripts and
+sign-off of release 1.1.2 stay as they are, and eco/rev2 holds the change as patches to the RTL and the testbench.
+The patched RTL is synthesized with the base's settings. ``scripts/eco_cones.py`` compares every register and
+partition input and every output port of the base's and the patched netlists, with registers, ports and partition
+outputs as cut points, and finds three that differ, all data inputs of ``u_apb_regs`` registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Change
+     - Signals it depends on
+   * - ``pslverr``
+     - cleared in 104 of 32,768 cases (a mapped read-only write, a counter write in a core reset kept)
+     - ``psel``, ``pready``, ``pwrite``, ``paddr[11:3]``, the core reset
+   * - ``prdata[0]``
+     - cleared in 1 of 8,192 (an ID read)
+     - ``psel``, ``pready``, ``pwrite``, ``paddr[11:2]``
+   * - ``prdata[1]``
+     - set in 1 of 8,192 (an ID read)
+     - the same
+
+It then mends each in the routed netlist at the least cost, and checks with BDDs that every register that an edit
+reaches gets its patched function. An input of a gate in the old cone is tied low where that removes a term. Where no
+tie does it, one spare gate combines the old value with an existing net that already computes the change. For
+revision 2 that gives four edits:
+
+- ``pslverr``: input A1 of ``_15983_`` (``sg13g2_a221oi_1``), the read-only write term, and input B of ``_15982_``
+  (``sg13g2_nor2_1``), the write qualifier of the core-reset term, tied low.
+- ``prdata[0]``: input C1 of ``_12775_`` (``sg13g2_a221oi_1``), the ID term, tied low.
+- ``prdata[1]``: a spare ``sg13g2_xor2_1`` of the old value, taken where the register's own chain of hold delay
+  cells starts, and net ``_05036_``, which decodes an ID read.
+
+The ECO stage (``flow/kuskokwim_xbar/eco_rev2.tcl``) takes the nearest free spare of the kind by its name and place
+(``spare_13_xor2_0``, 88 um from its load), and ties each input to the tie-low net of the nearest cluster with room
+for one more load under the eight-load limit. It routes the changed nets again, puts the fill back on the layers that
+their new wires do not take, and draws it again on those that they do. Nothing else is routed again, no net takes
+TopMetal1, and no cell is added, removed, moved or resized: the stage stops otherwise.
+
+The revision-2 testbench is the base's with one more part, which its ``apb`` run runs after the base's APB checks
+(so the bench keeps twelve runs) and ``+test=readonly_writes`` runs alone. It writes ID, STATUS and the six counters
+of all eight ports with each of the bench's strobe patterns, checks ``pslverr`` 0, no wait state and the value read
+back, restores each port's 32 bytes in one burst, quiet and in traffic, checks that unmapped writes still fail with
+``prdata`` 0 and that ID reads version 2, and checks the writes in each reset. The same part fails on the base RTL,
+which ``make rev2-bench-negative`` repeats.
+
+The targets of revision 2 stand as goals in its sign-off configuration: no cell added, removed, moved or resized, and
+at most 11 nets routed again. The bound comes from the plan before the ECO runs: a tied input changes two nets (the one
+that it leaves and the tie-low net that it joins), and a two-input spare gate five (the old value's net, the other
+input's net, its new output net, and up to two tie-low nets that its inputs leave), so three ties and one gate give
+3 x 2 + 5 = 11. Nets that the edits share count once, so the ECO routes 7 again. Timing at ``pclk`` (20 ns) has
+ample room: the worst slack at the three registers is +1.90 ns setup and +0.49 ns hold (runs/11).

@@ -77,3 +77,16 @@ bit 1 is checked only to clear. A partner reset again and again
 while stopped, which the link model found able to overflow the buffer before the FRES rule was changed, has no bench
 case. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
 cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed.
+
+Revision 2
+----------
+
+Revision 2 of the top (specification, Revision 2) has its own testbench, the base's with the patch in eco/rev2, on
+the patched RTL and on the ECO's netlist. Its ``apb`` run goes on with the read-only writes of the revision, which
+``+test=readonly_writes`` runs alone: every read-only register written with each strobe pattern of the bench, the
+burst that restores a port's 32 bytes (quiet, in traffic and right after a core reset), unmapped writes, ID version
+2, and the writes in each reset. On the base RTL that part fails with 718 failed checks, on the ID version, the
+read-only writes' errors and the bursts that stop at the first counter (``make rev2-bench-negative``). Its limits:
+the bench's master leaves one idle ``pclk`` cycle between transfers, so the burst is not back to back; one data
+pattern is written with each of 7 strobe values; no counter is at its maximum when written; and the core reset in it
+comes with no traffic running. The sign-off's mutants of the patched ``apb_regs`` and two more draws are in runs/11.

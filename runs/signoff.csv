@@ -14,6 +14,21 @@ kuskokwim_xbar,setup_slack_ns,0.538657
 kuskokwim_xbar,synth_cells,9585
 kuskokwim_xbar,timed_endpoints,14959
 kuskokwim_xbar,wire_length_um,2.12521e+06
+kuskokwim_xbar_rev2,bench_cut_through_bp_cycles,9
+kuskokwim_xbar_rev2,bench_output_rate_permille,1000
+kuskokwim_xbar_rev2,cell_area_um2,255143
+kuskokwim_xbar_rev2,core_area_um2,5.33094e+06
+kuskokwim_xbar_rev2,die_area_um2,5.3792e+06
+kuskokwim_xbar_rev2,excepted_endpoints,1298
+kuskokwim_xbar_rev2,exceptions,10
+kuskokwim_xbar_rev2,hold_slack_ns,0.092137
+kuskokwim_xbar_rev2,max_delays_ns,7
+kuskokwim_xbar_rev2,period_ns,7
+kuskokwim_xbar_rev2,power_mw,76.1417
+kuskokwim_xbar_rev2,setup_slack_ns,0.538417
+kuskokwim_xbar_rev2,synth_cells,9599
+kuskokwim_xbar_rev2,timed_endpoints,14959
+kuskokwim_xbar_rev2,wire_length_um,2.12575e+06
 port_pair,bench_cut_through_bp_cycles,9
 port_pair,bench_output_rate_permille,1000
 port_pair,cell_area_um2,379937
