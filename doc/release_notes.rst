@@ -1,6 +1,39 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds revision 2 of the top, made as a metal-only ECO of the routed top of release 1.1.2 with the spare
+cells (specification, Revision 2; runs/11). The base, its RTL, scripts, sign-off and layouts, is release 1.1.2's and
+is built and signed off as before.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+A write to a read-only register (ID, STATUS or a counter) ends with ``pslverr`` 0 and no effect, so the management
+controller can restore a port's 32 bytes in one burst of eight writes. A counter write while the core domain is in
+reset still ends with an error, as a counter read does, and so does any access to an unmapped address. ID reads
+0x4B58_0802. Everything else in the interface document is unchanged.
+
+How it is made
+~~~~~~~~~~~~~~
+
+eco/rev2 holds the patches to the RTL and the testbench, which ``make`` applies to a copy in the build folder. The
+patched RTL is synthesized, ``scripts/eco_cones.py`` finds the three register inputs whose functions change and plans
+the edits, and ``flow/kuskokwim_xbar/eco_rev2.tcl`` makes them on the base's routed database: three gate inputs tied
+to spare tie-low nets and one spare ``sg13g2_xor2_1``, seven nets routed again, and the fill drawn again on Metal1 to
+Metal5. No cell is added, removed, moved or resized, and nothing below Metal1 changes. The revision has its own
+sign-off configuration, written from the base's, with the base's routed layout as its frozen start and its own goals,
+and ``make signoff`` signs it off after the base and runs the project's checks on it. ``make handoff-rev2`` builds its
+hand-off, with a mask report of every layer against the base.
+
+Open
+~~~~
+
+The spare used by the ECO leaves 55 registers of the top beyond the 200 um reach of a free xor2 spare, the farthest
+279.9 um, and the spare check of revision 2 lists that miss.
+
 Release 1.1.2
 -------------
 

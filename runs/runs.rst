@@ -297,3 +297,43 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 255,143
+   * - 11-release-1.2
+     - b94c431
+     - ``kuskokwim_xbar_rev2``
+     - sign-off with ``--record`` of the ECO layout: PASS
+     - +0.538
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 255,143
+   * - 11-release-1.2
+     - b94c431
+     - ``port_pair``
+     - clean-checkout ``make release``: PASS
+     - +0.124
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 379,937
+   * - 11-release-1.2
+     - b94c431
+     - ``kuskokwim_xbar``
+     - clean-checkout ``make release``: PASS
+     - +0.539
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 255,143
+   * - 11-release-1.2
+     - b94c431
+     - ``kuskokwim_xbar_rev2``
+     - clean-checkout ``make release``: PASS; spare reach of revision 2 missed
+     - +0.538
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 255,143
