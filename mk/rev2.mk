@@ -136,7 +136,28 @@ checks-rev2: $(REV2)/final.gds
 	if [ $$failed -ne 0 ]; then echo "FAIL checks of revision 2: $$failed of $$groups groups failed"; exit 1; fi; \
 	echo "PASS checks of revision 2: $$groups of $$groups groups"
 
-check-negatives-rev2: rev2-bench-negative mask-report-negative
+check-negatives-rev2: rev2-bench-negative mask-report-negative rev2-eco-negative
+
+# The ECO stage's own bounds, each seen to stop the stage once: with a drive reach of 200 um for pclk, no spare xor2
+# that keeps the spare reach lies near enough; with a transition bound of a fiftieth of the period, an input net of
+# the spare gate is over it. Each run writes to a scratch folder.
+REV2_ECO_NEGATIVE := $(REV2)/negative_eco
+define rev2_eco_negative_run
+	@rm -rf $(REV2_ECO_NEGATIVE)/$(1) && mkdir -p $(REV2_ECO_NEGATIVE)/$(1)
+	@status=0; $(call layout_env,kuskokwim_xbar,eco) export RESULTS_DIR=$(REV2_ECO_NEGATIVE)/$(1) \
+	  REPORTS_DIR=$(REV2_ECO_NEGATIVE)/$(1) ECO_PLAN=$(REV2)/eco_plan.tcl ECO_BASE_DB=$(BUILD)/kuskokwim_xbar/final.odb \
+	  $(2); $(call run_layout,flow/kuskokwim_xbar/eco_rev2.tcl,$(REV2_ECO_NEGATIVE)/$(1)/eco.log) > /dev/null \
+	  || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "NEGATIVE ECO stage ($(1)): passed"; exit 1; fi; \
+	if grep -q '$(3)' $(REV2_ECO_NEGATIVE)/$(1)/eco.log; then echo "PASS negative ECO stage ($(1)): it stops with: $$(grep -o '$(3).*' $(REV2_ECO_NEGATIVE)/$(1)/eco.log | head -1 | cut -c1-160)"; \
+	else echo "FAIL negative ECO stage ($(1)): it failed without the expected message, see $(REV2_ECO_NEGATIVE)/$(1)/eco.log"; exit 1; fi
+endef
+
+rev2-eco-negative: $(REV2)/eco_plan.tcl $(BUILD)/kuskokwim_xbar/final.odb
+	$(call rev2_eco_negative_run,drive_reach,ECO_DRIVE_REACH="pclk 200.0",no free spare xor2 within the 200.0 um drive reach of pclk keeps the spare reach)
+	$(call rev2_eco_negative_run,transition,ECO_TRANSITION_FRACTION=0.02,has a transition of)
+
+.PHONY: rev2-eco-negative
 
 .PHONY: handoff-rev2 handoff-check-rev2
 

@@ -88,23 +88,107 @@ proc output_iterm {inst} {
 proc load_count {net} {
   llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]
 }
-proc nearest_spare {kind place} {
-  set best NULL
+# Registers of the level by their centres, as the spare check counts them
+proc register_places {} {
+  set places {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp "^spare_\\d+_${kind}_\\d+\$" [$inst getName]] || [[output_iterm $inst] getNet] ne "NULL"} {
-      continue
-    }
-    if {$best eq "NULL" || [distance [inst_center $inst] $place] < [distance [inst_center $best] $place]} {
-      set best $inst
+    if {[regexp {^sg13g2_s?dfrbpq?_[0-9]+$} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+      lappend places [inst_center $inst]
     }
   }
-  if {$best eq "NULL"} {
+  return $places
+}
+proc free_spares {kind} {
+  set spares {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^spare_\\d+_${kind}_\\d+\$" [$inst getName]] && [[output_iterm $inst] getNet] eq "NULL"} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+# Registers left beyond the spare reach of every free spare of the kind but the one taken
+proc registers_beyond_reach {kind taken} {
+  set reach [expr {round($::spare_reach * [db_dbu])}]
+  set others [lmap inst [free_spares $kind] { if {$inst eq $taken} continue; inst_center $inst }]
+  set beyond 0
+  foreach place $::register_places {
+    set covered 0
+    foreach other $others {
+      if {[distance $other $place] <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      incr beyond
+    }
+  }
+  return $beyond
+}
+proc db_dbu {} {
+  [[ord::get_db] getTech] getDbUnitsPerMicron
+}
+# The clock of the register that a load pin feeds, through the chain of single-load buffers and delay cells
+proc load_clock {iterm} {
+  for {set step 0} {$step < 32} {incr step} {
+    set inst [$iterm getInst]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm ne "NULL"} {
+      set pin [get_pins -quiet [$inst getName]/CLK]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        error "[$inst getName] is clocked by [llength $clocks] clocks"
+      }
+      return [get_name [lindex $clocks 0]]
+    }
+    set output [output_iterm $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [load_count [$output getNet]] != 1} {
+      error "the load [$inst getName] reaches no single register"
+    }
+    set iterm [lsearch -inline -not [lmap load [[$output getNet] getITerms] \
+      { expr {[$load isOutputSignal] ? "" : $load} }] {}]
+  }
+  error "no register within 32 cells of the load"
+}
+# The spare of a kind for a load: the nearest free one whose use leaves every register of the level within the spare
+# reach of another of its kind, so that the reach still holds for the spares left, and that lies within the drive
+# reach of the load's clock. That reach is the length that the weakest spare drives at the slow corner with its
+# output transition held to a tenth of the clock's period, as the specification derives the 200 um for the 7.0 ns
+# core clock; for pclk's 20 ns it is 640 um. Each spare passed over is listed with its reason. ECO_DRIVE_REACH and
+# ECO_TRANSITION_FRACTION stand in for the two bounds only in the stage's negative cases.
+set drive_reach {pclk 640.0}
+set transition_fraction 0.1
+if {[info exists ::env(ECO_DRIVE_REACH)]} {
+  set drive_reach $::env(ECO_DRIVE_REACH)
+}
+if {[info exists ::env(ECO_TRANSITION_FRACTION)]} {
+  set transition_fraction $::env(ECO_TRANSITION_FRACTION)
+}
+set register_places [register_places]
+proc spare_for {kind place clock} {
+  if {![dict exists $::drive_reach $clock]} {
+    error "no drive reach is given for the clock $clock"
+  }
+  set limit [dict get $::drive_reach $clock]
+  set candidates [lmap inst [free_spares $kind] { list [distance [inst_center $inst] $place] $inst }]
+  if {[llength $candidates] == 0} {
     error "no free spare $kind is left"
   }
-  if {[db_microns [distance [inst_center $best] $place]] > $::spare_reach} {
-    error "the nearest free spare $kind, [$best getName], is beyond the $::spare_reach um reach"
+  set passed {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate length inst
+    if {[db_microns $length] > $limit} {
+      error "no free spare $kind within the $limit um drive reach of $clock keeps the spare reach: [join $passed {; }]"
+    }
+    set beyond [registers_beyond_reach $kind $inst]
+    if {$beyond == 0} {
+      return [list $inst $passed]
+    }
+    lappend passed [format "%s at %s um passed over: %d registers would lie beyond %s um of a free %s" \
+      [$inst getName] [um $length] $beyond $::spare_reach $kind]
   }
-  return $best
+  error "every free spare $kind would leave registers beyond the spare reach: [join $passed {; }]"
 }
 proc nearest_tie_net {place} {
   set best NULL
@@ -146,6 +230,7 @@ proc expect_net {iterm name} {
 global_route -start_incremental
 set touched {}
 set changes {}
+set gate_nets {}
 
 # Spare gates, each the nearest free one of its kind to the pin that it drives
 foreach gate $eco_gates {
@@ -153,7 +238,11 @@ foreach gate $eco_gates {
   set load [find_iterm $load_inst $load_pin]
   expect_net $load $old_net
   set place [inst_center [$load getInst]]
-  set spare [nearest_spare $kind $place]
+  set clock [load_clock $load]
+  lassign [spare_for $kind $place $clock] spare passed
+  foreach line $passed {
+    lappend changes "pass $line"
+  }
 
   # Spares are kept from the repairs by dont_touch, which is lifted for the edit and set again after it.
   $spare setDoNotTouch 0
@@ -172,11 +261,13 @@ foreach gate $eco_gates {
   $load connect $net
   foreach name [list $old_net $other_net $new_net] {
     dict set touched $name 1
+    dict set gate_nets $name $clock
   }
   set spare_place [inst_center $spare]
-  lappend changes [format "gate %s (%s) at %s %s um, %s um from %s: A %s, B %s, output %s into %s/%s" \
+  lappend changes [format "gate %s (%s) at %s %s um, %s um from %s (%s, drive reach %s um): A %s, B %s, output %s into %s/%s" \
     [$spare getName] [[$spare getMaster] getName] [um [lindex $spare_place 0]] [um [lindex $spare_place 1]] \
-    [um [distance $spare_place $place]] $load_inst $old_net $other_net $new_net $load_inst $load_pin]
+    [um [distance $spare_place $place]] $load_inst $clock [dict get $drive_reach $clock] $old_net $other_net $new_net \
+    $load_inst $load_pin]
 }
 
 # Inputs tied low, each to the nearest spare cluster's tie-low net with room for one more load
@@ -358,6 +449,26 @@ drt::check_drc -output_file $reports_dir/eco_rev2_check_drc.rpt
 check_antennas -report_file $reports_dir/eco_rev2_antennas.rpt
 check_floating_inputs $reports_dir/eco_rev2_floating.rpt
 set faults {}
+
+# The nets that a spare gate reads or drives keep their transition within a tenth of their load clock's period, the
+# bound from which the drive reach comes.
+set channel [open $reports_dir/eco_rev2_slew.rpt w]
+dict for {name clock} $gate_nets {
+  set bound [expr {[get_property [get_clocks $clock] period] * $transition_fraction}]
+  set worst 0.0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  puts $channel [format "%-32s %-5s worst transition %.3f ns, bound %.3f ns" $name $clock $worst $bound]
+  if {$worst > $bound} {
+    lappend faults [format "%s has a transition of %.3f ns, over %.3f ns" $name $worst $bound]
+  }
+}
+close $channel
 foreach file {eco_rev2_drc.rpt eco_rev2_check_drc.rpt} {
   if {[file size $reports_dir/$file] > 0} {
     lappend faults "$file holds markers"
