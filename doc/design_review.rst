@@ -209,9 +209,10 @@ once when the review took place, and every fix below went into them before the s
    * - E8
      - The stage only wrote DRC, antenna and timing reports, and took a spare at any distance.
      - low
-     - it fails on a router or DRC marker, an antenna violation, a failing endpoint in any scene, and a spare or tie
-       beyond the 200 um reach
-     - the ECO stage
+     - it fails on a router or DRC marker, an antenna violation, a failing endpoint in any scene, a tie beyond the
+       200 um reach, and (since release 1.2.1, row E10) a spare gate beyond the drive reach of its load's clock or a
+       net of that gate over a tenth of the clock's period in transition
+     - the ECO stage; ``make rev2-eco-negative``
    * - E9
      - Fill is drawn again over whole layers, so a change to the fill rules since the base would change fill across
        the die.
@@ -219,3 +220,11 @@ once when the review took place, and every fix below went into them before the s
      - none: only the layers of the new wires are drawn again, with the flow's own rules, and the mask report gives
        each layer's changed shapes
      - the mask report of runs/11
+   * - E10
+     - Found after release 1.2 by the project's spare check on revision 2, not by the review: the nearest free xor2,
+       which the stage took, was the only one within reach of 55 registers around ``u_apb_regs``, and they lay up to
+       279.9 um from a free xor2 after the ECO.
+     - medium
+     - the stage takes the nearest free spare whose use keeps the spare reach for the spares left, within the drive
+       reach of its load's clock (640 um for ``pclk``, specification, Revision 2), and lists each spare passed over
+     - ``make checks-rev2`` (spares); ``make rev2-eco-negative``; runs/12

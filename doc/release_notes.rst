@@ -1,6 +1,18 @@
 Release notes
 =============
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 changes only how revision 2's ECO chooses its spare gate (specification, Revision 2; runs/12). Release
+1.2 took the nearest free xor2 spare, ``spare_13_xor2_0`` at 88 um from its load, and left 55 registers of the top
+beyond the 200 um reach of a free xor2, so one group of the project's checks on revision 2 failed. The ECO stage now
+takes the nearest free spare whose use keeps the reach for the spares left, within the drive reach of its load's
+clock (640 um for ``pclk``, derived as the 200 um is), and holds the nets of the gate to a transition of a tenth of
+that clock's period. It takes ``spare_09_xor2_0`` at 260 um and routes eight nets again. ``make rev2-eco-negative``
+shows both bounds stopping the stage. What software sees, the patches, the goals and the base (release 1.1.2) are
+unchanged.
+
 Release 1.2
 -----------
 

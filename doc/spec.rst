@@ -595,11 +595,19 @@ revision 2 that gives four edits:
 - ``prdata[1]``: a spare ``sg13g2_xor2_1`` of the old value, taken where the register's own chain of hold delay
   cells starts, and net ``_05036_``, which decodes an ID read.
 
-The ECO stage (``flow/kuskokwim_xbar/eco_rev2.tcl``) takes the nearest free spare of the kind by its name and place
-(``spare_13_xor2_0``, 88 um from its load), and ties each input to the tie-low net of the nearest cluster with room
-for one more load under the eight-load limit. It routes the changed nets again, puts the fill back on the layers that
-their new wires do not take, and draws it again on those that they do. Nothing else is routed again, no net takes
-TopMetal1, and no cell is added, removed, moved or resized: the stage stops otherwise.
+The ECO stage (``flow/kuskokwim_xbar/eco_rev2.tcl``) finds the spares by their names and places. It takes the
+nearest free spare of the kind whose use leaves every register of the top within the 200 um spare reach of another
+free spare of that kind, so that the reach still holds for the spares left, and which lies within the drive reach of
+the clock of the register that the gate feeds. The drive reach follows the spare reach's own derivation (section on
+spare cells) with the transition held to a tenth of that clock's period: for ``pclk``'s 20 ns, 2.0 ns, at which
+``sg13g2_o21ai_1`` drives 134 fF, or 640 um of Metal3 at the slow corner after the 3 fF of its load. The nearest xor2,
+``spare_13_xor2_0`` at 88 um from its load, would leave 55 registers around ``u_apb_regs`` beyond 200 um of a free
+xor2, and the next two (``spare_11`` and ``spare_12`` at 254 um) 47 and 5. The stage takes ``spare_09_xor2_0``, 260 um
+from its load, and holds each net that the gate reads or drives to a transition of a tenth of ``pclk``'s period. It
+ties each input to the tie-low net of the nearest cluster with room for one more load under the eight-load limit. It
+routes the changed nets again, puts the fill back on the layers that their new wires do not take, and draws it again
+on those that they do. Nothing else is routed again, no net takes TopMetal1, and no cell is added, removed, moved or
+resized: the stage stops otherwise.
 
 The revision-2 testbench is the base's with one more part, which its ``apb`` run runs after the base's APB checks
 (so the bench keeps twelve runs) and ``+test=readonly_writes`` runs alone. It writes ID, STATUS and the six counters
@@ -612,5 +620,6 @@ The targets of revision 2 stand as goals in its sign-off configuration: no cell 
 at most 11 nets routed again. The bound comes from the plan before the ECO runs: a tied input changes two nets (the one
 that it leaves and the tie-low net that it joins), and a two-input spare gate five (the old value's net, the other
 input's net, its new output net, and up to two tie-low nets that its inputs leave), so three ties and one gate give
-3 x 2 + 5 = 11. Nets that the edits share count once, so the ECO routes 7 again. Timing at ``pclk`` (20 ns) has
-ample room: the worst slack at the three registers is +1.90 ns setup and +0.49 ns hold (runs/11).
+3 x 2 + 5 = 11. Nets that the edits share count once, so the ECO routes 8 again. Timing at ``pclk`` (20 ns) has
+ample room: the worst slack at the three registers is +1.61 ns setup (``prdata[1]``, through the longer wires of the
+spare) and +0.61 ns hold in the ECO stage's own timing (runs/12).
