@@ -303,6 +303,19 @@ drc-extra-rules:
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	exit $$status
 
+# The same on revision 2 of the top, whose ECO drew new wires and fill on Metal1 to Metal5
+EXTRA_RULES_REV2_CONFIG := $(BUILD)/signoff_variants/kuskokwim_xbar_rev2.toml
+.PHONY: drc-extra-rules-rev2
+drc-extra-rules-rev2: $(REV2)/final.gds
+	@mkdir -p $(dir $(EXTRA_RULES_REV2_CONFIG))
+	@sed -e 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/kuskokwim_xbar_rev2.toml \
+	  > $(EXTRA_RULES_REV2_CONFIG)
+	@grep -q '^extra_rules = true$$' $(EXTRA_RULES_REV2_CONFIG) || { echo "FAIL: the configuration has no extra_rules line"; exit 1; }
+	@signoff run -j 4 --only drc --out $(BUILD)/drc_extra_rules/kuskokwim_xbar_rev2 $(EXTRA_RULES_REV2_CONFIG) > /dev/null; \
+	python3 scripts/drc_verdict.py $(BUILD)/drc_extra_rules/kuskokwim_xbar_rev2/report.json rule/TM2.c \
+	  | sed 's/^/kuskokwim_xbar_rev2: /'; \
+	exit $${PIPESTATUS[0]}
+
 # The verdict on a report with one marker beside TM2.c, where it must fail
 .PHONY: drc-verdict-negative
 drc-verdict-negative:
