@@ -337,3 +337,13 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 255,143
+   * - 12-release-1.2.1
+     - 98e7b85
+     - ``kuskokwim_xbar_rev2``
+     - clean-checkout ``make release``: PASS, every check group on both tops
+     - +0.538
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 255,143
