@@ -90,3 +90,15 @@ read-only writes' errors and the bursts that stop at the first counter (``make r
 the bench's master leaves one idle ``pclk`` cycle between transfers, so the burst is not back to back; one data
 pattern is written with each of 7 strobe values; no counter is at its maximum when written; and the core reset in it
 comes with no traffic running. The sign-off's mutants of the patched ``apb_regs`` and two more draws are in runs/11.
+
+Two more draws of mutants on revision 2 (``--seed 2`` and ``--seed 3``) left survivors outside ``apb_regs``, and the
+revision's testbench has five more checks for them. In scan mode the ``apb`` run moves the APB master onto
+``clk_core`` with ``pclk`` held, releases ``presetn`` and reads ID, STATUS and a counter, which must fail while the
+core is in reset. It then releases ``rst_n`` with ``scan_mode`` still high, and every output must send FRES and then GO
+within 40 ``clk_core`` cycles, since the reset synchronizers are bypassed. The ``reset_core`` run times the first
+``clk_cab`` fall after each of its four short resets, released in different core cycles of the cable period, and the
+four must agree within one core cycle, since the dividers are cleared in a fixed cycle after the release. The
+``errors`` run saturates LINK_ERRORS on all four backplane inputs at once. The ``contention`` run ends with a discard
+at an output whose staging is full, after which an input that was already waiting must be granted ahead of one that arrives later, though round-robin
+order comes to the later one first.
+Six survivors of those draws have no check, and runs/12 gives the reason for each.

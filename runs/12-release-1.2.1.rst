@@ -127,6 +127,16 @@ report failed on the base with one cell moved (5 layers below Metal1), and both 
     PASS negative ECO stage (transition): it stops with: ... eco_u_apb_regs_prdata_1_D has a transition of 0.510
          ns, over 0.400 ns
 
+In the same clone ``make drc-extra-rules-rev2`` ran the kit's extra rules and the density deck on the revision-2
+top in 1,174 s:
+
+::
+
+    kuskokwim_xbar_rev2: drc: ran 862 KLayout rules, density; markers in .../drc_extra_rules/kuskokwim_xbar_rev2/drc
+    kuskokwim_xbar_rev2: NOT JUDGED rule/TM2.c: left to the chip: 1 of '5.25. TM2.c: Min. global TopMetal2 density
+         [%]: 25.00.' at (1640.00, 820.00) in kuskokwim_xbar
+    kuskokwim_xbar_rev2: PASS drc: 3 items passed, rule/TM2.c left to the chip
+
 No tracked file changed in the clone. The routed DEFs of ``port_pair`` (e0b485f6...) and the base top (c534ce27...)
 have the md5 sums of release 1.1.2's, and revision 2's is new (54e43c28..., release 1.2's was e6bc2975...), since its
 spare and wires moved.
@@ -139,6 +149,62 @@ Open and not run
 - The two extra draws of mutants on revision 2 (``--seed 2`` and ``--seed 3``) that runs/11 lists left eleven
   survivors outside ``apb_regs``, none of them answered at this release. The next section gives the tests that
   followed it.
-- The kit's extra DRC rules on the revision-2 top (``make drc-extra-rules-rev2``) were started in the release clone
-  after the checks above; their verdict is given below when it is in.
 - No flat whole-block LVS was run for either top, and TopMetal2 density (TM2.c) is left to the chip, as in runs/10.
+
+Tests for the mutants of the extra draws
+----------------------------------------
+
+After the release commit, the revision-2 testbench (eco/rev2/testbench.patch) gained five checks for survivors of
+the two extra draws (verification notes, Revision 2). Each draw was run again on the revision-2 configuration with
+``--only mutants``, the bench with ``--only bench``, and ``make rev2-bench-negative``, all on the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught before
+     - Caught after
+     - Survivors left
+   * - sign-off's own
+     - 27 of 30, 20 of 20 control
+     - 27 of 30, 20 of 20 control
+     - the base's three (verification notes)
+   * - ``--seed 2``
+     - 26 of 30, 18 of 20 control
+     - 28 of 30, 19 of 20 control
+     - 8, 15, 109
+   * - ``--seed 3``
+     - 27 of 30, 18 of 20 control
+     - 29 of 30, 18 of 20 control
+     - 1, 90, 104
+
+The bench passed (16 of 16 items, 56 s), its output rate and cut-through figures unchanged (1000 per 1000, 9
+backplane cycles), and the revision-2 bench still fails on the base RTL (718 checks). Caught now, each by the check
+named: ``clock_mux`` select stuck at 0 in ``u_apb_mux`` (``apb``, the APB reads in scan mode), the saturation compare
+of port 2's LINK_ERRORS (``errors``), ``transfer`` inverted in output 7's allocator (``contention``), ``clock_gen``'s
+``released_delayed`` stuck at 1 (``reset_core``) and ``rst_n_in`` stuck at 0 in ``u_pair3.u_reset_cab``
+(``apb``, ``rst_n`` released in scan mode).
+
+Left, with the reason found by reading the RTL (no run compares their pin traces with the design's):
+
+- ``reset_sync`` in ``u_pair0.u_reset_cab`` with ``scan_mode`` stuck at 1 (seed 2, 8): port 4's FRES comes about two
+  cable cycles ahead of the other cable ports. The interface document gives no count of cycles from ``rst_n`` to the
+  first FRES, so a check would rest on an inference that it does not state.
+- ``rx_read`` ``step_if_waiting[0]`` stuck at 1 (seed 2, 15): it shows only when a head-only packet's FRES leaves the
+  realign stage in the core cycle before ``ready`` rises. A bench case that sweeps that timing was not written.
+- ``!draining`` stuck at 1 in output 7's ``output_free`` (seed 2, 109): after a discard whose words had passed the
+  crossbar, the next input is granted before the staging has dropped them. The interface document does not fix when
+  such an output is free again, so the order after it is not specified. A second discard within one cable cycle
+  might show it, and was not tried.
+- ``counter_bank``'s ``cfg_go_mark`` never reset (seed 3, 1): it differs only if ``rst_n`` is released while
+  ``presetn`` is low and a buffer then fills past the stop mark. The interface document does not give the marks in
+  that overlap of the two resets.
+- ``u_pair3.u_reset_core.meta`` never reset (seed 3, 90): partition 3's core domain leaves reset one cycle early, and
+  no cycle of that release is specified, as for the base's own survivor in the top's synchronizer.
+- ``rx_read`` ``word_flag[2]`` stuck at 1 (seed 3, 104): only words with flag 0 or 3 would change, and the receive
+  side writes only DATA, TAIL and a FRES that closes an open packet into the buffer, so no input reaches it.
+
+Not run with the new checks: the bench on the synthesized and ECO netlists, coverage, and a whole sign-off of the
+revision; the release run above used the testbench of 98e7b85. The new checks touch only the testbench, and the
+RTL, netlists and layouts are those of the release.
+
