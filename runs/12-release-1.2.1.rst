@@ -205,6 +205,7 @@ Left, with the reason found by reading the RTL (no run compares their pin traces
   side writes only DATA, TAIL and a FRES that closes an open packet into the buffer, so no input reaches it.
 
 Not run with the new checks: the bench on the synthesized and ECO netlists, coverage, and a whole sign-off of the
-revision; the release run above used the testbench of 98e7b85. The new checks touch only the testbench, and the
+revision; the release run above used the testbench of 98e7b85. CI at b31014b, with the new checks in the revision's bench,
+passed from a fresh clone with an empty HOME (12 passed, 0 failed). The new checks touch only the testbench, and the
 RTL, netlists and layouts are those of the release.
 
