@@ -65,6 +65,13 @@ kuskokwim_xbar_BLACKBOXES := port_pair
 kuskokwim_xbar_CLOCKS := clk_core pclk
 kuskokwim_xbar_RESETS := rst_n presetn
 
+# Module, sources, flow scripts and shift constraints of a level: its own unless it names the base's, as each grade's
+# levels do (mk/grade.mk)
+module_of = $(or $($(1)_MODULE),$(1))
+rtl_of = $(or $($(1)_RTL),$(RTL))
+flow_of = $(or $($(1)_FLOW),$(1))
+shift_sdc = $(or $($(1)_SHIFT_SDC),$(SDC_DIR)/$(1)_shift.sdc)
+
 # Content stamps
 # A stage reruns only when the content of one of its inputs changed, whatever the file dates say.
 # $(1) stamp, $(2) input files, $(3) settings text
@@ -76,11 +83,11 @@ $(1): $(2) FORCE
 endef
 
 # Flow scripts read by each stage
-STAGE_COMMON = flow/common/setup.tcl flow/$(1)/setup.tcl $(PLATFORM_DIR)/setRC.tcl $(SDC_DIR)/$(1)_func.sdc $($(1)_LIBS) \
+STAGE_COMMON = flow/common/setup.tcl flow/$(1)/setup.tcl $(if $($(1)_FLOW),flow/$($(1)_FLOW)/setup.tcl) $(PLATFORM_DIR)/setRC.tcl $(SDC_DIR)/$(1)_func.sdc $($(1)_LIBS) \
 	$($(1)_VIEW_FILES)
-ROUTE_COMMON = $(call STAGE_COMMON,$(1)) $(SDC_DIR)/$(1)_shift.sdc $($(1)_FAST_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+ROUTE_COMMON = $(call STAGE_COMMON,$(1)) $(call shift_sdc,$(1)) $($(1)_FAST_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	flow/common/kit.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/reports.tcl flow/common/routing.tcl
-floorplan_SCRIPTS = flow/common/kit.tcl flow/common/pins.tcl flow/common/groups.tcl flow/common/floorplan.tcl flow/$(1)/floorplan.tcl
+floorplan_SCRIPTS = flow/common/kit.tcl flow/common/pins.tcl flow/common/groups.tcl flow/common/floorplan.tcl flow/$(call flow_of,$(1))/floorplan.tcl
 scan_swap_SCRIPTS = flow/common/kit.tcl flow/common/scan.tcl flow/common/scan_swap.tcl
 place_global_SCRIPTS = flow/common/place_global.tcl
 scan_stitch_SCRIPTS = flow/common/kit.tcl flow/common/scan.tcl flow/common/scan_stitch.tcl
@@ -92,10 +99,10 @@ scan_stitch_INPUT = place_global.odb
 place_INPUT = scan_stitch.odb
 
 # From the clock tree on, stages time the slow and the fast corner together.
-cts_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/cts.tcl flow/$(1)/clock.tcl
+cts_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/cts.tcl flow/$(call flow_of,$(1))/clock.tcl
 grt_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/grt.tcl
 route_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/route.tcl
-eco_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/eco.tcl flow/$(1)/eco.tcl
+eco_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/eco.tcl flow/$(call flow_of,$(1))/eco.tcl
 final_SCRIPTS = $(call ROUTE_COMMON,$(1)) flow/common/fill.tcl flow/common/final.tcl
 cts_INPUT = place.odb
 grt_INPUT = cts.odb
@@ -111,7 +118,7 @@ LAYOUT_STAGES := floorplan scan_swap place_global scan_stitch place $(ROUTE_STAG
 layout_env = export LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
 	CORNERS="$(or $($(2)_CORNERS),slow)" LIBS_slow="$($(1)_LIBS)" LIBS_typ="$($(1)_TYP_LIBS)" \
 	LIBS_fast="$($(1)_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" \
-	SDC_FILE=$(SDC_DIR)/$(1)_func.sdc SHIFT_SDC_FILE=$(SDC_DIR)/$(1)_shift.sdc PLATFORM_DIR=$(PLATFORM_DIR);
+	SDC_FILE=$(SDC_DIR)/$(1)_func.sdc SHIFT_SDC_FILE=$(call shift_sdc,$(1)) PLATFORM_DIR=$(PLATFORM_DIR);
 
 # $(1) level, $(2) stage
 define layout_stage
@@ -125,17 +132,17 @@ endef
 
 # $(1) level
 define level_rules
-$(call content_stamp,$(BUILD)/$(1)/stamps/synth.md5,$(RTL) $(SDC_DIR)/$(1)_func.sdc tools/synth.tcl $($(1)_LIBS) $($(1)_LEFS) $(TECH_LEF),$($(1)_BLACKBOXES))
+$(call content_stamp,$(BUILD)/$(1)/stamps/synth.md5,$(call rtl_of,$(1)) $(SDC_DIR)/$(1)_func.sdc tools/synth.tcl $($(1)_LIBS) $($(1)_LEFS) $(TECH_LEF),$($(1)_BLACKBOXES))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.md5
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "synthesis of $(1)"
-	@export SYNTH_TOP=$(1) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_REPORT_DIR=$(BUILD)/$(1)/reports SYNTH_THREADS=$(THREADS) \
+	@export SYNTH_TOP=$(call module_of,$(1)) SYNTH_OUT_DIR=$(BUILD)/$(1) SYNTH_REPORT_DIR=$(BUILD)/$(1)/reports SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$($(1)_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_MACRO_LEFS="$($(1)_LEFS)" \
-	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_RTL="$(RTL)" \
+	SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_RTL="$(call rtl_of,$(1))" \
 	SYNTH_SDC=$(SDC_DIR)/$(1)_func.sdc SYNTH_SDC_DIR=/opt/signoff; \
 	$$(call synthesize,$(1),$(BUILD)/$(1)/logs/synth.log)
-	@scripts/count_cells.tcl $(BUILD)/$(1)/synth.v $(1) | tee $(BUILD)/$(1)/reports/synth_counts.rpt
+	@scripts/count_cells.tcl $(BUILD)/$(1)/synth.v $(call module_of,$(1)) | tee $(BUILD)/$(1)/reports/synth_counts.rpt
 
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(1),$(stage))))
 
@@ -148,7 +155,7 @@ $(call content_stamp,$(BUILD)/$(1)/stamps/gds.md5,$(BUILD)/$(1)/final.def script
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/gds.md5
 	@echo "GDS of $(1)"
-	@export GDS_DESIGN=$(1) GDS_DEF=$(BUILD)/$(1)/final.def GDS_OUT=$$@ GDS_CELLS="$($(1)_GDS)" \
+	@export GDS_DESIGN=$(call module_of,$(1)) GDS_DEF=$(BUILD)/$(1)/final.def GDS_OUT=$$@ GDS_CELLS="$($(1)_GDS)" \
 	GDS_LEFS="$(TECH_LEF) $($(1)_LEFS)" GDS_TECH=$(KLAYOUT_TECH)/sg13g2.lyt GDS_MAP=$(KLAYOUT_TECH)/sg13g2.map; \
 	$$(call timed,gds,$(PYTHON_EXE) scripts/merge_gds.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; },$(BUILD)/$(1)/logs/gds.log)
@@ -191,17 +198,18 @@ VIEW_KINDS := lef slow typ fast
 port_pair_view_lef := $(PARTITION_VIEWS)/port_pair.lef
 $(foreach corner,slow typ fast,$(eval port_pair_view_$(corner) := $(PARTITION_VIEWS)/port_pair_$(corner).lib))
 
+# $(1) view kind, $(2) partition level, $(3) its views folder, $(4) the latency file
 define view_rules
-$(call content_stamp,$(BUILD)/port_pair/stamps/view_$(1).md5,$(BUILD)/port_pair/final.odb $(call ROUTE_COMMON,port_pair) $(port_pair_TYP_LIBS) flow/common/abstract.tcl)
+$(call content_stamp,$(BUILD)/$(2)/stamps/view_$(1).md5,$(BUILD)/$(2)/final.odb $(call ROUTE_COMMON,$(2)) $($(2)_TYP_LIBS) flow/common/abstract.tcl)
 
-$(port_pair_view_$(1)): $(BUILD)/port_pair/stamps/view_$(1).md5
-	@mkdir -p $(PARTITION_VIEWS)
-	@echo "view $(1) of port_pair"
-	@$(call layout_env,port_pair) export VIEWS_DIR=$(PARTITION_VIEWS) VIEW=$(1) CORNERS=$(if $(filter lef,$(1)),slow,$(1)) \
-	$(if $(filter slow,$(1)),LATENCY_FILE=$(PARTITION_LATENCY)); \
-	$$(call run_layout,flow/common/abstract.tcl,$(BUILD)/port_pair/logs/view_$(1).log)
+$($(2)_view_$(1)): $(BUILD)/$(2)/stamps/view_$(1).md5
+	@mkdir -p $(3)
+	@echo "view $(1) of $(2)"
+	@$(call layout_env,$(2)) export VIEWS_DIR=$(3) VIEW=$(1) CORNERS=$(if $(filter lef,$(1)),slow,$(1)) \
+	$(if $(filter slow,$(1)),LATENCY_FILE=$(4)); \
+	$$(call run_layout,flow/common/abstract.tcl,$(BUILD)/$(2)/logs/view_$(1).log)
 endef
-$(foreach kind,$(VIEW_KINDS),$(eval $(call view_rules,$(kind))))
+$(foreach kind,$(VIEW_KINDS),$(eval $(call view_rules,$(kind),port_pair,$(PARTITION_VIEWS),$(PARTITION_LATENCY))))
 $(PARTITION_LATENCY): $(port_pair_view_slow)
 	@test -s $@ || { echo "FAIL: the slow view's session wrote no $@"; exit 1; }
 
@@ -229,7 +237,7 @@ ci-flow: place-port_pair
 
 # Equivalence of the placed netlist with the RTL
 equivalence-%: $(BUILD)/%/place.v
-	$(call equivalence,$(realpath $(BUILD))/$*/equivalence,$*,$(RTL),$($*_LIBS),$($*_BLACKBOXES),$(BUILD)/$*/place.v,$($*_CLOCKS),$(BUILD)/$*/stages,$($*_RESETS))
+	$(call equivalence,$(realpath $(BUILD))/$*/equivalence,$(call module_of,$*),$(call rtl_of,$*),$($*_LIBS),$($*_BLACKBOXES),$(BUILD)/$*/place.v,$($*_CLOCKS),$(BUILD)/$*/stages,$($*_RESETS))
 equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
 
 # Floorplan check, and the same check on a deliberately broken copy of the partition
@@ -264,6 +272,7 @@ include mk/unit.mk
 include mk/docs.mk
 include mk/handoff.mk
 include mk/rev2.mk
+include mk/grade.mk
 include mk/mask.mk
 
 # Sign-off of every level from the sources: the layout to GDS, the sign-off command on the partition and then the
