@@ -65,12 +65,12 @@ kuskokwim_xbar_BLACKBOXES := port_pair
 kuskokwim_xbar_CLOCKS := clk_core pclk
 kuskokwim_xbar_RESETS := rst_n presetn
 
-# Module, sources, flow scripts and shift constraints of a level: its own unless it names the base's, as each grade's
-# levels do (mk/grade.mk)
+# Module, sources and flow scripts of a level: its own unless it names the base's, as each grade's levels do
+# (mk/grade.mk)
 module_of = $(or $($(1)_MODULE),$(1))
 rtl_of = $(or $($(1)_RTL),$(RTL))
 flow_of = $(or $($(1)_FLOW),$(1))
-shift_sdc = $(or $($(1)_SHIFT_SDC),$(SDC_DIR)/$(1)_shift.sdc)
+partition_levels = $(or $($(1)_PARTITION_LEVELS),$($(1)_BLACKBOXES))
 
 # Content stamps
 # A stage reruns only when the content of one of its inputs changed, whatever the file dates say.
@@ -85,7 +85,7 @@ endef
 # Flow scripts read by each stage
 STAGE_COMMON = flow/common/setup.tcl flow/$(1)/setup.tcl $(if $($(1)_FLOW),flow/$($(1)_FLOW)/setup.tcl) $(PLATFORM_DIR)/setRC.tcl $(SDC_DIR)/$(1)_func.sdc $($(1)_LIBS) \
 	$($(1)_VIEW_FILES)
-ROUTE_COMMON = $(call STAGE_COMMON,$(1)) $(call shift_sdc,$(1)) $($(1)_FAST_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
+ROUTE_COMMON = $(call STAGE_COMMON,$(1)) $(SDC_DIR)/$(1)_shift.sdc $($(1)_FAST_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	flow/common/kit.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/reports.tcl flow/common/routing.tcl
 floorplan_SCRIPTS = flow/common/kit.tcl flow/common/pins.tcl flow/common/groups.tcl flow/common/floorplan.tcl flow/$(call flow_of,$(1))/floorplan.tcl
 scan_swap_SCRIPTS = flow/common/kit.tcl flow/common/scan.tcl flow/common/scan_swap.tcl
@@ -118,7 +118,7 @@ LAYOUT_STAGES := floorplan scan_swap place_global scan_stitch place $(ROUTE_STAG
 layout_env = export LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports THREADS=$(THREADS) \
 	CORNERS="$(or $($(2)_CORNERS),slow)" LIBS_slow="$($(1)_LIBS)" LIBS_typ="$($(1)_TYP_LIBS)" \
 	LIBS_fast="$($(1)_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" \
-	SDC_FILE=$(SDC_DIR)/$(1)_func.sdc SHIFT_SDC_FILE=$(call shift_sdc,$(1)) PLATFORM_DIR=$(PLATFORM_DIR);
+	SDC_FILE=$(SDC_DIR)/$(1)_func.sdc SHIFT_SDC_FILE=$(SDC_DIR)/$(1)_shift.sdc PLATFORM_DIR=$(PLATFORM_DIR);
 
 # $(1) level, $(2) stage
 define layout_stage
@@ -273,23 +273,30 @@ include mk/docs.mk
 include mk/handoff.mk
 include mk/rev2.mk
 include mk/grade.mk
+include mk/checks_6p5.mk
+include mk/dropin.mk
+include mk/handoff_6p5.mk
 include mk/mask.mk
 
 # Sign-off of every level from the sources: the layout to GDS, the sign-off command on the partition and then the
-# top, and the project's own checks; then revision 2 of the top by its ECO, its sign-off and the checks on it. Its
-# failures are the next work.
+# top, and the project's own checks; then revision 2 of the top by its ECO, its sign-off and the checks on it; then the
+# 6.5 ns grade's levels, their sign-off and the checks on them. Its failures are the next work.
 .PHONY: signoff release
 SIGNOFF_FLAGS ?=
-# Each step runs whatever the one before it gave, so that one run reports both levels, revision 2 of the top and
-# every check, and the target fails at the end if any of them failed.
-signoff: final
+SIGNOFF_JOBS ?= $(THREADS)
+# Each step runs whatever the one before it gave, so that one run reports every level and every check, and the
+# target fails at the end if any of them failed.
+signoff: final final-6p5
 	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/port_pair.toml || status=1; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/port_pair.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) rev2-config-check rev2-gds || status=1; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar_rev2.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar_rev2.toml || status=1; \
 	$(MAKE) -k checks-rev2 || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/port_pair_6p5.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar_6p5.toml || status=1; \
+	$(MAKE) -k checks-6p5 || status=1; \
 	exit $$status
 
 # DRC with the kit's extra rules, which the release bars leave out at both levels: the drc check alone at each level,
@@ -382,9 +389,13 @@ density-negative:
 	if [ $$bad -ne 0 ]; then echo "FAIL density negative tests"; exit 1; fi; \
 	echo "PASS density negative tests: the unfilled report and the garbled log both failed"
 
-# The same steps with the release bars, under which an open item fails
+# The same steps with the release bars, under which an open item fails, then the hand-off of every top and its check
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	@status=0; \
+	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" || status=1; \
+	$(MAKE) handoff handoff-rev2 || status=1; \
+	$(MAKE) -k handoff-check handoff-check-rev2 handoff-check-6p5 || status=1; \
+	exit $$status
 
 # Small pictures for the documents, committed: the routed partition, the whole routed block with its partitions,
 # and the global-route congestion of both levels

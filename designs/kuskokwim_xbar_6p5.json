@@ -84,7 +84,7 @@
     "config": "Makefile",
     "sdc": [
       "constraints/kuskokwim_xbar_6p5_func.sdc",
-      "constraints/kuskokwim_xbar_shift.sdc"
+      "constraints/kuskokwim_xbar_6p5_shift.sdc"
     ]
   },
   "goal": {

@@ -82,7 +82,7 @@
     "config": "Makefile",
     "sdc": [
       "constraints/port_pair_6p5_func.sdc",
-      "constraints/port_pair_shift.sdc"
+      "constraints/port_pair_6p5_shift.sdc"
     ]
   },
   "goal": {

@@ -12,7 +12,6 @@ $(REV2_RTL): $(REV2)/src/patched.txt ;
 port_pair_6p5_MODULE := port_pair
 port_pair_6p5_FLOW := port_pair
 port_pair_6p5_RTL := $(REV2_RTL)
-port_pair_6p5_SHIFT_SDC := $(SDC_DIR)/port_pair_shift.sdc
 port_pair_6p5_LIBS := $(port_pair_LIBS)
 port_pair_6p5_TYP_LIBS := $(port_pair_TYP_LIBS)
 port_pair_6p5_FAST_LIBS := $(port_pair_FAST_LIBS)
@@ -25,14 +24,15 @@ port_pair_6p5_RESETS := $(port_pair_RESETS)
 kuskokwim_xbar_6p5_MODULE := kuskokwim_xbar
 kuskokwim_xbar_6p5_FLOW := kuskokwim_xbar
 kuskokwim_xbar_6p5_RTL := $(REV2_RTL)
-kuskokwim_xbar_6p5_SHIFT_SDC := $(SDC_DIR)/kuskokwim_xbar_shift.sdc
 kuskokwim_xbar_6p5_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB) $(GRADE_VIEWS)/port_pair_slow.lib
 kuskokwim_xbar_6p5_TYP_LIBS := $(CELL_TYP_LIB) $(SRAM_TYP_LIB) $(GRADE_VIEWS)/port_pair_typ.lib
 kuskokwim_xbar_6p5_FAST_LIBS := $(CELL_FAST_LIB) $(SRAM_FAST_LIB) $(GRADE_VIEWS)/port_pair_fast.lib
 kuskokwim_xbar_6p5_LEFS := $(CELL_LEF) $(SRAM_LEF) $(GRADE_VIEWS)/port_pair.lef
-kuskokwim_xbar_6p5_VIEW_FILES := $(GRADE_LATENCY)
+# The top takes its pins from the base's routed layout
+kuskokwim_xbar_6p5_VIEW_FILES := $(GRADE_LATENCY) $(BUILD)/kuskokwim_xbar/final.def
 kuskokwim_xbar_6p5_GDS := $(CELL_GDS) $(SRAM_GDS) $(BUILD)/port_pair_6p5/final.gds
 kuskokwim_xbar_6p5_BLACKBOXES := port_pair
+kuskokwim_xbar_6p5_PARTITION_LEVELS := port_pair_6p5
 kuskokwim_xbar_6p5_CLOCKS := $(kuskokwim_xbar_CLOCKS)
 kuskokwim_xbar_6p5_RESETS := $(kuskokwim_xbar_RESETS)
 

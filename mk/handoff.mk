@@ -28,20 +28,22 @@ TOP_VIEWS := $(HANDOFF_WORK)/kuskokwim_xbar
 kuskokwim_xbar_view_lef := $(TOP_VIEWS)/kuskokwim_xbar.lef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval kuskokwim_xbar_view_$(corner) := $(TOP_VIEWS)/kuskokwim_xbar_$(corner).lib))
 
+# $(1) view kind, $(2) top level, $(3) its views folder
 define top_view_rules
-$(call content_stamp,$(TOP_VIEWS)/stamps/view_$(1).md5,$(BUILD)/kuskokwim_xbar/final.odb $(call ROUTE_COMMON,kuskokwim_xbar) $(kuskokwim_xbar_TYP_LIBS) $(kuskokwim_xbar_LEFS) flow/common/abstract.tcl)
+$(call content_stamp,$(3)/stamps/view_$(1).md5,$(BUILD)/$(2)/final.odb $(call ROUTE_COMMON,$(2)) $($(2)_TYP_LIBS) $($(2)_LEFS) flow/common/abstract.tcl)
 
-$(kuskokwim_xbar_view_$(1)): $(TOP_VIEWS)/stamps/view_$(1).md5
+$($(2)_view_$(1)): $(3)/stamps/view_$(1).md5
 	@mkdir -p $(HANDOFF)/logs
-	@echo "view $(1) of kuskokwim_xbar"
-	@$(call layout_env,kuskokwim_xbar) export VIEWS_DIR=$(TOP_VIEWS) VIEW=$(1) CORNERS=$(if $(filter lef,$(1)),slow,$(1)); \
-	$$(call run_layout,flow/common/abstract.tcl,$(HANDOFF)/logs/view_$(1).log)
+	@echo "view $(1) of $(2)"
+	@$(call layout_env,$(2)) export VIEWS_DIR=$(3) VIEW=$(1) CORNERS=$(if $(filter lef,$(1)),slow,$(1)); \
+	$$(call run_layout,flow/common/abstract.tcl,$(HANDOFF)/logs/view_$(2)_$(1).log)
 endef
-$(foreach kind,$(VIEW_KINDS),$(eval $(call top_view_rules,$(kind))))
+$(foreach kind,$(VIEW_KINDS),$(eval $(call top_view_rules,$(kind),kuskokwim_xbar,$(TOP_VIEWS))))
 
 # Files of one level. $(1) level
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)) _spares.csv)
+HANDOFF_LEVELS := $(LEVELS)
 HANDOFF_FILES := $(foreach level,$(LEVELS),$(call handoff_files,$(level))) \
 	$(HANDOFF)/kuskokwim_xbar/crossing_pairs.csv $(HANDOFF)/kuskokwim_xbar/pin_order.rst
 
@@ -58,7 +60,7 @@ $(HANDOFF_WORK)/$(1)_signoff.txt: $(BUILD)/signoff/$(1)/report.json scripts/chec
 
 $(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds scripts/check_gds.py $($(1)_GDS) $(HANDOFF_WORK)/$(1)_signoff.txt
 	@mkdir -p $$(@D) $(HANDOFF)/logs
-	@$(PYTHON_EXE) scripts/check_gds.py --gds $$< --top $(1) $(addprefix --library ,$($(1)_GDS)) \
+	@$(PYTHON_EXE) scripts/check_gds.py --gds $$< --top $(call module_of,$(1)) $(addprefix --library ,$($(1)_GDS)) \
 	  $(addprefix --count ,$($(1)_GDS_COUNTS)) > $(HANDOFF)/logs/gds_$(1).log 2>&1; \
 	status=$$$$?; cat $(HANDOFF)/logs/gds_$(1).log; exit $$$$status
 	cp $$< $$@
@@ -68,7 +70,7 @@ $(HANDOFF)/$(1)/$(1).lef: $($(1)_view_lef) $(HANDOFF_WORK)/$(1)_signoff.txt
 	cp $$< $$@
 
 # The netlist holds the level's partitions too.
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v $(foreach box,$($(1)_BLACKBOXES),$(BUILD)/$(box)/final.v) \
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.v $(foreach box,$(call partition_levels,$(1)),$(BUILD)/$(box)/final.v) \
 	$(HANDOFF_WORK)/$(1)_signoff.txt
 	@mkdir -p $$(@D)
 	cat $$(filter %.v,$$^) > $$@
@@ -80,10 +82,11 @@ $(HANDOFF)/$(1)/$(1)_spares.csv: $(BUILD)/$(1)/final.def scripts/spare_list.py $
 endef
 
 # The level's SPEF at a corner and its partitions'. $(1) level, $(2) corner
-handoff_spefs = $(HANDOFF)/$(1)/$(1)_$(2).spef $(foreach box,$($(1)_BLACKBOXES),$(HANDOFF)/$(box)/$(box)_$(2).spef)
+handoff_spefs = $(HANDOFF)/$(1)/$(1)_$(2).spef $(foreach box,$(call partition_levels,$(1)),$(HANDOFF)/$(box)/$(box)_$(2).spef)
 
 # Settings of a session for a level's partition and its SPEF at a corner. $(1) prefix, $(2) level, $(3) corner
-handoff_partition_env = $(foreach box,$($(2)_BLACKBOXES),$(1)_PARTITION=$(box) $(1)_PARTITION_SPEF=$(HANDOFF)/$(box)/$(box)_$(3).spef)
+handoff_partition_env = $(foreach box,$(call partition_levels,$(2)),$(1)_PARTITION=$(call module_of,$(box)) \
+	$(1)_PARTITION_SPEF=$(HANDOFF)/$(box)/$(box)_$(3).spef)
 
 # Kit libraries of each corner
 handoff_libs_slow := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)
@@ -113,7 +116,7 @@ define handoff_sdc_rules
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(SDC_DIR)/$(1)_$(2).sdc scripts/handoff_sdc.tcl scripts/flat_design.tcl \
 	$(HANDOFF)/$(1)/$(1).v $(call handoff_spefs,$(1),$(3)) $(HANDOFF_WORK)/revision.txt $(HANDOFF_WORK)/$(1)_signoff.txt
 	@mkdir -p $$(@D) $(HANDOFF)/logs
-	@export HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SOURCE_SDC=$$< HANDOFF_OUT=$$@ \
+	@export HANDOFF_LEVEL=$(call module_of,$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SOURCE_SDC=$$< HANDOFF_OUT=$$@ \
 	  HANDOFF_LIBS="$(handoff_libs_$(3))" HANDOFF_NETLISTS=$(HANDOFF)/$(1)/$(1).v \
 	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef $(call handoff_partition_env,HANDOFF,$(1),$(3)); \
 	sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_sdc.tcl \
@@ -136,9 +139,9 @@ $(HANDOFF)/kuskokwim_xbar/pin_order.rst: pin-order
 
 # Manifest, written again at every run so that it names the checkout it came from
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
-	@{ echo "# Hand-off files of kuskokwim_xbar and port_pair, generated by mk/handoff.mk"; \
+	@{ echo "# Hand-off files of $(HANDOFF_LEVELS), generated by mk/handoff.mk"; \
 	  echo "# commit $(REVISION)"; \
-	  for level in $(LEVELS); do echo "# $$(head -1 $(HANDOFF_WORK)/$${level}_signoff.txt)"; done; \
+	  for level in $(HANDOFF_LEVELS); do echo "# $$(head -1 $(HANDOFF_WORK)/$${level}_signoff.txt)"; done; \
 	  echo "# corners: slow 1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V -40 C"; \
 	  echo "# md5 bytes file"; \
 	  cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); do \
@@ -147,7 +150,7 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 
 handoff: $(HANDOFF)/MANIFEST.txt
 	@grep '^# commit' $<
-	@echo "hand-off of $(LEVELS): $$(grep -vc '^#' $<) files in $(HANDOFF)"
+	@echo "hand-off of $(HANDOFF_LEVELS): $$(grep -vc '^#' $<) files in $(HANDOFF)"
 
 # Hand-off check
 # Every session that reads the hand-off constraints runs where the sign-off's helper and the committed
@@ -162,19 +165,22 @@ HANDOFF_HIDDEN := /opt/signoff $(abspath $(SDC_DIR))
 standalone_session = env -i PATH="$$PATH" HOME=$(abspath $(HANDOFF_CHECK_DIR)) $(1) \
   sh scripts/without_helper.sh $(HANDOFF_HIDDEN) --
 
-# $(1) mode, $(2) constraints, $(3) log, $(4) the top's SPEF if not the hand-off's
+# $(1) mode, $(2) constraints, $(3) log, $(4) the top's SPEF if not the hand-off's, $(5) the top's level if not the
+# base's
 define handoff_check_run
-$(call standalone_session,HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_TOP=kuskokwim_xbar HANDOFF_PARTITION=port_pair \
-  HANDOFF_NETLIST=$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar.v HANDOFF_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)" \
-  HANDOFF_TOP_SPEF=$(or $(4),$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_slow.spef) \
-  HANDOFF_PARTITION_SPEF=$(HANDOFF)/port_pair/port_pair_slow.spef HANDOFF_HIDDEN="$(HANDOFF_HIDDEN)") \
+$(call standalone_session,HANDOFF_MODE=$(1) HANDOFF_SDC=$(2) HANDOFF_TOP=$(call module_of,$(or $(5),kuskokwim_xbar)) \
+  HANDOFF_PARTITION=$(call module_of,$(call partition_levels,$(or $(5),kuskokwim_xbar))) \
+  HANDOFF_NETLIST=$(HANDOFF)/$(or $(5),kuskokwim_xbar)/$(or $(5),kuskokwim_xbar).v HANDOFF_LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIB)" \
+  HANDOFF_TOP_SPEF=$(or $(4),$(HANDOFF)/$(or $(5),kuskokwim_xbar)/$(or $(5),kuskokwim_xbar)_slow.spef) \
+  HANDOFF_PARTITION_SPEF=$(foreach box,$(call partition_levels,$(or $(5),kuskokwim_xbar)),$(HANDOFF)/$(box)/$(box)_slow.spef) \
+  HANDOFF_HIDDEN="$(HANDOFF_HIDDEN)") \
 sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit scripts/handoff_check.tcl > $(3) 2>&1; \
 status=$$?; \
 findings=$$(grep -ciE '^(\[)?(warning|error)' $(3)); \
 if [ $$status -ne 0 ] || [ $$findings -ne 0 ] || ! grep -q "^handoff check $(1) done" $(3); then \
   grep -iE '^(\[)?(warning|error)' $(3) | head -20; \
-  echo "FAIL handoff check $(1): exit code $$status, $$findings warnings and errors, see $(3)"; false; \
-else echo "PASS handoff check $(1)"; fi
+  echo "FAIL handoff check $(5)$(if $(5), )$(1): exit code $$status, $$findings warnings and errors, see $(3)"; false; \
+else echo "PASS handoff check $(5)$(if $(5), )$(1)"; fi
 endef
 
 HANDOFF_SDCS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -200,7 +206,7 @@ define handoff_timing_rules
 $(HANDOFF_TIMING)/$(1)_$(2)_$(3)_$(4).log: $(call handoff_timing_sdc_$(4),$(1),$(2),$(3)) $(HANDOFF)/$(1)/$(1).v \
 	$(call handoff_spefs,$(1),$(3)) scripts/handoff_timing.tcl scripts/flat_design.tcl scripts/without_helper.sh FORCE
 	@mkdir -p $$(@D)
-	@$$(call handoff_timing_session_$(4),TIMING_LEVEL=$(1) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SIDE=$(4) \
+	@$$(call handoff_timing_session_$(4),TIMING_LEVEL=$(call module_of,$(1)) TIMING_MODE=$(2) TIMING_CORNER=$(3) TIMING_SIDE=$(4) \
 	  TIMING_SDC=$(call handoff_timing_sdc_$(4),$(1),$(2),$(3)) TIMING_LIBS="$(handoff_libs_$(3))" \
 	  TIMING_NETLISTS=$(HANDOFF)/$(1)/$(1).v TIMING_SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef \
 	  $(call handoff_partition_env,TIMING,$(1),$(3))) \

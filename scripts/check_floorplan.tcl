@@ -28,6 +28,9 @@ set targets {
     max_channel 30.0
   }
 }
+# The 6.5 ns grade keeps the base's floorplan
+dict set targets port_pair_6p5 [dict get $targets port_pair]
+dict set targets kuskokwim_xbar_6p5 [dict get $targets kuskokwim_xbar]
 set target [dict get $targets $level]
 
 # Settings of the flow

@@ -37,6 +37,9 @@ step floorplan-check-negative make THREADS="$threads" check-floorplan-negative
 step early-partition signoff run -j "$threads" --out build/ci/early_partition --early build/port_pair/place.def signoff/port_pair.toml
 step flow-top make THREADS="$threads" views place-kuskokwim_xbar equivalence-kuskokwim_xbar
 step early-top signoff run -j "$threads" --out build/ci/early_top --early build/kuskokwim_xbar/place.def signoff/kuskokwim_xbar.toml
+step grade-top-sources signoff run -j "$threads" --out build/ci/signoff_6p5 --only lock,design,bench signoff/kuskokwim_xbar_6p5.toml
+step flow-grade-partition make THREADS="$threads" place-port_pair_6p5 check-floorplan-port_pair_6p5
+step early-grade-partition signoff run -j "$threads" --out build/ci/early_partition_6p5 --early build/port_pair_6p5/place.def signoff/port_pair_6p5.toml
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

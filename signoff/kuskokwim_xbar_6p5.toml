@@ -37,7 +37,7 @@ sdc = ["constraints/kuskokwim_xbar_6p5_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kuskokwim_xbar_shift.sdc"]
+sdc = ["constraints/kuskokwim_xbar_6p5_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -8,3 +8,38 @@ set grade_period 6.5
 
 # Spare cells: the reach of the partition's grade, from a tenth of 6.5 ns (flow/port_pair_6p5/setup.tcl)
 set spare_reach 181.0
+
+# Pins
+# The pin placer picks each pin's place from the netlist and the partitions' pins, so the grade's own run moved most
+# of the top's pins. The grade is a drop-in for the base, so in place of that run every pin goes where the base's
+# routed layout has it.
+set base_layout [file join [file dirname $results_dir] kuskokwim_xbar final.def]
+
+proc place_pins {args} {
+  set channel [open $::base_layout]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units]
+      || ![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> pins]} {
+    error "no units or pins in $::base_layout"
+  }
+  set placed 0
+  foreach entry [regexp -all -inline {\- \S+ \+ NET [^;]*;} $pins] {
+    if {[regexp {\+ SPECIAL} $entry]} {
+      continue
+    }
+    if {![regexp {^\- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+          $entry -> name layer x1 y1 x2 y2 x y]} {
+      error "cannot read the pin entry: $entry"
+    }
+    set name [string map {\\ {}} $name]
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}]] \
+      -pin_size [list [expr {($x2 - $x1) / double($units)}] [expr {($y2 - $y1) / double($units)}]]
+    incr placed
+  }
+  if {$placed != [llength [get_ports *]]} {
+    error "$placed pins placed from $::base_layout, the netlist has [llength [get_ports *]] ports"
+  }
+  puts "Pins: $placed placed where $::base_layout has them"
+}

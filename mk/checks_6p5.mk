@@ -1,0 +1,1 @@
+# Own checks of the 6.5 ns grade
