@@ -9,7 +9,7 @@ ANTENNA_LIMIT := 220
 check-antenna:
 	@mkdir -p $(ANTENNA_DIR)
 	@for level in $(CHECK_PARTITION) $(CHECK_TOP); do \
-	  python3 scripts/strict_antenna.py --gds $$(if [ $$level = $(CHECK_TOP) ]; then echo $(CHECK_TOP_DIR); else echo $(BUILD)/$$level; fi)/$(CHECK_STAGE).gds --top $$level \
+	  python3 scripts/strict_antenna.py --gds $$(if [ $$level = $(CHECK_TOP) ]; then echo $(CHECK_TOP_DIR); else echo $(BUILD)/$$level; fi)/$(CHECK_STAGE).gds --top $(level_module) \
 	    --out $(ANTENNA_DIR)/$$level --limit $(ANTENNA_LIMIT) --threads 2 > $(ANTENNA_DIR)/$$level.log 2>&1 & \
 	done; \
 	failed=0; for job in $$(jobs -p); do wait $$job || failed=$$((failed + 1)); done; \

@@ -21,6 +21,10 @@ level_dir = $(if $(filter $(CHECK_TOP),$(1)),$(CHECK_TOP_DIR),$(BUILD)/$(1))
 check_netlist = $(call level_dir,$(1))/$(CHECK_STAGE).v
 check_def = $(call level_dir,$(1))/$(CHECK_STAGE).def
 
+# Module of the level that a shell loop over the checked levels holds in $$level, where a grade names them apart
+checked_levels = $(CHECK_PARTITION) $(CHECK_TOP)
+level_module = $(if $(filter-out $(checked_levels),$(foreach level,$(checked_levels),$(call module_of,$(level)))),$$(case $$level in $(foreach level,$(checked_levels),($(level)) echo $(call module_of,$(level));;) esac),$$level)
+
 # Clocks propagate once the layout has a tree
 FLAT_CLOCKS ?= $(if $(filter place,$(CHECK_STAGE)),ideal,propagated)
 
@@ -71,7 +75,8 @@ $(CHECKS)/parasitics/$(CHECK_STAGE)/$(2)/$(1).spef: $(CHECKS)/parasitics/$(CHECK
 endef
 $(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach corner,$(CHECK_CORNERS),$(eval $(call corner_spef_rule,$(level),$(corner)))))
 
-flat_env = export FLAT_TOP=$(CHECK_TOP) FLAT_PARTITION=$(CHECK_PARTITION) \
+# Netlists, timing and the GDS name each level by its module, which a grade's level takes from the base
+flat_env = export FLAT_TOP=$(call module_of,$(CHECK_TOP)) FLAT_PARTITION=$(call module_of,$(CHECK_PARTITION)) \
 	FLAT_TOP_NETLIST=$(call check_netlist,$(CHECK_TOP)) FLAT_PARTITION_NETLIST=$(call check_netlist,$(CHECK_PARTITION))
 
 # Flat timing, one session a mode and corner. $(1) mode, $(2) corner
@@ -137,7 +142,7 @@ check-crossing-report: $(CLOCK_DIR)/slow/crossing_pairs.tsv $(CLOCK_DIR)/fast/cr
 
 # Utilization of the partition and channels of the top
 util_env = export TECH_LEF=$(TECH_LEF) UTIL_TARGET=$(UTILIZATION_TARGET) UTIL_TOLERANCE=$(UTILIZATION_TOLERANCE) \
-	UTIL_HALO=$(SRAM_HALO_UM) CHANNEL_PARTITION=$(CHECK_PARTITION) CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM)
+	UTIL_HALO=$(SRAM_HALO_UM) CHANNEL_PARTITION=$(call module_of,$(CHECK_PARTITION)) CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM)
 
 check-utilization:
 	@mkdir -p $(CHECKS)/utilization
@@ -155,10 +160,10 @@ scan_models = --cell-liberty $(CELL_SLOW_LIB) --macro-liberty $(SRAM_SLOW_LIB) \
 SCAN_SEED ?= 1
 
 check-scan:
-	@python3 scripts/scan_shift.py --top $(CHECK_PARTITION) --netlist $(call check_netlist,$(CHECK_PARTITION)) \
+	@python3 scripts/scan_shift.py --top $(call module_of,$(CHECK_PARTITION)) --netlist $(call check_netlist,$(CHECK_PARTITION)) \
 	  --chains $(BUILD)/$(CHECK_PARTITION)/reports/scan_chains.rpt $(scan_models) --seed $(SCAN_SEED) \
 	  --out $(CHECKS)/scan/$(CHECK_PARTITION); first=$$?; \
-	python3 scripts/scan_shift.py --top $(CHECK_TOP) --netlist $(call check_netlist,$(CHECK_TOP)) \
+	python3 scripts/scan_shift.py --top $(call module_of,$(CHECK_TOP)) --netlist $(call check_netlist,$(CHECK_TOP)) \
 	  --netlist $(call check_netlist,$(CHECK_PARTITION)) --chains $(BUILD)/$(CHECK_TOP)/reports/scan_chains.rpt \
 	  --partition-chains $(BUILD)/$(CHECK_PARTITION)/reports/scan_chains.rpt --partitions 4 $(scan_models) \
 	  --seed $(SCAN_SEED) --out $(CHECKS)/scan/$(CHECK_TOP); second=$$?; \
@@ -354,7 +359,9 @@ check-fill-timing-negative:
 
 # Committed copies of the generated reports. The checks write each report in the build folder, and only this
 # target copies them into doc/generated.
-GENERATED_REPORTS = $(CROSSING_REPORT):doc/generated/crossing_report.rst $(PIN_ORDER):doc/generated/pin_order.rst
+GENERATED_CROSSING_REPORT ?= doc/generated/crossing_report.rst
+GENERATED_PIN_ORDER ?= doc/generated/pin_order.rst
+GENERATED_REPORTS = $(CROSSING_REPORT):$(GENERATED_CROSSING_REPORT) $(PIN_ORDER):$(GENERATED_PIN_ORDER)
 
 doc-generated: check-crossing-report pin-order
 	@for pair in $(GENERATED_REPORTS); do cp $${pair%%:*} $${pair#*:} && echo "wrote $${pair#*:}"; done

@@ -5,14 +5,17 @@ PIN_ORDER ?= $(BUILD)/reports/pin_order.rst
 PIN_ORDER_NEGATIVE ?= $(BUILD)/checks/pin_order/negative
 
 # The top first, so that the document opens with the block's own pins
-PIN_ORDER_DEFS = $(BUILD)/kuskokwim_xbar/final.def $(BUILD)/port_pair/final.def
+PIN_ORDER_DEFS = $(BUILD)/$(CHECK_TOP)/final.def $(BUILD)/$(CHECK_PARTITION)/final.def
+
+# Target named in the document as the one that writes it again
+PIN_ORDER_TARGET ?= pin-order
 
 # The DEFs are read as they stand and are not prerequisites, so that this target never starts a layout run. The
 # script fails on a missing DEF.
 pin-order:
 	@test -n "$(REVISION)" || { echo "FAIL pin order: no revision"; exit 1; }
 	@mkdir -p $(dir $(PIN_ORDER))
-	@python3 scripts/pin_order.py --revision "$(REVISION)" --out $(PIN_ORDER) $(PIN_ORDER_DEFS)
+	@python3 scripts/pin_order.py --revision "$(REVISION)" --out $(PIN_ORDER)$(if $(filter-out pin-order,$(PIN_ORDER_TARGET)), --target $(PIN_ORDER_TARGET)) $(PIN_ORDER_DEFS)
 
 # Negative tests: a partition DEF with one pin unplaced, one pin line cut short and one pin in no group
 pin-order-negative:

@@ -48,3 +48,39 @@ $(GRADE_LATENCY): $(port_pair_6p5_view_slow)
 .PHONY: views-6p5 final-6p5
 views-6p5: $(foreach kind,$(VIEW_KINDS),$(port_pair_6p5_view_$(kind))) $(GRADE_LATENCY) $(BUILD)/port_pair_6p5/final.gds
 final-6p5: gds-port_pair_6p5 views-6p5 gds-kuskokwim_xbar_6p5 $(foreach level,$(GRADE_LEVELS),$(BUILD)/$(level)/pictures/layout.png)
+
+# Pictures of the grade for the documents, committed beside the base's: the routed partition, the whole routed
+# block from its GDS without the metal fill, and the global-route congestion of the top
+.PHONY: doc-pictures-6p5
+doc-pictures-6p5: $(BUILD)/port_pair_6p5/final.def $(BUILD)/kuskokwim_xbar_6p5/grt.def $(BUILD)/kuskokwim_xbar_6p5/final.gds
+	@export PICTURE_DEF=$(BUILD)/port_pair_6p5/final.def PICTURE_OUT=doc/pictures/port_pair_6p5_routed.png PICTURE_WIDTH=320 \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(port_pair_6p5_LEFS)" QT_QPA_PLATFORM=offscreen; \
+	openroad -gui -exit -no_splash scripts/layout_picture.tcl > $(BUILD)/port_pair_6p5/logs/doc_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/port_pair_6p5/logs/doc_picture.log; exit 1; }
+	@$(call layout_env,kuskokwim_xbar_6p5) export PICTURE_DEF=$(BUILD)/kuskokwim_xbar_6p5/grt.def \
+	PICTURE_OUT=doc/pictures/kuskokwim_xbar_6p5_congestion.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen; \
+	openroad -gui -exit -no_splash scripts/congestion_picture.tcl > $(BUILD)/kuskokwim_xbar_6p5/logs/doc_congestion.log 2>&1 \
+	  || { tail -20 $(BUILD)/kuskokwim_xbar_6p5/logs/doc_congestion.log; exit 1; }
+	@rm -f doc/pictures/kuskokwim_xbar_6p5_congestion.csv
+	@$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/kuskokwim_xbar_6p5/final.gds kuskokwim_xbar \
+	  doc/pictures/kuskokwim_xbar_6p5_routed.png 640
+
+# Worst path of each class across the levels, setup at the slow corner and hold at the fast one, each split into its
+# clock arrivals and its segments in the partitions and the top. PATH_CLASS_SDC times the base's layouts with either
+# grade's constraints; the grade's layouts take the grade's check settings.
+PATH_CLASS_SDC ?= $(SDC_DIR)/$(CHECK_TOP)_func.sdc
+PATH_CLASS_DIR ?= $(CHECKS)/path_classes
+
+define path_class_run
+$(flat_env) FLAT_CORNER=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_LIBS="$(check_libs_$(1))" FLAT_SDC=$(PATH_CLASS_SDC) \
+  FLAT_REPORT_DIR=$(PATH_CLASS_DIR) FLAT_TOP_SPEF=$(call check_spef,$(CHECK_TOP),$(1)) \
+  FLAT_PARTITION_SPEF=$(call check_spef,$(CHECK_PARTITION),$(1)); \
+sta -threads $(CHECK_THREADS) -no_init -no_splash -exit scripts/path_classes.tcl > $(PATH_CLASS_DIR)/$(1).log 2>&1 \
+  || failed=$$((failed + 1)); \
+grep -E '^(PASS|FAIL) path classes' $(PATH_CLASS_DIR)/$(1).log || echo "FAIL path classes $(1): no result, see $(PATH_CLASS_DIR)/$(1).log";
+endef
+
+.PHONY: check-path-classes
+check-path-classes: $(call check_spefs,$(CHECK_CORNERS))
+	@mkdir -p $(PATH_CLASS_DIR)
+	@failed=0; $(foreach corner,$(CHECK_CORNERS),$(call path_class_run,$(corner))) exit $$failed

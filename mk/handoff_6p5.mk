@@ -20,7 +20,7 @@ $(foreach level,$(GRADE_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner
 # The grade's crossing report and pin order, from its own checks
 GRADE_CROSSING_PAIRS := $(BUILD)/checks_6p5/crossing/crossing_pairs.csv
 GRADE_CROSSING_REPORT := $(BUILD)/checks_6p5/crossing/crossing_report.rst
-GRADE_PIN_ORDER := $(BUILD)/reports/pin_order_6p5.rst
+GRADE_PIN_ORDER := $(GRADE_CHECKS)/pin_order/pin_order.rst
 
 $(HANDOFF)/kuskokwim_xbar_6p5/crossing_pairs.csv: $(GRADE_CROSSING_PAIRS)
 	@mkdir -p $(@D)
@@ -30,8 +30,9 @@ $(HANDOFF)/kuskokwim_xbar_6p5/crossing_report.rst: $(GRADE_CROSSING_REPORT)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/kuskokwim_xbar_6p5/pin_order.rst: pin-order-6p5
+$(HANDOFF)/kuskokwim_xbar_6p5/pin_order.rst: FORCE
 	@mkdir -p $(@D)
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(GRADE_CHECK_SETTINGS) pin-order
 	cp $(GRADE_PIN_ORDER) $@
 
 GRADE_HANDOFF_FILES := $(foreach level,$(GRADE_LEVELS),$(call handoff_files,$(level))) \

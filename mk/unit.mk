@@ -2,14 +2,17 @@
 
 .PHONY: check-counter-wrap check-counter-wrap-negative
 
-COUNTER_WRAP_DIR := $(BUILD)/checks/counter_wrap
+COUNTER_WRAP_DIR := $(CHECKS)/counter_wrap
 COUNTER_WRAP_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 COUNTER_WRAP_BENCH := tb/counter_bank_wrap_tb.sv
 counter_wrap_sources = $(addprefix $(1)/,kuskokwim_pkg.sv sync_2ff.sv clock_gate.sv counter_bank.sv)
 
-# Counter wrap and saturation
+# Counter wrap and saturation, of the sources in COUNTER_WRAP_RTL_DIR; a revision that leaves the counter bank as it
+# is names its own copy
+COUNTER_WRAP_RTL_DIR ?= $(RTL_DIR)
+
 check-counter-wrap:
-	@$(call counter_wrap_check,$(call counter_wrap_sources,$(RTL_DIR)),$(COUNTER_WRAP_MODELS),$(COUNTER_WRAP_BENCH),$(COUNTER_WRAP_DIR))
+	@$(call counter_wrap_check,$(call counter_wrap_sources,$(COUNTER_WRAP_RTL_DIR)),$(COUNTER_WRAP_MODELS),$(COUNTER_WRAP_BENCH),$(COUNTER_WRAP_DIR))
 
 # The same check on counter bank copies with the two kinds of counter swapped in behaviour
 COUNTER_WRAP_NEGATIVE := $(COUNTER_WRAP_DIR)/negative

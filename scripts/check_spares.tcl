@@ -17,7 +17,13 @@ set level $::env(LEVEL)
 
 # Reach and cluster contents from the flow's settings
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+if {![info exists ::env(RESULTS_DIR)]} {
+  set ::env(RESULTS_DIR) [file dirname $::env(SPARE_DEF)]
+}
 source $flow_dir/$level/setup.tcl
+
+# A grade's settings set level to the module that they take from the base
+set level $::env(LEVEL)
 if {![info exists spare_reach] || ![info exists spare_cluster] || [llength $spare_cluster] % 3 != 0} {
   puts "FAIL spares: flow/$level/setup.tcl gives no spare_reach or no spare_cluster of name, cell and count"
   exit 1

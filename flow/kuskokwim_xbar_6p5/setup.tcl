@@ -1,10 +1,9 @@
 # kuskokwim_xbar_6p5 settings: the top of the 6.5 ns grade
-# The grade is the base top in the same outline, with the same pins and floorplan: it takes the base's settings
-# and changes only those that follow the core clock period. Its netlist carries the base's module name, so the
-# stages that name the level by its module use the base's scripts.
+# The grade is the base top in the same outline and floorplan: it takes the base's settings, changes those that
+# follow the core clock period, and takes its pins from the base's layout. Its netlist carries the base's module
+# name, so the stages that name the level by its module use the base's scripts.
 source flow/kuskokwim_xbar/setup.tcl
 set level kuskokwim_xbar
-set grade_period 6.5
 
 # Spare cells: the reach of the partition's grade, from a tenth of 6.5 ns (flow/port_pair_6p5/setup.tcl)
 set spare_reach 181.0
@@ -13,7 +12,7 @@ set spare_reach 181.0
 # The pin placer picks each pin's place from the netlist and the partitions' pins, so the grade's own run moved most
 # of the top's pins. The grade is a drop-in for the base, so in place of that run every pin goes where the base's
 # routed layout has it.
-set base_layout [file join [file dirname $results_dir] kuskokwim_xbar final.def]
+set base_layout [file join [file dirname $::env(RESULTS_DIR)] kuskokwim_xbar final.def]
 
 proc place_pins {args} {
   set channel [open $::base_layout]
