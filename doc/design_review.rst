@@ -228,3 +228,108 @@ once when the review took place, and every fix below went into them before the s
      - the stage takes the nearest free spare whose use keeps the spare reach for the spares left, within the drive
        reach of its load's clock (640 um for ``pclk``, specification, Revision 2), and lists each spare passed over
      - ``make checks-rev2`` (spares); ``make rev2-eco-negative``; runs/12
+
+Review of the 6.5 ns grade
+--------------------------
+
+The grade's section of the specification (The 6.5 ns grade) was reviewed with the grade's budgets in doc/timing.rst
+by a reviewer who had no part in it and got the requirements, the timing document and the section, with read access
+to the constraints, the RTL and the path reports of the trial. Rows G1 to G4 are the findings of the grade's plan, and
+rows G5 to G14 the review's. The review took place after both levels had been routed, so its fixes went into the
+documents, and what needs a new layout is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 26
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The crossbar path had been summed by share (5.12 ns), taking the top's slack as the slack of its own share. It
+       is the whole path's, so the real path is 0.33 to 0.52 ns longer.
+     - high
+     - the budget is derived again from flat path reports of the base layouts, each segment and clock arrival apart
+       (``scripts/path_classes.tcl``); the top alone takes 3.885 ns of the crossbar path
+     - the trial's paths by class, flat timing at each corner, the grade's sign-off timing (runs/13)
+   * - G2
+     - PHY budgets scaled with the period would let a block pass that misses in the chip by up to 0.975 ns.
+     - high
+     - the grade keeps 9.1 and 12.6 ns against the forwarded clocks at the pin, and 9.0 ns for APB
+     - the sign-off's port budgets (locked limits); the hand-off SDC check
+   * - G3
+     - An outline bounded from above only, and nothing comparing pins, would let a grade pass that is not a drop-in.
+     - high
+     - both-sided die-area goals; ``scripts/dropin_check.py`` compares the top LEF's outline, pins, shapes and order
+       with the base's. It found 472 of 698 pins moved by the pin placer in the first grade top, which now places
+       every pin where the base's layout has it.
+     - ``make check-dropin`` in ``make checks-6p5``, ``make check-dropin-negative`` (a pin moved by one track and two
+       swapped), ``make handoff-check-6p5``
+   * - G4
+     - About 0.9% of cell area is left with the outline fixed.
+     - medium
+     - the spare reach of 181 um is met with 27 clusters in the partition and 45 in the top, at 53.3% utilization
+     - the utilization and spares checks on the grade, the spare count and reach in runs/13
+   * - G5
+     - The write-then-read separation of 5.9 ns rests on the skew between the SRAM's ``A_CLK`` and ``B_CLK``, which no
+       check pairs, and the section described a read one core edge later than the RTL makes it.
+     - high
+     - the section describes the real pipeline and says that the separation is one core cycle less an unmeasured
+       skew, and that the datasheet gives no write completion time
+     - open: a clock check of the macro's two clock pins
+   * - G6
+     - Nothing shows that the SRAM cycles at 6.5 ns: the kit's Liberty has no minimum period on ``B_CLK`` and the
+       datasheet no cycle time, and timing passes any period where access and setup fit.
+     - high
+     - the section states it as an estimate with no kit figure behind it
+     - open: no kit data; listed in the README
+   * - G7
+     - The crossbar budget does not add up on the grade's own layout: the top with skew takes 4.112 ns against its
+       3.7 ns, so a destination that used its whole share would miss by 0.32 ns while the partition's sign-off passed.
+     - medium
+     - the section says so and that a change to the partition alone must be judged by the top's sign-off and flat
+       timing; measured shares (0.75, 1.35, 4.2 ns) wait for a rebuild of the partition
+     - open in this release; the top's sign-off and ``make check-flat-timing`` judge the whole path
+   * - G8
+     - The class tables missed paths: the ``pclk`` to ``clk_core`` snapshot path (+0.189 ns, the grade's worst flat
+       setup), request to ``ready``, and a functional hold of +0.064 ns below the classes' +0.079 ns.
+     - medium
+     - the section names these paths and their slacks; the hold claim covers the listed classes only
+     - flat timing in ``make checks-6p5``
+   * - G9
+     - Figures named no run, and "closed at the first run" was contradicted by flat timing of the first top
+       (-0.011 ns).
+     - medium
+     - runs/13 holds the trial and its figures, and the section gives the flat result
+     - runs/13
+   * - G10
+     - The SRAM clock pin arrives 0.049 ns after the capture flop's on the worst read, and 0.3 ns of setup is below
+       every measured setup (0.32 to 0.38 ns).
+     - low
+     - the section gives the measured arrival and setups; the read path is timed whole in sign-off
+     - sign-off timing; flat timing
+   * - G11
+     - Nothing marks which grade a set of views is: LEF, cells, GDS top cells, Liberty library names and the ID
+       register are equal, and base views in a 6.5 ns chip fail inside the block (SRAM read -0.269 ns).
+     - medium
+     - the integration notes say to take one grade's views together and never both, to record the grade in the chip,
+       and to run minimum period checks; the manifest and the folder names carry the grade
+     - open: a grade in the library names and a hand-off check of the views' minimum period
+   * - G12
+     - Two weak repeaters take 2.64 ns of the top's 3.86 ns on the worst crossbar path.
+     - note
+     - none in this release; the fill-timing check repeats flat timing with the fill's parasitics
+     - ``make check-fill-timing`` in ``make checks-6p5``
+   * - G13
+     - Corners are reported only in part: no typical figures and no hold at the slow corner.
+     - note
+     - the grade's sign-off times both modes at all three corners
+     - sign-off timing of both grade levels
+   * - G14
+     - The base's sections still give 7.0 ns for the APB bound, and the destination share's base figure did not say
+       that it includes setup.
+     - note
+     - the grade's section gives 6.5 ns for every one-cycle bound and the base's shares with setup
+     - the specification and doc/timing.rst

@@ -769,3 +769,82 @@ abstract are those of release 1.1.2, and the partition, its GDS and all its view
 Liberty views are the release's too: the change lies on ``pclk`` paths with over 1.9 ns of setup slack, inside the
 block. ``make handoff-rev2`` builds the revision's GDS, netlist, SPEF and constraints, its spare list with the used
 spare marked, the ECO's change list and the mask report, in build/handoff/kuskokwim_xbar_rev2.
+
+The 6.5 ns grade
+----------------
+
+The block also comes as a 6.5 ns grade (specification, The 6.5 ns grade): the function of revision 2 with
+``clk_core`` at 6.5 ns, built and signed off as its own levels, ``port_pair_6p5`` and ``kuskokwim_xbar_6p5``. The
+grade is a drop-in for the base. Its outline (3,280 x 1,640 um), its pins, their shapes and their order along each
+edge equal the base's, which ``make handoff-check-6p5`` compares in the two LEF abstracts to the database unit. The
+module names inside (``kuskokwim_xbar``, ``port_pair``) are the base's too, so a chip netlist takes either grade
+without a change.
+
+Clocks and PHY timing
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or interface
+     - Base (ns)
+     - 6.5 ns grade (ns)
+   * - ``clk_core``
+     - 7.0
+     - 6.5
+   * - ``clk_bp``, ``bpN_clk``
+     - 14.0
+     - 13.0
+   * - ``clk_cab``, ``cabN_clk``
+     - 28.0
+     - 26.0
+   * - ``pclk``, scan shift
+     - 20.0, 40.0
+     - 20.0, 40.0
+   * - ``bpN_rx_*``, ``bpN_tx_*`` against ``bpN_clk`` at its pin
+     - 9.1 each way, 4.9 left inside
+     - 9.1 each way, 3.9 left inside
+   * - ``cabN_rx_*``, ``cabN_tx_*`` against ``cabN_clk`` at its pin
+     - 12.6 each way, 15.4 left inside
+     - 12.6 each way, 13.4 left inside
+   * - APB against ``pclk`` at its pin
+     - 9.0
+     - 9.0
+
+The PHY budgets are the base's in nanoseconds, not scaled with the period. The chip's wiring between the PHYs'
+retiming flops and the block pins must therefore meet the same 9.1 and 12.6 ns as for the base, and the PHYs take
+their forwarded clocks at the grade's periods. The one-cycle bounds between ``pclk`` and ``clk_core`` and on the
+resets are 6.5 ns.
+
+Timeout and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timeout counts core cycles, so the same setting is 7.1% shorter in time on the grade: the default of 4096
+cycles is 26.6 us instead of 28.7 us. Software that wants the base's time must program 4411 cycles. The stop and go
+marks count words, and the link round trip counts link cycles, so the marks need no change.
+
+Power
+~~~~~
+
+At the testbench's workload, with every port loaded, the sign-off gives 18.58 mW for a grade partition against
+17.39 mW for the base's, and 81.58 mW for the whole grade block against 76.14 mW, 7.1% more, about what the faster
+clock adds (runs/13). The static drop is 0.103% in the partition and 0.270% in the top, against 0.099% and 0.251%
+in the base and the shares of 2.0% and 1.0%.
+
+Telling the grades apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ID reads 0x4B58_0802 on the grade, as on revision 2 of the base. Nothing that software can read tells the grades
+apart, so the chip must record which grade it carries, for example in its own ID register, and a driver that
+programs timeouts in time must know the core period from there.
+
+Views
+~~~~~
+
+``make handoff`` writes the grade's views beside the base's, under build/handoff/kuskokwim_xbar_6p5 and
+build/handoff/port_pair_6p5, with the same kinds of file as the base's (*Hand-off views*) and the grade's crossing
+report, its per-bit CSV and its pin order. A chip that takes the grade must take all of the grade's views together:
+GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode and corner. The Liberty views of the two
+grades have the same library and cell names, so a timing session must never read both. ``make handoff-check-6p5``
+reads the grade's SDC alone in each mode, compares its slacks with flat timing under the committed constraints, and
+compares the grade's LEF with the base's.

@@ -1,6 +1,28 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds a second grade of the block, with ``clk_core`` at 6.5 ns (153.8 MHz) for systems whose link PHYs
+run 7.7% faster (specification, The 6.5 ns grade; runs/13). The grade has the function of revision 2 (ID
+0x4B58_0802) and is built from the RTL of revision 2 as two levels of its own, ``port_pair_6p5`` and
+``kuskokwim_xbar_6p5``, with their own constraints, settings, sign-off configurations and locked limits. It is a
+drop-in for the base: its outline, its top pins, their shapes and their order equal the base's, and the module names
+inside are the base's. Its PHY and APB budgets are the base's in nanoseconds. The timeout counts core cycles, so the
+same setting is 7.1% shorter in time (integration notes, The 6.5 ns grade).
+
+The time came from the layout. The grade's constraints compute every figure that follows the core clock from one
+period variable, the partition's crossbar shares are derived again from flat path reports of the base layouts, the
+spare reach from a tenth of 6.5 ns is 181 um, and the grade's top places every pin where the base's routed layout has
+it. No RTL, testbench or base file changed: the base and revision 2 keep their scripts, constraints and results, and
+their routed DEFs are release 1.2.1's.
+
+New targets: ``make final-6p5``, ``checks-6p5``, ``doc-generated-6p5``, ``doc-pictures-6p5``, ``check-dropin``
+(with its negative), ``check-path-classes`` and ``handoff-check-6p5``. ``make signoff`` and ``make release`` now
+build and sign off the grade after revision 2, and ``make release`` also writes the hand-off of every top and runs
+its checks. The README's picture is drawn without the metal fill.
+
 Release 1.2.1
 -------------
 

@@ -623,3 +623,329 @@ input's net, its new output net, and up to two tie-low nets that its inputs leav
 3 x 2 + 5 = 11. Nets that the edits share count once, so the ECO routes 8 again. Timing at ``pclk`` (20 ns) has
 ample room: the worst slack at the three registers is +1.61 ns setup (``prdata[1]``, through the longer wires of the
 spare) and +0.61 ns hold in the ECO stage's own timing (runs/12).
+
+The 6.5 ns grade
+----------------
+
+The grade is the same block with ``clk_core`` at 6.5 ns (153.8 MHz), for systems whose link PHYs run 7.7% faster. It
+has the function of revision 2 (ID 0x4B58_0802), and keeps the base's outline, top pins and pin order, so chip
+integration can put either grade into the same floorplan slot. The RTL does not change. The time comes from the
+layout alone, because a register stage in the crossbar would add a core cycle to a cut-through latency that is
+already exactly at its limit of 9 backplane cycles.
+
+We chose 6.5 ns because two paths that the architecture fixes allow no less. The SRAM read takes most of a core
+cycle, and the crossbar path from a source's boundary register through the top to the destination's staging had
++0.66 ns in flat timing of the base layouts at 7.0 ns, so the same layouts have about +0.16 ns at 6.5 ns and would
+have none left at a shorter period.
+
+Every target of this specification stands for the grade unchanged: insertion delay, skew, cut-through latency,
+request to grant in one core cycle, output rate, utilization, channels, IR drop, spares and their reach, density.
+
+Clocks and interfaces
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clocks and port budgets of the grade
+   :header-rows: 1
+
+   * - Clock or interface
+     - Base (ns)
+     - Grade (ns)
+   * - ``clk_core``
+     - 7.0
+     - 6.5
+   * - ``clk_bp``
+     - 14.0
+     - 13.0
+   * - ``clk_cab``
+     - 28.0
+     - 26.0
+   * - ``pclk``
+     - 20.0
+     - 20.0
+   * - scan shift on ``clk_core``
+     - 40.0
+     - 40.0
+   * - backplane PHY, each way against ``bpN_clk`` at the pin
+     - 9.1
+     - 9.1
+   * - cable PHY, each way against ``cabN_clk`` at the pin
+     - 12.6
+     - 12.6
+   * - APB, each way against ``pclk`` at the pin
+     - 9.0
+     - 9.0
+
+The PHY budgets stay in nanoseconds. They are set by the wire from the PHY's retiming flops at the die edge and by
+the PHY's own flops, and neither gets faster with the clock. Scaling them with the period (8.45 and 11.7 ns) would
+let a block pass that misses in the chip. The backplane interface then leaves 13.0 less 9.1 = 3.9 ns each way after
+the forwarded clock's latency, against 4.9 ns in the base, and the cable interface 13.4 ns.
+
+SRAM read
+~~~~~~~~~
+
+The kit's slow Liberty gives the port B clock to output as 5.31 to 5.40 ns for the clock slews and loads that the
+layout has, 5.58 to 5.67 ns with the 5% late derate. At 6.5 ns::
+
+    6.5 - 0.2 uncertainty - 5.67 access - 0.3 scan flop setup = 0.33 ns for wire and clock skew
+
+The scan flops' setup on these paths is 0.32 to 0.38 ns in the grade's layouts, so the margin is nearer 0.3 ns. The
+capture flops (``word_data``, ``word_flag``) stay at the macro's pins with no logic or buffer in front, and the SRAM's
+clock pin should not arrive later than theirs. In flat timing of the grade's layouts (runs/13) the worst read has
+5.580 ns of access with its derate, 0.001 ns of wire and 0.320 ns of setup, and the SRAM clock arrives 0.049 ns later
+than the capture flop's with OCV after the common path is credited. Its slack is +0.350 ns. No check bounds that
+arrival on its own. Sign-off times the read path whole, so a later SRAM clock shows as lost slack.
+
+The SRAM read at 6.5 ns rests on the access time alone. The kit's Liberty gives port B a minimum pulse width but no
+minimum period, and the datasheet gives no cycle time, so nothing in the kit shows that the macro recovers between
+reads 6.5 ns apart, and timing cannot find it if it does not. We take the 1.1 to 1.2 ns left after the access as
+enough for that, as an estimate with no kit figure behind it. The base layouts have a buffer between
+macro pin and flop on the worst bit (0.51 ns to the flop and a 0.480 ns setup at its slow input), which gives -0.269 ns
+at 6.5 ns.
+
+Core-cycle budget
+~~~~~~~~~~~~~~~~~
+
+The budget is derived again from the flat path reports of the base layouts, once with the base's constraints and
+once with the grade's (``scripts/path_classes.tcl``). Each path is split into the launch clock's arrival, its delay
+inside the source partition up to the last cell before the pin, its delay in the top, and its delay inside the
+destination partition from the first cell after the pin. A net that crosses a partition pin counts in the top. The
+clock figures are arrivals after their edge at the slow corner with OCV, and the credit for the common clock path is
+given apart.
+
+.. list-table:: Worst setup path of each class, base layouts, slow corner
+   :header-rows: 1
+
+   * - Class
+     - Launch clock
+     - Source partition
+     - Top
+     - Destination partition
+     - Capture clock
+     - Common path credit
+     - Setup
+     - Slack at 7.0
+     - Slack at 6.5
+   * - crossbar
+     - 2.988
+     - 0.821
+     - 3.885
+     - 0.905
+     - 2.666
+     - 0.142
+     - 0.352
+     - +0.658
+     - +0.158
+   * - ``ready``
+     - 3.004
+     - (allocator in the top)
+     - 3.424
+     - 2.064
+     - 2.689
+     - 0.107
+     - 0.333
+     - +0.771
+     - +0.271
+   * - request to grant
+     - 3.046
+     - 0.659
+     - 5.001
+     - (allocator in the top)
+     - 2.603
+     - 0.107
+     - 0.326
+     - +0.478
+     - -0.022
+   * - configuration (to ``clk_bp``)
+     - 2.978
+     - (registers in the top)
+     - 1.091
+     - 1.136
+     - 2.769
+     - 0.025
+     - 0.339
+     - +4.049
+     - +3.549
+   * - SRAM read
+     - 2.990
+     - 6.068
+     - 
+     - 
+     - 2.711
+     - 0.258
+     - 0.480
+     - +0.231
+     - -0.269
+   * - link to core
+     - 3.038
+     - 5.505
+     - 
+     - 
+     - 2.668
+     - 0.025
+     - 0.335
+     - +0.615
+     - +0.115
+
+The base budget summed the crossbar path by share and took the top's sign-off slack as the slack of the top's own
+3.4 ns share. It is not. The top is timed with the partitions' timing views, so its slack is that of the whole
+register-to-register path. Measured, the top alone takes 3.885 ns, 0.485 ns more than its share, and the path
+from the launch edge to the capture clock, with the common path credited, takes 5.791 ns before its 0.352 ns of
+setup. The path has the same shape at both periods, so the grade's time must come from the layout, not from a new
+division of the same path.
+
+The grade keeps the base's 0.8 ns out of a boundary register and takes 0.2 ns from the destination stream (2.0 ns with
+setup in the base) and 0.3 ns from ``ready`` and configuration (2.8 ns with setup in the base), where the base layouts show room. Each
+share includes the capture flop's setup, and the top takes what is left after the 0.2 ns of uncertainty:
+
+.. list-table:: Partition port budgets of the grade
+   :header-rows: 1
+
+   * - Path
+     - Partition share (ns)
+     - Top, with skew between partitions (ns)
+     - Measured on the base layouts (ns)
+   * - out of a boundary register to its pin (``PORT_src_*``, ``PORT_req_*``)
+     - 0.8
+     - 6.5 - 0.2 - 0.8 = 5.5 for the request
+     - 0.821 and 0.659
+   * - into the destination stream from its pin (``PORT_dst_*``)
+     - 1.8
+     - 6.5 - 0.2 - 0.8 - 1.8 = 3.7 for the crossbar
+     - 0.905 + 0.352 = 1.257
+   * - from ``PORT_ready`` into the source's pop
+     - 2.5
+     - 6.5 - 0.2 - 2.5 = 3.8
+     - 2.064 + 0.333 = 2.397
+   * - from ``PORT_cfg_*``
+     - 2.5
+     - 3.8
+     - 1.136 + 0.339 = 1.475
+
+The measured segments support the partition shares but not the top's. On the base layouts the top's part of the
+crossbar path with the skew between partitions is 3.885 + 0.180 = 4.065 ns against 3.7 ns, and of the request path
+5.001 + 0.326 + 0.336 = 5.663 ns against 5.5 ns. The crossbar path still has slack because the destination uses 1.257
+of its 1.8 ns. The source share of the crossbar path is 0.021 ns over its 0.8 ns. The shares steer the partition's
+synthesis and repair, and the whole path is judged by the top's sign-off, whose partition views carry the real
+segments, and by flat timing. This release keeps the shares above, and that is a weakness. On the grade's layouts the top with the skew
+between partitions takes 4.112 ns of the crossbar path, so a destination that used its whole 1.8 ns would miss by
+0.32 ns while the partition's own sign-off still passed. A change to the partition alone must therefore be judged by
+the top's sign-off and flat timing, not by its own. Shares that match the measured segments (source 0.75 ns,
+destination 1.35 ns, top 4.2 ns with skew) wait for a release that rebuilds the partition anyway.
+
+Spare reach
+~~~~~~~~~~~
+
+The reach is derived as in the section on spare cells with the transition held to a tenth of 6.5 ns. The
+``sg13g2_o21ai_1`` output transition table of the kit's slow Liberty, read between its 0.174 and 0.329 ns input
+slews and its 39 and 64.8 fF loads, gives 40.7 fF at 0.65 ns for a 0.2 ns input (the same reading gives the base's
+44 fF at 0.7 ns). Less the 3 fF of the gate driven, 37.7 fF is 184 um at 0.205 fF/um. The flow holds the grade's
+spares to 181 um, which is within that.
+
+Write-then-read separation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rx_link`` writes a word through port A and increments ``write_pointer`` at the same link edge. ``rx_read`` decodes
+the port B enables combinationally from that pointer and its own, so port B samples the word's address at the next
+core edge. A word is therefore read one core cycle after its write at the earliest, 6.5 ns less the skew between the
+macro's ``A_CLK`` and ``B_CLK``. The clock check bounds the skew between core and link registers to 0.6 ns, which would
+leave 5.9 ns, but no check pairs the macro's two clock pins directly, so that figure rests on the trees being built to
+one insertion target and is not measured. The pointer path itself is timed in one core cycle (link to core, +0.401 ns
+in flat timing of the grade's layouts).
+
+The datasheet gives a one-cycle read access and says that the ports have no conflict handling, but gives no
+separation between a write on one port and a read of the same word on the other, and no time at which a write is
+complete in the array. The design's margin rests on the assumption that a write is complete within the read access
+time of its own edge, 5.4 ns at the slow corner, well inside the separation. The other direction cannot collide. ``rx_link`` sees ``read_pointer`` only through its
+``read_pointer_link`` register, so a slot is written again at least one link cycle (13 ns) after it was read. The
+separation is an estimate that rests on the datasheet, since the SRAM's views give no figure to time it against.
+
+Flow control
+~~~~~~~~~~~~
+
+The round trip of the section on flow control is counted in link cycles, and only its wire leg depends on time. At
+26 ns the 50 ns of the longest cable are still 2 cycles each way, so the round trip stays 32 cable cycles, 832 ns
+instead of 896 ns. The stop mark of 192 still leaves 64 words, twice the round trip, within the 256 words of the
+slack buffer, and the go mark of 128 still keeps a stopped port busy. On the backplane at 13 ns even a wire as long
+as the cable (4 cycles each way) gives 36 cycles, well within the 64 words.
+
+Timeout
+~~~~~~~
+
+The timeout counts core cycles, so the same setting is 7.1% shorter in time. The default of 4096 cycles is 26.6 us
+instead of 28.7 us, and the largest setting (65,535) 426 us instead of 459 us. A system that wants the base's time
+must program 4411 cycles (28.67 us).
+
+Layout
+~~~~~~
+
+The layout changes only what follows the period. Synthesis and repair run with 6.5 ns and the grade's partition
+shares, the clock trees are built to the same targets, and the capture flops stay at the SRAM pins. The floorplan and
+the pin groups are the base's. The spare clusters stand on the grid of the 181 um reach, so they are not where the
+base has them. The pin placer picks each pin's place from the netlist, and in the grade's first top it moved 472 of
+the 698 signal pins within their groups, so the grade's top places every pin where the base's routed layout has it.
+The partition's pins may move, and do, since only the top is a drop-in. With the period in the constraints, both
+levels met timing in the layout tool's own extraction at the first run. Flat timing of the first top with the
+partition's parasitics missed by 0.011 ns on the ``pclk`` to ``clk_core`` snapshot path, and the top built with the
+base's pins passes it at +0.189 ns, the grade's worst setup slack in flat timing (runs/13).
+
+.. list-table:: Grade layouts, the layout tool's own timing at the final stage (runs/13)
+   :header-rows: 1
+
+   * - Level
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Utilization
+   * - ``port_pair_6p5``
+     - +0.130
+     - +0.100
+     - 53.3%
+   * - ``kuskokwim_xbar_6p5``
+     - +0.336
+     - +0.094
+     - (no partition target)
+
+.. list-table:: Flat timing of the grade's layouts, worst path of each class (runs/13)
+   :header-rows: 1
+
+   * - Class
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+   * - SRAM read
+     - +0.350
+     - +1.751
+   * - crossbar
+     - +0.274
+     - +0.552
+   * - ``ready``
+     - +0.613
+     - +0.423
+   * - request to grant
+     - +0.531
+     - +0.580
+   * - configuration
+     - +3.394
+     - +0.181
+   * - link to core
+     - +0.401
+     - +0.157
+   * - core to link
+     - +0.772
+     - +0.105
+   * - backplane PHY in, out
+     - +2.422, +1.815
+     - +0.079, +0.374
+   * - cable PHY in, out
+     - +11.895, +11.304
+     - +0.110, +0.331
+   * - APB in, out
+     - +0.781, +6.989
+     - +0.338, +1.218
+
+The crossbar path of the grade has 0.707 ns in the source, 3.860 ns in the top and 0.865 ns in the destination, so
+the top still takes more than its 3.7 ns share with the skew (4.112 ns) and the destination less than its own. The
+worst SRAM read now has its flop at the pin. The APB input paths carry the hold buffers that the 0.0 ns minimum
+input delay needs against ``pclk``'s propagated latency, so their setup slack (+0.781 ns) is small for a 20 ns clock
+and does not follow the core period. Two paths outside these classes are closer. The snapshot value that crosses from
+``pclk`` to ``clk_core`` under its one-cycle bound of 6.5 ns has +0.189 ns, and the worst hold in the functional mode
+is +0.064 ns on a counter's scan path at the fast corner. The worst ``ready`` path starts at a source's request
+(``req_dest``), which the allocator decodes combinationally into ``ready``, so the top has 3.0 ns of it, not 3.8 ns.

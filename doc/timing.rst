@@ -331,3 +331,98 @@ the specification allows for a crossing or an asynchronous input.
    * - ``clk_bp`` and ``clk_cab`` created on the clock mux outputs
      - top, func
      - A clock created on the divider flop's own output stops the clock tree builder.
+
+The 6.5 ns grade
+----------------
+
+The grade's levels are constrained by ``constraints/port_pair_6p5_func.sdc`` and
+``constraints/kuskokwim_xbar_6p5_func.sdc`` with their shift files. They have the base's clocks, ports and
+exceptions, and compute every figure that follows the core clock from one period variable of 6.5 ns: the clocks
+(6.5, 13.0 and 26.0 ns), the partition's crossbar port delays and the one-cycle bounds of the exceptions. ``pclk``,
+the shift clock, uncertainty, derates, drivers and loads are the base's.
+
+The PHY, APB and scan budgets stay in nanoseconds, since the wires and flops outside the block do not get faster
+with the clock (kuskokwim-xbar specification, section The 6.5 ns grade). At the top they are 9.1, 12.6 and 9.0 ns
+as in the base table above, and in the partition 9.5 and 13.0 ns with the 0.4 ns of the south strip.
+
+Port budgets of a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base set 0.6 ns of skew aside in its input port delays. The grade's shares are taken from flat timing of the base
+layouts instead, where the skew between partitions is part of the measured path. Each share includes the capture
+flop's setup, so the port delay is the period less the uncertainty and the share, and the top's part with the
+skew between partitions is what the port delay leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Partition share (ns)
+     - Port delay (ns)
+     - Base port delay (ns)
+   * - ``PORT_src_*``, ``PORT_req_*``, ``PORT_dst_credit``, ``PORT_event``
+     - 0.8
+     - output 6.5 - 0.2 - 0.8 = 5.5
+     - 6.0
+   * - ``PORT_dst_valid``, ``PORT_dst_data``, ``PORT_dst_flag``, ``PORT_dst_abort``
+     - 1.8
+     - input 6.5 - 0.2 - 1.8 = 4.5
+     - 4.8
+   * - ``PORT_ready``, ``PORT_cfg_*``
+     - 2.5
+     - input 6.5 - 0.2 - 2.5 = 3.8
+     - 4.0
+
+A crossbar path then has 4.5 ns from the source's clock edge to the destination's pin, of which the source's
+register takes 0.8 ns, so the top gets 3.7 ns with the skew. A request has 5.5 ns after the source's 0.8 ns, and
+``ready`` and the configuration 3.8 ns.
+
+Flat timing of the base layouts (``scripts/path_classes.tcl``, slow corner, the base's and then the grade's
+constraints) gives the figures behind these shares. Clock figures are arrivals after the edge, and skew is launch
+arrival less capture arrival less the credit for the common clock path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Partition part, with setup where it captures (ns)
+     - Top with skew (ns)
+     - Budget of the top (ns)
+     - Slack at 7.0, 6.5 (ns)
+   * - crossbar
+     - source 0.821, destination 0.905 + 0.352
+     - 3.885 + 0.180 = 4.065
+     - 3.7
+     - +0.658, +0.158
+   * - ``ready``
+     - 2.064 + 0.333
+     - 3.424 + 0.208 = 3.632
+     - 3.8
+     - +0.771, +0.271
+   * - request to grant
+     - 0.659
+     - 5.001 + 0.326 + 0.336 = 5.663
+     - 5.5
+     - +0.478, -0.022
+   * - configuration
+     - 1.136 + 0.339
+     - 1.091 + 0.184 = 1.275
+     - 3.8
+     - +4.049, +3.549
+
+The partition shares hold on the base layouts, except the source's 0.8 ns, which the crossbar path takes with
+0.021 ns more. The top's parts of the crossbar and request paths do not fit their budgets on the base layouts. The
+crossbar path keeps its slack only because the destination uses 1.257 of its 1.8 ns, and the request path misses at
+6.5 ns. These two are the paths that the grade's layout must shorten in the top.
+
+On the grade's layouts the same runs give, at the slow corner: crossbar source 0.707, top 3.860 with 0.252 of skew,
+destination 0.865 + 0.342, slack +0.274 ns; request source 0.646, top 4.418 + 0.376 + 0.329, slack +0.531 ns;
+``ready`` +0.613 ns; configuration +3.394 ns. Hold at the fast corner is at least +0.079 ns in every class (the
+backplane PHY inputs). The top's part of the crossbar path is still 0.412 ns over its 3.7 ns, which the
+destination's unused share covers.
+
+Exceptions
+~~~~~~~~~~
+
+The exceptions are the base's. Every one-cycle bound (``pclk`` to and from ``clk_core``, and the resets) is the
+period, 6.5 ns.

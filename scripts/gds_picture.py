@@ -34,14 +34,14 @@ def main():
     view.select_cell(cell.cell_index(), index)
     view.load_layer_props(layer_properties)
 
-    # Fill, the wells and the implants hide the placement at this scale
+    # Metal fill, the wells and the implants hide the placement at this scale
     hidden = {"NWell", "PWell", "nSD", "pSD", "Activ", "GatPoly", "Cont", "ThickGateOx", "Substrate", "EXTBlock",
               "Metal1", "Metal2", "Metal5", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"}
     layer = view.begin_layers()
     while not layer.at_end():
         properties = layer.current()
-        name = properties.name.split(".")[0] if properties.name else ""
-        if name in hidden:
+        name, _, purpose = (properties.name or "").partition(".")
+        if name in hidden or purpose.startswith("filler"):
             properties.visible = False
         layer.next()
 
