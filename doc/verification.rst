@@ -102,3 +102,14 @@ four must agree within one core cycle, since the dividers are cleared in a fixed
 at an output whose staging is full, after which an input that was already waiting must be granted ahead of one that arrives later, though round-robin
 order comes to the later one first.
 Six survivors of those draws have no check, and runs/12 gives the reason for each.
+
+The 6.5 ns grade
+----------------
+
+The grade has the function of revision 2, so both its levels run revision 2's testbench, the base's with the patch
+in eco/rev2, unchanged. The testbench counts time in link and core cycles, so its output rate and cut-through
+figures hold at any period, and the sign-off runs it on the RTL and on both netlists of each grade level with the
+grade's periods. The sign-off's mutants of the grade's top left the three survivors of the base's default draw and a
+fourth, the output of ``u_apb_regs.u_snapshot_ack_sync`` inverted, which would let a counter read answer before its
+snapshot is taken. That survivor was not analysed further in this release and has no check. Neither have the six
+survivors of the extra draws (runs/12), since the testbench is held as it is for this release.

@@ -84,3 +84,17 @@ endef
 check-path-classes: $(call check_spefs,$(CHECK_CORNERS))
 	@mkdir -p $(PATH_CLASS_DIR)
 	@failed=0; $(foreach corner,$(CHECK_CORNERS),$(call path_class_run,$(corner))) exit $$failed
+
+# DRC with the kit's extra rules and the density deck on the grade's top, outside the release bars, read by the same
+# verdict as the base top's (TM2.c the one marker allowed). The partition's sign-off runs the extra rules as it stands.
+EXTRA_RULES_6P5_CONFIG := $(BUILD)/signoff_variants/kuskokwim_xbar_6p5.toml
+.PHONY: drc-extra-rules-6p5
+drc-extra-rules-6p5: $(BUILD)/kuskokwim_xbar_6p5/final.gds
+	@mkdir -p $(dir $(EXTRA_RULES_6P5_CONFIG))
+	@sed -e 's/^extra_rules = false$$/extra_rules = true\ndensity = true/' signoff/kuskokwim_xbar_6p5.toml \
+	  > $(EXTRA_RULES_6P5_CONFIG)
+	@grep -q '^extra_rules = true$$' $(EXTRA_RULES_6P5_CONFIG) || { echo "FAIL: the configuration has no extra_rules line"; exit 1; }
+	@signoff run -j 4 --only drc --out $(BUILD)/drc_extra_rules/kuskokwim_xbar_6p5 $(EXTRA_RULES_6P5_CONFIG) > /dev/null; \
+	python3 scripts/drc_verdict.py $(BUILD)/drc_extra_rules/kuskokwim_xbar_6p5/report.json rule/TM2.c \
+	  | sed 's/^/kuskokwim_xbar_6p5: /'; \
+	exit $${PIPESTATUS[0]}

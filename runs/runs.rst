@@ -347,3 +347,23 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 255,143
+   * - 13-release-1.3
+     - 30bdae0
+     - ``port_pair_6p5``
+     - working build, sign-off with ``--record``: PASS
+     - +0.130
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 378,206
+   * - 13-release-1.3
+     - 30bdae0
+     - ``kuskokwim_xbar_6p5``
+     - working build, sign-off with ``--record``: PASS
+     - +0.189
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 254,444

@@ -1,0 +1,204 @@
+Release 1.3: the 6.5 ns grade
+=============================
+
+The grade is the block with ``clk_core`` at 6.5 ns, built from the revision-2 RTL as ``port_pair_6p5`` and
+``kuskokwim_xbar_6p5`` in the base's outline (specification, The 6.5 ns grade). This record gives the trial, the one
+fix that the layout needed, the checks and sign-off of the working build, and the release run.
+
+Trial
+-----
+
+We synthesized and placed ``port_pair_6p5`` with the grade's constraints, scan flops, clock gates, OCV and
+uncertainty in, at a spare reach of 180 um, and then the top. Synthesis gave 15,280 cells in the partition (14,232
+without buffers, 3,532 flops) against the base's 15,303, and 9,517 in the top against 9,589, so the period cost no
+cells. Placement with ideal clocks ended at -0.182 ns in the partition, on a ``u_cab_tx_port`` write pointer, where
+the base's placement had ended at -0.298 ns, and the tree and repair closed it.
+
+The first placement stopped in legalization. At 180 um two spare clusters of the partition were planned on one site
+(``spare_25`` over ``spare_23``), and in the top one cluster straddled the edge of a slice region. The spare
+placement's free-place test misses both cases, which the base's 200 um grid never met. The derivation's own figure
+is 181 um (specification, The 6.5 ns grade), and at 181 um both levels placed. The weakness of the spare placement
+stays in the flow; a reach that lands a cluster on another would stop the run the same way.
+
+Both levels then met timing in the layout tool's own extraction at the first full run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - Setup, slow (ns)
+     - Hold, fast (ns)
+     - Utilization
+   * - ``port_pair_6p5``
+     - +0.130
+     - +0.100
+     - 53.3%
+   * - ``kuskokwim_xbar_6p5``, first run
+     - +0.162
+     - +0.098
+     - 
+   * - ``kuskokwim_xbar_6p5``, pins from the base's layout
+     - +0.336
+     - +0.094
+     - 
+
+The one fix: the top's pins
+---------------------------
+
+The comparison of the two tops' LEF abstracts (``scripts/dropin_check.py``) failed on the first grade top. Outline,
+pin set, directions and uses matched, but 472 of the 698 signal pins had moved, by up to 216 um on the south edge,
+and the order along the south and north edges differed::
+
+    FAIL shapes: 472 difference(s)
+      bp0_rx_data[0]: moved -30.72 um in x ...
+    FAIL pin order: 2 difference(s)
+      south: 410 of 568 positions differ, the first is position 1, bp0_tx_data[11] in the base and bp0_tx_data[2] ...
+
+The pin placer picks each pin's place within its group from the netlist and the partitions' pins, which moved with
+the new netlists. The grade's top now places every pin where the base's routed layout has it, and the comparison
+passes (700 pins, 1,036 port shapes to the database unit, 568 south and 130 north in the same order). The top's setup
+slack in the layout tool rose from +0.162 to +0.336 ns. The partition's pins still move within their groups (314
+shapes), since only the top is a drop-in.
+
+Flat timing of the first top had missed by 0.011 ns on the snapshot path from ``pclk`` to ``clk_core``
+(``u_apb_regs.snapshot_select[4]`` to ``u_counter_bank.snapshot_value[15]``, 6.121 ns of arrival and 0.391 ns of
+setup against its 6.5 ns bound). On the top with the base's pins it passes at +0.189 ns, the grade's worst setup slack
+in flat timing and in the top's sign-off.
+
+Paths by class
+--------------
+
+``scripts/path_classes.tcl`` split the worst path of each class into its clock arrivals and its segments, on the
+layout tool's extraction at each corner's scaling (``make check-path-classes``): (a) the base layouts with the base's
+constraints, (b) the same layouts with the grade's, (c) the grade's layouts. Setup at the slow corner, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - (a) base at 7.0
+     - (b) base at 6.5
+     - (c) grade
+     - What limits it in the grade
+   * - SRAM read
+     - +0.231
+     - -0.269
+     - +0.350
+     - access 5.581 with derate, flop at the pin (the base had a 0.51 ns buffer in front of one bit)
+   * - crossbar
+     - +0.658
+     - +0.158
+     - +0.274
+     - top 3.860 (two ``buf_1`` repeaters take 2.64), skew 0.252
+   * - ``ready``
+     - +0.771
+     - +0.271
+     - +0.613
+     - from a request (``req_dest``) through the allocator back into the same partition
+   * - request to grant
+     - +0.478
+     - -0.022
+     - +0.531
+     - top 4.418 to the allocator
+   * - configuration
+     - +4.049
+     - +3.549
+     - +3.394
+     - 
+   * - link to core
+     - +0.615
+     - +0.115
+     - +0.401
+     - write pointer to read pointer, 5.198 inside the partition
+   * - core to link
+     - +1.313
+     - +0.813
+     - +0.772
+     - 
+   * - backplane PHY in, out
+     - +3.154, +3.201
+     - +2.154, +2.201
+     - +2.422, +1.815
+     - the 9.1 ns kept in ns
+   * - APB in
+     - +0.539
+     - +0.539
+     - +0.781
+     - hold buffers for the 0.0 ns minimum input delay
+
+Hold at the fast corner is at least +0.079 ns in every class of (c) (backplane PHY inputs). No class failed, so no
+class needed the three attempts that the plan allowed; the time came from synthesis and repair at the new period and
+from the top's pins. Two figures of (b) show what the same layouts would have given: the SRAM read and the request
+path miss at 6.5 ns, and the crossbar path keeps +0.158 ns.
+
+Against the base
+----------------
+
+Figures of the working build's sign-off and checks, the base's from runs/10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - 6.5 ns grade
+   * - Sign-off setup, hold: partition
+     - +0.124, +0.064 ns
+     - +0.130, +0.052 ns
+   * - Sign-off setup, hold: top
+     - +0.539, +0.092 ns
+     - +0.189, +0.064 ns
+   * - Flat timing setup, hold (functional mode)
+     - +0.231, +0.069 ns
+     - +0.189, +0.064 ns
+   * - Insertion at the slow corner with derate: ``clk_core``, ``clk_bp``, ``clk_cab``
+     - 3.15, 3.20, 3.07 ns
+     - 2.98, 3.03, 2.97 ns
+   * - Skew within each domain
+     - 0.43, 0.21, 0.12 ns
+     - 0.40, 0.18, 0.13 ns
+   * - Skew at core to link register pairs
+     - 0.475 to 0.541 ns
+     - 0.410 to 0.456 ns
+   * - Cells at synthesis: partition, top
+     - 15,303, 9,589
+     - 15,280, 9,517
+   * - Placed cells: partition, top
+     - 19,999, 14,790
+     - 19,893, 14,717
+   * - Standard-cell area: partition, top
+     - 379,937, 255,143 um2
+     - 378,206, 254,444 um2
+   * - Partition utilization
+     - 53.5%
+     - 53.3%
+   * - Spares: partition, top
+     - 392 cells in 28 clusters, 360 in 36
+     - 378 in 27, 450 in 45
+   * - Spare reach, farthest register
+     - 200 um, 174 um
+     - 181 um, 157.3 um (partition) and 152.2 um (top)
+   * - Power at the workload: partition, whole block
+     - 17.39, 76.14 mW
+     - 18.58, 81.58 mW
+   * - Static drop: partition, top
+     - 0.099%, 0.251%
+     - 0.103%, 0.270%
+
+The area left with the outline fixed is 0.7 points of utilization below the project's 54% bound, and the grade uses
+none of it: its cell area is 0.5% below the base's. The top gains nine spare clusters for the shorter reach.
+
+Checks and sign-off of the working build
+----------------------------------------
+
+``signoff run --record`` passed on both levels of the working build at 30bdae0's layouts, which wrote their rows
+into runs/signoff.csv::
+
+    SIGNOFF PASS port_pair_6p5: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kuskokwim_xbar_6p5: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The project's checks ran group by group on the working build. Flat timing passed in both modes at both corners, the
+clock check and the crossing report passed (25,712 register pairs, none with an exception), and utilization,
+channels (20 um), scan shift, the four-state reset check, the counter wrap test, spares, the partition's density and
+the generated reports passed. Fill timing, the top's density and the stricter antenna check on the final top ran in
+the release run only (below).
