@@ -202,3 +202,90 @@ clock check and the crossing report passed (25,712 register pairs, none with an 
 channels (20 um), scan shift, the four-state reset check, the counter wrap test, spares, the partition's density and
 the generated reports passed. Fill timing, the top's density and the stricter antenna check on the final top ran in
 the release run only (below).
+
+The release run
+---------------
+
+``make release THREADS=8 SIGNOFF_JOBS=14`` started at 21:06 in a fresh clone of 30bdae0 with an empty build folder.
+It built every level from the committed files in 7 minutes and signed off the base's partition and top under the
+release bars::
+
+    SIGNOFF PASS port_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kuskokwim_xbar: 31 passed; not applicable: frozen, rebuilt, faults
+
+The base's checks then reached the stricter antenna check of the top, which alone takes over half an hour, and the
+run as a whole would have ended after the session, since its sequence signs off revision 2 and checks it before the
+grade. We stopped it there at 22:39 and ran the grade's steps in the same clone one by one:
+
+::
+
+    SIGNOFF PASS port_pair_6p5: 30 passed; not applicable: frozen, rebuilt, levels, faults         (741 s)
+    SIGNOFF PASS kuskokwim_xbar_6p5: 31 passed; not applicable: frozen, rebuilt, faults            (1,799 s)
+
+Both ran with ``--release`` and compared their figures with runs/signoff.csv (``record``). The grade top's sign-off
+gives +0.189 ns setup and +0.064 ns hold over both modes and every corner, 81.58 mW at the workload, an output rate of
+1000 per 1000 and a cut-through latency of 9 backplane cycles, and ``levels`` read the grade partition's PASS.
+
+The routed DEFs of the clone, with revision 2's made by ``make rev2-gds`` in the same clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - md5
+     - Against
+   * - ``port_pair``
+     - e0b485f6...
+     - release 1.2.1, equal
+   * - ``kuskokwim_xbar``
+     - c534ce27...
+     - release 1.2.1, equal
+   * - revision 2
+     - 54e43c28...
+     - release 1.2.1, equal
+   * - ``port_pair_6p5``
+     - 32026442...
+     - the working build, equal
+   * - ``kuskokwim_xbar_6p5``
+     - 5f696114...
+     - the working build, equal
+
+The kit's extra DRC rules and the density deck on the grade's top (``make drc-extra-rules-6p5``, working build,
+2,407 s) passed with TM2.c left to the chip. The partition's sign-off runs the extra rules itself.
+
+CI at 30bdae0 from a fresh clone with an empty HOME passed 15 of 15 steps in 1,065 s at four threads, the grade's
+sources, bench, partition placement, floorplan check and early sign-off among them.
+
+In the same clone, ``make handoff-check-6p5`` passed in 1,160 s. The grade's hand-off constraints read alone in both
+modes, their 48 slacks equal flat timing with the committed constraints within 5 ps (+0.0 ps on every one), and the
+hand-off LEF of the grade's top equals the base's::
+
+    PASS handoff check kuskokwim_xbar_6p5 func
+    PASS handoff check kuskokwim_xbar_6p5 shift
+    PASS handoff timing: 48 slacks within 5 ps of flat timing with the committed constraints
+    PASS drop-in: build/handoff/kuskokwim_xbar_6p5/kuskokwim_xbar_6p5.lef has the outline, pins, pin shapes and pin
+         order of build/handoff/kuskokwim_xbar/kuskokwim_xbar.lef
+
+The grade's 35 hand-off files were built there too (GDS check passed at both levels). The whole ``make handoff``, with
+the base's files and the manifest, was not run, since the base's checks, whose crossing report it carries, did not
+finish in the clone. Git status stayed clean.
+
+``make checks-6p5`` in the clone passed flat timing (+0.189 ns setup, +0.064 ns hold), the clock check and crossing
+report, utilization, channels, scan shift, the four-state reset check, the stricter antenna check (no marker over
+220 at either level), the counter wrap test, spares (27 and 45 clusters, 157.3 and 152.2 um against 181 um) and
+density (TM2.c left to the chip). Timing with the fill's parasitics failed:
+
+::
+
+    FAIL flat timing func slow: setup WNS -0.090 TNS -0.090, hold WNS 0.288 TNS 0.000 ns (parasitics top nominal,
+         slow corner with capacitance x1.12 ...)
+
+The path is the one closest in sign-off, the snapshot value from ``pclk`` to ``clk_core``
+(``u_apb_regs.snapshot_select[2]`` to ``u_counter_bank.snapshot_value[1]``), 6.221 ns of arrival against its 6.5 ns
+bound less 0.370 ns of setup. The fill's coupling adds about 0.28 ns to a chain of ``buf_1`` rebuffers and small
+gates (``nor2_1`` at 1.517 ns), which the sign-off's extraction, without the fill, does not see. The data is held
+from the request toggle until its acknowledge, so it has at least one more core cycle than its bound, but the bound
+is what the constraints promise and the check holds the layout to it. The fix is to size that chain up in the top,
+by an ECO on the routed database or in the repair at the period, and it is not made in this release. The base has
++0.187 ns on the same check (runs/09). The check's other three runs passed, and the groups after it (the generated
+reports and the drop-in comparison) had not finished when this record was written.

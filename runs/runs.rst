@@ -367,3 +367,13 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 254,444
+   * - 13-release-1.3
+     - 30bdae0
+     - ``kuskokwim_xbar_6p5``
+     - clean-checkout sign-off of both grade levels with ``--release``: PASS; fill timing -0.090 ns
+     - +0.189
+     - 0.000
+     - +0.064
+     - 0
+     - 0
+     - 254,444
