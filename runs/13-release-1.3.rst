@@ -282,8 +282,9 @@ density (TM2.c left to the chip). Timing with the fill's parasitics failed:
 
 The path is the one closest in sign-off, the snapshot value from ``pclk`` to ``clk_core``
 (``u_apb_regs.snapshot_select[2]`` to ``u_counter_bank.snapshot_value[1]``), 6.221 ns of arrival against its 6.5 ns
-bound less 0.370 ns of setup. The fill's coupling adds about 0.28 ns to a chain of ``buf_1`` rebuffers and small
-gates (``nor2_1`` at 1.517 ns), which the sign-off's extraction, without the fill, does not see. The data is held
+bound less 0.370 ns of setup. The same extraction without the fill gives +0.155 ns, so the fill's coupling costs 0.245 ns on a chain
+of ``buf_1`` rebuffers and small gates (``nor2_1`` at 1.517 ns), which the sign-off's extraction, without the fill,
+does not see. The data is held
 from the request toggle until its acknowledge, so it has at least one more core cycle than its bound, but the bound
 is what the constraints promise and the check holds the layout to it. The fix is to size that chain up in the top,
 by an ECO on the routed database or in the repair at the period, and it is not made in this release. The base has
