@@ -120,14 +120,19 @@ layout_env = export LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORTS_DIR=$(BUILD)/$(
 	LIBS_fast="$($(1)_FAST_LIBS)" TECH_LEF=$(TECH_LEF) CELL_LEFS="$($(1)_LEFS)" \
 	SDC_FILE=$(SDC_DIR)/$(1)_func.sdc SHIFT_SDC_FILE=$(SDC_DIR)/$(1)_shift.sdc PLATFORM_DIR=$(PLATFORM_DIR);
 
+# A level may run a stage by a script of its own, $(level)_$(stage)_SCRIPT, which reads the files in
+# $(level)_$(stage)_READS and the settings in $(level)_$(stage)_ENV besides the stage's (mk/grade.mk); every other
+# stage runs the common script.
+stage_script = $(or $($(1)_$(2)_SCRIPT),flow/common/$(2).tcl)
+
 # $(1) level, $(2) stage
 define layout_stage
-$(call content_stamp,$(BUILD)/$(1)/stamps/$(2).md5,$(BUILD)/$(1)/$($(2)_INPUT) $(call STAGE_COMMON,$(1)) $(call $(2)_SCRIPTS,$(1)) $($(1)_LEFS) $(TECH_LEF))
+$(call content_stamp,$(BUILD)/$(1)/stamps/$(2).md5,$(BUILD)/$(1)/$($(2)_INPUT) $(call STAGE_COMMON,$(1)) $(call $(2)_SCRIPTS,$(1)) $($(1)_LEFS) $(TECH_LEF)$(if $($(1)_$(2)_SCRIPT), $($(1)_$(2)_SCRIPT) $($(1)_$(2)_READS)),$($(1)_$(2)_ENV))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/stamps/$(2).md5
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@echo "$(2) of $(1)"
-	@$(layout_env) $$(call run_layout,flow/common/$(2).tcl,$(BUILD)/$(1)/logs/$(2).log)
+	@$(layout_env)$(if $($(1)_$(2)_ENV), export $($(1)_$(2)_ENV);) $$(call run_layout,$(call stage_script,$(1),$(2)),$(BUILD)/$(1)/logs/$(2).log)
 endef
 
 # $(1) level

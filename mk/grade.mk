@@ -35,6 +35,11 @@ kuskokwim_xbar_6p5_BLACKBOXES := port_pair
 kuskokwim_xbar_6p5_PARTITION_LEVELS := port_pair_6p5
 kuskokwim_xbar_6p5_CLOCKS := $(kuskokwim_xbar_CLOCKS)
 kuskokwim_xbar_6p5_RESETS := $(kuskokwim_xbar_RESETS)
+# The top's ECO times setup at the slow corner with that corner's parasitics, as the sign-off and the project's
+# checks do (flow/kuskokwim_xbar_6p5/eco.tcl)
+kuskokwim_xbar_6p5_eco_SCRIPT := flow/kuskokwim_xbar_6p5/eco.tcl
+kuskokwim_xbar_6p5_eco_READS := scripts/corner_spef.tcl
+kuskokwim_xbar_6p5_eco_ENV := SLOW_PARASITICS_SCALE="$(PARASITICS_SCALE_slow)"
 
 $(foreach level,$(GRADE_LEVELS),$(eval $(call level_rules,$(level))))
 
