@@ -290,18 +290,34 @@ include mk/mask.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 # Each step runs whatever the one before it gave, so that one run reports every level and every check, and the
-# target fails at the end if any of them failed.
-signoff: final final-6p5
+# target fails at the end if any of them failed. The sign-off runs go one at a time; the project's own checks of the
+# three tops run beside them, in their own folders, with their output in $(OWN_CHECKS_LOG) and their verdicts
+# repeated at the end. Revision 2's layout is built before either starts, since both read it.
+OWN_CHECKS_LOG := $(BUILD)/logs/own_checks.log
+.PHONY: own-checks
+own-checks:
 	@status=0; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-rev2 || status=1; \
+	$(MAKE) -k checks-6p5 || status=1; \
+	exit $$status
+
+signoff: final final-6p5
+	@status=0; mkdir -p $(dir $(OWN_CHECKS_LOG)); rm -f $(OWN_CHECKS_LOG) $(OWN_CHECKS_LOG).rc; \
+	$(MAKE) rev2-config-check rev2-gds || status=1; \
+	{ $(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1; echo $$? > $(OWN_CHECKS_LOG).rc; } & \
+	checks_job=$$!; \
+	echo "own checks of the three tops started beside the sign-off runs, output in $(OWN_CHECKS_LOG)"; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/port_pair.toml || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml || status=1; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) rev2-config-check rev2-gds || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar_rev2.toml || status=1; \
-	$(MAKE) -k checks-rev2 || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/port_pair_6p5.toml || status=1; \
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar_6p5.toml || status=1; \
-	$(MAKE) -k checks-6p5 || status=1; \
+	wait $$checks_job; \
+	echo "own checks of the three tops ($(OWN_CHECKS_LOG)):"; \
+	grep -E '^PASS checks|^FAIL' $(OWN_CHECKS_LOG) || true; \
+	if [ "$$(cat $(OWN_CHECKS_LOG).rc 2>/dev/null)" != 0 ]; then \
+	  echo "FAIL own checks: exit status $$(cat $(OWN_CHECKS_LOG).rc 2>/dev/null || echo missing)"; status=1; fi; \
 	exit $$status
 
 # DRC with the kit's extra rules, which the release bars leave out at both levels: the drc check alone at each level,
