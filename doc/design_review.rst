@@ -276,9 +276,12 @@ documents, and what needs a new layout is left open.
      - The write-then-read separation of 5.9 ns rests on the skew between the SRAM's ``A_CLK`` and ``B_CLK``, which no
        check pairs, and the section described a read one core edge later than the RTL makes it.
      - high
-     - the section describes the real pipeline and says that the separation is one core cycle less an unmeasured
-       skew, and that the datasheet gives no write completion time
-     - open: a clock check of the macro's two clock pins
+     - the section describes the real pipeline and says that the separation is one core cycle less the skew of the
+       macro's two clock pins, and that the datasheet gives no write completion time; after the first release run
+       the clock check pairs both clock pins of every SRAM and holds their skew to 0.6 ns (0.372 ns on the grade at
+       the slow corner, runs/13)
+     - ``macro clock skew`` in ``make check-clocks`` (``make checks``, ``checks-rev2``, ``checks-6p5``); it fails
+       with 2 pF more on the partition's ``clk_bp`` net in ``make check-negatives``
    * - G6
      - Nothing shows that the SRAM cycles at 6.5 ns: the kit's Liberty has no minimum period on ``B_CLK`` and the
        datasheet no cycle time, and timing passes any period where access and setup fit.

@@ -847,10 +847,11 @@ Write-then-read separation
 ``rx_link`` writes a word through port A and increments ``write_pointer`` at the same link edge. ``rx_read`` decodes
 the port B enables combinationally from that pointer and its own, so port B samples the word's address at the next
 core edge. A word is therefore read one core cycle after its write at the earliest, 6.5 ns less the skew between the
-macro's ``A_CLK`` and ``B_CLK``. The clock check bounds the skew between core and link registers to 0.6 ns, which would
-leave 5.9 ns, but no check pairs the macro's two clock pins directly, so that figure rests on the trees being built to
-one insertion target and is not measured. The pointer path itself is timed in one core cycle (link to core, +0.401 ns
-in flat timing of the grade's layouts).
+macro's ``A_CLK`` and ``B_CLK``. No data path joins those two pins, so the register pairs of the clock check never
+measured it. The clock check now pairs the two clock pins of every SRAM (its ``macro clock skew`` item, with 5%
+derates and the common path credited) and holds their skew to the same 0.6 ns, which leaves at least 5.9 ns between a
+write and the first read of the word; the grade's layouts measure 0.372 ns at the slow corner (runs/13). The pointer
+path itself is timed in one core cycle (link to core, +0.401 ns in flat timing of the grade's layouts).
 
 The datasheet gives a one-cycle read access and says that the ports have no conflict handling, but gives no
 separation between a write on one port and a read of the same word on the other, and no time at which a write is

@@ -261,6 +261,7 @@ check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-w
 	$(call clock_tree_run,$(SDC_DIR)/$(CHECK_TOP)_func.sdc,$(NEGATIVE_DIR)/loaded.spef,$(NEGATIVE_DIR)/clocks_load,slow); \
 	status=$$(cat $(NEGATIVE_DIR)/clocks_load/status); \
 	$(call expect_failure,clock skew,$(NEGATIVE_DIR)/clocks_load/clock_skew.log,^FAIL crossing skew) \
+	$(call expect_failure,macro clock skew,$(NEGATIVE_DIR)/clocks_load/clock_skew.log,^FAIL macro clock skew) \
 	echo "clock tree with a multicycle path between clk_bp and clk_core and no reason for it"; \
 	$(call clock_tree_run,tests/cases/crossing_multicycle.sdc,$(call check_spef,$(CHECK_PARTITION),slow),$(NEGATIVE_DIR)/clocks_exception,slow); \
 	status=$$(cat $(NEGATIVE_DIR)/clocks_exception/status); \

@@ -695,6 +695,35 @@ if {[dict size $crossing] == 0} {
 lappend results [list [expr {$unexplained ? "FAIL" : "PASS"}] "crossing exceptions" \
   "$unexplained of [dict size $pairs] pairs untimed, bounded or multicycle without a constraint and its written reason"]
 
+# The two clock pins of each two-port SRAM. A word written at an A_CLK edge is read at a B_CLK edge one core cycle
+# later at the earliest, and no data path joins the two pins, so no register pair above measures their skew. The
+# separation is that cycle less this skew (specification, Write-then-read separation), held to the same limit.
+set macro_pins {}
+foreach clock $related {
+  if {![dict exists $sinks $clock]} {
+    continue
+  }
+  dict for {name item} [dict get $sinks $clock] {
+    if {[regexp {^(.*)/A_CLK$} $name -> macro]} {
+      set read_pin $macro/B_CLK
+      if {[sink_clock $read_pin] ne ""} {
+        dict set pin_of $name [lindex $item 0]
+        dict set pin_of $read_pin [lindex [dict get $sinks [sink_clock $read_pin] $read_pin] 0]
+        lappend macro_pins [list [pair_skew $name $read_pin] $name $read_pin]
+      }
+    }
+  }
+}
+if {[llength $macro_pins] > 0} {
+  set macro_pins [lsort -real -decreasing -index 0 $macro_pins]
+  lassign [lindex $macro_pins 0] skew write_pin read_pin
+  lappend results [list [expr {$skew <= $skew_limit ? "PASS" : "FAIL"}] "macro clock skew" \
+    [format "%.3f ns over %d SRAMs, worst %s to %s, so a read follows a write by the core period less %.3f ns at least (limit %.1f ns, 5%% derates, common path credited)" \
+      $skew [llength $macro_pins] $write_pin $read_pin $skew $skew_limit]]
+} else {
+  lappend results [list FAIL "macro clock skew" "no SRAM has both A_CLK and B_CLK clocked"]
+}
+
 # A disabled cell arc hides no pair where case analysis has already disabled it. Anything else that
 # set_disable_timing names counts as hiding pairs.
 proc hides_paths {arguments} {
