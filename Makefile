@@ -410,12 +410,13 @@ density-negative:
 	if [ $$bad -ne 0 ]; then echo "FAIL density negative tests"; exit 1; fi; \
 	echo "PASS density negative tests: the unfilled report and the garbled log both failed"
 
-# The same steps with the release bars, under which an open item fails, then the hand-off of every top and its check
+# The same steps with the release bars, under which an open item fails, then the hand-off of every top, and the
+# three hand-off checks side by side, each with its output kept together
 release:
 	@status=0; \
 	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" || status=1; \
 	$(MAKE) handoff handoff-rev2 || status=1; \
-	$(MAKE) -k handoff-check handoff-check-rev2 handoff-check-6p5 || status=1; \
+	$(MAKE) -k -j 3 -O handoff-check handoff-check-rev2 handoff-check-6p5 || status=1; \
 	exit $$status
 
 # Small pictures for the documents, committed: the routed partition, the whole routed block with its partitions,
