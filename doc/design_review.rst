@@ -299,7 +299,8 @@ documents, and what needs a new layout is left open.
      - The class tables missed paths: the ``pclk`` to ``clk_core`` snapshot path (+0.189 ns, the grade's worst flat
        setup), request to ``ready``, and a functional hold of +0.064 ns below the classes' +0.079 ns.
      - medium
-     - the section names these paths and their slacks; the hold claim covers the listed classes only
+     - the section names these paths and their slacks; the hold claim covers the listed classes only; the snapshot
+       path failed with the fill's parasitics, and the grade top's ECO now repairs it to +0.312 ns in flat timing
      - flat timing in ``make checks-6p5``
    * - G9
      - Figures named no run, and "closed at the first run" was contradicted by flat timing of the first top

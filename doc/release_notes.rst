@@ -18,10 +18,16 @@ spare reach from a tenth of 6.5 ns is 181 um, and the grade's top places every p
 it. No RTL, testbench or base file changed: the base and revision 2 keep their scripts, constraints and results, and
 their routed DEFs are release 1.2.1's.
 
+The grade top's ECO stage times setup at the slow corner on the extraction scaled as the sign-off scales it, and
+repairs to 0.3 ns, so that the snapshot paths from ``pclk`` to ``clk_core`` meet their 6.5 ns bound with the metal
+fill's parasitics too (runs/13, Fill timing closed). The clock check has a new item, the skew between the two clock
+pins of every SRAM, which the write-then-read separation rests on (review finding G5); it runs on every top.
+
 New targets: ``make final-6p5``, ``checks-6p5``, ``doc-generated-6p5``, ``doc-pictures-6p5``, ``check-dropin``
 (with its negative), ``check-path-classes`` and ``handoff-check-6p5``. ``make signoff`` and ``make release`` now
-build and sign off the grade after revision 2, and ``make release`` also writes the hand-off of every top and runs
-its checks. The README's picture is drawn without the metal fill.
+build and sign off the grade after revision 2, run the project's checks of the three tops beside the sign-off runs
+(``own-checks``, output in build/logs/own_checks.log), and ``make release`` also writes the hand-off of every top
+and runs the three hand-off checks side by side. The README's picture is drawn without the metal fill.
 
 Release 1.2.1
 -------------

@@ -887,7 +887,10 @@ the 698 signal pins within their groups, so the grade's top places every pin whe
 The partition's pins may move, and do, since only the top is a drop-in. With the period in the constraints, both
 levels met timing in the layout tool's own extraction at the first run. Flat timing of the first top with the
 partition's parasitics missed by 0.011 ns on the ``pclk`` to ``clk_core`` snapshot path, and the top built with the
-base's pins passes it at +0.189 ns, the grade's worst setup slack in flat timing (runs/13).
+base's pins passed it at +0.189 ns. With the metal fill's parasitics that path still missed by 0.090 ns, so the grade
+top's ECO now times setup at the slow corner as the sign-off does and repairs to 0.3 ns; the snapshot path then has
++0.312 ns in flat timing, and the grade's worst setup is the crossbar path at +0.274 ns (runs/13, Fill timing
+closed).
 
 .. list-table:: Grade layouts, the layout tool's own timing at the final stage (runs/13)
    :header-rows: 1
@@ -947,6 +950,7 @@ the top still takes more than its 3.7 ns share with the skew (4.112 ns) and the 
 worst SRAM read now has its flop at the pin. The APB input paths carry the hold buffers that the 0.0 ns minimum
 input delay needs against ``pclk``'s propagated latency, so their setup slack (+0.781 ns) is small for a 20 ns clock
 and does not follow the core period. Two paths outside these classes are closer. The snapshot value that crosses from
-``pclk`` to ``clk_core`` under its one-cycle bound of 6.5 ns has +0.189 ns, and the worst hold in the functional mode
+``pclk`` to ``clk_core`` under its one-cycle bound of 6.5 ns has +0.189 ns (+0.312 ns after the fill-timing fix),
+and the worst hold in the functional mode
 is +0.064 ns on a counter's scan path at the fast corner. The worst ``ready`` path starts at a source's request
 (``req_dest``), which the allocator decodes combinationally into ``ready``, so the top has 3.0 ns of it, not 3.8 ns.

@@ -110,6 +110,18 @@ The grade has the function of revision 2, so both its levels run revision 2's te
 in eco/rev2, unchanged. The testbench counts time in link and core cycles, so its output rate and cut-through
 figures hold at any period, and the sign-off runs it on the RTL and on both netlists of each grade level with the
 grade's periods. The sign-off's mutants of the grade's top left the three survivors of the base's default draw and a
-fourth, the output of ``u_apb_regs.u_snapshot_ack_sync`` inverted, which would let a counter read answer before its
-snapshot is taken. That survivor was not analysed further in this release and has no check. Neither have the six
-survivors of the extra draws (runs/12), since the testbench is held as it is for this release.
+fourth, the output of ``u_apb_regs.u_snapshot_ack_sync`` inverted. The sign-off had run it against one test
+(``errors``); the sign-off's own mutant build of the fresh clone's run, run again with that mutant against each of
+the twelve tests, passed all twelve (runs/13), so it is a real survivor of the whole bench.
+
+What follows is reasoning from the RTL, not a run. With the acknowledge inverted, a counter read that starts while
+the handshake is idle is answered in its next cycle with the snapshot register as it stands, the previous read's
+value, and the snapshot that it asked for arrives afterwards. A read that starts while the previous read's
+acknowledge is still on its way waits for that acknowledge, and at the testbench's clocks (``pclk`` 20 ns, core
+6.5 ns) the core has taken the new snapshot before the old acknowledge has crossed the two ``pclk`` flops, so
+back-to-back reads, as ``check_counters`` makes them, return the right values. The reads that start after a gap
+are those of ``RX_PACKETS`` in random traffic, which accept any value between the packets surely received and those
+sent, a range that the previous read of another port's ``RX_PACKETS`` usually falls in. A check that would catch it:
+on a quiet switch, read a counter, wait some hundred core cycles, then read another counter whose known value
+differs, and expect that exact value. It is not added, since the testbench is held as it is for this release;
+neither have the six survivors of the extra draws (runs/12) a check.

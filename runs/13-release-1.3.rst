@@ -203,8 +203,8 @@ channels (20 um), scan shift, the four-state reset check, the counter wrap test,
 the generated reports passed. Fill timing, the top's density and the stricter antenna check on the final top ran in
 the release run only (below).
 
-The release run
----------------
+The first release run
+---------------------
 
 ``make release THREADS=8 SIGNOFF_JOBS=14`` started at 21:06 in a fresh clone of 30bdae0 with an empty build folder.
 It built every level from the committed files in 7 minutes and signed off the base's partition and top under the
@@ -290,3 +290,50 @@ is what the constraints promise and the check holds the layout to it. The fix is
 by an ECO on the routed database or in the repair at the period, and it is not made in this release. The base has
 +0.187 ns on the same check (runs/09). The check's other three runs passed, and the groups after it (the generated
 reports and the drop-in comparison) had not finished when this record was written.
+
+Fill timing closed
+------------------
+
+The grade top's ECO report (``eco_timing_before.rpt`` of the top's ECO stage) read the failing snapshot path at
++0.577 ns, where the sign-off reads +0.189 ns and the layout tool's extraction at the checks' slow-corner scaling
++0.155 ns. The stages extract the routed wires at the extraction rules' nominal values and give them to both corners;
+the sign-off and the project's checks scale capacitance by 1.12 at the slow corner. On this path a ``nor2_1`` drives
+a long select net (1.517 ns in one stage), so the difference is 0.40 ns, and the ECO, repairing to +0.02 ns, never
+saw the path as near. Timing the routed top of 30bdae0 in the layout tool with the scaled extraction for the slow
+corner gave +0.176 ns, within 13 ps of the sign-off.
+
+The fix is in the grade top's ECO stage alone (``flow/kuskokwim_xbar_6p5/eco.tcl``): it runs the base top's ECO with
+the slow corner timed on the extraction scaled as the sign-off scales it, and repairs setup to a margin of 0.3 ns,
+the fill's 0.245 ns on this path with a little to spare. The fast corner keeps the nominal extraction, as the base's
+flow does: a trial with the fast corner scaled too (x0.88) put 219 hold buffers into the ECO where the nominal one
+puts 16, on endpoints that the sign-off passes. The base's and revision 2's stages are unchanged (``make -n -B``
+equal for their stages), and the base top passes the fill check at +0.187 ns (runs/09).
+
+The ECO now finds one endpoint under the margin and resizes one cell; the routed DEF of the working build (227d525)
+is ``de2b6115...``, the same from a second run. ``make check-fill-timing`` on the grade then passed::
+
+    with the fill:    setup +0.017 ns (crossbar, u_pair3/u_cab_rx_read.src_data[15] to u_pair0/u_bp_tx_port),
+                      snapshot paths +0.071 ns and more; hold +0.100 ns
+    without the fill: setup +0.305 ns (snapshot_select[1] to snapshot_value[3]), hold +0.091 ns
+
+Flat timing of the grade on the checks' own extraction gives +0.274 ns setup and +0.064 ns hold.
+
+The SRAMs' clock pins (G5)
+--------------------------
+
+The clock check now pairs the two clock pins of every SRAM (``macro clock skew``), since no data path joins
+``A_CLK`` and ``B_CLK`` and the write-then-read separation is the core period less their skew. On the grade's
+working build it reads 0.372 ns over the 8 SRAMs at the slow corner (``u_pair1`` backplane buffer) and 0.263 ns at
+the fast, against 0.6 ns, so a word is read at least 6.13 ns after its write. With 2 pF more on the partition's
+``clk_bp`` net the item fails at 1.422 ns, one of the expected failures of ``make check-negatives`` now.
+
+The fourth mutant survivor
+--------------------------
+
+The sign-off of the fresh clone's grade top had run the survivor ``u_apb_regs.u_snapshot_ack_sync.q inverted``
+(mutant 7 of its draw) against the test ``errors`` alone. Its mutant build, run again with ``+signoff_mutant=7``
+against each of the twelve tests of the locked bench (``apb``, ``contention``, ``errors``, ``latency``, ``random``
+with seeds 1 and 2, ``reset_apb``, ``reset_core``, ``short`` with seed 3, ``stopgo``, ``timeout``, ``workload``),
+passed all twelve; mutant 0 of the same build failed ``timeout`` as the sign-off recorded, so the selection works.
+doc/verification.rst gives the reasoning, a check that would catch it, and why it is not added in this release.
+
