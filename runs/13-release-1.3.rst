@@ -337,3 +337,49 @@ with seeds 1 and 2, ``reset_apb``, ``reset_core``, ``short`` with seed 3, ``stop
 passed all twelve; mutant 0 of the same build failed ``timeout`` as the sign-off recorded, so the selection works.
 doc/verification.rst gives the reasoning, a check that would catch it, and why it is not added in this release.
 
+The release run
+---------------
+
+``make release THREADS=8`` started at 02:21 in a fresh clone of f6d39a2 with an empty build folder. It built every
+level from the committed files in its first minutes; the routed DEFs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - md5
+     - Against
+   * - ``port_pair``
+     - e0b485f6...
+     - release 1.2.1, equal
+   * - ``kuskokwim_xbar``
+     - c534ce27...
+     - release 1.2.1, equal
+   * - revision 2
+     - 54e43c28...
+     - release 1.2.1, equal
+   * - ``port_pair_6p5``
+     - 32026442...
+     - the first release run, equal
+   * - ``kuskokwim_xbar_6p5``
+     - de2b6115...
+     - the working build after the fill-timing fix, equal
+
+The five sign-off runs, one at a time, each with ``--release`` and its figures compared with runs/signoff.csv
+(``record``, 17 of 17 items at each level)::
+
+    SIGNOFF PASS port_pair: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kuskokwim_xbar: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS kuskokwim_xbar_rev2: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS port_pair_6p5: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS kuskokwim_xbar_6p5: 31 passed; not applicable: frozen, rebuilt, faults
+
+The grade top's sign-off gives +0.312 ns setup and +0.064 ns hold over both modes and every corner, and 81.58 mW at
+the workload. Beside them the project's checks ran in their own lane::
+
+    PASS checks: 10 of 10 groups
+    PASS checks of revision 2: 8 of 8 groups
+
+The new skew item of the SRAMs' clock pins reads 0.398 ns at the slow corner and 0.249 ns at the fast on the base's
+top, and the same on revision 2, whose clock trees are the base's.
+
