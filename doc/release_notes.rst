@@ -29,6 +29,11 @@ build and sign off the grade after revision 2, run the project's checks of the t
 (``own-checks``, output in build/logs/own_checks.log), and ``make release`` also writes the hand-off of every top
 and runs the three hand-off checks side by side. The README's picture is drawn without the metal fill.
 
+Release run: ``make release`` from a fresh clone of f6d39a2 gave SIGNOFF PASS at all five levels under the release
+bars, the base's and revision 2's DEFs equal to 1.2.1's, every group of checks on the base and revision 2, 11 of 12
+on the grade, and every hand-off check. The twelfth grade group compared a stale committed copy of the grade's
+crossing report, written again at 816f40b and passed in the same clone (runs/13).
+
 Release 1.2.1
 -------------
 

@@ -383,3 +383,38 @@ the workload. Beside them the project's checks ran in their own lane::
 The new skew item of the SRAMs' clock pins reads 0.398 ns at the slow corner and 0.249 ns at the fast on the base's
 top, and the same on revision 2, whose clock trees are the base's.
 
+The grade's checks ended with 11 of 12 groups passed. Flat timing (+0.274 ns setup, +0.064 ns hold), the clock
+check (macro clock skew 0.372 ns slow, 0.263 ns fast) and crossing report, utilization and channels, scan shift, the
+four-state reset check, the stricter antenna check, the counter wrap test, spares (157.3 and 152.2 um against 181
+um), density, timing with the fill's parasitics (+0.017 ns setup with the fill, +0.305 ns without) and the drop-in
+comparison passed. ``check-generated`` failed::
+
+    FAIL generated: build/checks_6p5/crossing/crossing_report.rst differs from doc/generated/crossing_report_6p5.rst
+         in 18 lines; make doc-generated writes the committed copy again
+
+The committed copy had been written from the first grade top, before the fill-timing fix, and f6d39a2 did not write
+it again. 816f40b does (``make doc-generated-6p5`` on the working build, whose layouts equal the clone's), and
+changes no other file. In the same clone, brought to d7a75da, ``check-generated`` of the grade then passed::
+
+    PASS generated: doc/generated/crossing_report_6p5.rst holds the rows of the built report (493 lines equal, ...)
+    PASS generated: doc/generated/pin_order_6p5.rst holds the rows of the built report (9199 lines equal, ...)
+
+The hand-off followed: 69 files of the four levels and 14 of revision 2, each manifest naming ``commit f6d39a2``,
+and the three hand-off checks side by side::
+
+    PASS handoff check func
+    PASS handoff check shift
+    PASS handoff timing: 48 slacks within 5 ps of flat timing with the committed constraints
+    PASS revision 2 LEF: the abstract written from the revision equals the base's, byte for byte
+    PASS revision 2 pin order: build/reports/pin_order.rst holds the rows of the built report (...)
+    PASS handoff check kuskokwim_xbar_6p5 func
+    PASS handoff check kuskokwim_xbar_6p5 shift
+    PASS handoff timing: 48 slacks within 5 ps of flat timing with the committed constraints
+    PASS drop-in: build/handoff/kuskokwim_xbar_6p5/kuskokwim_xbar_6p5.lef has the outline, pins, pin shapes and pin
+         order of build/handoff/kuskokwim_xbar/kuskokwim_xbar.lef
+
+``make release`` took 282 minutes and exited 2, on that one group alone. Git status of the clone stayed clean. The
+lane of the project's checks, not the sign-off runs, set the length: the stricter antenna check and the fill-timing
+check of each top run on one or four cores for most of an hour each. The grade's fill extractions were also made
+once by their own make targets beside the run (20 s); the run's check reused them through their content stamps.
+
