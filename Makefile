@@ -73,13 +73,14 @@ flow_of = $(or $($(1)_FLOW),$(1))
 partition_levels = $(or $($(1)_PARTITION_LEVELS),$($(1)_BLACKBOXES))
 
 # Content stamps
-# A stage reruns only when the content of one of its inputs changed, whatever the file dates say.
+# A stage reruns only when the content of one of its inputs changed, whatever the file dates say. Several makes can
+# judge one stamp at once (the own checks of the three tops), so each writes its own scratch copy.
 # $(1) stamp, $(2) input files, $(3) settings text
 define content_stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ md5sum $(2); echo '$(3)'; } | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$(basename $$@)) of $$(notdir $$(patsubst %/stamps,%,$$(@D))): inputs changed"; fi
+	@new=$$@.new.$$$$$$$$; { md5sum $(2); echo '$(3)'; } | md5sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$$(notdir $$(basename $$@)) of $$(notdir $$(patsubst %/stamps,%,$$(@D))): inputs changed"; fi
 endef
 
 # Flow scripts read by each stage
@@ -290,34 +291,45 @@ include mk/mask.mk
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= $(THREADS)
 # Each step runs whatever the one before it gave, so that one run reports every level and every check, and the
-# target fails at the end if any of them failed. The sign-off runs go one at a time; the project's own checks of the
-# three tops run beside them, in their own folders, with their output in $(OWN_CHECKS_LOG) and their verdicts
-# repeated at the end. Revision 2's layout is built before either starts, since both read it.
+# target fails at the end if any of them failed. The sign-off runs go one at a time. The project's own checks of the
+# three tops run beside them, each top's group in a make of its own with its log and exit status in $(OWN_CHECKS_DIR),
+# and their verdicts are repeated at the end. Revision 2's layout is built before either starts, since both read it.
 OWN_CHECKS_LOG := $(BUILD)/logs/own_checks.log
+OWN_CHECKS_DIR := $(BUILD)/logs/own_checks
+OWN_CHECK_GROUPS := checks checks-rev2 checks-6p5
+OWN_CHECK_THREADS ?= 2
 .PHONY: own-checks
 own-checks:
-	@status=0; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k checks-rev2 || status=1; \
-	$(MAKE) -k checks-6p5 || status=1; \
+	@rm -rf $(OWN_CHECKS_DIR) && mkdir -p $(OWN_CHECKS_DIR); \
+	for group in $(OWN_CHECK_GROUPS); do \
+	  { $(MAKE) --no-print-directory -k CHECK_THREADS=$(OWN_CHECK_THREADS) $$group > $(OWN_CHECKS_DIR)/$$group.log 2>&1; \
+	    echo $$? > $(OWN_CHECKS_DIR)/$$group.rc; } & \
+	done; wait; \
+	status=0; for group in $(OWN_CHECK_GROUPS); do \
+	  grep -E '^PASS checks|^FAIL' $(OWN_CHECKS_DIR)/$$group.log || echo "FAIL $$group: no verdict in $(OWN_CHECKS_DIR)/$$group.log"; \
+	  if [ "$$(cat $(OWN_CHECKS_DIR)/$$group.rc 2>/dev/null)" != 0 ]; then status=1; fi; done; \
 	exit $$status
 
+# $(1) sign-off configurations, run one after the other with the flags in the shell variable flags
+signoff_runs = for config in $(1); do signoff run -j $(SIGNOFF_JOBS) $$flags signoff/$$config.toml || status=1; done;
+
+# $(1) log of the own checks
+define own_checks_verdict
+echo "own checks of the three tops ($(1)):"; \
+grep -E '^PASS checks|^FAIL' $(1) || true; \
+if [ "$$(cat $(1).rc 2>/dev/null)" != 0 ]; then \
+  echo "FAIL own checks: exit status $$(cat $(1).rc 2>/dev/null || echo missing)"; status=1; fi;
+endef
+
 signoff: final final-6p5
-	@status=0; mkdir -p $(dir $(OWN_CHECKS_LOG)); rm -f $(OWN_CHECKS_LOG) $(OWN_CHECKS_LOG).rc; \
+	@status=0; flags="$(SIGNOFF_FLAGS)"; mkdir -p $(dir $(OWN_CHECKS_LOG)); rm -rf $(OWN_CHECKS_LOG) $(OWN_CHECKS_LOG).rc $(OWN_CHECKS_DIR); \
 	$(MAKE) rev2-config-check rev2-gds || status=1; \
 	{ $(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1; echo $$? > $(OWN_CHECKS_LOG).rc; } & \
 	checks_job=$$!; \
-	echo "own checks of the three tops started beside the sign-off runs, output in $(OWN_CHECKS_LOG)"; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/port_pair.toml || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar.toml || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar_rev2.toml || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/port_pair_6p5.toml || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/kuskokwim_xbar_6p5.toml || status=1; \
+	echo "own checks of the three tops started beside the sign-off runs, output in $(OWN_CHECKS_DIR)"; \
+	$(call signoff_runs,port_pair kuskokwim_xbar kuskokwim_xbar_rev2 port_pair_6p5 kuskokwim_xbar_6p5) \
 	wait $$checks_job; \
-	echo "own checks of the three tops ($(OWN_CHECKS_LOG)):"; \
-	grep -E '^PASS checks|^FAIL' $(OWN_CHECKS_LOG) || true; \
-	if [ "$$(cat $(OWN_CHECKS_LOG).rc 2>/dev/null)" != 0 ]; then \
-	  echo "FAIL own checks: exit status $$(cat $(OWN_CHECKS_LOG).rc 2>/dev/null || echo missing)"; status=1; fi; \
+	$(call own_checks_verdict,$(OWN_CHECKS_LOG)) \
 	exit $$status
 
 # DRC with the kit's extra rules, which the release bars leave out at both levels: the drc check alone at each level,
@@ -410,11 +422,31 @@ density-negative:
 	if [ $$bad -ne 0 ]; then echo "FAIL density negative tests"; exit 1; fi; \
 	echo "PASS density negative tests: the unfilled report and the garbled log both failed"
 
-# The same steps with the release bars, under which an open item fails, then the hand-off of every top, and the
-# three hand-off checks side by side, each with its output kept together
-release:
-	@status=0; \
-	$(MAKE) signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)" || status=1; \
+# The same steps with the release bars, under which an open item fails, then the hand-off of every top and the three
+# hand-off checks side by side, each with its output kept together. The base's and revision 2's hand-off waits only
+# for their sign-off runs and the own checks of those two tops (it reads their crossing report), so it is made
+# while the grade's levels are signed off, and the hand-off after the last sign-off adds the grade's files.
+HANDOFF_BASE_LOG := $(BUILD)/logs/handoff_base.log
+.PHONY: handoff-base
+handoff-base: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF)/kuskokwim_xbar/crossing_pairs.csv \
+	$(HANDOFF)/kuskokwim_xbar/pin_order.rst
+
+release: final final-6p5
+	@status=0; flags="--release $(SIGNOFF_FLAGS)"; mkdir -p $(dir $(OWN_CHECKS_LOG)); \
+	rm -rf $(OWN_CHECKS_LOG) $(OWN_CHECKS_LOG).rc $(OWN_CHECKS_DIR) $(HANDOFF_BASE_LOG) $(HANDOFF_BASE_LOG).rc; \
+	$(MAKE) rev2-config-check rev2-gds || status=1; \
+	{ $(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1; echo $$? > $(OWN_CHECKS_LOG).rc; } & \
+	echo "own checks of the three tops started beside the sign-off runs, output in $(OWN_CHECKS_DIR)"; \
+	$(call signoff_runs,port_pair kuskokwim_xbar kuskokwim_xbar_rev2) \
+	{ until { [ -f $(OWN_CHECKS_DIR)/checks.rc ] && [ -f $(OWN_CHECKS_DIR)/checks-rev2.rc ]; } || [ -f $(OWN_CHECKS_LOG).rc ]; \
+	  do sleep 20; done; \
+	  $(MAKE) --no-print-directory handoff-base handoff-rev2 > $(HANDOFF_BASE_LOG) 2>&1; echo $$? > $(HANDOFF_BASE_LOG).rc; } & \
+	echo "hand-off of the base and revision 2 started beside the grade's sign-off runs, output in $(HANDOFF_BASE_LOG)"; \
+	$(call signoff_runs,port_pair_6p5 kuskokwim_xbar_6p5) \
+	wait; \
+	$(call own_checks_verdict,$(OWN_CHECKS_LOG)) \
+	tail -3 $(HANDOFF_BASE_LOG); \
+	if [ "$$(cat $(HANDOFF_BASE_LOG).rc 2>/dev/null)" != 0 ]; then echo "FAIL hand-off of the base and revision 2"; status=1; fi; \
 	$(MAKE) handoff handoff-rev2 || status=1; \
 	$(MAKE) -k -j 3 -O handoff-check handoff-check-rev2 handoff-check-6p5 || status=1; \
 	exit $$status
