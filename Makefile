@@ -422,10 +422,11 @@ density-negative:
 	if [ $$bad -ne 0 ]; then echo "FAIL density negative tests"; exit 1; fi; \
 	echo "PASS density negative tests: the unfilled report and the garbled log both failed"
 
-# The same steps with the release bars, under which an open item fails, then the hand-off of every top and the three
-# hand-off checks side by side, each with its output kept together. The base's and revision 2's hand-off waits only
-# for their sign-off runs and the own checks of those two tops (it reads their crossing report), so it is made
-# while the grade's levels are signed off, and the hand-off after the last sign-off adds the grade's files.
+# The same steps with the release bars, under which an open item fails, then the hand-off of every top, and the three
+# hand-off checks and the base's views in a chip at the grade's periods side by side, each with its output kept
+# together. The base's and revision 2's hand-off waits only for their sign-off runs and the own checks of those two
+# tops (it reads their crossing report), so it is made while the grade's levels are signed off, and the hand-off after
+# the last sign-off adds the grade's files.
 HANDOFF_BASE_LOG := $(BUILD)/logs/handoff_base.log
 .PHONY: handoff-base
 handoff-base: $(foreach level,$(LEVELS),$(call handoff_files,$(level))) $(HANDOFF)/kuskokwim_xbar/crossing_pairs.csv \
@@ -448,7 +449,7 @@ release: final final-6p5
 	tail -3 $(HANDOFF_BASE_LOG); \
 	if [ "$$(cat $(HANDOFF_BASE_LOG).rc 2>/dev/null)" != 0 ]; then echo "FAIL hand-off of the base and revision 2"; status=1; fi; \
 	$(MAKE) handoff handoff-rev2 || status=1; \
-	$(MAKE) -k -j 3 -O handoff-check handoff-check-rev2 handoff-check-6p5 || status=1; \
+	$(MAKE) -k -j 4 -O handoff-check handoff-check-rev2 handoff-check-6p5 handoff-check-period-negative || status=1; \
 	exit $$status
 
 # Small pictures for the documents, committed: the routed partition, the whole routed block with its partitions,

@@ -320,7 +320,11 @@ documents, and what needs a new layout is left open.
      - medium
      - the integration notes say to take one grade's views together and never both, to record the grade in the chip,
        and to run minimum period checks; the manifest and the folder names carry the grade
-     - open: a grade in the library names and a hand-off check of the views' minimum period
+     - closed in release 1.4: the hand-off's Liberty views carry the level in the library name
+       (``kuskokwim_xbar_6p5_slow``) and a minimum period on every clock input pin (``clk_core`` 7.0 or 6.5 ns,
+       ``clk_bp`` and ``clk_cab`` twice and four times that, ``pclk`` 20 ns); ``make handoff-check-period-negative``
+       times the base's views in a chip at 6.5 ns, which fails by 0.50 ns on ``clk_core``. The ID register stays
+       equal between the grades, which would take an RTL change.
    * - G12
      - Two weak repeaters take 2.64 ns of the top's 3.86 ns on the worst crossbar path.
      - note

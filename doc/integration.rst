@@ -591,7 +591,7 @@ its partitions and the kit's SRAM cells), the LEF abstract, Liberty timing views
 corners (each written in a session with that corner alone), the final Verilog netlist (the top's with the
 partition's), the sign-off's SPEF at each corner, the SDC of both modes for each corner (*Hand-off constraints*
 below), the item 8 per-bit CSV, the pin order and each level's spare cell list (instance, cell and place in um),
-with a manifest of md5 sums that names the commit. ``make
+with a manifest of md5 sums that names the commit and each level's Liberty libraries and minimum periods. ``make
 handoff-check`` loads the top's netlist with the kit's Liberty, both levels' SPEF and each mode's hand-off SDC of the
 slow corner in a fresh timing session and runs ``check_setup``. The eight forwarded clock outputs are the sources of
 their generated clocks, carry no data and take no output delay, so the check lists them apart, as it does the spare
@@ -601,6 +601,59 @@ Each level's three SPEF files hold one extraction of its routed layout with the 
 with each corner's units. The nets and their values are the same in all three, and the capacitance unit sets the
 corner: ``*C_UNIT 1.12 PF`` in the slow file (the sign-off's maximum RC), ``1 PF`` in the typical one and ``0.88 PF``
 in the fast one (minimum RC). ``*R_UNIT`` is ``1 OHM`` in all three, so resistance is the same at every corner.
+
+Minimum periods
+~~~~~~~~~~~~~~~
+
+Each Liberty view of the hand-off is the layout session's view under the level's own name: the library is
+``LEVEL_CORNER`` (``port_pair_slow``, ``kuskokwim_xbar_6p5_fast`` and so on), and the cell keeps the module's name.
+Every clock input pin carries ``min_period``, the period that its clock has in the level's sign-off, at all three
+corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk_core`` (ns)
+     - ``clk_bp`` (ns)
+     - ``clk_cab`` (ns)
+     - ``pclk`` (ns)
+   * - ``port_pair``
+     - 7.0
+     - 14.0
+     - 28.0
+     -
+   * - ``kuskokwim_xbar``
+     - 7.0
+     -
+     -
+     - 20.0
+   * - ``port_pair_6p5``
+     - 6.5
+     - 13.0
+     - 26.0
+     -
+   * - ``kuskokwim_xbar_6p5``
+     - 6.5
+     -
+     -
+     - 20.0
+
+The partition's ``clk_bp`` and ``clk_cab`` pins take the top's divided clocks, twice and four times the core
+period. The top's forwarded clocks are outputs and follow ``clk_core``, so they carry no minimum of their own.
+``pclk`` is held to the 20.0 ns at which the APB budgets were signed off, in both grades. Scan shift runs at 40 ns on
+``clk_core``, above every minimum. A chip's ``report_check_types -min_period`` then fails a block whose clocks run
+faster than its views allow.
+
+The layout session also writes a ``minimum_period`` arc on each clock pin, from the register paths without OCV or
+uncertainty (6.25 ns for the base top at the slow corner). OpenSTA takes such an arc over the pin's ``min_period``,
+so the hand-off raises the arc to the same value. The views that the top's layout reads keep the session's names and
+arcs.
+
+``make handoff-check`` reads each view of both levels alone, at each corner, in a chip that drives only the block's
+clock pins at the level's periods, and fails on any minimum period violation, on a report with no minimum period
+check at all, and on a library name that is not the level's. ``make handoff-check-period-negative`` runs the base's
+views in a chip at the grade's periods and must see each of the six fail on ``clk_core``, 7.0 ns against 6.5 ns.
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -836,7 +889,8 @@ Telling the grades apart
 
 ID reads 0x4B58_0802 on the grade, as on revision 2 of the base. Nothing that software can read tells the grades
 apart, so the chip must record which grade it carries, for example in its own ID register, and a driver that
-programs timeouts in time must know the core period from there.
+programs timeouts in time must know the core period from there. Of the hand-off files, the Liberty views tell the
+grades apart (*Views* below).
 
 Views
 ~~~~~
@@ -844,7 +898,13 @@ Views
 ``make handoff`` writes the grade's views beside the base's, under build/handoff/kuskokwim_xbar_6p5 and
 build/handoff/port_pair_6p5, with the same kinds of file as the base's (*Hand-off views*) and the grade's crossing
 report, its per-bit CSV and its pin order. A chip that takes the grade must take all of the grade's views together:
-GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode and corner. The Liberty views of the two
-grades have the same library and cell names, so a timing session must never read both. ``make handoff-check-6p5``
-reads the grade's SDC alone in each mode, compares its slacks with flat timing under the committed constraints, and
-compares the grade's LEF with the base's.
+GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode and corner. The cell and pin names are the
+same in both grades, so a timing session must never read both grades' views. The Liberty views say which grade they
+are: the library names carry the level (``kuskokwim_xbar_6p5_slow`` against ``kuskokwim_xbar_slow``), and the clock
+pins carry the grade's minimum periods (*Minimum periods*). A chip timed at 6.5 ns with the base's views fails the
+minimum period check on ``clk_core`` by 0.5 ns at every corner, and on the partition's ``clk_bp`` and ``clk_cab`` by
+1.0 and 2.0 ns. The grade's views pass at 6.5 ns and also at the base's 7.0 ns, where the grade stands in for the base.
+
+``make handoff-check-6p5`` reads the grade's SDC alone in each mode, compares its slacks with flat timing under the
+committed constraints, compares the grade's LEF with the base's, and runs the minimum period check on the grade's
+views at the grade's periods and at the base's.

@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, in $(BUILD)/handoff
 
-.PHONY: handoff handoff-check handoff-check-negative
+.PHONY: handoff handoff-check handoff-check-negative handoff-check-period
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
@@ -98,11 +98,19 @@ $(HANDOFF_WORK)/revision.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "$(REVISION)" | cmp -s - $@ || echo "$(REVISION)" > $@
 
+# Minimum period of each clock input pin in the level's hand-off timing views, the periods that the level is signed
+# off at. The chip reads them at every corner, so the views of the two grades cannot be swapped unnoticed.
+port_pair_PERIODS := clk_core=7.0 clk_bp=14.0 clk_cab=28.0
+kuskokwim_xbar_PERIODS := clk_core=7.0 pclk=20.0
+
 # Timing view and sign-off parasitics of one level at one corner. $(1) level, $(2) corner
+# The view is copied with the level's own library name and its clock pins' minimum periods. The flow's own views keep
+# the module's name and are left as they are, because the top's layout reads them.
 define handoff_corner_rules
-$(HANDOFF)/$(1)/$(1)_$(2).lib: $($(1)_view_$(2)) $(HANDOFF_WORK)/$(1)_signoff.txt
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $($(1)_view_$(2)) scripts/handoff_liberty.py $(HANDOFF_WORK)/$(1)_signoff.txt
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@python3 scripts/handoff_liberty.py $$< $$@ --cell $(call module_of,$(1)) --library $(1)_$(2) \
+	  $(addprefix --period ,$($(1)_PERIODS))
 
 $(HANDOFF)/$(1)/$(1)_$(2).spef: $(BUILD)/signoff/$(1)/parasitics/$(signoff_corner_$(2)).spef $(HANDOFF_WORK)/$(1)_signoff.txt
 	@mkdir -p $$(@D)
@@ -143,6 +151,8 @@ $(HANDOFF)/MANIFEST.txt: $(HANDOFF_FILES) FORCE
 	  echo "# commit $(REVISION)"; \
 	  for level in $(HANDOFF_LEVELS); do echo "# $$(head -1 $(HANDOFF_WORK)/$${level}_signoff.txt)"; done; \
 	  echo "# corners: slow 1.08 V 125 C, typ 1.20 V 25 C, fast 1.32 V -40 C"; \
+	  $(foreach level,$(HANDOFF_LEVELS),\
+	    echo "# Liberty of $(level): libraries $(addprefix $(level)_,$(HANDOFF_CORNERS)), cell $(call module_of,$(level)), min_period $($(level)_PERIODS) ns";) \
 	  echo "# md5 bytes file"; \
 	  cd $(HANDOFF) && for file in $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); do \
 	    echo "$$(md5sum < $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file"; done; } > $@.new
@@ -219,7 +229,8 @@ HANDOFF_TIMING_LOGS := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES)
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
 	$(foreach side,handoff committed,$(eval $(call handoff_timing_rules,$(level),$(mode),$(corner),$(side)))))))
 
-handoff-check: $(HANDOFF_CHECK_VIEWS) scripts/handoff_check.tcl scripts/handoff_compare.py $(HANDOFF_TIMING_LOGS)
+handoff-check: $(HANDOFF_CHECK_VIEWS) scripts/handoff_check.tcl scripts/handoff_compare.py $(HANDOFF_TIMING_LOGS) \
+	handoff-check-period
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@failed=0; for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_check_run,$$mode,$(HANDOFF)/kuskokwim_xbar/kuskokwim_xbar_$${mode}_slow.sdc,$(HANDOFF_CHECK_DIR)/$$mode.log) \
@@ -227,6 +238,31 @@ handoff-check: $(HANDOFF_CHECK_VIEWS) scripts/handoff_check.tcl scripts/handoff_
 	python3 scripts/handoff_compare.py --limit-ps $(HANDOFF_TIMING_LIMIT_PS) $(HANDOFF_TIMING_LOGS) \
 	  | tee $(HANDOFF_CHECK_DIR)/timing.rpt; \
 	if [ $${PIPESTATUS[0]} -ne 0 ]; then failed=$$((failed + 1)); fi; \
+	exit $$failed
+
+# Minimum periods of the timing views
+# Each view of a level is read alone at one corner in a chip that does nothing but drive the block's clock pins,
+# and report_check_types lists every clock pin whose minimum period is longer than the chip's clock.
+HANDOFF_PERIOD := $(HANDOFF_CHECK_DIR)/period
+
+# $(1) level, $(2) corner, $(3) the chip's clock periods, $(4) log; counts a failure in the shell's $$failed
+define handoff_period_run
+env -i PATH="$$PATH" PERIOD_CELL=$(call module_of,$(1)) PERIOD_LIB=$(HANDOFF)/$(1)/$(1)_$(2).lib PERIOD_LIBRARY=$(1)_$(2) \
+  PERIOD_CLOCKS="$(3)" PERIOD_LABEL="$(1) $(2) in a chip at $(3)" PERIOD_WRAPPER=$(basename $(4)).v \
+  sta -no_init -no_splash -exit scripts/handoff_period.tcl > $(4) 2>&1; \
+status=$$?; \
+grep -E '^(PASS|FAIL) handoff period ' $(4) || echo "FAIL handoff period $(1) $(2): no result, see $(4)"; \
+if [ $$status -ne 0 ] || ! grep -q '^PASS handoff period ' $(4); then failed=$$((failed + 1)); fi;
+endef
+
+handoff_period_views = $(foreach level,$(1),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+
+# Each level's views at its own periods
+handoff-check-period: $(call handoff_period_views,$(LEVELS)) scripts/handoff_period.tcl
+	@mkdir -p $(HANDOFF_PERIOD)
+	@failed=0; \
+	$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_period_run,$(level),$(corner),$($(level)_PERIODS),$(HANDOFF_PERIOD)/$(level)_$(corner).log))) \
 	exit $$failed
 
 # The checks on broken inputs: a sign-off report whose DEF hash no longer matches, the top's GDS with an empty
