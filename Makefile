@@ -273,6 +273,7 @@ include models/model.mk
 include mk/checks.mk
 include mk/antenna.mk
 include mk/unit.mk
+include mk/proofs.mk
 
 # Documents generated from the routed layouts, and the hand-off views
 include mk/docs.mk

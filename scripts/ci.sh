@@ -29,6 +29,7 @@ step lock signoff lock
 step top-sources signoff run -j "$threads" --out build/ci/signoff_top --only lock,design,bench,coverage,mutants signoff/kuskokwim_xbar.toml
 step partition-sources signoff run -j "$threads" --out build/ci/signoff_partition --only lock,design,bench signoff/port_pair.toml
 step counter-wrap make check-counter-wrap check-counter-wrap-negative
+step proofs make check-proofs check-proofs-negative
 step rev2-sources make rev2-sources rev2-config-check
 step rev2-top-sources signoff run -j "$threads" --out build/ci/signoff_rev2 --only lock,design,bench signoff/kuskokwim_xbar_rev2.toml
 step rev2-bench-negative make rev2-bench-negative
