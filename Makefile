@@ -279,6 +279,7 @@ include mk/proofs.mk
 include mk/docs.mk
 include mk/handoff.mk
 include mk/rev2.mk
+include mk/bench.mk
 include mk/grade.mk
 include mk/checks_6p5.mk
 include mk/dropin.mk

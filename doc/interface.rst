@@ -175,6 +175,10 @@ sends no DATA or TAIL words. CONTROL words are sent even while the transmit port
 stored. A received FRES ends the packet that it interrupts and is kept in order with its words. A FRES between
 packets has no effect and takes no room in the buffer.
 
+Only STOP and GO change the state of our transmit port. A FRES or a CONTROL word of value 3 from the partner leaves it
+stopped or started as it was. A partner that is reset while its buffer is full sends FRES before its own state, and
+a port that it has stopped must send nothing into that buffer in between.
+
 When several words want one transmit slot, they go in this order: a FRES that is owed, then a STOP or GO (a change or a
 refresh), then the next staged packet word if the port is not stopped, else IDLE. A word delayed by a CONTROL word goes
 in the next free slot, so nothing is lost.
@@ -202,6 +206,20 @@ FRES after the words that have left, so the partner discards the fragment. If no
 for that packet and the packets ahead of it stay intact. Other packets of the same input, to other outputs, then flow
 as before.
 
+The count is exact to the core cycle, so a timeout can be set just above the spacing of a link's words. For example,
+once its head has passed, a packet that arrives at line rate on a cable port moves one word through the crossbar every
+4 core cycles and waits 3 cycles between words. It passes with a timeout of 4 and is discarded with a timeout of 3.
+On a backplane port its words are 2 core cycles apart, and the two timeouts are 2 and 1. A STOP or GO from the partner
+inside the packet adds one link cycle to that spacing.
+
+After a discard whose words had passed the crossbar, the output is free again only once its staging has sent or
+dropped every word that it held at the discard, those of the packets ahead included. Requests that arrive until then
+wait with those already waiting, and the next grant goes to the first of them in round-robin order after the
+discarded input, as after a TAIL. The output is held so that no new packet enters the staging while dropped words are
+still in it. After a discard with no word past the crossbar, the output is free in the next cycle. For example, when
+input 1 is discarded at output 7 while a packet of input 0 waits in the staging of the stopped output, input 3 that
+requests after the discard is granted ahead of input 5 that was waiting before it.
+
 A FRES received in the middle of a packet ends the packet. If words of it have passed the crossbar, the FRES follows
 them through the crossbar and leaves the output after them. If none has passed, the packet leaves no trace at the
 output.
@@ -219,22 +237,39 @@ port then sends FRES, then its receive state (GO), and stays stopped until the p
 Each receive port discards words until it sees a TAIL, a FRES or an IDLE with ``data[0]`` = 0, because it cannot tell
 a body word from a head. The first DATA or TAIL after that is a head.
 
+The first words after ``rst_n`` come in fixed cycles, because each domain leaves reset through two flops on its own
+clock and the transmit register takes its first word at the next edge. We count the rising edges of a port's
+forwarded clock (``bpN_clk`` or ``cabN_clk``) from the first one at which ``rst_n`` is high. The port sends IDLE with
+``data`` 0 from the words launched at the first two edges, FRES from the third and GO from the fourth. A partner may
+therefore take any word before the third edge as noise of the reset and expect FRES and GO without a gap.
+
+The forwarded clocks are re-phased once after ``rst_n``, at the fourth rising edge of ``clk_core`` counted in the same
+way, after the top's own synchronizer and a two-flop pulse. That edge takes both ``clk_bp`` and ``clk_cab`` high,
+except when ``clk_bp`` was high and ``clk_cab`` low before it, where it takes both low and they rise together at the
+next edge. Every other edge divides as usual, so a phase can grow at that edge but never shrink, and a partner sees the
+same phase after every reset. Scan mode bypasses the synchronizers, so none of these counts holds there.
+
 ``presetn`` alone resets the APB domain. While it is low, the APB slave holds ``pready`` low and accepts no transfer.
 When it rises, the APB registers hold their defaults and are pushed to the core, which takes them within 16 core
 cycles of the push. Packets keep flowing throughout, with the old configuration until the push lands.
+
+When ``rst_n`` rises while ``presetn`` is still low, no push can follow the core reset, and the core runs with the
+defaults of every port (stop mark 192, go mark 128, timeout 4096) until ``presetn`` rises and the registers' defaults
+are pushed. Nothing written before the two resets stays in force. The core's copy of the configuration is reset by
+``rst_n`` to the same values as the registers are by ``presetn``, so the two agree whichever reset ends first.
 
 APB registers
 -------------
 
 Registers are 32 bits wide at word addresses. Reads of unused bits return 0. Writes honour ``pstrb`` per byte.
 ``pready`` is 1 in the access phase, except for a counter read (``pready`` stays low until the value is back from the
-core, which takes at most 16 pclk cycles) and for a configuration write that meets a push still on its way (it waits
-until the earlier push is taken). ``pslverr`` is 1, with ``prdata`` 0, for an address not in the table and for a
-counter read or write while the core domain is in reset. A write to a read-only register has no effect. In revision 1
-it ends with ``pslverr`` 1. In revision 2 it ends with ``pslverr`` 0, except for a counter write while the core
-domain is in reset, so that a driver can restore a port's 32 bytes (MARKS, TIMEOUT and the six counters) with one
-burst of eight writes. ID tells the revisions apart. Any
-access of a register at the same time as a reset of its domain is lost.
+core, which takes at least 2 and at most 16 pclk cycles) and for a configuration write that meets a push still on its
+way (it waits until the earlier push is taken). ``pslverr`` is 1, with ``prdata`` 0, for an address not in the table
+and for a counter read or write while the core domain is in reset. A write to a read-only register has no effect.
+In revision 1 it ends with ``pslverr`` 1. In revision 2 it ends with ``pslverr`` 0, except for a counter write while
+the core domain is in reset, so that a driver can restore a port's 32 bytes (MARKS, TIMEOUT and the six counters)
+with one burst of eight writes. ID tells the revisions apart. Any access of a register at the same time as a reset of
+its domain is lost.
 
 .. list-table::
    :header-rows: 1
@@ -299,9 +334,18 @@ STATUS bit 0 follows ``rst_n`` through a synchronizer, so it rises within 3 pclk
 falls within 3 pclk cycles plus 3 core cycles after ``rst_n`` rises. A counter read that starts in that window after
 ``rst_n`` rises ends either with ``pslverr`` 1 or with the value 0: both are correct.
 
+A counter read always waits for the core's acknowledge to pass two synchronizer flops in the APB domain, hence its 2
+wait cycles at least. A read that ends sooner has not been answered through the handshake, and its value may be the
+previous read's.
+
 A mark or timeout write reaches the core within 16 core cycles after the access ends. A counter read returns the count
 either before or after an event in the cycle in which the core takes the snapshot: both are correct. Marks take effect
 at the next fill-level comparison. A stop mark at or below the go mark is accepted and simply gives no hysteresis.
+
+The core takes a counter's snapshot within 3 core cycles after the ``pclk`` edge that ends the read's setup phase, and
+holds it until the read ends. An event takes longer than that from the input pins to its counter, so a read never
+counts an event whose word the port took after that edge, however long ``pready`` then stays low. Successive reads of
+one counter therefore split its events at their setup phases, whatever each read waits.
 
 Cases where requests meet
 -------------------------
@@ -323,6 +367,8 @@ Cases where requests meet
      - FRES first, then GO
    * - Abort of a packet behind a complete packet still staged
      - the complete packet leaves intact; the aborted words are dropped, with FRES only if one of them had left
+   * - ``rst_n`` rises while ``presetn`` is low
+     - the core takes the default marks and timeouts at once and keeps them until ``presetn`` rises
    * - APB write to MARKS or TIMEOUT while the core reloads after ``rst_n``
      - the write waits until the reload push is taken, then its own push follows; the core ends with the written value
    * - Counter read in the cycle of an event

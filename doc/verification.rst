@@ -30,40 +30,77 @@ and each also passes in the four-state simulator.
      - 80% one-word packets against partners with draining receive buffers
    * - ``contention``
      - simultaneous requests, round-robin order, requests around the holder's TAIL, hand-over at a free output whose
-       previous packet is still staged
+       previous packet is still staged, a discard at every output with its words staged, a FRES in the cycle before
+       the grant from every input
    * - ``stopgo``
-     - marks 40/20, 192/128 and 30/30, a stopped output, buffer overflow on three inputs
+     - marks 40/20, 192/128 and 30/30, a stopped output, buffer overflow on three inputs, FRES and CONTROL 3 to
+       stopped outputs, a partner that sends 100 FRES words while it holds an input stopped
    * - ``timeout``
      - a waiting packet, a source silent in mid-packet, an output held stopped by its partner, an abort behind a staged
-       packet on every output followed by a long packet, timeouts around the grant's cycle, timeout 0
+       packet on every output followed by a long packet, timeouts around the grant's cycle, timeout 0, a packet at
+       line rate on every input with the timeout at its word spacing and one less
    * - ``errors``
-     - CRC, runt, bad route, reserved flag, CONTROL value 3, a FRES from the partner, 16-bit saturation
+     - CRC, runt, bad route, reserved flag, CONTROL value 3, a FRES from the partner, 16-bit saturation with every
+       cable input counting up to it too, counter reads during the streams, counters read 300 core cycles apart
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic with a stopped partner, a counter read during it, an access in the first cycle
        after it, resynchronization on an IDLE marked inside an open packet
    * - ``reset_apb``
-     - ``presetn`` alone in mid-traffic, defaults pushed, an access in the first cycle after it
+     - ``presetn`` alone in mid-traffic, defaults pushed, an access in the first cycle after it, ``rst_n`` released
+       while ``presetn`` is low
    * - ``apb``
-     - every word address, strobes, every ``pslverr`` case, scan mode under reset
+     - every word address, strobes, every ``pslverr`` case, scan mode under reset, MARKS and TIMEOUT of each port
+       written apart
 
 Every run also checks the forwarded clocks (in phase, cable edges on backplane edges, no short phase, running through
-``rst_n``).
+``rst_n``), the words that each port sends at the first four edges of its forwarded clock after ``rst_n`` (IDLE
+twice, then FRES, then GO, interface document, Resets), the re-phase of ``clk_bp`` and ``clk_cab`` at the fourth
+``clk_core`` edge after every release of ``rst_n`` outside scan mode, and that every counter read takes 2 to 16 wait
+cycles.
+
+Checks bound inside the design
+------------------------------
+
+Two small checks are bound from the testbench (tb/sram_write_clock_check.sv, tb/reset_sync_check.sv) to cells that
+the builds keep. Each slack-buffer SRAM has one that compares its write clock with ``clk_bp`` or ``clk_cab`` at the
+pins at every falling edge of the core clock, and a run fails when no macro was checked. The buffer is written on its
+port's link clock, so the check stands for the write timing at the macro, which a zero-delay simulation cannot judge
+(an inverted write clock writes the same word half a link cycle early). Each reset synchronizer has one that requires
+both flops low at every clock edge while its input has been low since the edge before, so its output rises no earlier
+than the second edge after the input. It stands for the settling time of the first flop. It runs on the RTL and on
+the gate-level runs that keep ``reset_sync`` as a module, but the sign-off's mutant build is flattened and has no
+``reset_sync`` instance, so a synchronizer mutant that only this check sees still counts there as a survivor.
+
+Proofs
+------
+
+``make check-proofs`` (formal/, about 16 s) proves what no test can show, each from a reset on with every input free,
+and ``make check-proofs-negative`` sees each proof fail on a wrong copy:
+
+* ``rx_read`` with ``timeout_enabled`` never reset equals ``rx_read`` in every port and register, with resets at any
+  time. The wrong copy's timeout fires in the reset cycle.
+* The receive link writes no IDLE or reserved flag into the slack buffer. The wrong copy stores reserved words.
+* ``rx_read`` with the body decode's TAIL term stuck at 1 equals ``rx_read`` when every flag that it reads is one that
+  the link writes. Without that rule the proof fails on an IDLE word inside a packet. That the buffer returns only
+  entries written since reset is argued, not proved: reads stop at the write pointer, both pointers share one reset,
+  and the link writes only below a fill of 256. A proof of the whole receive path did not finish in 11 minutes.
 
 Coverage and mutants
 --------------------
 
 The sign-off's coverage check reached 100% of the RTL's lines (512) and branches (196) at the top, and the same for the
-partition's modules. Its mutant check caught 27 of 30 mutants in the general draw and 20 of 20 in control logic. The
-three survivors cannot be caught by any check at the pins that the documents support:
+partition's modules. Up to release 1.3 its mutant check caught 27 of 30 mutants in the general draw and 20 of 20 in
+control logic, and the three survivors now have these answers:
 
-* The SRAM's write clock inverted moves each write half a cycle earlier with the same address and data. No read
-  touches that address then, so only a timing check sees it.
-* The first stage of the top's core reset synchronizer stuck at 1 releases the top's core domain one cycle early. It
-  shows only as a forwarded-clock re-phase one edge earlier, which lengthens one ``clk_cab`` phase and is legal.
-  The documents do not fix that cycle. In silicon it would remove a synchronizer stage, which no simulation shows.
-* ``timeout_enabled`` in one ``rx_read`` without its reset is equivalent. It is reloaded at the first edge after
-  reset, and the timeout cannot fire in the cycle before. A proof of the timeout block cut at its inputs showed the
-  two equal, and the same proof fails on a deliberately wrong copy.
+* The SRAM's write clock inverted moves each write half a cycle earlier with the same address and data, so no read
+  sees it. The bound write-clock check fails on it in every run.
+* The first stage of the top's core reset synchronizer stuck at 1 releases the top's core domain one cycle early. The
+  interface document now fixes the re-phase of the forwarded clocks at the fourth ``clk_core`` edge after ``rst_n``,
+  and every run checks it, which fails on the mutant in three of the four cable phases.
+* ``timeout_enabled`` in one ``rx_read`` without its reset is equivalent: it is reloaded at the first edge after
+  reset, and the timeout cannot fire before that edge. ``make check-proofs`` proves it.
+
+runs/14 lists every mutant of the release 1.4 draws with its answer and the run that showed it caught.
 
 Limits of the bench
 -------------------
@@ -73,9 +110,11 @@ The 32-bit counter wrap is tested outside the bench by a directed simulation of 
 the bank and checks the snapshot read after each, so every 32-bit counter is seen to wrap from 0xFFFFFFFF to 0 and every
 16-bit counter to stay at 0xFFFF. Because the start value is forced into the flops and the reads use the bank's own
 snapshot handshake, it does not show a counter counting up to its top, nor a wrapped value read through APB. STATUS
-bit 1 is checked only to clear. A partner reset again and again
-while stopped, which the link model found able to overflow the buffer before the FRES rule was changed, has no bench
-case. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
+bit 1 is checked only to clear. A partner reset again and again while stopped, which the link model found able to
+overflow the buffer before the FRES rule was changed, is the ``stopgo`` run's last case: 100 FRES words from a partner
+that holds its input stopped must not move LINK_ERRORS. With the rule as first written, which kept every FRES in the
+buffer, 39 words are lost, and ``make bench-negative-fres-rule`` applies that rule (eco/fres_rule) to a copy and
+must see the case fail. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
 cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed.
 
 Revision 2
@@ -101,7 +140,18 @@ four must agree within one core cycle, since the dividers are cleared in a fixed
 ``errors`` run saturates LINK_ERRORS on all four backplane inputs at once. The ``contention`` run ends with a discard
 at an output whose staging is full, after which an input that was already waiting must be granted ahead of one that arrives later, though round-robin
 order comes to the later one first.
-Six survivors of those draws have no check, and runs/12 gives the reason for each.
+The six survivors of those draws that release 1.2.1 left now have answers. Partition 0's cable synchronizer in
+scan mode sends FRES at the first forwarded-clock edge and fails the check of the first four edges. The
+``reset_apb`` run releases ``rst_n`` while ``presetn`` is low, and the core must then run with the default marks
+(interface document, Resets), which a go mark without its reset breaks. The ``contention`` run discards a packet at
+every output while its words wait in the staging of a stopped output, and an input that requests after the discard
+must be granted ahead of one that was already waiting, because the output is free again only when its staging is
+empty (interface document, Paths, contention and timeouts). Each input then sends a packet of 12 to 23 bytes to a busy
+output and a head-only packet cut by FRES to a free one, and first packets of 14 to 21 bytes bring the FRES to the
+read stage in the cycle before the cut packet's grant, where the cut packet must leave no trace. Partition 3's core
+synchronizer without its reset releases a core domain that is idle in the cycle that it gains, since its link domains
+leave reset later, so only the bound synchronizer check sees it. ``word_flag[2]`` stuck at 1 is proved equivalent
+(Proofs).
 
 The 6.5 ns grade
 ----------------
@@ -114,14 +164,7 @@ fourth, the output of ``u_apb_regs.u_snapshot_ack_sync`` inverted. The sign-off 
 (``errors``); the sign-off's own mutant build of the fresh clone's run, run again with that mutant against each of
 the twelve tests, passed all twelve (runs/13), so it is a real survivor of the whole bench.
 
-What follows is reasoning from the RTL, not a run. With the acknowledge inverted, a counter read that starts while
-the handshake is idle is answered in its next cycle with the snapshot register as it stands, the previous read's
-value, and the snapshot that it asked for arrives afterwards. A read that starts while the previous read's
-acknowledge is still on its way waits for that acknowledge, and at the testbench's clocks (``pclk`` 20 ns, core
-6.5 ns) the core has taken the new snapshot before the old acknowledge has crossed the two ``pclk`` flops, so
-back-to-back reads, as ``check_counters`` makes them, return the right values. The reads that start after a gap
-are those of ``RX_PACKETS`` in random traffic, which accept any value between the packets surely received and those
-sent, a range that the previous read of another port's ``RX_PACKETS`` usually falls in. A check that would catch it:
-on a quiet switch, read a counter, wait some hundred core cycles, then read another counter whose known value
-differs, and expect that exact value. It is not added, since the testbench is held as it is for this release;
-neither have the six survivors of the extra draws (runs/12) a check.
+With the acknowledge inverted, a counter read is answered at the next ``pclk`` edge. At the grade's clocks the core
+has taken the new snapshot within 19.5 ns, so the value is still right, and the read of two counters 300 core cycles
+apart that release 1.3 proposed passes on it. What shows it is the wait: every counter read must take 2 to 16 wait
+cycles (interface document), and the mutant's take one.

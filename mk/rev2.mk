@@ -5,7 +5,7 @@
 
 REV2 := $(BUILD)/rev2
 REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
-REV2_BASE_FILES := $(RTL) $(sort $(wildcard tb/*.sv))
+REV2_BASE_FILES := $(RTL) $(sort $(wildcard tb/*.sv tb/*.svh))
 REV2_RTL := $(patsubst rtl/%,$(REV2)/src/rtl/%,$(RTL))
 
 # Patched copy
