@@ -294,7 +294,9 @@ documents, and what needs a new layout is left open.
      - medium
      - the section says so and that a change to the partition alone must be judged by the top's sign-off and flat
        timing; measured shares (0.75, 1.35, 4.2 ns) wait for a rebuild of the partition
-     - open in this release; the top's sign-off and ``make check-flat-timing`` judge the whole path
+     - closed in release 1.4: with the top's trunks repeated, the top takes 2.649 ns of the crossbar path with skew,
+       ``ready`` 2.499 of 3.8 ns and the request 5.243 of 5.5 ns (``make check-path-classes``, runs/14), so each
+       level's sign-off at its budgets bounds the whole path
    * - G8
      - The class tables missed paths: the ``pclk`` to ``clk_core`` snapshot path (+0.189 ns, the grade's worst flat
        setup), request to ``ready``, and a functional hold of +0.064 ns below the classes' +0.079 ns.
@@ -328,8 +330,10 @@ documents, and what needs a new layout is left open.
    * - G12
      - Two weak repeaters take 2.64 ns of the top's 3.86 ns on the worst crossbar path.
      - note
-     - none in this release; the fill-timing check repeats flat timing with the fill's parasitics
-     - ``make check-fill-timing`` in ``make checks-6p5``
+     - closed in release 1.4: the grade top's global-route stage repeats its long nets with ``buf_16`` and ``buf_8``
+       by the derivation in the timing constraints (1,456 repeaters); flat setup with the fill's parasitics is
+       +0.213 ns, the snapshot path +1.985 ns (runs/14)
+     - ``make check-path-classes``, ``make check-fill-timing`` in ``make checks-6p5``
    * - G13
      - Corners are reported only in part: no typical figures and no hold at the slow corner.
      - note

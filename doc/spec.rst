@@ -945,12 +945,16 @@ closed).
      - +0.781, +6.989
      - +0.338, +1.218
 
-The crossbar path of the grade has 0.707 ns in the source, 3.860 ns in the top and 0.865 ns in the destination, so
-the top still takes more than its 3.7 ns share with the skew (4.112 ns) and the destination less than its own. The
+The crossbar path of the grade had 0.707 ns in the source, 3.860 ns in the top and 0.865 ns in the destination, so
+the top took more than its 3.7 ns share with the skew (4.112 ns). Release 1.4 repeats the top's crossbar, request,
+grant, ``ready`` and snapshot nets (timing constraints, Repeated trunks of the grade's top), and the same check on the
+rebuilt top gives the crossbar +2.030 ns with 2.649 ns of the top with skew, ``ready`` +1.303 ns, request to grant
++0.533 ns (5.243 ns of its 5.5 ns) and configuration +3.491 ns, hold at least +0.090 ns in every class (runs/14). The
 worst SRAM read now has its flop at the pin. The APB input paths carry the hold buffers that the 0.0 ns minimum
 input delay needs against ``pclk``'s propagated latency, so their setup slack (+0.781 ns) is small for a 20 ns clock
 and does not follow the core period. Two paths outside these classes are closer. The snapshot value that crosses from
-``pclk`` to ``clk_core`` under its one-cycle bound of 6.5 ns has +0.189 ns (+0.312 ns after the fill-timing fix),
+``pclk`` to ``clk_core`` under its one-cycle bound of 6.5 ns has +0.189 ns (+0.312 ns after the fill-timing fix, and
++1.985 ns with the fill's parasitics once its nets are repeated in release 1.4),
 and the worst hold in the functional mode
 is +0.064 ns on a counter's scan path at the fast corner. The worst ``ready`` path starts at a source's request
 (``req_dest``), which the allocator decodes combinationally into ``ready``, so the top has 3.0 ns of it, not 3.8 ns.

@@ -415,11 +415,161 @@ The partition shares hold on the base layouts, except the source's 0.8 ns, which
 crossbar path keeps its slack only because the destination uses 1.257 of its 1.8 ns, and the request path misses at
 6.5 ns. These two are the paths that the grade's layout must shorten in the top.
 
-On the grade's layouts the same runs give, at the slow corner: crossbar source 0.707, top 3.860 with 0.252 of skew,
-destination 0.865 + 0.342, slack +0.274 ns; request source 0.646, top 4.418 + 0.376 + 0.329, slack +0.531 ns;
-``ready`` +0.613 ns; configuration +3.394 ns. Hold at the fast corner is at least +0.079 ns in every class (the
-backplane PHY inputs). The top's part of the crossbar path is still 0.412 ns over its 3.7 ns, which the
-destination's unused share covers.
+On the first grade layout the same runs gave, at the slow corner: crossbar source 0.707, top 3.860 with 0.252 of
+skew, destination 0.865 + 0.342, slack +0.274 ns; request source 0.646, top 4.418 + 0.376 + 0.329, slack +0.531 ns;
+``ready`` +0.613 ns. The top's part of the crossbar path was 0.412 ns over its 3.7 ns, and the destination's unused
+share covered it. With the repeated trunks of the next section they give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Partition part, with setup where it captures (ns)
+     - Top with skew (ns)
+     - Budget of the top (ns)
+     - Slack at 6.5 (ns)
+   * - crossbar
+     - source 0.528, destination 0.881 + 0.211
+     - 1.920 + 0.729 = 2.649
+     - 3.7
+     - +2.030
+   * - ``ready``
+     - 0.562 and 1.593 + 0.344
+     - 2.417 + 0.082 = 2.499
+     - 3.8
+     - +1.303
+   * - request to grant
+     - 0.524
+     - 4.534 + 0.337 + 0.372 = 5.243
+     - 5.5
+     - +0.533
+   * - configuration
+     - 0.899 + 0.348
+     - 1.294 + 0.268 = 1.562
+     - 3.8
+     - +3.491
+
+The worst crossbar path now ends at the clock gate of a staging entry in the destination, whose clock arrives
+earlier than the entry's registers, hence the larger skew. Every class keeps the partitions' shares, so each level's
+sign-off bounds the whole path. The request path is mostly the allocator's own logic, about 3 ns of gates after the
+trunk. Hold at the fast corner is at least +0.090 ns in every class (the backplane PHY inputs).
+
+Repeated trunks of the grade's top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each source stream and request leaves its partition's north edge and runs to the slices of all four partitions, up
+to about 2,500 um away, and the grant, ``ready`` and snapshot nets cross the top as far. In the first grade layout the
+repairs had buffered these nets on the placement's wire estimate, with single-drive buffers strung along them (two
+``sg13g2_buf_1`` took 2.64 ns of the worst crossbar path). The grade's global route stage now takes those buffers
+off and puts in repeaters sized and spaced from the wire's and the cells' own figures at the slow corner.
+
+Resistance per um comes from the extraction rules, and capacitance per um from the platform's values for each layer,
+times 1.12, the sign-off's scaling at the slow corner. TopMetal1 has no platform value, so its capacitance is the
+rules' figure for a wire with no neighbour. A cell's drive resistance R is the slope of its delay over its load in the
+kit's slow Liberty (at 0.1 ns input slew, from about a tenth to a third of its load limit), t0 its delay at 1 fF, and
+C its input capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - R (kohm)
+     - C (fF)
+     - t0 (ns)
+   * - ``sg13g2_buf_1``
+     - 4.03
+     - 2.29
+     - 0.116
+   * - ``sg13g2_buf_2``
+     - 2.02
+     - 2.65
+     - 0.130
+   * - ``sg13g2_buf_4``
+     - 1.01
+     - 3.79
+     - 0.144
+   * - ``sg13g2_buf_8``
+     - 0.508
+     - 8.67
+     - 0.131
+   * - ``sg13g2_buf_16``
+     - 0.253
+     - 17.28
+     - 0.131
+
+A stage of a repeater and L um of wire with r and c per um takes t0 + R (c L + C) + r L (c L / 2 + C). Its delay per
+um is least at the spacing L = sqrt(2 (t0 + R C) / (r c)), and the best size, in units of ``sg13g2_buf_1`` (R1, C1),
+is h = sqrt(R1 c / (r C1)):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - r (ohm/um)
+     - c at slow (fF/um)
+     - Best size h
+     - Spacing for ``buf_16`` (um)
+     - Delay per mm at that spacing (ns)
+   * - Metal2
+     - north-south
+     - 0.44
+     - 0.189
+     - 27
+     - 1,800
+     - 0.21
+   * - Metal3
+     - east-west
+     - 0.44
+     - 0.205
+     - 29
+     - 1,730
+     - 0.22
+   * - Metal4
+     - north-south
+     - 0.44
+     - 0.186
+     - 27
+     - 1,820
+     - 0.20
+   * - Metal5
+     - east-west
+     - 0.44
+     - 0.096
+     - 20
+     - 2,530
+     - 0.14
+   * - TopMetal1
+     - north-south
+     - 0.011
+     - 0.095
+     - 123
+     - 16,000
+     - 0.04
+
+Every layer asks for more drive than the kit's largest buffer, so the repeaters are ``sg13g2_buf_16``. The trunks run
+east to west, where the router has Metal3 and Metal5, and the spacing is set to 1,700 um, about that of Metal3, so
+that it holds on either. A source stream then needs one repeater at its partition, and one more only towards slices
+farther than 1,700 um: ``sg13g2_buf_16`` driving 1,700 um and eight gates takes about 0.27 ns on Metal5 and 0.39 ns
+on Metal3. TopMetal1 would carry a long wire almost for free, but it runs north to south and carries the top's
+supply straps, and TopMetal2 belongs to the chip.
+
+A repeater pays only where the driver's own resistance on the wire costs more than the repeater does, which is at
+(t0 + R_driver C) / (R_driver c), about 200 um of Metal3 behind a single-drive gate, 360 um behind a double-drive
+one and 680 um behind a quadruple-drive one. So a net is repeated where its driver and loads span more than 200 um
+times the driver's drive strength, and a partition's outputs count at the drive of their port buffers
+(``sg13g2_buf_2``). The first repeater stands at the driver: ``sg13g2_buf_16`` behind a partition's output, whose 17
+fF costs its port buffer about 0.04 ns, and ``sg13g2_buf_8`` behind a gate of the top, half that input load for a
+little more delay. Loads farther than a spacing get the next repeater one spacing on. Where a net has more loads than
+Liberty's fanout limit of 8, loads within 200 um of each other share an ``sg13g2_buf_4`` at their middle, whose own
+resistance adds under 0.05 ns over that length.
+
+OpenROAD gives a single signal net no layer range of its own: ``set_routing_layers`` sets the whole design's, and a
+non-default rule changes only widths and spacings. The global router chooses each net's layers with their
+resistance in view, and on the grade's layout it ran 73% of the trunks' east-west wire on Metal5, so the trunks keep
+the top's signal layers (Metal2 to TopMetal1). The repeaters and their nets are marked to be left alone by the later
+repairs. Unmarked, the repair on the global routes sized a root down to ``sg13g2_buf_1`` and put buffers of its own
+between a root and its loads.
 
 Exceptions
 ~~~~~~~~~~

@@ -40,6 +40,10 @@ kuskokwim_xbar_6p5_RESETS := $(kuskokwim_xbar_RESETS)
 kuskokwim_xbar_6p5_eco_SCRIPT := flow/kuskokwim_xbar_6p5/eco.tcl
 kuskokwim_xbar_6p5_eco_READS := scripts/corner_spef.tcl
 kuskokwim_xbar_6p5_eco_ENV := SLOW_PARASITICS_SCALE="$(PARASITICS_SCALE_slow)"
+# The top's global route stage rebuilds the long nets of the crossbar, request, grant and ready paths as repeated
+# trunks before it routes (flow/kuskokwim_xbar_6p5/grt.tcl)
+kuskokwim_xbar_6p5_grt_SCRIPT := flow/kuskokwim_xbar_6p5/grt.tcl
+kuskokwim_xbar_6p5_grt_READS := flow/kuskokwim_xbar_6p5/trunks.tcl
 
 $(foreach level,$(GRADE_LEVELS),$(eval $(call level_rules,$(level))))
 

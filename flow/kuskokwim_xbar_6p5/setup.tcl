@@ -50,3 +50,27 @@ proc place_pins {args} {
 # Those paths lie in the top alone. Its ECO, which times setup as the sign-off does (flow/kuskokwim_xbar_6p5/eco.tcl),
 # repairs every path to 0.3 ns, the fill's loss there with a little to spare.
 set eco_setup_margin 0.3
+
+# Trunks
+# The global route stage rebuilds the top's long nets on the crossbar, request, grant, ready and snapshot paths as
+# repeated trunks (flow/kuskokwim_xbar_6p5/grt.tcl). Cells, spacing and least length are derived in the timing
+# constraints (section Repeated trunks of the grade's top). The snapshot path from pclk to clk_core is among them
+# because its long select nets had single-drive gates and buffers on them, which the fill's coupling slowed most.
+set trunk_source_pins {u_pair*/*_src_* u_pair*/*_req_*}
+set trunk_sink_pins {u_pair*/*_dst_valid u_pair*/*_dst_data* u_pair*/*_dst_flag* u_pair*/*_ready g_output*u_allocator*/D
+  u_counter_bank.snapshot_value*/D}
+set repair_buffer_names {^(rebuffer|fanout|max_length|load_slew|split|wire)\d+$}
+set repeater_cell sg13g2_buf_16
+set repeater_gate_cell sg13g2_buf_8
+set repeater_group_cell sg13g2_buf_4
+set repeater_group_reach 200.0
+set repeater_spacing 1700.0
+set repeater_min_length 200.0
+set partition_output_strength 2
+set max_fanout 8
+
+# Global route
+# The top's tightest gcell lies on Metal2 at the south-west corner of the clock generator's group, where the
+# APB block's wires turn north. It was 94% full in the first grade layout and full once the trunks changed the
+# order in which the router takes the nets, so Metal2 gives up a little less than in the base.
+set layer_adjustments {Metal2 0.6 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
