@@ -418,7 +418,7 @@ crossbar path keeps its slack only because the destination uses 1.257 of its 1.8
 On the first grade layout the same runs gave, at the slow corner: crossbar source 0.707, top 3.860 with 0.252 of
 skew, destination 0.865 + 0.342, slack +0.274 ns; request source 0.646, top 4.418 + 0.376 + 0.329, slack +0.531 ns;
 ``ready`` +0.613 ns. The top's part of the crossbar path was 0.412 ns over its 3.7 ns, and the destination's unused
-share covered it. With the repeated trunks of the next section they give:
+share covered it. With the repeated trunks of the next section they give (runs/14):
 
 .. list-table::
    :header-rows: 1
