@@ -242,3 +242,24 @@ Release run: ``make release`` from a fresh clone of f6d39a2 gave SIGNOFF PASS at
 bars, the base's and revision 2's DEFs equal to 1.2.1's, every group of checks on the base and revision 2, 11 of 12
 on the grade, and every hand-off check. The twelfth grade group compared a stale committed copy of the grade's
 crossing report, written again at 816f40b and passed in the same clone (runs/13).
+
+Release 1.4 (in progress)
+-------------------------
+
+Release 1.4 changes no RTL. The testbench gets a check for every mutant that survived the earlier draws (runs/14):
+checks bound to every SRAM's write clock and every reset synchronizer, the words and clock re-phase after ``rst_n``,
+both resets released apart, discards and FRES timing at the grant, CONTROL words to stopped outputs, timeouts to the
+core cycle, counters counted to saturation on every cable input, the counter read's wait cycles, MARKS and TIMEOUT
+written apart, and a partner that repeats FRES while it holds an input stopped. The interface document now states
+each behaviour that these checks rest on. ``make check-proofs`` proves the two mutants that no test can show, and
+``make bench-negative-fres-rule`` runs the repeated-FRES case on the FRES rule as first written, where it must fail.
+
+The grade's top repeats its crossbar, request, grant, ``ready`` and snapshot nets with ``sg13g2_buf_16`` and
+``sg13g2_buf_8`` by the derivation in the timing constraints (Repeated trunks of the grade's top), which closes review
+findings G7 and G12. The hand-off's Liberty views carry their level in the library name and a minimum period on every
+clock input pin, which closes G11, and ``make handoff-check-period-negative`` shows the base's views failing in a chip
+at 6.5 ns. ``make release`` runs the own checks of the three tops side by side and makes the base's and revision 2's
+hand-off while the grade is signed off. The README is short again, and its pictures show the cells, the SRAM pairs and
+the routing with the supply grid faint.
+
+No whole ``make release`` has run at this release yet.
