@@ -52,8 +52,6 @@
       "build/rev2/src/tb/link_driver.sv",
       "build/rev2/src/tb/link_monitor.sv",
       "build/rev2/src/tb/apb_master.sv",
-      "build/rev2/src/tb/sram_write_clock_check.sv",
-      "build/rev2/src/tb/reset_sync_check.sv",
       "build/rev2/src/tb/kuskokwim_xbar_tb.sv"
     ],
     "inc": [],

@@ -50,8 +50,6 @@
       "tb/link_driver.sv",
       "tb/link_monitor.sv",
       "tb/apb_master.sv",
-      "tb/sram_write_clock_check.sv",
-      "tb/reset_sync_check.sv",
       "tb/kuskokwim_xbar_tb.sv"
     ],
     "inc": [],

@@ -61,15 +61,18 @@ cycles.
 Checks bound inside the design
 ------------------------------
 
-Two small checks are bound from the testbench (tb/sram_write_clock_check.sv, tb/reset_sync_check.sv) to cells that
-the builds keep. Each slack-buffer SRAM has one that compares its write clock with ``clk_bp`` or ``clk_cab`` at the
-pins at every falling edge of the core clock, and a run fails when no macro was checked. The buffer is written on its
-port's link clock, so the check stands for the write timing at the macro, which a zero-delay simulation cannot judge
-(an inverted write clock writes the same word half a link cycle early). Each reset synchronizer has one that requires
-both flops low at every clock edge while its input has been low since the edge before, so its output rises no earlier
-than the second edge after the input. It stands for the settling time of the first flop. It runs on the RTL and on
-the gate-level runs that keep ``reset_sync`` as a module, but the sign-off's mutant build is flattened and has no
-``reset_sync`` instance, so a synchronizer mutant that only this check sees still counts there as a survivor.
+Two small checks are bound inside the design (tb/sram_write_clock_check.sv, tb/reset_sync_check.sv, bound by
+tb/bound_checks.sv). The sign-off's design check refuses a bench that reaches inside the design, so they are not part of
+its bench: ``make check-bound`` runs the testbench's ``reset_core`` run on the RTL with them, and ``make
+check-bound-negative`` sees each fail on a copy of the RTL with the fault that it stands for. Each slack-buffer SRAM has
+one that compares its write clock with ``clk_bp`` or ``clk_cab`` at the pins at every falling edge of the core clock,
+and a run fails when no macro was checked. The buffer is written on its port's link clock, so the check stands for the
+write timing at the macro, which a zero-delay simulation cannot judge (an inverted write clock writes the same word half
+a link cycle early). Each reset synchronizer has one that requires both flops low at every clock edge while its input
+has been low since the edge before, so its output rises no earlier than the second edge after the input. It stands for
+the settling time of the first flop. Since the sign-off's bench does not carry them, a mutant that only these checks see
+(an SRAM's write clock inverted, a synchronizer flop without its reset) still counts as a survivor in the sign-off's
+mutant check.
 
 Proofs
 ------
@@ -93,14 +96,20 @@ partition's modules. Up to release 1.3 its mutant check caught 27 of 30 mutants 
 control logic, and the three survivors now have these answers:
 
 * The SRAM's write clock inverted moves each write half a cycle earlier with the same address and data, so no read
-  sees it. The bound write-clock check fails on it in every run.
+  sees it. The bound write-clock check (``make check-bound``) fails on it, and the sign-off still counts it.
 * The first stage of the top's core reset synchronizer stuck at 1 releases the top's core domain one cycle early. The
   interface document now fixes the re-phase of the forwarded clocks at the fourth ``clk_core`` edge after ``rst_n``,
   and every run checks it, which fails on the mutant in three of the four cable phases.
 * ``timeout_enabled`` in one ``rx_read`` without its reset is equivalent: it is reloaded at the first edge after
   reset, and the timeout cannot fire before that edge. ``make check-proofs`` proves it.
 
-runs/14 lists every mutant of the release 1.4 draws with its answer and the run that showed it caught.
+runs/14 lists every mutant of the release 1.4 draws with its answer and the run that showed it caught. One
+survivor of the grade's ``--seed 4`` draw has no answer yet: ``step_if_waiting[0]`` stuck at 0 in one ``rx_read``
+holds a FRES that follows transferred words in the receive FIFO while its output has no staging credit, so it passes
+one core cycle after the credit returns instead of in that cycle. Eleven staged words stand ahead of it, and the
+interface document leaves that cycle free, so the pins differ only when the timeout equals the stall exactly, where
+the packet is discarded. A check would compare the least passing timeout of a FRES-ended packet with that of the
+same packet ended by TAIL.
 
 Limits of the bench
 -------------------
@@ -109,12 +118,12 @@ The 32-bit counter wrap is tested outside the bench by a directed simulation of 
 (``make check-counter-wrap``), which forces each of the 48 counters to two below its top, drives four event pulses into
 the bank and checks the snapshot read after each, so every 32-bit counter is seen to wrap from 0xFFFFFFFF to 0 and every
 16-bit counter to stay at 0xFFFF. Because the start value is forced into the flops and the reads use the bank's own
-snapshot handshake, it does not show a counter counting up to its top, nor a wrapped value read through APB. STATUS
-bit 1 is checked only to clear. A partner reset again and again while stopped, which the link model found able to
-overflow the buffer before the FRES rule was changed, is the ``stopgo`` run's last case: 100 FRES words from a partner
-that holds its input stopped must not move LINK_ERRORS. With the rule as first written, which kept every FRES in the
-buffer, 39 words are lost, and ``make bench-negative-fres-rule`` applies that rule (eco/fres_rule) to a copy and
-must see the case fail. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
+snapshot handshake, it does not show a counter counting up to its top, nor a wrapped value read through APB. STATUS bit
+1 is checked only to clear. A partner reset again and again while stopped, which the link model found able to overflow
+the buffer before the FRES rule was changed, is the ``stopgo`` run's last case: 100 FRES words from a partner that holds
+its input stopped must not move LINK_ERRORS. With the rule as first written, which kept every FRES in the buffer, 39
+words are lost, and ``make bench-negative-fres-rule`` applies that rule (eco/fres_rule) to a copy and must see the case
+fail. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
 cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed.
 
 Revision 2

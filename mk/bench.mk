@@ -19,3 +19,44 @@ bench-negative-fres-rule:
 	if ! grep -q '^BENCH FAIL repeated FRES: LINK_ERRORS of port 0 is [1-9]' $$log; then \
 	  echo "NEGATIVE FRES rule: failed, but not on words lost to the repeated FRES"; exit 1; fi; \
 	echo "negative FRES rule: the repeated FRES case failed on the first rule, as it must ($$(grep -m1 'checks failed' $$log))"
+
+# White-box run of the testbench: the sign-off's bench must not reach inside the design, so the checks bound to every
+# SRAM macro and every reset synchronizer run here, on the RTL, in the core reset run, whose resets and traffic reach
+# both.
+BOUND := $(BUILD)/bound
+BOUND_FILES := tb/sram_write_clock_check.sv tb/reset_sync_check.sv tb/bound_checks.sv
+BOUND_PLUSARGS := +test=reset_core +bound_checks
+
+# $(1) sources folder, $(2) run folder
+define bound_run
+$(call top_bench_run,$(addprefix $(1)/,$(RTL)) $(FRES_RULE_BENCH) $(BOUND_FILES),$(KIT_CELL_MODELS),$(BOUND_PLUSARGS),$(2))
+endef
+
+.PHONY: check-bound check-bound-negative
+check-bound:
+	@$(call bound_run,.,$(BOUND)/design); status=$$?; log=$(BOUND)/design/run.log; \
+	grep -m3 -E '^BENCH (PASS|FAIL)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then echo "FAIL bound checks: see $$log"; exit 1; fi; \
+	echo "PASS bound checks: SRAM write clocks and reset synchronizers in the reset_core run"
+
+# Each bound check on a copy of the RTL with the fault that it stands for, where it must fail with its own message:
+# every SRAM's write clock inverted, and the first flop of every reset synchronizer without its reset
+check-bound-negative:
+	@bad=0; \
+	for fault in sram_clock reset_meta; do \
+	  rm -rf $(BOUND)/$$fault && mkdir -p $(BOUND)/$$fault/src && cp -r rtl $(BOUND)/$$fault/src/; \
+	  case $$fault in \
+	    sram_clock) sed -i 's/\.A_CLK      (clk_write)/.A_CLK      (!clk_write)/' $(BOUND)/$$fault/src/rtl/sram_2p_256x32.sv; \
+	      reason='the write clock is';; \
+	    reset_meta) sed -i '/if (!rst_n_in) begin/,/end else begin/s/meta <= 1.b0;//' $(BOUND)/$$fault/src/rtl/reset_sync.sv; \
+	      reason='reset synchronizer';; \
+	  esac; \
+	  if cmp -s rtl/sram_2p_256x32.sv $(BOUND)/$$fault/src/rtl/sram_2p_256x32.sv && cmp -s rtl/reset_sync.sv $(BOUND)/$$fault/src/rtl/reset_sync.sv; then \
+	    echo "NEGATIVE bound $$fault: the fault was not made"; bad=$$((bad + 1)); continue; fi; \
+	  $(call bound_run,$(BOUND)/$$fault/src,$(BOUND)/$$fault/run); status=$$?; log=$(BOUND)/$$fault/run/run.log; \
+	  if [ $$status -eq 0 ]; then echo "NEGATIVE bound $$fault: the run passed"; bad=$$((bad + 1)); \
+	  elif ! grep -q "$$reason" $$log; then echo "NEGATIVE bound $$fault: failed, but not with: $$reason"; bad=$$((bad + 1)); \
+	  else echo "negative bound $$fault: failed as it must: $$(grep -m1 "$$reason" $$log)"; fi; \
+	done; \
+	if [ $$bad -ne 0 ]; then echo "FAIL bound negative tests"; exit 1; fi; \
+	echo "PASS bound negative tests: both faults failed"
