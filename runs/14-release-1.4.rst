@@ -100,12 +100,12 @@ in the general draw, of 20 in control logic):
      - Left after
    * - ``kuskokwim_xbar``, own
      - 27, 20 (release run of 1.3)
-     - AFTER_TOP
-     - 
+     - 29, 20
+     - ``timeout_enabled`` without its reset (proved)
    * - ``kuskokwim_xbar_rev2``, own
      - 27, 20 (release run of 1.3)
-     - AFTER_REV2
-     - 
+     - 29, 20
+     - ``timeout_enabled`` without its reset (proved)
    * - ``kuskokwim_xbar_rev2``, seed 2
      - 28, 19
      - 30, 20
@@ -116,28 +116,39 @@ in the general draw, of 20 in control logic):
      - 90 (bound check only), 104 (proved)
    * - ``port_pair``, own
      - 30, 20 (release run of 1.3)
-     - AFTER_PP
-     - 
+     - 30, 20
+     - none
    * - ``port_pair``, seed 4
      - 28, 20
      - 30, 20
      - none
    * - ``port_pair_6p5``, own
      - 30, 20 (release run of 1.3)
-     - AFTER_PP65
-     - 
+     - 30, 20
+     - none
    * - ``kuskokwim_xbar_6p5``, own
      - 26, 20 (release run of 1.3)
-     - AFTER_TOP65
-     - 
+     - 29, 20
+     - ``timeout_enabled`` without its reset (proved)
    * - ``kuskokwim_xbar_6p5``, seed 4
      - 27, 17
      - 29, 19
      - 18, 100 (bound check only)
 
-The sign-off counts a mutant that only a proof or a bound synchronizer check answers as a survivor, since its mutant
+The draws after the change ran with the SRAM and synchronizer checks bound inside the bench. The sign-off's design
+check then refused that bench (bench/inside), so the bound checks moved to ``make check-bound`` (77a56a0). With the
+final bench the SRAM write clock inverted counts again as a survivor of the own draws of the tops (28 of 30 expected
+at the base top); the draw of the base top with the final bench was started at 77a56a0 and had not ended when these
+records were written. The sign-off counts a mutant that only a proof or a bound synchronizer check answers as a survivor, since its mutant
 build is flat and leaves proofs out. ``step_if_waiting[0]`` stuck at 0 in input 3's read side (grade, seed 4, 18) is
-a survivor of the new draw that has no answer yet.
+a survivor of the new draw that has no answer. Reading the RTL and a simulation of ``rx_read`` alone (its copy and the
+design's) show what it does: a FRES that follows transferred words waits in the receive FIFO while its output has no
+staging credit, and passes one core cycle after the credit returns instead of in that cycle (cycle 102 against 101).
+Eleven staged words stand ahead of it, so the output's words leave as in the design, and the input's next request
+comes one cycle later. The interface document does not fix that cycle. The outcome differs only at one timeout
+value, where the mutant discards the packet (47 core cycles in the unit's case, against 48 for the design). A check
+would compare the least passing timeout of a FRES-ended packet with that of the same packet ended by TAIL, started at
+the same link and refresh phase, about 20 trials; it was not written in this release.
 
 The grade's top trunks
 ----------------------
@@ -223,7 +234,11 @@ figures are from the grade top built in a working copy at the final settings (DE
 and on a second build), with ``make check-path-classes``, the grade's flat timing, fill timing, clocks, crossing
 report, utilization, spares, floorplan, strict antenna on the top, drop-in, scan shift, reset check and density all
 passing there. The sign-off's ``--only timing,electrical`` on that top passed 8 of 8, +0.529 ns setup and +0.072 ns
-hold. GRADE_RECORD
+hold. A whole sign-off of the grade top in the main build with ``--record`` (commit 24ec60f plus the grade's
+layout of bda149f) passed 29 checks and wrote its figures into runs/signoff.csv: setup +0.5294 ns, hold +0.0723 ns,
+83.121 mW, cell area 288,580 um2, bench 1000 per 1000 and 9 cycles, gatesim 24 of 24 on both grade netlists with the
+new bench. It failed one check, ``design``, on the bound checks that the bench then carried, which 77a56a0 moves out
+of it; the design and bench checks of the base then passed with the final bench.
 
 The grade's views
 -----------------
@@ -252,8 +267,10 @@ Not run and open
 - The whole ``make release`` from a fresh clone, and so the release bars at every level with the new bench, the
   netlists of revision 2 and the grade under the new bench, coverage at the base levels, and the hand-off of the
   grade's new top.
-- CI at this release's commits.
-- ``step_if_waiting[0]`` stuck at 0 (grade, seed 4, 18) has no answer. The two reset synchronizer mutants that only
+- CI at 8cedebd failed the sign-off's design check of every level on the bound checks (fixed in 77a56a0); CI at
+  77a56a0 was started from a fresh clone and had not ended when these records were written.
+- ``step_if_waiting[0]`` stuck at 0 (grade, seed 4, 18) has no answer (above): the interface document does not yet
+  state the cycle in which a word at an input's head passes once its output has a staging slot. The two reset synchronizer mutants that only
   the bound check sees (revision 2 seed 3, 90; grade seed 4, 100) stay survivors in the sign-off's count.
 - The proof of ``word_flag[2]`` rests on an argued step: that the buffer returns only entries written since reset.
 - G6 (no kit data that the SRAM cycles at 6.5 ns), no flat LVS, TM2.c left to the chip and the spare placement's

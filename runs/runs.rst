@@ -377,3 +377,13 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 254,444
+   * - 14-release-1.4
+     - bda149f
+     - ``kuskokwim_xbar_6p5``
+     - repeated trunks, sign-off with ``--record``: FAIL on ``design`` only (bound checks in the bench)
+     - +0.529
+     - 0.000
+     - +0.072
+     - 0
+     - 0
+     - 288,580

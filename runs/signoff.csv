@@ -16,19 +16,19 @@ kuskokwim_xbar,timed_endpoints,14959
 kuskokwim_xbar,wire_length_um,2.12521e+06
 kuskokwim_xbar_6p5,bench_cut_through_bp_cycles,9
 kuskokwim_xbar_6p5,bench_output_rate_permille,1000
-kuskokwim_xbar_6p5,cell_area_um2,254446
+kuskokwim_xbar_6p5,cell_area_um2,288582
 kuskokwim_xbar_6p5,core_area_um2,5.33094e+06
 kuskokwim_xbar_6p5,die_area_um2,5.3792e+06
 kuskokwim_xbar_6p5,excepted_endpoints,1298
 kuskokwim_xbar_6p5,exceptions,10
-kuskokwim_xbar_6p5,hold_slack_ns,0.063861
+kuskokwim_xbar_6p5,hold_slack_ns,0.072336
 kuskokwim_xbar_6p5,max_delays_ns,6.5
 kuskokwim_xbar_6p5,period_ns,6.5
-kuskokwim_xbar_6p5,power_mw,81.5781
-kuskokwim_xbar_6p5,setup_slack_ns,0.31195
+kuskokwim_xbar_6p5,power_mw,83.1206
+kuskokwim_xbar_6p5,setup_slack_ns,0.529401
 kuskokwim_xbar_6p5,synth_cells,9513
 kuskokwim_xbar_6p5,timed_endpoints,14959
-kuskokwim_xbar_6p5,wire_length_um,2.10102e+06
+kuskokwim_xbar_6p5,wire_length_um,2.13004e+06
 kuskokwim_xbar_rev2,bench_cut_through_bp_cycles,9
 kuskokwim_xbar_rev2,bench_output_rate_permille,1000
 kuskokwim_xbar_rev2,cell_area_um2,255143
