@@ -137,9 +137,9 @@ in the general draw, of 20 in control logic):
 
 The draws after the change ran with the SRAM and synchronizer checks bound inside the bench. The sign-off's design
 check then refused that bench (bench/inside), so the bound checks moved to ``make check-bound`` (77a56a0). With the
-final bench the SRAM write clock inverted counts again as a survivor of the own draws of the tops (28 of 30 expected
-at the base top); the draw of the base top with the final bench was started at 77a56a0 and had not ended when these
-records were written. The sign-off counts a mutant that only a proof or a bound synchronizer check answers as a survivor, since its mutant
+final bench the SRAM write clock inverted counts again as a survivor of the own draws of the tops: the base top's
+own draw at 77a56a0 caught 28 of 30 and 20 of 20, leaving the SRAM write clock inverted (bound check) and
+``timeout_enabled`` (proved). The sign-off counts a mutant that only a proof or a bound synchronizer check answers as a survivor, since its mutant
 build is flat and leaves proofs out. ``step_if_waiting[0]`` stuck at 0 in input 3's read side (grade, seed 4, 18) is
 a survivor of the new draw that has no answer. Reading the RTL and a simulation of ``rx_read`` alone (its copy and the
 design's) show what it does: a FRES that follows transferred words waits in the receive FIFO while its output has no
@@ -267,8 +267,9 @@ Not run and open
 - The whole ``make release`` from a fresh clone, and so the release bars at every level with the new bench, the
   netlists of revision 2 and the grade under the new bench, coverage at the base levels, and the hand-off of the
   grade's new top.
-- CI at 8cedebd failed the sign-off's design check of every level on the bound checks (fixed in 77a56a0); CI at
-  77a56a0 was started from a fresh clone and had not ended when these records were written.
+- CI at 8cedebd failed the sign-off's design check of every level on the bound checks (fixed in 77a56a0). CI at
+  77a56a0 from a fresh clone with an empty HOME passed: ``ci: 18 passed, 0 failed``, about 18 minutes with 6
+  threads on a loaded machine.
 - ``step_if_waiting[0]`` stuck at 0 (grade, seed 4, 18) has no answer (above): the interface document does not yet
   state the cycle in which a word at an input's head passes once its output has a staging slot. The two reset synchronizer mutants that only
   the bound check sees (revision 2 seed 3, 90; grade seed 4, 100) stay survivors in the sign-off's count.
