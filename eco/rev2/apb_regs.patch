@@ -1,8 +1,7 @@
 diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
-index b28bc59..5843a74 100644
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -29,7 +29,7 @@ module apb_regs
+@@ -30,7 +30,7 @@
    input  logic [31:0]      snapshot_value
  );
  
@@ -10,13 +9,13 @@ index b28bc59..5843a74 100644
 +  localparam logic [31:0] ID_VALUE = 32'h4B58_0802;
  
    logic handshake_rst_n;
-   logic config_ack_sync;
-@@ -121,7 +121,7 @@ module apb_regs
+   logic core_running;
+@@ -136,7 +136,7 @@
          answer_error = 1'b1;
        end else if (pwrite) begin
          answer = !write_blocked || !(marks_hit || timeout_hit);
 -        answer_error = !(marks_hit || timeout_hit);
-+        answer_error = counter_hit && !core_rst_n;
++        answer_error = counter_hit && !core_running;
        end else if (counter_hit) begin
-         answer = !core_rst_n || (snapshot_wait && snapshot_ack_sync == snapshot_toggle);
-         answer_error = !core_rst_n;
+         answer = !core_running || (snapshot_wait && snapshot_ack_sync == snapshot_sent);
+         answer_error = !core_running;
