@@ -169,11 +169,14 @@ Flow control
 Each receive port owns a 256-word slack buffer. Its fill level is the number of stored words that have not yet been
 read towards the crossbar. When the fill level exceeds the input's stop mark, the port's receive state becomes STOP.
 When it falls below the go mark, the state becomes GO. The transmit port of the same port number sends the state to
-the partner as a CONTROL word at once on every change, and again whenever 64 link cycles have passed since it last sent
-STOP or GO. A STOP or GO that the receive port gets from its partner stops or starts its own transmit port, which then
-sends no DATA or TAIL words. CONTROL words are sent even while the transmit port is stopped. STOP and GO are not
-stored. A received FRES ends the packet that it interrupts and is kept in order with its words. A FRES between
-packets has no effect and takes no room in the buffer.
+the partner as a CONTROL word at once on every change, and again whenever 64 link cycles have passed since it last
+sent STOP or GO (65 when an owed FRES takes that slot). A STOP or GO that the receive port gets from its partner stops
+or starts its own transmit port, which then sends no DATA or TAIL words. It sends no DATA or TAIL launched more than 2
+link cycles after the edge at which the partner launched STOP. CONTROL words are sent even while the transmit port is
+stopped. A FRES that comes through the crossbar keeps its place behind the staged words, so it is sent while the port
+is stopped only once no staged word is ahead of it. STOP and GO are not stored. A received FRES ends the packet that
+it interrupts and is kept in order with its words. A FRES between packets has no effect and takes no room in the
+buffer.
 
 Only STOP and GO change the state of our transmit port. A FRES or a CONTROL word of value 3 from the partner leaves it
 stopped or started as it was. A partner that is reset while its buffer is full sends FRES before its own state, and
@@ -183,9 +186,10 @@ When several words want one transmit slot, they go in this order: a FRES that is
 refresh), then the next staged packet word if the port is not stopped, else IDLE. A word delayed by a CONTROL word goes
 in the next free slot, so nothing is lost.
 
-With the defaults (stop mark 192, go mark 128), the partner can have 64 words on the way after our STOP, which covers
-the longest cable's round trip (see the specification, section Flow control). A word that arrives while the buffer is
-full is dropped and counted in LINK_ERRORS. This happens only if the partner ignores STOP.
+With no reads, the buffer takes 256 less the stop mark less 4 words launched from the edge at which our STOP leaves
+(60 with the defaults of stop mark 192 and go mark 128), which covers the longest cable's round trip (see the
+specification, section Flow control). A word that arrives while the buffer is full is dropped and counted in
+LINK_ERRORS. This happens only if the partner ignores STOP.
 
 Paths, contention and timeouts
 ------------------------------
@@ -198,13 +202,14 @@ does not. Other packets for the same output wait, and the order in which packets
 follows the round-robin. Packets from one input to one output always leave in their arrival order.
 
 A packet that waits for its output, or that holds a path without moving a word, for ``timeout`` core cycles, is
-discarded from its input (the rest of it is read and dropped up to its TAIL or FRES) and counted in TIMEOUTS. The count
-restarts at every word that passes the crossbar and at every new packet, and a word that passes in the cycle in which
-the count would expire wins. A timeout of 0 disables it. When words of the discarded packet have already passed the
-crossbar, the output drops those that it still holds. If one of them has already left on its link, the output sends
-FRES after the words that have left, so the partner discards the fragment. If none has left, the output sends nothing
-for that packet and the packets ahead of it stay intact. Other packets of the same input, to other outputs, then flow
-as before.
+discarded from its input (the rest of it is read and dropped up to its TAIL or FRES) and counted in TIMEOUTS. The
+count restarts at every word that passes the crossbar and at every new packet, and a word that passes in the cycle in
+which the count would expire wins. A timeout of 0 disables it. The count runs while the timeout is 0, and a timeout
+written while a packet waits applies to the time that it has already waited. When words of the discarded packet have
+already passed the crossbar, the output drops those that it still holds. If one of them has already left on its link,
+the output sends FRES after the words that have left, so the partner discards the fragment. If none has left, the
+output sends nothing for that packet and the packets ahead of it stay intact. Other packets of the same input, to
+other outputs, then flow as before.
 
 The count is exact to the core cycle, so a timeout can be set just above the spacing of a link's words. For example,
 once its head has passed, a packet that arrives at line rate on a cable port moves one word through the crossbar every
@@ -220,9 +225,9 @@ still in it. After a discard with no word past the crossbar, the output is free 
 input 1 is discarded at output 7 while a packet of input 0 waits in the staging of the stopped output, input 3 that
 requests after the discard is granted ahead of input 5 that was waiting before it.
 
-A FRES received in the middle of a packet ends the packet. If words of it have passed the crossbar, the FRES follows
-them through the crossbar and leaves the output after them. If none has passed, the packet leaves no trace at the
-output.
+A FRES received in the middle of a packet ends the packet. If words of it have passed the crossbar, every word before
+the FRES passes, and the FRES follows them through the crossbar and leaves the output after them. If none has passed,
+the packet leaves no trace at the output.
 
 Resets
 ------
@@ -238,10 +243,11 @@ Each receive port discards words until it sees a TAIL, a FRES or an IDLE with ``
 a body word from a head. The first DATA or TAIL after that is a head.
 
 The first words after ``rst_n`` come in fixed cycles, because each domain leaves reset through two flops on its own
-clock and the transmit register takes its first word at the next edge. We count the rising edges of a port's
-forwarded clock (``bpN_clk`` or ``cabN_clk``) from the first one at which ``rst_n`` is high. The port sends IDLE with
-``data`` 0 from the words launched at the first two edges, FRES from the third and GO from the fourth. A partner may
-therefore take any word before the third edge as noise of the reset and expect FRES and GO without a gap.
+clock and the transmit register takes its first word at the next edge. We count the rising edges of a port's forwarded
+clock (``bpN_clk`` or ``cabN_clk``) from the first one at which ``rst_n`` is high. The port sends IDLE with ``data`` 0
+from the words launched at the first two edges, FRES from the third and GO from the fourth. A partner may therefore
+take any word before the third edge as noise of the reset and expect FRES and GO without a gap. Each receive port
+takes the words launched from the second of these edges on and drops those before.
 
 The forwarded clocks are re-phased once after ``rst_n``, at the fourth rising edge of ``clk_core`` counted in the same
 way, after the top's own synchronizer and a two-flop pulse. That edge takes both ``clk_bp`` and ``clk_cab`` high,
@@ -251,12 +257,17 @@ same phase after every reset. Scan mode bypasses the synchronizers, so none of t
 
 ``presetn`` alone resets the APB domain. While it is low, the APB slave holds ``pready`` low and accepts no transfer.
 When it rises, the APB registers hold their defaults and are pushed to the core, which takes them within 16 core
-cycles of the push. Packets keep flowing throughout, with the old configuration until the push lands.
+cycles of the push. Packets keep flowing throughout. The core takes the defaults when ``presetn`` falls or, at the
+latest, when the push after its release lands. The slave answers from the third ``pclk`` edge after ``presetn`` rises,
+and a transfer that starts earlier waits with ``pready`` low.
 
 When ``rst_n`` rises while ``presetn`` is still low, no push can follow the core reset, and the core runs with the
 defaults of every port (stop mark 192, go mark 128, timeout 4096) until ``presetn`` rises and the registers' defaults
 are pushed. Nothing written before the two resets stays in force. The core's copy of the configuration is reset by
 ``rst_n`` to the same values as the registers are by ``presetn``, so the two agree whichever reset ends first.
+
+``pclk`` may stop. The core then keeps its configuration, and after ``rst_n`` it runs on the defaults until ``pclk``
+runs again and the reload lands.
 
 APB registers
 -------------
@@ -264,12 +275,13 @@ APB registers
 Registers are 32 bits wide at word addresses. Reads of unused bits return 0. Writes honour ``pstrb`` per byte.
 ``pready`` is 1 in the access phase, except for a counter read (``pready`` stays low until the value is back from the
 core, which takes at least 2 and at most 16 pclk cycles) and for a configuration write that meets a push still on its
-way (it waits until the earlier push is taken). ``pslverr`` is 1, with ``prdata`` 0, for an address not in the table
-and for a counter read or write while the core domain is in reset. A write to a read-only register has no effect.
-In revision 1 it ends with ``pslverr`` 1. In revision 2 it ends with ``pslverr`` 0, except for a counter write while
-the core domain is in reset, so that a driver can restore a port's 32 bytes (MARKS, TIMEOUT and the six counters)
-with one burst of eight writes. ID tells the revisions apart. Any access of a register at the same time as a reset of
-its domain is lost.
+way (it waits until the earlier push is taken). While the core domain is in reset such a write does not wait, and the
+reload after the reset carries it. ``pslverr`` is 1, with ``prdata`` 0, for an address not in the table and for a
+counter read or write while the core domain is in reset. A write to a read-only register has no effect. In revision 1
+it ends with ``pslverr`` 1. In revision 2 it ends with ``pslverr`` 0, except for a counter write while the core domain
+is in reset, so that a driver can restore a port's 32 bytes (MARKS, TIMEOUT and the six counters) with one burst of
+eight writes. ID tells the revisions apart. Any access of a register at the same time as a reset of its domain is
+lost.
 
 .. list-table::
    :header-rows: 1
@@ -313,17 +325,20 @@ its domain is lost.
      - CRC_ERRORS
      - RO
      - 0
-     - packets of input p with a wrong CRC, 16 bits, saturating
+     - packets of input p with a wrong CRC, forwarded or dropped by the timeout, 16 bits, saturating. Runts and bad
+       routes count only in DISCARDS.
    * - 0x114 + 0x20p
      - DISCARDS
      - RO
      - 0
-     - runt and bad-route packets dropped at input p, 16 bits, saturating
+     - runt and bad-route packets dropped at input p, a bad-route packet also when a FRES cuts it, 16 bits,
+       saturating
    * - 0x118 + 0x20p
      - LINK_ERRORS
      - RO
      - 0
-     - reserved flag codes, CONTROL value 3 and words lost to a full buffer at input p, 16 bits, saturating
+     - reserved flag codes, CONTROL value 3 and words lost to a full buffer at input p, also while the port discards
+       after ``rst_n``, 16 bits, saturating
    * - 0x11C + 0x20p
      - TIMEOUTS
      - RO
@@ -332,15 +347,17 @@ its domain is lost.
 
 STATUS bit 0 follows ``rst_n`` through a synchronizer, so it rises within 3 pclk cycles after ``rst_n`` falls and
 falls within 3 pclk cycles plus 3 core cycles after ``rst_n`` rises. A counter read that starts in that window after
-``rst_n`` rises ends either with ``pslverr`` 1 or with the value 0: both are correct.
+``rst_n`` rises ends either with ``pslverr`` 1 or with the value 0: both are correct. Bit 1 is 0 again at most 16 core
+cycles and 8 pclk cycles after the write's access ends or the reset is released.
 
 A counter read always waits for the core's acknowledge to pass two synchronizer flops in the APB domain, hence its 2
 wait cycles at least. A read that ends sooner has not been answered through the handshake, and its value may be the
 previous read's.
 
 A mark or timeout write reaches the core within 16 core cycles after the access ends. A counter read returns the count
-either before or after an event in the cycle in which the core takes the snapshot: both are correct. Marks take effect
-at the next fill-level comparison. A stop mark at or below the go mark is accepted and simply gives no hysteresis.
+either before or after an event in the cycle in which the core takes the snapshot: both are correct. A counter has
+counted an event at most 16 core cycles after it happens. Marks take effect at the next fill-level comparison. A stop
+mark at or below the go mark is accepted and simply gives no hysteresis. Between the two marks the state is STOP.
 
 The core takes a counter's snapshot within 3 core cycles after the ``pclk`` edge that ends the read's setup phase, and
 holds it until the read ends. An event takes longer than that from the input pins to its counter, so a read never

@@ -163,8 +163,9 @@ Link protocol and resets
 ------------------------
 
 STOP, GO and FRES are CONTROL words. The transmit port sends them even while it is stopped itself, and repeats its
-receive port's current state at least every 64 link cycles, so a partner recovers from a reset of either side. After
-``rst_n`` a transmit port sends FRES and then GO, and stays stopped until the partner's first STOP or GO arrives.
+receive port's current state 64 link cycles after it last sent STOP or GO, or 65 when an owed FRES takes that slot, so
+a partner recovers from a reset of either side. After ``rst_n`` a transmit port sends FRES and then GO, and stays
+stopped until the partner's first STOP or GO arrives.
 
 A receive port discards words after ``rst_n`` until it sees an IDLE with ``data[0]`` = 0, a TAIL or a FRES, because it
 cannot tell a body word from a head. An IDLE inside an open packet carries ``data[0]`` = 1 for exactly this reason:
@@ -216,10 +217,10 @@ whose words are 28 ns long.
    * - total
      - 32
 
-The default stop mark of 192 leaves 64 words, twice the round trip. The default go mark of 128 restarts the partner
-when 128 words are still stored, which keeps the read side busy for 128 words while the first new word takes its 32
-link cycles to come back, so a stopped port loses no bandwidth. The backplane's round trip is shorter, so the same
-defaults serve every port.
+The default stop mark of 192 leaves 63 words once the fill level exceeds the mark, about twice the round trip. The
+default go mark of 128 restarts the partner when 128 words are still stored, which keeps the read side busy for 128
+words while the first new word takes its 32 link cycles to come back, so a stopped port loses no bandwidth. The
+backplane's round trip is shorter, so the same defaults serve every port.
 
 Latency and throughput
 ----------------------
@@ -863,11 +864,11 @@ separation is an estimate that rests on the datasheet, since the SRAM's views gi
 Flow control
 ~~~~~~~~~~~~
 
-The round trip of the section on flow control is counted in link cycles, and only its wire leg depends on time. At
-26 ns the 50 ns of the longest cable are still 2 cycles each way, so the round trip stays 32 cable cycles, 832 ns
-instead of 896 ns. The stop mark of 192 still leaves 64 words, twice the round trip, within the 256 words of the
-slack buffer, and the go mark of 128 still keeps a stopped port busy. On the backplane at 13 ns even a wire as long
-as the cable (4 cycles each way) gives 36 cycles, well within the 64 words.
+The round trip of the section on flow control is counted in link cycles, and only its wire leg depends on time. At 26
+ns the 50 ns of the longest cable are still 2 cycles each way, so the round trip stays 32 cable cycles, 832 ns instead
+of 896 ns. The stop mark of 192 still leaves 63 words once the fill level exceeds it, about twice the round trip,
+within the 256 words of the slack buffer, and the go mark of 128 still keeps a stopped port busy. On the backplane at
+13 ns even a wire as long as the cable (4 cycles each way) gives 36 cycles, well within the 63 words.
 
 Timeout
 ~~~~~~~
