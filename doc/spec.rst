@@ -181,8 +181,11 @@ model found. STOP and GO are consumed by ``rx_link`` and steer the transmit port
 APB writes reach the core domain through a toggle handshake. When ``rst_n`` ends, the core domain requests a reload of
 every configuration register, so a reset of the core alone ends with the programmed values. ``presetn`` alone returns
 the APB registers to their defaults and pushes them to the core. A synchronized core-reset status makes any APB access
-to core-domain state (the counters) end at once with ``pslverr`` while ``rst_n`` is asserted. Events from the link
-domains reach the counters as single core-cycle pulses.
+to core-domain state (the counters) end at once with ``pslverr`` while ``rst_n`` is asserted. The core reset asserts
+asynchronously, so the APB logic reads that status only through one more ``pclk`` flop, and no register that only
+``presetn`` resets sees the assertion inside its capture window. The APB side's handshake state is cleared at ``pclk``
+edges while the core is in reset. The toggles towards the core keep their asynchronous reset, so the core never sees a
+stale toggle after its own reset. Events from the link domains reach the counters as single core-cycle pulses.
 
 Flow control
 ------------
