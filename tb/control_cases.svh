@@ -174,3 +174,61 @@
     end
     settle_configuration();
   endtask
+
+  // A timeout lowered below the time that a packet has already waited. Cable input 4 holds output 1 with a packet
+  // at line rate, input 0 sends a one-word packet to output 1 and one to output 2 behind it, and TIMEOUT[0] is
+  // written after the first has waited. It must be discarded within 16 core cycles of the write and the count's own
+  // cycle, while the holder still streams, and the packet to output 2 then leaves within the cut-through bound of 9
+  // backplane cycles.
+  localparam int LOWERED_TIMEOUT_PATH = 18;
+
+  task automatic lowered_timeout_trial(int old_timeout, int new_timeout, int waited);
+    xbar_packet holder = packet_to(4, 1, 4400);
+    xbar_packet waiting = packet_to(0, 1, 4);
+    xbar_packet follower = packet_to(0, 2, 4);
+    int base_words = words_out[1];
+    realtime written;
+    realtime latest;
+    string what = $sformatf("timeout %0d lowered to %0d after %0d cycles of waiting", old_timeout, new_timeout, waited);
+
+    wait_quiet({what, ": before"});
+    set_timeout(4, 0);
+    set_timeout(0, old_timeout);
+    settle_configuration();
+    waiting.allow_complete = 0;
+    waiting.allow_absent = 1;
+    queue_packet(4, holder);
+    wait_words_out(1, base_words + 1, 400, {what, ": holder"});
+    queue_packet(0, waiting);
+    queue_packet(0, follower);
+    wait_packet_launched(waiting);
+    core_cycles(waited);
+    if (follower.outcome != OUTCOME_PENDING)
+      fail($sformatf("%s: the packet to output 2 left before the write", what));
+    set_timeout(0, new_timeout);
+    written = $realtime;
+    model.add_timeouts(0, 1, 1);
+
+    latest = written + (16 + 1 + LOWERED_TIMEOUT_PATH) * period_ns;
+    while (follower.outcome == OUTCOME_PENDING && $realtime < latest + 4.0 * period_ns)
+      core_cycles(1);
+    if (follower.outcome != OUTCOME_COMPLETE || follower.out_first_time > latest)
+      fail($sformatf("%s: the packet to output 2 did not leave within %0d core cycles of the write", what,
+                     16 + 1 + LOWERED_TIMEOUT_PATH));
+    else
+      note($sformatf("%s: the packet to output 2 left %0.1f core cycles after the write", what,
+                     (follower.out_first_time - written) / period_ns));
+    if (holder.outcome != OUTCOME_PENDING)
+      fail($sformatf("%s: the holder ended before the check", what));
+    wait_quiet({what, ": after"});
+    set_timeout(0, TIMEOUT_DEFAULT);
+    set_timeout(4, TIMEOUT_DEFAULT);
+    settle_configuration();
+  endtask
+
+  task automatic lowered_timeout_cases();
+    lowered_timeout_trial(0, 50, 500);
+    lowered_timeout_trial(3000, 20, 40);
+    lowered_timeout_trial(2000, 100, 1000);
+    check_counters("lowered timeouts");
+  endtask

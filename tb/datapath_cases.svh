@@ -110,3 +110,136 @@
     fres_before_grant_sweep();
     check_counters("discards and FRES at the path's edges");
   endtask
+
+  localparam int RUNNING_DISCARDS = 32;
+  localparam int DISCARD_DRAIN = 4000;
+
+  // Core cycles from the last word that left a stopped output to its FRES, beyond the timeout: the staging fills
+  // with 12 words at line rate, then the FRES takes the next slot
+  localparam int LONG_DISCARD_SLACK = 40;
+
+  // Link cycles from the last word that left a running output to its FRES: the count of 3 core cycles and the
+  // path from the crossbar to the pins
+  localparam int RUNNING_FRES_CYCLES = 4;
+  int running_fres_gap[RUNNING_DISCARDS];
+
+  // Packets of a failed case that never arrived are not expected again, so that the next case starts clean
+  function automatic void forget_packets(xbar_packet packets[$]);
+    foreach (packets[index])
+      packets[index].allow_absent = 1;
+    model.settle();
+  endfunction
+
+  // A packet longer than the staging, discarded at an output that its partner holds stopped. Input 0 sends 200 words
+  // at line rate, the partner of output 1 sends STOP once 12 of them have left, and the packet moves no word for its
+  // timeout of 100. FRES must leave in the first slot after the discard although the output is stopped, the staged
+  // words are dropped, and the next packet to the output leaves as a packet of its own.
+  task automatic long_discard_stopped();
+    xbar_packet aborted = packet_to(0, 1, 800);
+    xbar_packet next_packet = packet_to(2, 1, 20);
+    int base_words = words_out[1];
+    int base_fres = fres_out[1];
+    int words_at_go;
+    realtime stop_time;
+
+    wait_quiet("long discard at a stopped output: before");
+    for (int port = 0; port < PORTS; port++)
+      set_timeout(port, (port == 0) ? 100 : 0);
+    settle_configuration();
+    aborted.allow_complete = 0;
+    aborted.allow_fragment = 1;
+    queue_packet(0, aborted);
+    wait_words_out(1, base_words + 12, 400, "long discard at a stopped output");
+    partner_stop[1] = 1;
+    stop_time = $realtime;
+    model.add_timeouts(0, 1, 1);
+
+    // FRES while stopped, then nothing more of the packet after GO
+    core_cycles(500);
+    note($sformatf("long discard at a stopped output: %0d words left, FRES %0.1f core cycles after the last of them",
+                   words_out[1] - base_words, (last_fres_time[1] - word_before_fres[1]) / period_ns));
+    if (fres_out[1] != base_fres + 1 || last_fres_time[1] < stop_time)
+      fail($sformatf("long discard at a stopped output: output 1 sent %0d FRES while its partner held it stopped, expected 1",
+                     fres_out[1] - base_fres));
+    else if (last_fres_time[1] > word_before_fres[1] + (100 + LONG_DISCARD_SLACK) * period_ns)
+      fail($sformatf("long discard at a stopped output: FRES %0.1f core cycles after the last word that left, with a timeout of 100",
+                     (last_fres_time[1] - word_before_fres[1]) / period_ns));
+    words_at_go = words_out[1];
+    partner_stop[1] = 0;
+    core_cycles(100);
+    if (words_out[1] != words_at_go)
+      fail($sformatf("long discard at a stopped output: output 1 sent %0d staged words of the discarded packet after GO",
+                     words_out[1] - words_at_go));
+    queue_packet(2, next_packet);
+    wait_quiet("long discard at a stopped output: after", DISCARD_DRAIN);
+    if (aborted.outcome != OUTCOME_FRAGMENT || next_packet.outcome != OUTCOME_COMPLETE)
+      fail($sformatf("long discard at a stopped output: the discarded packet ends as outcome %0d and the next one as %0d, expected a fragment and a whole packet",
+                     aborted.outcome, next_packet.outcome));
+    forget_packets('{aborted, next_packet});
+    for (int port = 0; port < PORTS; port++)
+      set_timeout(port, TIMEOUT_DEFAULT);
+    settle_configuration();
+  endtask
+
+  // A discard at a running output. TIMEOUT 3 is written while a 160-word packet streams at line rate, then the input's
+  // partner puts a GO and 0 to 2 IDLE words inside the packet, so that the count expires after more words have
+  // passed than the staging holds. Each backplane input takes eight rounds, with the gap after words 24 to 55 in turn.
+  // FRES must follow the last word that left, and the next packet to the output, which waits meanwhile, must leave
+  // whole.
+  task automatic running_discard_trial(int round);
+    int source = round / 8;
+    int out_port = (source + 1) % 4;
+    int other = (source + 2) % 4;
+    int gap_at = 24 + round;
+    xbar_packet aborted = packet_to(source, out_port, 640);
+    xbar_packet next_packet = packet_to(other, out_port, 24 + 4 * (round % 3));
+    int base_fres = fres_out[out_port];
+    realtime refresh;
+    string what = $sformatf("running discard %0d, input %0d at output %0d with the gap after word %0d", round, source, out_port,
+                            gap_at);
+
+    wait_quiet({what, ": before"});
+    for (int word = 0; word < gap_at; word++)
+      aborted.pause_after.push_back(0);
+    aborted.pause_after.push_back(round % 3);
+    aborted.insert_after = '{gap_at};
+    aborted.insert_word = '{control_word(CODE_GO)};
+    aborted.allow_complete = 0;
+    aborted.allow_fragment = 1;
+    model.add_timeouts(source, 1, 1);
+
+    // the packet starts right after a refresh of its partner, so that no other CONTROL word stands inside it
+    refresh = partner_control[source][$].launch;
+    while (partner_control[source][$].launch == refresh)
+      core_cycles(1);
+    queue_packet(source, aborted);
+    wait_packet_launched(aborted);
+    link_cycles(source, 4);
+    set_timeout(source, 3);
+    queue_packet(other, next_packet);
+    while (!driver_idle[source])
+      core_cycles(4);
+    set_timeout(source, TIMEOUT_DEFAULT);
+    wait_quiet({what, ": after"}, DISCARD_DRAIN);
+
+    running_fres_gap[round] = (last_fres_time[out_port] - word_before_fres[out_port]) / link_period(out_port);
+    if (fres_out[out_port] != base_fres + 1)
+      fail($sformatf("%s: %0d FRES, expected 1", what, fres_out[out_port] - base_fres));
+    else if (running_fres_gap[round] > RUNNING_FRES_CYCLES)
+      fail($sformatf("%s: FRES %0d link cycles after the last word that left", what, running_fres_gap[round]));
+    if (aborted.outcome != OUTCOME_FRAGMENT || next_packet.outcome != OUTCOME_COMPLETE)
+      fail($sformatf("%s: the discarded packet ends as outcome %0d and the next one as %0d, expected a fragment and a whole packet",
+                     what, aborted.outcome, next_packet.outcome));
+    forget_packets('{aborted, next_packet});
+  endtask
+
+  task automatic long_discard_cases();
+    string gaps = "";
+    long_discard_stopped();
+    for (int round = 0; round < RUNNING_DISCARDS; round++) begin
+      running_discard_trial(round);
+      gaps = {gaps, $sformatf(" %0d", running_fres_gap[round])};
+    end
+    note($sformatf("running discards: FRES after the last word that left, in link cycles:%s", gaps));
+    check_counters("long discards");
+  endtask
