@@ -38,13 +38,14 @@ and each also passes in the four-state simulator.
    * - ``timeout``
      - a waiting packet, a source silent in mid-packet, an output held stopped by its partner, an abort behind a staged
        packet on every output followed by a long packet, timeouts around the grant's cycle, timeout 0, a packet at
-       line rate on every input with the timeout at its word spacing and one less
+       line rate on every input with the timeout at its word spacing and one less, then the ``lowered_timeout`` and
+       ``long_discard`` cases below
    * - ``errors``
      - CRC, runt, bad route, reserved flag, CONTROL value 3, a FRES from the partner, 16-bit saturation with every
        cable input counting up to it too, counter reads during the streams, counters read 300 core cycles apart
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic with a stopped partner, a counter read during it, an access in the first cycle
-       after it, resynchronization on an IDLE marked inside an open packet
+       after it, resynchronization on an IDLE marked inside an open packet, then the ``reset_order`` case below
    * - ``reset_apb``
      - ``presetn`` alone in mid-traffic, defaults pushed, an access in the first cycle after it, ``rst_n`` released
        while ``presetn`` is low
@@ -57,6 +58,37 @@ Every run also checks the forwarded clocks (in phase, cable edges on backplane e
 twice, then FRES, then GO, interface document, Resets), the re-phase of ``clk_bp`` and ``clk_cab`` at the fourth
 ``clk_core`` edge after every release of ``rst_n`` outside scan mode, and that every counter read takes 2 to 16 wait
 cycles.
+
+Three cases also run alone, by their own ``+test`` names. The sign-off's bench takes at most twelve runs, so in
+its list they run inside ``timeout`` and ``reset_core``. ``make bench-negative-repairs`` applies each patch in
+eco/before_repair to a copy of the RTL, which gives back the module as it was before its repair, and requires its case
+to fail there with its own message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Module undone
+     - What it checks
+   * - ``long_discard``
+     - ``tx_port``
+     - A 200-word packet from input 0 (timeout 100) whose output 1 is stopped after 12 of its words left. Its FRES
+       leaves before the partner's GO and within 140 core cycles of the last word that left, no staged word follows
+       the GO, and input 2's next packet leaves whole. Then 32 discards at running backplane outputs, where TIMEOUT 3
+       is written in a 160-word packet at line rate and the input's partner puts a GO and 0 to 2 IDLE words after
+       word 24 to 55. Each fragment ends with one FRES at most 4 link cycles after its last word, and the packet
+       waiting for the output leaves whole.
+   * - ``lowered_timeout``
+     - ``rx_read``
+     - A one-word packet of input 0 waits for output 1 behind a cable packet at line rate, and its timeout is lowered
+       from 0 to 50 after 500 cycles, from 3000 to 20 after 40 and from 2000 to 100 after 1000. Input 0's next packet,
+       to output 2, must leave within 35 core cycles of the write (16 for the write, one for the count and the
+       cut-through bound of 9 backplane cycles), while the holder still streams. TIMEOUTS counts the three.
+   * - ``reset_order``
+     - ``allocator``
+     - After a pulse of ``rst_n``, inputs 0 to 3 launch packets to output 2 at one backplane edge and must leave in
+       the order 0, 1, 2, 3. After a second pulse, which follows a packet of input 0 to output 2, inputs 0 and 1
+       must leave as 0, 1.
 
 Checks bound inside the design
 ------------------------------
@@ -124,7 +156,8 @@ the buffer before the FRES rule was changed, is the ``stopgo`` run's last case: 
 its input stopped must not move LINK_ERRORS. With the rule as first written, which kept every FRES in the buffer, 39
 words are lost, and ``make bench-negative-fres-rule`` applies that rule (eco/fres_rule) to a copy and must see the case
 fail. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
-cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed.
+cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed. A timeout enabled after a wait of more than
+65,535 core cycles, where the count must not have wrapped back below it, is not tested.
 
 Revision 2
 ----------

@@ -20,6 +20,34 @@ bench-negative-fres-rule:
 	  echo "NEGATIVE FRES rule: failed, but not on words lost to the repeated FRES"; exit 1; fi; \
 	echo "negative FRES rule: the repeated FRES case failed on the first rule, as it must ($$(grep -m1 'checks failed' $$log))"
 
+# The three RTL repairs undone, one module at a time, on a copy of the RTL: each run that stands for a repair must
+# fail there with its own message. $(1) module, whose patch in eco/before_repair undoes its repair, $(2) run,
+# $(3) and $(4) the failures that the run must report
+BEFORE_REPAIR := $(BUILD)/before_repair
+
+define before_repair_case
+rm -rf $(BEFORE_REPAIR)/$(1) && mkdir -p $(BEFORE_REPAIR)/$(1)/src && cp -r rtl tb $(BEFORE_REPAIR)/$(1)/src/; \
+if ! patch -p1 --batch --forward --no-backup-if-mismatch -d $(BEFORE_REPAIR)/$(1)/src < eco/before_repair/$(1).patch \
+  > $(BEFORE_REPAIR)/$(1)/patch.log 2>&1; then echo "NEGATIVE $(1): the patch does not apply"; bad=$$((bad + 1)); \
+else \
+  $(call top_bench_run,$(addprefix $(BEFORE_REPAIR)/$(1)/src/,$(RTL) $(FRES_RULE_BENCH)),$(KIT_CELL_MODELS),+test=$(2),$(BEFORE_REPAIR)/$(1)/bench); \
+  status=$$?; log=$(BEFORE_REPAIR)/$(1)/bench/run.log; missing=""; \
+  for pattern in '$(3)' $(if $(4),'$(4)'); do grep -q -- "$$pattern" $$log || missing="$$pattern"; done; \
+  if [ $$status -eq 0 ]; then echo "NEGATIVE $(1): the $(2) run passed with the repair undone"; bad=$$((bad + 1)); \
+  elif [ -n "$$missing" ]; then echo "NEGATIVE $(1): the $(2) run failed, but not with: $$missing"; bad=$$((bad + 1)); \
+  else echo "negative $(1): the $(2) run failed as it must: $$(grep -m1 -- '$(3)' $$log | cut -c1-150) ($$(grep -m1 'checks failed' $$log))"; fi; \
+fi;
+endef
+
+.PHONY: bench-negative-repairs
+bench-negative-repairs:
+	@bad=0; \
+	$(call before_repair_case,tx_port,long_discard,^BENCH FAIL long discard at a stopped output: output 1 sent 0 FRES,^BENCH FAIL running discard .*: 0 FRES) \
+	$(call before_repair_case,rx_read,lowered_timeout,^BENCH FAIL timeout [0-9]* lowered to [0-9]* after [0-9]* cycles of waiting: the packet to output 2 did not leave) \
+	$(call before_repair_case,allocator,reset_order,^BENCH FAIL requests after a pulse of rst_n at output 2: packet 0 came from input 1) \
+	if [ $$bad -ne 0 ]; then echo "FAIL bench negative repairs: $$bad of 3 cases did not fail as they must"; exit 1; fi; \
+	echo "PASS bench negative repairs: each run failed with its repair undone"
+
 # White-box run of the testbench: the sign-off's bench must not reach inside the design, so the checks bound to every
 # SRAM macro and every reset synchronizer run here, on the RTL, in the core reset run, whose resets and traffic reach
 # both.

@@ -237,7 +237,7 @@ endef
 # the exception is under test there.
 check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative \
 	density-negative check-fill-timing-negative check-generated-negative drc-verdict-negative check-proofs-negative \
-	bench-negative-fres-rule check-bound-negative
+	bench-negative-fres-rule bench-negative-repairs check-bound-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization $(NEGATIVE_DIR)/spares
 	@bad=0; \
