@@ -60,7 +60,7 @@ twice, then FRES, then GO, interface document, Resets), the re-phase of ``clk_bp
 cycles.
 
 Three cases also run alone, by their own ``+test`` names. The sign-off's bench takes at most twelve runs, so in
-its list they run inside ``timeout`` and ``reset_core``. ``make bench-negative-repairs`` applies each patch in
+its list they run inside ``timeout`` and ``reset_core``. A fourth, ``long_wait``, runs only alone. ``make bench-negative-repairs`` applies each patch in
 eco/before_repair to a copy of the RTL, which gives back the module as it was before its repair, and requires its case
 to fail there with its own message.
 
@@ -84,6 +84,11 @@ to fail there with its own message.
        from 0 to 50 after 500 cycles, from 3000 to 20 after 40 and from 2000 to 100 after 1000. Input 0's next packet,
        to output 2, must leave within 35 core cycles of the write (16 for the write, one for the count and the
        cut-through bound of 9 backplane cycles), while the holder still streams. TIMEOUTS counts the three.
+   * - ``long_wait``
+     - none, run by ``make bench-long-wait`` and not in the sign-off's list
+     - The ``lowered_timeout`` case with a wait of 66,000 cycles at timeout 0, then a timeout of 1000. The count must
+       not have wrapped below the new limit. ``make bench-long-wait-negative`` sees it fail on a copy whose count
+       wraps.
    * - ``reset_order``
      - ``allocator``
      - After a pulse of ``rst_n``, inputs 0 to 3 launch packets to output 2 at one backplane edge and must leave in
@@ -156,8 +161,7 @@ the buffer before the FRES rule was changed, is the ``stopgo`` run's last case: 
 its input stopped must not move LINK_ERRORS. With the rule as first written, which kept every FRES in the buffer, 39
 words are lost, and ``make bench-negative-fres-rule`` applies that rule (eco/fres_rule) to a copy and must see the case
 fail. Checks on timing at the pins use the bounds that the bench derives from the specification's round trip: 8 link
-cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed. A timeout enabled after a wait of more than
-65,535 core cycles, where the count must not have wrapped back below it, is not tested.
+cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed.
 
 Revision 2
 ----------

@@ -88,3 +88,26 @@ check-bound-negative:
 	done; \
 	if [ $$bad -ne 0 ]; then echo "FAIL bound negative tests"; exit 1; fi; \
 	echo "PASS bound negative tests: both faults failed"
+
+# A timeout enabled after a wait longer than the 16-bit count, outside the sign-off's twelve runs for its length
+# (66,000 core cycles). Its negative is a copy whose count wraps instead of stopping at its maximum.
+LONG_WAIT := $(BUILD)/long_wait
+
+.PHONY: bench-long-wait bench-long-wait-negative
+bench-long-wait:
+	@$(call top_bench_run,$(RTL) $(FRES_RULE_BENCH),$(KIT_CELL_MODELS),+test=long_wait,$(LONG_WAIT)/design); \
+	status=$$?; log=$(LONG_WAIT)/design/run.log; \
+	grep -m2 -E '^BENCH (PASS|FAIL)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then echo "FAIL long wait: see $$log"; exit 1; fi; \
+	echo "PASS long wait: $$(grep -m1 -o 'the packet to output 2 left .*' $$log)"
+
+bench-long-wait-negative:
+	@rm -rf $(LONG_WAIT)/wrapping && mkdir -p $(LONG_WAIT)/wrapping/src && cp -r rtl $(LONG_WAIT)/wrapping/src/
+	@sed -i "s/if (req_valid && timer != 16'hFFFF) begin/if (req_valid) begin/" $(LONG_WAIT)/wrapping/src/rtl/rx_read.sv
+	@if cmp -s rtl/rx_read.sv $(LONG_WAIT)/wrapping/src/rtl/rx_read.sv; then echo "NEGATIVE long wait: the fault was not made"; exit 1; fi
+	@$(call top_bench_run,$(addprefix $(LONG_WAIT)/wrapping/src/,$(RTL)) $(FRES_RULE_BENCH),$(KIT_CELL_MODELS),+test=long_wait,$(LONG_WAIT)/wrapping/run); \
+	status=$$?; log=$(LONG_WAIT)/wrapping/run/run.log; \
+	if [ $$status -eq 0 ]; then echo "NEGATIVE long wait: the run passed with a wrapping count"; exit 1; fi; \
+	if ! grep -q '^BENCH FAIL timeout 0 lowered to 1000 after 66000 cycles of waiting: the packet to output 2 did not leave' $$log; then \
+	  echo "NEGATIVE long wait: failed, but not on the late discard"; exit 1; fi; \
+	echo "negative long wait: failed as it must with a wrapping count: $$(grep -m1 '^BENCH FAIL' $$log | cut -c1-150)"

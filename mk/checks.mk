@@ -199,7 +199,7 @@ check-reset-x:
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.
 CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan check-reset-x \
-	check-antenna check-counter-wrap check-spares density check-generated check-proofs check-bound
+	check-antenna check-counter-wrap check-spares density check-generated check-proofs check-bound bench-long-wait
 
 checks:
 	@failed=0; groups=0; for targets in $(CHECK_GROUPS); do groups=$$((groups + 1)); \
@@ -237,7 +237,7 @@ endef
 # the exception is under test there.
 check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative \
 	density-negative check-fill-timing-negative check-generated-negative drc-verdict-negative check-proofs-negative \
-	bench-negative-fres-rule bench-negative-repairs check-bound-negative
+	bench-negative-fres-rule bench-negative-repairs bench-long-wait-negative check-bound-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization $(NEGATIVE_DIR)/spares
 	@bad=0; \

@@ -35,6 +35,7 @@ step rev2-top-sources signoff run -j "$threads" --out build/ci/signoff_rev2 --on
 step rev2-bench-negative make rev2-bench-negative
 step bench-negative-fres-rule make bench-negative-fres-rule
 step bench-negative-repairs make bench-negative-repairs
+step long-wait make bench-long-wait bench-long-wait-negative
 step bound-checks make check-bound check-bound-negative
 step flow-partition make THREADS="$threads" ci-flow
 step floorplan-check-negative make THREADS="$threads" check-floorplan-negative

@@ -183,7 +183,8 @@
   localparam int LOWERED_TIMEOUT_PATH = 18;
 
   task automatic lowered_timeout_trial(int old_timeout, int new_timeout, int waited);
-    xbar_packet holder = packet_to(4, 1, 4400);
+    // A cable input moves one byte a core cycle, so the holder lasts past the check
+    xbar_packet holder = packet_to(4, 1, waited + 3900);
     xbar_packet waiting = packet_to(0, 1, 4);
     xbar_packet follower = packet_to(0, 2, 4);
     int base_words = words_out[1];
@@ -231,4 +232,11 @@
     lowered_timeout_trial(3000, 20, 40);
     lowered_timeout_trial(2000, 100, 1000);
     check_counters("lowered timeouts");
+  endtask
+
+  // A wait longer than the 16-bit count with the timeout off, then a timeout below the wait: the count must not
+  // have wrapped below the new limit
+  task automatic long_wait_cases();
+    lowered_timeout_trial(0, 1000, 66000);
+    check_counters("timeout after a long wait");
   endtask
