@@ -125,6 +125,30 @@ and ``make check-proofs-negative`` sees each proof fail on a wrong copy:
   entries written since reset is argued, not proved: reads stop at the write pointer, both pointers share one reset,
   and the link writes only below a fill of 256. A proof of the whole receive path did not finish in 11 minutes.
 
+Reset crossing
+--------------
+
+The sign-off's crossing check does not judge reset domains, so ``make check-reset-crossing`` checks the one reset
+crossing of the top on its netlist, where the asynchronous assertion of ``rst_n`` meets the ``pclk`` domain. It reads
+the top's netlist of the checked stage (routed, or placed in CI) with the kit's slow Liberty files and the partition's
+slow view. ``scan_mode`` (the functional constraints' case analysis) and ``scan_en`` are held at 0 and propagated, so a
+mux with a constant select passes only its selected input and a scan flop reads only its D pin. A source is ``rst_n``
+or the output of any register whose asynchronous reset is reached from it: the reset synchronizers, every register on
+the core reset and the handshake toggles. A register is in the ``pclk`` domain when its clock pin traces back through
+buffers, clock gates and the clock mux to ``pclk``.
+
+No data pin (D, or a clock gate's enable) of a ``pclk`` register whose own reset does not come from ``rst_n`` may be
+reached from a source through logic, because the assertion could then land in its capture window. A pin driven by a
+source through buffers and inverters alone is the first stage of a synchronizer and is allowed, which holds for
+``core_running`` and the first flop of each acknowledge synchronizer. The partitions' outputs are register or port
+driven and are taken as non-sources, and the check prints how many reach a judged pin (none at present). A scan lockup
+latch whose output reaches only scan data pins is not judged. Each gate is judged alone, so a path that reconvergent
+logic masks still counts as reached. The check is a group of the own checks of all three tops and runs in CI on the
+placed top. ``make check-reset-crossing-negative`` synthesizes the base top from a copy of the RTL with the APB
+registers as they were before the core reset reached them through a flop (eco/before_repair/apb_regs.patch). The check
+must fail there on the core reset and the configuration toggle reaching ``stop_mark`` or ``pready``, fail on a missing
+netlist, and pass on the base top's own synthesized netlist.
+
 Coverage and mutants
 --------------------
 

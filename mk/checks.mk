@@ -3,7 +3,7 @@
 include tools/checks.mk
 
 .PHONY: checks check-flat-timing check-clocks check-crossing-report check-utilization check-scan check-reset-x \
-	check-spares check-negatives check-generated check-generated-negative doc-generated
+	check-reset-crossing check-spares check-negatives check-generated check-generated-negative doc-generated
 
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
@@ -196,10 +196,76 @@ RESET_X_RTL ?= $(RTL)
 check-reset-x:
 	$(call reset_x_check,$(RESET_X_RTL),$(KIT_CELL_MODELS),scripts/reset_x_tb.sv,$(CHECKS)/reset_x)
 
+# Reset crossing of rst_n into the pclk domain on the top's netlist, in the functional mode. The partition's slow view
+# stands for the partitions, whose outputs are taken as register or port driven.
+RESET_CROSSING_NETLIST ?= $(call check_netlist,$(CHECK_TOP))
+
+# $(1) netlist, $(2) log
+define reset_crossing_run
+python3 scripts/reset_crossing.py --netlist $(1) --top $(call module_of,$(CHECK_TOP)) \
+  $(addprefix --liberty ,$($(CHECK_TOP)_LIBS)) --sdc $(SDC_DIR)/$(CHECK_TOP)_func.sdc --constant scan_en=0 > $(2) 2>&1
+endef
+
+check-reset-crossing:
+	@mkdir -p $(CHECKS)/reset_crossing
+	@$(call reset_crossing_run,$(RESET_CROSSING_NETLIST),$(CHECKS)/reset_crossing/reset_crossing.log); status=$$?; \
+	cat $(CHECKS)/reset_crossing/reset_crossing.log; \
+	grep -q '^PASS reset crossing' $(CHECKS)/reset_crossing/reset_crossing.log || status=1; \
+	exit $$status
+
+# The same check on the base top synthesized from a copy of the sources with the APB registers as they were before
+# the core reset reached them through a flop, where it must fail on the configuration path, and on the base top's own
+# synthesized netlist, where it must pass. The copy is synthesized with the base top's settings.
+RESET_CROSSING_NEGATIVE := $(BUILD)/reset_crossing_negative
+RESET_CROSSING_PATCH := eco/before_repair/apb_regs.patch
+RESET_CROSSING_RTL = $(patsubst rtl/%,$(RESET_CROSSING_NEGATIVE)/src/rtl/%,$(RTL))
+
+$(eval $(call content_stamp,$(RESET_CROSSING_NEGATIVE)/stamps/sources.md5,$(RTL) $(RESET_CROSSING_PATCH)))
+
+$(RESET_CROSSING_NEGATIVE)/src/patched.txt: $(RESET_CROSSING_NEGATIVE)/stamps/sources.md5
+	@rm -rf $(RESET_CROSSING_NEGATIVE)/src && mkdir -p $(RESET_CROSSING_NEGATIVE)/src
+	@cp -r rtl $(RESET_CROSSING_NEGATIVE)/src/
+	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(RESET_CROSSING_NEGATIVE)/src < $(RESET_CROSSING_PATCH) \
+	  > $(RESET_CROSSING_NEGATIVE)/src/patch.log 2>&1 \
+	  || { cat $(RESET_CROSSING_NEGATIVE)/src/patch.log; echo "FAIL reset crossing negative: the patch does not apply"; exit 1; }
+	@cd $(RESET_CROSSING_NEGATIVE)/src && find rtl -type f | sort | xargs md5sum > $(abspath $@)
+
+$(eval $(call content_stamp,$(RESET_CROSSING_NEGATIVE)/stamps/synth.md5,$(RESET_CROSSING_NEGATIVE)/src/patched.txt \
+	$(SDC_DIR)/kuskokwim_xbar_func.sdc tools/synth.tcl $(kuskokwim_xbar_LIBS) $(kuskokwim_xbar_LEFS) $(TECH_LEF),$(kuskokwim_xbar_BLACKBOXES)))
+
+$(RESET_CROSSING_NEGATIVE)/synth.v: $(RESET_CROSSING_NEGATIVE)/stamps/synth.md5
+	@mkdir -p $(RESET_CROSSING_NEGATIVE)/logs $(RESET_CROSSING_NEGATIVE)/reports
+	@echo "synthesis of kuskokwim_xbar with the APB registers before the repair"
+	@export SYNTH_TOP=kuskokwim_xbar SYNTH_OUT_DIR=$(RESET_CROSSING_NEGATIVE) SYNTH_REPORT_DIR=$(RESET_CROSSING_NEGATIVE)/reports \
+	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(kuskokwim_xbar_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_MACRO_LEFS="$(kuskokwim_xbar_LEFS)" SYNTH_BLACKBOXES="$(kuskokwim_xbar_BLACKBOXES)" SYNTH_RTL="$(RESET_CROSSING_RTL)" \
+	SYNTH_SDC=$(SDC_DIR)/kuskokwim_xbar_func.sdc SYNTH_SDC_DIR=/opt/signoff; \
+	$(call synthesize,kuskokwim_xbar,$(RESET_CROSSING_NEGATIVE)/logs/synth.log)
+
+.PHONY: check-reset-crossing-negative
+check-reset-crossing-negative: $(RESET_CROSSING_NEGATIVE)/synth.v
+	@bad=0; log=$(RESET_CROSSING_NEGATIVE)/before_repair.log; \
+	echo "reset crossing of the base top synthesized with the APB registers before the repair"; \
+	$(call reset_crossing_run,$<,$$log); status=$$?; \
+	grep -m1 '^FAIL reset crossing' $$log; \
+	$(call expect_failure,reset crossing from the core reset,$$log,^VIOLATION u_core_reset_pclk\.sync.* reaches u_apb_regs\.\(stop_mark\|pready\)) \
+	$(call expect_failure,reset crossing from the configuration toggle,$$log,^VIOLATION u_apb_regs\.config_toggle.* reaches u_apb_regs\.\(stop_mark\|pready\)) \
+	echo "reset crossing of a netlist that is missing"; \
+	$(call reset_crossing_run,$(RESET_CROSSING_NEGATIVE)/missing.v,$(RESET_CROSSING_NEGATIVE)/missing.log); status=$$?; \
+	$(call expect_failure,reset crossing without a netlist,$(RESET_CROSSING_NEGATIVE)/missing.log,^FAIL reset crossing: cannot read netlist) \
+	echo "reset crossing of the base top's own synthesized netlist"; \
+	$(call reset_crossing_run,$(BUILD)/kuskokwim_xbar/synth.v,$(RESET_CROSSING_NEGATIVE)/repaired.log); status=$$?; \
+	grep -E '^(PASS|FAIL) reset crossing' $(RESET_CROSSING_NEGATIVE)/repaired.log \
+	  || echo "FAIL reset crossing: no result, see $(RESET_CROSSING_NEGATIVE)/repaired.log"; \
+	if [ $$status -ne 0 ]; then bad=$$((bad + 1)); fi; \
+	if [ $$bad -ne 0 ]; then echo "FAIL reset crossing negative"; exit 1; fi; \
+	echo "PASS reset crossing negative: the check fails before the repair and passes after it"
+
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.
 CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan check-reset-x \
-	check-antenna check-counter-wrap check-spares density check-generated check-proofs check-bound bench-long-wait
+	check-antenna check-counter-wrap check-spares density check-generated check-proofs check-bound bench-long-wait \
+	check-reset-crossing
 
 checks:
 	@failed=0; groups=0; for targets in $(CHECK_GROUPS); do groups=$$((groups + 1)); \
@@ -237,7 +303,7 @@ endef
 # the exception is under test there.
 check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative \
 	density-negative check-fill-timing-negative check-generated-negative drc-verdict-negative check-proofs-negative \
-	bench-negative-fres-rule bench-negative-repairs bench-long-wait-negative check-bound-negative
+	bench-negative-fres-rule bench-negative-repairs bench-long-wait-negative check-bound-negative check-reset-crossing-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization $(NEGATIVE_DIR)/spares
 	@bad=0; \

@@ -13,7 +13,7 @@ GRADE_CHECK_SETTINGS = CHECK_TOP=kuskokwim_xbar_6p5 CHECK_PARTITION=port_pair_6p
 # One clock run serves the clock check and the crossing report, as in the base's checks.
 GRADE_CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan \
 	check-reset-x check-antenna check-counter-wrap check-spares density-6p5 check-fill-timing check-generated \
-	check-dropin
+	check-dropin check-reset-crossing
 
 checks-6p5:
 	@failed=0; groups=0; for targets in $(GRADE_CHECK_GROUPS); do groups=$$((groups + 1)); \

@@ -125,7 +125,7 @@ rev2-config-check:
 # The project's checks on the revision-2 top, with the base's partition, in a folder of their own. The spares that
 # the ECO used leave the spare counts and the reach.
 REV2_CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-scan check-reset-x check-antenna \
-	check-spares density mask-report
+	check-spares density mask-report check-reset-crossing
 REV2_CHECK_SETTINGS = CHECK_TOP_DIR=$(REV2) CHECKS=$(BUILD)/checks_rev2 RESET_X_RTL="$(REV2_RTL)"
 
 checks-rev2: $(REV2)/final.gds

@@ -41,6 +41,7 @@ step flow-partition make THREADS="$threads" ci-flow
 step floorplan-check-negative make THREADS="$threads" check-floorplan-negative
 step early-partition signoff run -j "$threads" --out build/ci/early_partition --early build/port_pair/place.def signoff/port_pair.toml
 step flow-top make THREADS="$threads" views place-kuskokwim_xbar equivalence-kuskokwim_xbar
+step reset-crossing make THREADS="$threads" CHECK_STAGE=place check-reset-crossing check-reset-crossing-negative
 step early-top signoff run -j "$threads" --out build/ci/early_top --early build/kuskokwim_xbar/place.def signoff/kuskokwim_xbar.toml
 step grade-top-sources signoff run -j "$threads" --out build/ci/signoff_6p5 --only lock,design,bench signoff/kuskokwim_xbar_6p5.toml
 step flow-grade-partition make THREADS="$threads" place-port_pair_6p5 check-floorplan-port_pair_6p5
