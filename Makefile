@@ -88,7 +88,7 @@ STAGE_COMMON = flow/common/setup.tcl flow/$(1)/setup.tcl $(if $($(1)_FLOW),flow/
 	$($(1)_VIEW_FILES)
 ROUTE_COMMON = $(call STAGE_COMMON,$(1)) $(SDC_DIR)/$(1)_shift.sdc $($(1)_FAST_LIBS) $(PLATFORM_DIR)/IHP_rcx_patterns.rules \
 	flow/common/kit.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/reports.tcl flow/common/routing.tcl
-floorplan_SCRIPTS = flow/common/kit.tcl flow/common/pins.tcl flow/common/groups.tcl flow/common/floorplan.tcl flow/$(call flow_of,$(1))/floorplan.tcl
+floorplan_SCRIPTS = flow/common/kit.tcl flow/common/pins.tcl flow/common/groups.tcl flow/common/floorplan.tcl flow/$(call flow_of,$(1))/floorplan.tcl $(wildcard flow/$(1)/pins.tsv)
 scan_swap_SCRIPTS = flow/common/kit.tcl flow/common/scan.tcl flow/common/scan_swap.tcl
 place_global_SCRIPTS = flow/common/place_global.tcl
 scan_stitch_SCRIPTS = flow/common/kit.tcl flow/common/scan.tcl flow/common/scan_stitch.tcl

@@ -42,3 +42,12 @@ side-channels: $(BUILD)/port_pair/final.def
 	@mkdir -p $(BUILD)/reports
 	@python3 scripts/side_channels.py --def $< --macro $(SRAM) --lef $(SRAM_LEF) --pitch 0.48 \
 	  > $(BUILD)/reports/side_channels.txt; status=$$?; cat $(BUILD)/reports/side_channels.txt; exit $$status
+
+# Pin tables of the released levels, read from the pin order document. Their floorplans place every pin from them,
+# so a new layout keeps the hand-off's pins.
+.PHONY: pin-tables
+pin-tables:
+	@for level in $(LEVELS); do \
+	  python3 scripts/pin_table.py doc/generated/pin_order.rst $$level > flow/$$level/pins.tsv.new \
+	    && mv flow/$$level/pins.tsv.new flow/$$level/pins.tsv || { rm -f flow/$$level/pins.tsv.new; exit 1; }; \
+	  echo "wrote flow/$$level/pins.tsv"; done

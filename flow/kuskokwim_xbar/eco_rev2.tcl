@@ -318,8 +318,11 @@ foreach fill [$block getFills] {
   odb::dbFill_destroy $fill
 }
 
-global_route -end_incremental
+# The nets routed again keep below the frozen layers. Only they are routed by this incremental run, so the range
+# binds them alone, and the detailed router keeps the flow's layers for the wires that stay.
 lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $bottom_layer-Metal5
+global_route -end_incremental
 detailed_route -output_drc $reports_dir/eco_rev2_drc.rpt -bottom_routing_layer $bottom_layer \
   -top_routing_layer $top_layer -verbose 1
 

@@ -78,7 +78,8 @@ set partition_masters [list $partition_master]
 # Every register lies within 200 um of each kind of spare, the length of Metal2 to Metal4 that the weakest spare
 # (o21ai_1) drives at the slow corner within a tenth of the clock period of output transition. Clusters stand
 # in the north region only, clear of the partitions, whose own spares serve them. Each kind is a name, a cell and
-# a count per cluster.
+# a count per cluster. A changed register value takes an XOR gate near its register, and the reach must still hold
+# for the spares left, so each cluster holds two.
 set spare_reach 200.0
 set spare_cluster_width 24.0
 set spare_band_clearance 0.0
@@ -89,7 +90,7 @@ set spare_cluster {
   nor2 sg13g2_nor2_1 1
   a21oi sg13g2_a21oi_1 1
   o21ai sg13g2_o21ai_1 1
-  xor2 sg13g2_xor2_1 1
+  xor2 sg13g2_xor2_1 2
   mux2 sg13g2_mux2_1 1
   flop sg13g2_dfrbp_1 1
   scan_flop sg13g2_sdfrbp_1 1

@@ -27,7 +27,7 @@ proc place_pins {args} {
     if {[regexp {\+ SPECIAL} $entry]} {
       continue
     }
-    if {![regexp {^\- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;$} \
+    if {![regexp {^\- (\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} \
           $entry -> name layer x1 y1 x2 y2 x y]} {
       error "cannot read the pin entry: $entry"
     }
