@@ -486,7 +486,7 @@ cell and place.
    * - ``xor2``
      - ``sg13g2_xor2_1``
      - 1
-     - 1
+     - 2
    * - ``mux2``
      - ``sg13g2_mux2_1``
      - 1
@@ -505,7 +505,9 @@ cell and place.
      - 4
 
 The top's cluster holds one of each kind, because its north region is long and low and needs more clusters for the
-same reach, and it still comes out above the usual 2%. The number of clusters follows from the grid and the
+same reach, and it still comes out above the usual 2%. It holds two XOR gates: a change of a register's value takes
+one near the register, as revision 2's ID does, and with one in each cluster the clusters around ``u_apb_regs`` had
+none to spare within the reach of their registers. The number of clusters follows from the grid and the
 registers' places at placement, so it can change by a few with the placement.
 
 .. list-table:: Spare cells at each level (layouts of release 1.1.1, runs/09)
@@ -551,9 +553,11 @@ tested where it stands, as ``dut.u_pair0`` of the top's bench.
 RTL freeze
 ----------
 
-The RTL is frozen at commit cd6e610, the last change to rtl/, made after the link model's finding on stored FRES
-words. Both levels were routed and run through the whole sign-off from it. From here on, an RTL change needs a reason from a report, a
-review or a failing test, and the run record that follows it names that reason.
+The RTL is frozen at commit 3e8107c, the last change to rtl/, which mends four faults seen at the pins and registers:
+the abort of a packet longer than the staging's pointer range, a timeout lowered below a wait, the round-robin's start
+after a reset, and the core reset's asynchronous assertion at APB registers. Every level was laid out again and run
+through the whole sign-off from it. From here on, an RTL change needs a reason from a report, a review or a failing
+test, and the run record that follows it names that reason.
 
 Revision 2
 ----------
@@ -566,11 +570,11 @@ reset still ends with ``pslverr`` 1, as a counter read does, since no port accep
 is in reset. Nothing else changes at the pins (interface document, APB registers). The change lies in ``u_apb_regs``
 on ``pclk``, and the partition does not change.
 
-Revision 2 is made as a metal-only ECO of the routed top of release 1.1.2, with the spare cells. The RTL, scripts and
-sign-off of release 1.1.2 stay as they are, and eco/rev2 holds the change as patches to the RTL and the testbench.
-The patched RTL is synthesized with the base's settings. ``scripts/eco_cones.py`` compares every register and
-partition input and every output port of the base's and the patched netlists, with registers, ports and partition
-outputs as cut points, and finds three that differ, all data inputs of ``u_apb_regs`` registers:
+Revision 2 is made as a metal-only ECO of the base's routed top, with the spare cells. The base's RTL, scripts and
+sign-off stay as they are, and eco/rev2 holds the change as patches to the RTL and the testbench. The patched RTL is
+synthesized with the base's settings. ``scripts/eco_cones.py`` compares every register and partition input and every
+output port of the base's and the patched netlists, with registers, ports and partition outputs as cut points, and
+finds three that differ, all data inputs of ``u_apb_regs`` registers:
 
 .. list-table::
    :header-rows: 1
@@ -579,8 +583,8 @@ outputs as cut points, and finds three that differ, all data inputs of ``u_apb_r
      - Change
      - Signals it depends on
    * - ``pslverr``
-     - cleared in 104 of 32,768 cases (a mapped read-only write, a counter write in a core reset kept)
-     - ``psel``, ``pready``, ``pwrite``, ``paddr[11:3]``, the core reset
+     - cleared in 26 of 8,192 cases (a mapped read-only write)
+     - ``psel``, ``pready``, ``pwrite``, ``paddr[11:3]``, ``core_running``
    * - ``prdata[0]``
      - cleared in 1 of 8,192 (an ID read)
      - ``psel``, ``pready``, ``pwrite``, ``paddr[11:2]``
@@ -590,28 +594,28 @@ outputs as cut points, and finds three that differ, all data inputs of ``u_apb_r
 
 It then mends each in the routed netlist at the least cost, and checks with BDDs that every register that an edit
 reaches gets its patched function. An input of a gate in the old cone is tied low where that removes a term. Where no
-tie does it, one spare gate combines the old value with an existing net that already computes the change. For
-revision 2 that gives four edits:
+tie does it, one spare gate combines the old value with an existing net that already computes the change. It goes at
+the register's data pin, after the register's own chain of hold delay cells, so that the old value keeps its hold
+delay and the existing net, whose path meets hold already, does not pass a second chain. For revision 2 on the
+layout of release 1.4 (runs/15) that gives three edits:
 
-- ``pslverr``: input A1 of ``_15983_`` (``sg13g2_a221oi_1``), the read-only write term, and input B of ``_15982_``
-  (``sg13g2_nor2_1``), the write qualifier of the core-reset term, tied low.
-- ``prdata[0]``: input C1 of ``_12775_`` (``sg13g2_a221oi_1``), the ID term, tied low.
-- ``prdata[1]``: a spare ``sg13g2_xor2_1`` of the old value, taken where the register's own chain of hold delay
-  cells starts, and net ``_05036_``, which decodes an ID read.
+- ``pslverr``: input A1 of an ``sg13g2_a221oi_1``, the read-only write term, tied low.
+- ``prdata[0]``: input C1 of an ``sg13g2_a221oi_1``, the ID term, tied low.
+- ``prdata[1]``: a spare ``sg13g2_xor2_1`` at the register's data pin, of the old value and the net that decodes an
+  ID read.
 
 The ECO stage (``flow/kuskokwim_xbar/eco_rev2.tcl``) finds the spares by their names and places. It takes the
 nearest free spare of the kind whose use leaves every register of the top within the 200 um spare reach of another
 free spare of that kind, so that the reach still holds for the spares left, and which lies within the drive reach of
 the clock of the register that the gate feeds. The drive reach follows the spare reach's own derivation (section on
 spare cells) with the transition held to a tenth of that clock's period: for ``pclk``'s 20 ns, 2.0 ns, at which
-``sg13g2_o21ai_1`` drives 134 fF, or 640 um of Metal3 at the slow corner after the 3 fF of its load. The nearest xor2,
-``spare_13_xor2_0`` at 88 um from its load, would leave 55 registers around ``u_apb_regs`` beyond 200 um of a free
-xor2, and the next two (``spare_11`` and ``spare_12`` at 254 um) 47 and 5. The stage takes ``spare_09_xor2_0``, 260 um
-from its load, and holds each net that the gate reads or drives to a transition of a tenth of ``pclk``'s period. It
-ties each input to the tie-low net of the nearest cluster with room for one more load under the eight-load limit. It
-routes the changed nets again, puts the fill back on the layers that their new wires do not take, and draws it again
-on those that they do. Nothing else is routed again, no net takes TopMetal1, and no cell is added, removed, moved or
-resized: the stage stops otherwise.
+``sg13g2_o21ai_1`` drives 134 fF, or 640 um of Metal3 at the slow corner after the 3 fF of its load. Each top cluster
+holds two xor2, so the nearest, ``spare_12_xor2_0`` at 123 um from its register, keeps the reach. The stage holds
+each net that the gate reads or drives to a transition of a tenth of ``pclk``'s period. It ties each input to the
+tie-low net of the nearest cluster with room for one more load under the eight-load limit. It routes the changed nets
+again, globally on Metal2 to Metal5, puts the fill back on the layers that their new wires do not take, and draws it
+again on those that they do. Nothing else is routed again, no net takes TopMetal1, and no cell is added, removed,
+moved or resized: the stage stops otherwise.
 
 The revision-2 testbench is the base's with one more part, which its ``apb`` run runs after the base's APB checks
 (so the bench keeps twelve runs) and ``+test=readonly_writes`` runs alone. It writes ID, STATUS and the six counters
