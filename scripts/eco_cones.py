@@ -5,8 +5,10 @@
 # or black box and each output port is an endpoint. An endpoint whose cone has the same structure in both netlists
 # is equal, and any other is compared as a BDD over its cut points. Each endpoint that differs is then mended in the
 # routed netlist as cheaply as it can be: an input of a gate in its cone tied low, where that alone gives every
-# endpoint that the gate reaches its patched function; or else one spare xor2 of the old value, taken where the
-# endpoint's own chain of hold buffers starts, and an existing net that already computes the change. Every endpoint
+# endpoint that the gate reaches its patched function; or else one spare xor2 of the old value, taken at the
+# endpoint's pin after its own chain of hold buffers, and an existing net that already computes the change. The old
+# value keeps its hold delay, and the existing net, whose own path has met hold before, does not pass a second
+# chain. Every endpoint
 # that an edit reaches is checked against the patched netlist before the plan is written. A change that needs new
 # logic beyond that fails here.
 #
@@ -480,20 +482,6 @@ def is_buffer(design, name):
 
 
 # Edits of the routed netlist
-def chain_start(routed, instance, pin):
-    """The load pin where the endpoint's own chain of buffers and delay cells starts, and the net that it reads."""
-    load = (instance, pin)
-    net = routed.instances[instance][1][pin]
-    while net in routed.driver:
-        name, _ = routed.driver[net]
-        if routed.kind(name) != "gate" or not is_buffer(routed, name) or len(routed.loads.get(net, [])) != 1:
-            break
-        cell, connections = routed.instances[name]
-        input_pin = routed.cells[cell]["inputs"][0]
-        load, net = (name, input_pin), connections[input_pin]
-    return load, net
-
-
 def cone_gates(routed, net):
     """Gates of a net's cone, nearest first."""
     order, seen, frontier = [], set(), [net]
@@ -638,7 +626,8 @@ def main():
                               f"off {old_net}")
             if fixed:
                 continue
-            load, old_net = chain_start(routed, *point.rsplit(":", 1))
+            load = tuple(point.rsplit(":", 1))
+            old_net = routed.instances[load[0]][1][load[1]]
             current = routed_functions(routed, [point], bdd)[point]
             memo = {}
             delta = bdd.exclusive(current, target[point])
@@ -667,6 +656,8 @@ def main():
         watched = set(changed)
         for edit in edits:
             instance = edit[1]
+            if routed.kind(instance) != "gate":
+                continue
             cell, connections = routed.instances[instance]
             for output in routed.cells[cell]["outputs"]:
                 if output in connections:
