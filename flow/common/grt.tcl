@@ -35,6 +35,9 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 set_crossing_hold_uncertainty
 repair_timing -hold -hold_margin $route_hold_margin
+if {[info exists recover_power_percent]} {
+  repair_timing -recover_power $recover_power_percent
+}
 detailed_placement
 global_route -end_incremental
 

@@ -11,3 +11,9 @@ set level port_pair
 # of wire after the 3 fF of the gate driven, or 184 um at 0.205 fF/um. The flow holds the spares to 181 um, a little
 # inside that.
 set spare_reach 181.0
+
+# Utilization
+# The repaired RTL and the repair at 6.5 ns took the partition to 54.1%, past the 2 points that the outline allows
+# about its 52%. After the route stage's repair, cells with slack to spare go back to smaller sizes, which returns
+# about 1,900 um2.
+set recover_power_percent 100
