@@ -36,7 +36,7 @@ repair_timing -setup -setup_margin $route_setup_margin
 set_crossing_hold_uncertainty
 repair_timing -hold -hold_margin $route_hold_margin
 if {[info exists recover_power_percent]} {
-  repair_timing -recover_power $recover_power_percent
+  repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
 }
 detailed_placement
 global_route -end_incremental

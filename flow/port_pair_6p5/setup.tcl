@@ -15,5 +15,6 @@ set spare_reach 181.0
 # Utilization
 # The repaired RTL and the repair at 6.5 ns took the partition to 54.1%, past the 2 points that the outline allows
 # about its 52%. After the route stage's repair, cells with slack to spare go back to smaller sizes, which returns
-# about 1,900 um2.
+# about 1,500 um2. They keep 0.1 ns of setup in hand: without it the sign-off's extraction missed by 0.017 ns.
 set recover_power_percent 100
+set recover_power_margin 0.1
