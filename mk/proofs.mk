@@ -40,6 +40,10 @@ check-proofs:
 	$(call proof_copy,$(PROOFS)/timeout_reset/mutant,rx_read.sv,formal/timeout_enabled_no_reset.patch); \
 	$(call proof_run,timeout_reset,timeout_reset.sby,); \
 	$(call proof_pass,timeout_reset,rx_read with timeout_enabled never reset is equal to rx_read) \
+	$(call proof_copy,$(PROOFS)/timer_over_reset/reference,rx_read.sv,); \
+	$(call proof_copy,$(PROOFS)/timer_over_reset/mutant,rx_read.sv,formal/timer_over_no_reset.patch); \
+	$(call proof_run,timer_over_reset,timer_over_reset.sby,); \
+	$(call proof_pass,timer_over_reset,rx_read with timer_over never reset is equal to rx_read at its ports and registers) \
 	$(call proof_copy,$(PROOFS)/writer_flags/writer,rx_link.sv,); \
 	$(call proof_run,writer_flags,writer_flags.sby,); \
 	$(call proof_pass,writer_flags,the receive link writes no IDLE or RESERVED flag into the buffer) \
@@ -47,8 +51,8 @@ check-proofs:
 	$(call proof_copy,$(PROOFS)/body_flag/mutant,rx_read.sv,formal/body_tail_stuck.patch); \
 	$(call proof_run,body_flag,body_flag.sby,writer_rule); \
 	$(call proof_pass,body_flag,rx_read with the body decode's TAIL term stuck at 1 is equal to rx_read on the flags written) \
-	if [ $$bad -ne 0 ]; then echo "FAIL proofs: $$bad of 3 did not pass"; exit 1; fi; \
-	echo "PASS proofs: 3 of 3"
+	if [ $$bad -ne 0 ]; then echo "FAIL proofs: $$bad of 4 did not pass"; exit 1; fi; \
+	echo "PASS proofs: 4 of 4"
 
 # The same proofs on wrong copies and without the writer's rule, where each must fail
 PROOFS_NEGATIVE := $(PROOFS)/negative
@@ -61,6 +65,11 @@ check-proofs-negative:
 	$(call proof_copy,$(PROOFS_NEGATIVE)/timeout_reset/mutant,rx_read.sv,formal/timeout_enabled_no_reset.patch formal/timeout_fires_after_reset.patch); \
 	$(call proof_run,negative/timeout_reset,timeout_reset.sby,); \
 	$(call expect_failure,timeout_enabled proof,$(PROOFS_NEGATIVE)/timeout_reset.log,DONE (FAIL$(comma) rc=2)) \
+	echo "timer_over proof on a copy whose timer_over is stuck at 1"; \
+	$(call proof_copy,$(PROOFS_NEGATIVE)/timer_over_reset/reference,rx_read.sv,); \
+	$(call proof_copy,$(PROOFS_NEGATIVE)/timer_over_reset/mutant,rx_read.sv,formal/timer_over_stuck.patch); \
+	$(call proof_run,negative/timer_over_reset,timer_over_reset.sby,); \
+	$(call expect_failure,timer_over proof,$(PROOFS_NEGATIVE)/timer_over_reset.log,DONE (FAIL$(comma) rc=2)) \
 	echo "writer proof on a receive link that stores RESERVED words"; \
 	$(call proof_copy,$(PROOFS_NEGATIVE)/writer_flags/writer,rx_link.sv,formal/writer_keeps_reserved.patch); \
 	$(call proof_run,negative/writer_flags,writer_flags.sby,); \
