@@ -8,16 +8,14 @@ the allocators, the APB registers and the clock generator fill the north region.
 the APB clock, makes the two link clocks itself and drives them out to the PHYs. It routes up to TopMetal1 and leaves
 TopMetal2 to the chip.
 
-This document describes release 1.1.2, whose release run is runs/10. Its layouts are those of release 1.1.1
-(runs/09), byte for byte in the routed DEFs, so the figures of runs/09 hold for it unless the Liberty revision or the
-density check changes them, and each figure below names its run. What changed from releases 1.0 (commit a5d3e5c, tag
-``v1.0``), 1.1 (21f2d67, tag ``v1.1``) and 1.1.1 (2c64dea, tag ``v1.1.1``) is in doc/release_notes.rst. ``make handoff`` builds the views that this document
+This document describes release 1.4, whose release run is runs/15, and each figure below names its run. What changed
+from earlier releases is in the release notes (*Release notes*). ``make handoff`` builds the views that this document
 refers to (*Hand-off views* below).
 
 Outline and pins
 ----------------
 
-All signal pins are on the north and south edges, as the table shows for the layouts of runs/09. They are Metal4
+All signal pins are on the north and south edges, as the table shows for the layouts of runs/15. They are Metal4
 shapes 0.2 um wide along the edge.
 
 .. list-table::
@@ -87,8 +85,8 @@ test clock mux, because a clock defined on the divider flop stops the clock tree
 once. That can lengthen one phase of a forwarded clock, never shorten a phase or a period.
 
 The three related trees and the eight forwarded clock outputs are padded to one latency, that of the latest branch,
-about 2.8 ns nominal at the slow corner (doc/timing.rst, section Skew with on-chip variation). Measured from the
-block pins on the release layouts (runs/09):
+about 2.7 ns nominal at the slow corner (*Timing constraints*, section Skew with on-chip variation). Measured from the
+block pins on the release layouts (runs/15):
 
 .. list-table::
    :header-rows: 1
@@ -98,16 +96,14 @@ block pins on the release layouts (runs/09):
      - Slow
      - Fast
    * - Insertion to the registers, flat, 5% late derate (limit 4.6 ns), ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 3.15, 3.20, 3.07 ns
-     - 1.38, 1.44, 1.30 ns
+     - 3.21, 3.17, 3.06 ns
+     - 1.49, 1.44, 1.31 ns
 
-Both come from the two runs of ``make check-clocks``, each with its corner's parasitics as the sign-off has them
-(the kit's extraction at nominal values, with 1.12 times the capacitance at slow and 0.88 times at fast), which
-leave the metal fill out. With the fill's parasitics the slow figures are 0.13 to 0.16 ns longer (*Fill and
-density*). The typical corner was measured for release 1.0 only (2.27, 2.31 and 2.25 ns), when the insertion delay
-at the slow corner was 3.5 ns. The mean clock arrivals
-that the port budgets count from are in *Hand-off constraints*. The forwarded clock outputs are built to the same
-latency as the registers, and their pins carry no data budget of their own.
+Both come from the two runs of ``make check-clocks``, each with its corner's parasitics as the sign-off has them (the
+kit's extraction at nominal values, with 1.12 times the capacitance at slow and 0.88 times at fast), which leave the
+metal fill out. What the fill adds is in *Fill and density*. The mean clock arrivals that the port budgets count from,
+at all three corners, are in *Hand-off constraints*. The forwarded clock outputs are built to the same latency as the
+registers, and their pins carry no data budget of their own.
 
 The chip's constraints take over the block's functional constraints (*Timing constraints*) as follows:
 
@@ -135,7 +131,7 @@ The chip's constraints take over the block's functional constraints (*Timing con
    * - PHY, APB and scan port delays, input drivers and output loads
      - replaced by the chip's own pads, PHYs and tester. The block was closed against the budgets below.
    * - 0.2 ns setup and 0.05 ns hold uncertainty, 5% early and late derates
-     - the chip's own. Larger values come out of the slack that runs/09 left (see Weak points).
+     - the chip's own. Larger values come out of the slack that runs/15 left (see Weak points).
 
 The shift mode's file makes the same changes: every clock mux passes ``clk_core`` at 40.0 ns, the forwarded clocks
 become generated clocks of ``clk_core``, and ``scan_mode`` and ``scan_en`` are held at 1.
@@ -214,7 +210,7 @@ the whole test. It makes every clock mux pass ``clk_core``, so the dividers are 
 scan inputs and opens every clock gate. ``rst_n`` and ``presetn`` reach the flops directly in scan mode, so the tester
 holds them high while shifting.
 
-.. list-table:: Chains of the layouts of runs/08 and runs/09, which are the same
+.. list-table:: Chains of the layouts of runs/15
    :header-rows: 1
    :widths: 28 18 12 12 30
 
@@ -225,12 +221,12 @@ holds them high while shifting.
      - Clock trees, in chain order
    * - ``scan_in[4N]``, ``scan_out[4N]``
      - ``u_pairN`` chain 0
-     - 883
+     - 884
      - 0
      - ``clk_bp``
    * - ``scan_in[4N+1]``, ``scan_out[4N+1]``
      - ``u_pairN`` chain 1
-     - 883
+     - 884
      - 1
      - ``clk_bp``, ``clk_cab``
    * - ``scan_in[4N+2]``, ``scan_out[4N+2]``
@@ -245,18 +241,18 @@ holds them high while shifting.
      - ``clk_core``
    * - ``scan_in[16]``, ``scan_out[16]``
      - top chain 0
-     - 892
+     - 894
      - 2
      - ``clk_core`` pin (clock generator), ``pclk`` branch, core branch
    * - ``scan_in[17]``, ``scan_out[17]``
      - top chain 1
-     - 892
+     - 893
      - 0
      - core branch
 
-The lengths come from the stitcher's chain reports of the layouts of runs/09, and the scan shift check of that run
+The lengths come from the stitcher's chain reports of the layouts of runs/15, and the scan shift check of that run
 (``make checks``) saw a pattern leave each of the 18 chains after exactly its length at 40 ns. A load of the longest
-chain takes 892 shifts, 35.7 us. The partitions' chains pass through the top without extra flops.
+chain takes 894 shifts, 35.8 us. The partitions' chains pass through the top without extra flops.
 
 Power
 -----
@@ -292,25 +288,25 @@ TopMetal1 strap of its net that it crosses. The sign-off configurations give the
    * - Level
      - Feed points
      - Where, in the level's own coordinates
-     - Static drop, worst rail (runs/10)
+     - Static drop, worst rail (runs/15)
    * - Partition
      - 60 VDD, 50 VSS
      - VDD at y 80 to 1,080 um and VSS at y 180 to 980 um, every 200 um, on its ten straps of each net, which are
        the top's rows less the partition's 20 um offset
-     - 0.099% (limit 2.0%)
+     - 0.110% (limit 2.0%)
    * - Top
      - 104 VDD, 104 VSS
      - VDD at y 1,300 and 1,500 um and VSS at 1,400 and 1,600 um on the forty straps of each net, and on the channel
        straps VDD at y 100 to 1,500 um and VSS at 200 to 1,600 um, every 200 um
-     - 0.251% (limit 1.0%)
+     - 0.249% (limit 1.0%)
 
-The two levels' drops add, against the specification's 3% per rail. The block drew 76.1 mW on the bench's workload,
-17.4 mW of it in each partition, with the kit's Liberty files (runs/10). With the platform's older copies the same
-layouts gave 75.5 and 17.2 mW (runs/09), release 1.1, whose clock trees were deeper, 77.3 and 17.6 mW, and release 1.0,
-before the spare cells and decaps, 75.4 and 17.2 mW.
+The two levels' drops add, against the specification's 3% per rail. The block draws 76.00 mW on the bench's workload,
+17.40 mW of it in each partition (runs/15).
+
 With half the feed points, every second TopMetal2 row of each net so that the chip's straps of one net stand 400 um
-apart, the worst drop on the release layouts rose as follows (``make ir-sparse-feed`` on the layouts of runs/09,
-with each partition at the 17.234 mW of its own run; runs/07 gave the same picture for release 1.0):
+apart, the worst drop rose as follows. ``make ir-sparse-feed`` measured this on the layouts of release 1.1.1
+(runs/09), with each partition at 17.234 mW. It is not part of ``make signoff`` and has not run on the layouts of
+release 1.4, which have the same grid and straps but other cells and wires.
 
 .. list-table::
    :header-rows: 1
@@ -332,21 +328,20 @@ with each partition at the 17.234 mW of its own run; runs/07 gave the same pictu
      - 0.249%
      - 0.250%
 
-The top's worst points lie in the south strip at its west and east ends, fed through the channel straps, and the partition's
-near its north edge, so the sum stays under 0.4% per rail. A chip grid sparser than that, or one that misses the
-channel straps, was not measured, and the chip's own IR analysis must cover it.
+On those layouts the top's worst points lay in the south strip at its west and east ends, fed through the channel
+straps, and the partition's near its north edge, and the sum stayed under 0.4% per rail. A chip grid sparser than
+that, or one that misses the channel straps, was not measured, and the chip's own IR analysis must cover it.
 
 Fill and density
 ----------------
 
-Each level carries its own fill in its database, so the fill is in the DEF and the GDS that the level hands off.
-After routing, every gap of four sites or more in a row gets ``sg13g2_decap_4`` cells, and the rest
-``sg13g2_fill_2`` and ``sg13g2_fill_1``. The decaps hold about half their area in Activ and more than half in Metal1,
-where the eight-site filler of release 1.0 held about a third and a quarter, and they lift both layers over the kit's
-minimum. Although they go in after routing, the router's checker and the kit's rules (the main and extra rules in the
-partition, the main rules in the top) find nothing at them. OpenROAD's ``density_fill`` then adds metal fill on
-Metal1 to TopMetal1 in the core of the level, from a rules file that the final stage writes from the kit's filler
-rules:
+Each level carries its own fill in its database, so the fill is in the DEF and the GDS that the level hands off. After
+routing, every gap of four sites or more in a row gets ``sg13g2_decap_4`` cells, and the rest ``sg13g2_fill_2`` and
+``sg13g2_fill_1``. The decaps hold about half their area in Activ and more than half in Metal1, which lifts both
+layers over the kit's minimum. Although they go in after routing, the router's checker and the kit's rules (the main
+and extra rules in the partition, the main rules in the top) find nothing at them. OpenROAD's ``density_fill`` then
+adds metal fill on Metal1 to TopMetal1 in the core of the level, from a rules file that the final stage writes from
+the kit's filler rules:
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +383,7 @@ the block's.
 
 The sign-off's drc check leaves the kit's density deck out: its rules are chip-wide and hold every layout to
 TopMetal2's minimum, and TopMetal2 is the chip's. ``make density``, a group of ``make checks``, runs the same deck on
-each level's GDS, the top's with its partitions merged in. The densities of the release layouts (runs/10):
+each level's GDS, the top's with its partitions merged in. The densities of the release layouts (runs/15):
 
 .. list-table::
    :header-rows: 1
@@ -399,32 +394,32 @@ each level's GDS, the top's with its partitions merged in. The densities of the 
      - Whole block
      - Kit's range
    * - Activ
-     - 37.2%
+     - 37.1%
      - 37.1%
      - 35% to 55%
    * - GatPoly
-     - 20.7%
+     - 20.6%
      - 23.1%
      - 15% at least
    * - Metal1
      - 39.0%
-     - 40.9%
+     - 41.0%
      - 35% to 60%
    * - Metal2
-     - 36.2%
-     - 41.9%
+     - 36.4%
+     - 42.5%
      - 35% to 60%
    * - Metal3
-     - 40.1%
-     - 41.7%
+     - 40.4%
+     - 42.1%
      - 35% to 60%
    * - Metal4
-     - 44.2%
-     - 45.9%
+     - 44.4%
+     - 46.5%
      - 35% to 60%
    * - Metal5
-     - 46.8%
-     - 42.5%
+     - 46.7%
+     - 42.4%
      - 35% to 60%
    * - TopMetal1
      - 50.1%
@@ -437,57 +432,58 @@ each level's GDS, the top's with its partitions merged in. The densities of the 
 
 Every window rule passes too. The only marker is TM2.c, the 25% minimum of TopMetal2, which ``make density`` prints as
 left to the chip and does not count as a pass: the chip's TopMetal2 straps and fill over the block must meet it. Any
-other marker fails the check. Metal2 in the partition has the least room, 1.15 points over its minimum, and Activ in
-the whole block 2.13 points, so a change that thins the partition's Metal2 fill must be checked against it.
+other marker fails the check. Metal2 in the partition has the least room, 1.39 points over its minimum, and Activ in
+the whole block 2.09 points, so a change that thins the partition's Metal2 fill must be checked against it.
 
-With the density deck on, the top's drc check reads the partitions' layouts whole, SRAMs included, and ``make
-drc-extra-rules`` turns it on in its copy of the top's configuration for that reason. Such a run found the two
-SRAMs of each partition abutted in release 1.0 too close at their shared edge (4,136 markers of M2.b and 16 of NW.b
-over the four partitions), which the runs that take the SRAMs as black boxes had not seen. The SRAMs now stand one
-row apart (specification, section Floorplan).
+With the density deck on, the top's drc check reads the partitions' layouts whole, SRAMs included, where the other
+runs take the SRAMs as black boxes. ``make drc-extra-rules`` turns it on in its copy of the top's configuration for
+that reason, and it is the run that sees a fault at the shared edge of two SRAMs, which is why they stand one row
+apart (specification, section Floorplan). It is part of neither ``make signoff`` nor ``make release`` and last ran on
+the layouts of release 1.1.2 (runs/10).
 
 The sign-off's extraction and the project's own timing checks do not see the fill: OpenROAD's extractor leaves the
 DEF's fill shapes out. The hand-off SPEF files are the sign-off's, so they leave the fill out as well, and so do the
-partition's timing views, which the flow writes without the fill so that the top is built against the loads that
-the sign-off times. The layout tool's extraction counts the fill, and ``make check-fill-timing`` runs flat timing and
-the clock checks on it, once with each level's fill and once with the fill taken out. In that extraction the fill
-raised the net capacitance by 10.3% in the partition and 7.9% in the top, and by about 15% on the clock nets, on the
-layouts of release 1.1 (runs/08). On the release layouts (runs/09):
+partition's timing views, which the flow writes without the fill so that the top is built against the loads that the
+sign-off times. The layout tool's extraction counts the fill, and ``make check-fill-timing`` runs flat timing and the
+clock checks on it, once with each level's fill and once with the fill taken out. ``make signoff`` runs it among the
+grade's own checks and not on the base, whose figures with the fill were last measured on the layouts of release 1.1.1
+(runs/09). The grade's layouts come from the same flow and carry the same fill. On them (runs/15):
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure, slow corner unless named
+   * - Figure of the 6.5 ns grade, slow corner unless named
      - Sign-off's extraction, no fill
      - Layout tool's, without fill
      - Layout tool's, with fill
    * - Flat setup slack, functional mode
-     - +0.231 ns
-     - +0.244 ns
-     - +0.187 ns
+     - +0.324 ns
+     - +0.295 ns
+     - +0.127 ns
    * - Flat hold slack, fast corner, worst mode
-     - +0.069 ns
-     - +0.082 ns
-     - +0.096 ns
+     - +0.031 ns
+     - +0.087 ns
+     - +0.083 ns
    * - Insertion delay ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 3.15, 3.20, 3.07 ns
-     - 3.05, 3.10, 3.02 ns
-     - 3.20, 3.22, 3.18 ns
+     - 3.21, 3.18, 2.97 ns
+     - 3.03, 3.06, 2.93 ns
+     - 3.18, 3.17, 3.06 ns
    * - Skew within ``clk_core``
-     - 0.43 ns
-     - 0.36 ns
-     - 0.43 ns
+     - 0.526 ns
+     - 0.372 ns
+     - 0.473 ns
    * - Skew at core to link register pairs, the four partitions
-     - 0.475 to 0.541 ns
-     - 0.445 to 0.472 ns
-     - 0.482 to 0.514 ns
+     - 0.533 to 0.567 ns
+     - 0.448 to 0.491 ns
+     - 0.502 to 0.545 ns
 
-The fill lengthens the trees by 0.13 to 0.16 ns and adds 0.03 to 0.04 ns to the crossing skew, which stays under the
-specification's 0.6 ns in all four partitions. In release 1.1 it added 0.08 ns and took the skew to 0.60 to 0.66 ns:
-the partition's ``clk_core`` tree then had weak cells on its long wires, which the fill slowed by more than the
-padding chains of the other two trees, and the insertion delay was 3.8 ns (runs/08, runs/09). The chip's timing with
-an extraction that sees the fill should still check these pairs, since the two extractors differ by up to 0.07 ns.
+On the grade the fill lengthens the trees by 0.12 to 0.16 ns and adds about 0.055 ns to the crossing skew, which stays
+under the specification's 0.6 ns in all four partitions. The sign-off's extraction, without the fill, gives a larger
+crossing skew still, up to 0.567 ns, and the two extractors differ by up to 0.095 ns at these pairs. The base's trees
+are built by the same flow, and its crossing skew in the sign-off's extraction is 0.480 to 0.512 ns
+(*Weak points and open items*), but its figures with the fill have not been measured on the layouts of release 1.4.
+The chip's timing with an extraction that sees the fill should still check these pairs.
 
 DRC, LVS and antennas
 ---------------------
@@ -499,25 +495,22 @@ DRC, LVS and antennas
    * - Run
      - Rules
      - Result
-   * - ``signoff run --record``, partition (runs/10)
+   * - Sign-off of the partition (runs/15)
      - the kit's main and extra rules
-     - 0 DRC markers, 0 router violations, LVS clean, sign-off antenna check passed
-   * - ``signoff run --record``, top (runs/10)
+     - 0 DRC markers, 0 router violations, LVS clean, antenna check passed, SIGNOFF PASS
+   * - Sign-off of the top (runs/15)
      - the kit's main rules, each partition a black box accepted on its own run
-     - 0 DRC markers, 0 router violations, LVS clean, sign-off antenna check passed
-   * - ``make release``, both levels (runs/10)
-     - the kit's main rules, as the release bars take them for a block of over 10,000 cells
-     - 0 DRC markers, LVS clean, SIGNOFF PASS at both levels
-   * - ``make density``, both levels (runs/10)
+     - 0 DRC markers, 0 router violations, LVS clean, antenna check passed, SIGNOFF PASS
+   * - ``make density``, both levels (runs/15)
      - the kit's density deck on each level's GDS, the top's with its partitions merged in
      - no marker but TM2.c, left to the chip
-   * - ``make drc-extra-rules``, both levels (runs/10)
-     - the kit's main and extra rules; at the top the density deck too, on the partitions' layouts whole
-     - 0 DRC markers at the partition (730 s); at the top none but TM2.c, left to the chip (1,284 s)
-   * - ``make check-antenna``, both levels (runs/09)
+   * - ``make check-antenna``, both levels (runs/15)
      - the kit's antenna deck with each metal and via step protected only by the diodes that the layers up to that
        step join, a ratio of up to 220 allowed
      - 0 markers at both levels
+   * - ``make drc-extra-rules``, both levels (runs/10, layouts of release 1.1.2)
+     - the kit's main and extra rules; at the top the density deck too, on the partitions' layouts whole
+     - 0 DRC markers at the partition; at the top none but TM2.c, left to the chip
 
 The sign-off's top DRC and LVS take each partition as a black box, accepted on the partition's own run on the same
 GDS, and the partition's take the SRAMs as the kit's black boxes. No run has checked the whole block flat in LVS. The stricter antenna check reads each level's
@@ -587,15 +580,15 @@ Hand-off views
 --------------
 
 ``make handoff`` writes, under build/handoff/ for ``kuskokwim_xbar`` and for ``port_pair``, the GDS (the top's with
-its partitions and the kit's SRAM cells), the LEF abstract, Liberty timing views at the slow, typical and fast
-corners (each written in a session with that corner alone), the final Verilog netlist (the top's with the
-partition's), the sign-off's SPEF at each corner, the SDC of both modes for each corner (*Hand-off constraints*
-below), the item 8 per-bit CSV, the pin order and each level's spare cell list (instance, cell and place in um),
-with a manifest of md5 sums that names the commit and each level's Liberty libraries and minimum periods. ``make
-handoff-check`` loads the top's netlist with the kit's Liberty, both levels' SPEF and each mode's hand-off SDC of the
-slow corner in a fresh timing session and runs ``check_setup``. The eight forwarded clock outputs are the sources of
-their generated clocks, carry no data and take no output delay, so the check lists them apart, as it does the spare
-flops' clock pins, each tied to a tie-low cell. It found nothing else in either mode (runs/09).
+its partitions and the kit's SRAM cells), the LEF abstract, Liberty timing views at the slow, typical and fast corners
+(each written in a session with that corner alone), the final Verilog netlist (the top's with the partition's), the
+sign-off's SPEF at each corner, the SDC of both modes for each corner (*Hand-off constraints* below), the item 8
+per-bit CSV, the pin order and each level's spare cell list (instance, cell and place in um), with a manifest of md5
+sums that names the commit and each level's Liberty libraries and minimum periods. ``make handoff-check`` loads the
+top's netlist with the kit's Liberty, both levels' SPEF and each mode's hand-off SDC of the slow corner in a fresh
+timing session and runs ``check_setup``. The eight forwarded clock outputs are the sources of their generated clocks,
+carry no data and take no output delay, so the check lists them apart, as it does the spare flops' clock pins, each
+tied to a tie-low cell. It found nothing else in either mode (runs/15).
 
 Each level's three SPEF files hold one extraction of its routed layout with the kit's rules, written by the sign-off
 with each corner's units. The nets and their values are the same in all three, and the capacitance unit sets the
@@ -646,9 +639,9 @@ period. The top's forwarded clocks are outputs and follow ``clk_core``, so they 
 faster than its views allow.
 
 The layout session also writes a ``minimum_period`` arc on each clock pin, from the register paths without OCV or
-uncertainty (6.25 ns for the base top at the slow corner). OpenSTA takes such an arc over the pin's ``min_period``,
-so the hand-off raises the arc to the same value. The views that the top's layout reads keep the session's names and
-arcs.
+uncertainty (6.41 ns for the base top at the slow corner in runs/15). OpenSTA takes such an arc over the pin's
+``min_period``, so the hand-off raises the arc to the same value. The views that the top's layout reads keep the
+session's names and arcs.
 
 ``make handoff-check`` reads each view of both levels alone, at each corner, in a chip that drives only the block's
 clock pins at the level's periods, and fails on any minimum period violation, on a report with no minimum period
@@ -658,17 +651,17 @@ views in a chip at the grade's periods and must see each of the six fail on ``cl
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
 
-The committed constraints place the scan ports of both levels and the crossbar ports of the partition against the
-mean clock arrival at the level's registers, which the sign-off's SDC helper finds on the routed layout. The chip's
-timing session has no such helper, so the hand-off carries constraints that need none. For each level, mode and
-corner, ``make handoff`` reads the committed file in a timing session with the hand-off netlist and that corner's
-SPEF, notes the register that the helper picks, and writes ``LEVEL_MODE_CORNER.sdc`` (``kuskokwim_xbar_func_slow.sdc``
-and so on). The helper's source line is gone, the clocks are propagated without the flow's ``::clock_tree_built``, and
-each clock's port delays count from the clock pin of that register. The functional file of the top at the slow corner
-holds, for example::
+The committed constraints place the scan ports of both levels and the crossbar ports of the partition against the mean
+clock arrival at the level's registers, which the sign-off's SDC helper finds on the routed layout. The chip's timing
+session has no such helper, so the hand-off carries constraints that need none. For each level, mode and corner,
+``make handoff`` reads the committed file in a timing session with the hand-off netlist and that corner's SPEF, notes
+the register that the helper picks, and writes ``LEVEL_MODE_CORNER.sdc`` (``kuskokwim_xbar_func_slow.sdc`` and so on).
+The helper's source line is gone, the clocks are propagated without the flow's ``::clock_tree_built``, and each
+clock's port delays count from the clock pin of that register. The functional file of the top at the slow corner
+holds, for example (runs/15)::
 
-    # Register nearest the mean clk_core arrival, 2.832 ns
-    set core [list -clock clk_core -reference_pin [get_pins {u_pair0/u_bp_tx_port.g_entry[11].stored[26]$_DFF_P_/CLK}]]
+    # Register nearest the mean clk_core arrival, 2.876 ns
+    set core [list -clock clk_core -reference_pin [get_pins {u_pair0/u_bp_rx_read.word_data[9]$_DFF_P_/CLK}]]
     set inputs [get_ports {scan_en scan_in*}]
     set outputs [get_ports scan_out*]
     set_input_delay {*}$core -max 1.0 $inputs
@@ -677,16 +670,15 @@ All other lines are the committed file's. The header names the script, the sourc
 APB delays count from ``bpN_clk``, ``cabN_clk`` and ``pclk`` and need no helper in any file.
 
 The chip times each corner with that corner's file, as the sign-off does, one corner a session. The helper picks the
-register nearest the mean at every corner of its session, but no register stays at the mean at slow and fast alike.
-In a trial with the register that a session of all three corners picked, slack on the port paths moved by up to
-17 ps against one-corner sessions, which is why each corner has its own file. The top's files can name registers inside a
-partition, so they read with the hand-off netlist, which holds the partitions, and not with the partitions' Liberty
-views.
+register nearest the mean at every corner of its session, but no register stays at the mean at slow and fast alike, so
+a session of all three corners would move the port paths' slack, and each corner has its own file. The top's files can
+name registers inside a partition, so they read with the hand-off netlist, which holds the partitions, and not with
+the partitions' Liberty views.
 
-Where the chip takes the block through its Liberty views, each such delay becomes a number for each corner: the
-budget plus the mean arrival of its clock, counted from the clock edge at the block pin. For example the chip must
-bring ``scan_in`` to the block pins no later than 1.0 + 2.832 = 3.832 ns after the ``clk_core`` edge at the pin in
-the functional mode at the slow corner. The mean arrivals, from ``make handoff`` on the layouts of runs/09 (ns):
+Where the chip takes the block through its Liberty views, each such delay becomes a number for each corner: the budget
+plus the mean arrival of its clock, counted from the clock edge at the block pin. For example the chip must bring
+``scan_in`` to the block pins no later than 1.0 + 2.876 = 3.876 ns after the ``clk_core`` edge at the pin in the
+functional mode at the slow corner. The mean arrivals, from ``make handoff`` on the layouts of runs/15 (ns):
 
 .. list-table::
    :header-rows: 1
@@ -701,42 +693,42 @@ the functional mode at the slow corner. The mean arrivals, from ``make handoff``
    * - ``kuskokwim_xbar``
      - func
      - ``clk_core``
-     - 2.832
-     - 1.803
-     - 1.223
+     - 2.876
+     - 1.853
+     - 1.274
    * - ``kuskokwim_xbar``
      - shift
      - ``clk_core``
-     - 2.509
-     - 1.600
-     - 1.090
+     - 2.545
+     - 1.635
+     - 1.126
    * - ``port_pair``
      - func
      - ``clk_core``, ``clk_bp``, ``clk_cab``
-     - 1.189, 1.177, 1.130
-     - 0.778, 0.771, 0.699
-     - 0.540, 0.536, 0.456
+     - 1.252, 1.200, 1.134
+     - 0.841, 0.785, 0.711
+     - 0.600, 0.552, 0.473
    * - ``port_pair``
      - shift
      - ``clk_core``
-     - 1.171
-     - 0.756
-     - 0.517
+     - 1.208
+     - 0.793
+     - 0.555
 
 The top's means are over every ``clk_core`` register of the netlist, the partitions' included. The top's sign-off
-reads the partitions as Liberty views and so averages over the top's own registers only (2.79 ns at the slow corner
-in runs/09).
+reads the partitions as Liberty views and so averages over the top's own registers only (2.78 ns at the slow corner in
+runs/15). The partition's means equal its sign-off's, since both sessions read the same netlist and SPEF.
 
 ``make handoff-check`` reads each hand-off file where the helper cannot be found: in a mount namespace with empty
 folders over the sign-off's folder and the committed constraints, with nothing in the environment but PATH and the
 session's own settings. It fails if the file sources anything or defines the helper's procedures. It then times each
-level and mode at the slow and fast corners with the hand-off file and, in a second session with the same netlist
-and SPEF, with the committed file and the helper, as flat timing does. The worst setup and hold slack of the level and
-of the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/10 all 48 figures
-agreed exactly, for example the partition's functional mode at +0.124 ns setup at the slow corner and +0.069 ns hold
-at the fast corner, and the top's shift mode at +0.069 ns hold at the fast corner. These sessions read the kit's
-Liberty files, as the sign-off does since release 1.1.2, and the partition's setup equals the sign-off's.
-``make handoff-check-negative`` sees the check fail on a hand-off file that still sources the helper.
+level and mode at the slow and fast corners with the hand-off file and, in a second session with the same netlist and
+SPEF, with the committed file and the helper, as flat timing does. The worst setup and hold slack of the level and of
+the paths from its inputs and to its outputs must agree within 5 ps. On the layouts of runs/15 all 48 figures agreed
+exactly, for example the partition's functional mode at +0.010 ns setup at the slow corner and +0.062 ns hold at the
+fast corner, and the top's shift mode at +0.062 ns hold at the fast corner. These sessions read the kit's Liberty
+files, as the sign-off does, and the partition's setup equals the sign-off's. ``make handoff-check-negative`` sees the
+check fail on a hand-off file that still sources the helper.
 
 Weak points and open items
 --------------------------
@@ -749,60 +741,72 @@ Weak points and open items
      - Figure
      - Run
    * - Skew at core to link register pairs, the sign-off's extraction
-     - 0.475 to 0.541 ns against 0.6 ns, 0.059 ns left in ``u_pair0``
-     - runs/09, ``make check-clocks``
-   * - Skew at core to link register pairs with the fill's parasitics, the layout tool's extraction
-     - 0.482 to 0.514 ns against 0.6 ns
-     - runs/09, ``make check-fill-timing``
-   * - Skew within ``clk_core``, the sign-off's extraction and with the fill's parasitics
-     - 0.43 ns and 0.43 ns against 0.6 ns
-     - runs/09, ``make check-clocks`` and ``make check-fill-timing``
+     - 0.480 to 0.512 ns against 0.6 ns, 0.088 ns left in ``u_pair3``
+     - runs/15, ``make check-clocks``
+   * - Skew within ``clk_core``, the sign-off's extraction
+     - 0.49 ns against 0.6 ns
+     - runs/15, ``make check-clocks``
+   * - The same skews with the fill's parasitics, the layout tool's extraction
+     - not measured on the base's layouts of release 1.4; on the grade's, crossing skew 0.502 to 0.545 ns and skew
+       within ``clk_core`` 0.473 ns, against 0.6 ns
+     - runs/15, ``make check-fill-timing`` of the grade
    * - Flat setup with the fill's parasitics
-     - +0.187 ns, against +0.231 ns in the sign-off's extraction
-     - runs/09, ``make check-fill-timing``
+     - not measured on the base's layouts of release 1.4; on the grade's, +0.127 ns, against +0.324 ns in the
+       sign-off's extraction
+     - runs/15, ``make check-fill-timing`` of the grade
+   * - Flat setup from the APB inputs, within the 9.0 ns budget
+     - +0.247 ns on the base (``paddr[8]`` to ``prdata[0]``), +0.115 ns on revision 2 (``paddr[7]`` to
+       ``prdata[1]``), the worst path of either top
+     - runs/15, ``make check-flat-timing`` of the base and of revision 2
    * - Cut-through latency for a cable output whose refresh slot meets a packet's first word
      - 9 backplane cycles, the limit
-     - runs/09, sign-off bench
+     - runs/15, sign-off bench
    * - Setup and hold slack of the partition
-     - +0.124 ns, +0.064 ns (hold in the shift mode; +0.069 ns at the backplane SRAM's data inputs)
-     - runs/10, sign-off of ``port_pair``
+     - +0.010 ns setup (``cab_dst_valid`` to a staging clock gate, slow corner), +0.056 ns hold (removal of ``rst_n``
+       at a reset synchronizer in the shift mode; +0.062 ns on data paths, fast corner)
+     - runs/15, sign-off of ``port_pair``
    * - Hold slack across both levels, flat, worst of modes and corners
-     - +0.069 ns
-     - runs/09, ``make check-flat-timing``
+     - +0.062 ns
+     - runs/15, ``make check-flat-timing``
    * - SRAM side channels in each partition
      - 115 and 111 nets cross the SRAM row, on up to 70 of the 93 vertical tracks of Metal2 and 77 of Metal4 in a
        channel (*SRAM side channels* below)
-     - runs/09, ``make side-channels``
+     - runs/09, ``make side-channels``, layouts of release 1.1.1
    * - Top global-route congestion in the north region
-     - 321 of 27,300 tiles at 90% or more, in the crossbar band and along the APB region
-     - runs/07
+     - no overflow after the global route; the tightest gcell area, at x 1,843 um and y 1,282 um, at 89% of what
+       detailed routing can fill
+     - runs/15, the top's global route
    * - Partition Metal2 density
-     - 36.2% against the kit's 35% minimum
-     - runs/10, ``make density``
+     - 36.4% against the kit's 35% minimum
+     - runs/15, ``make density``
    * - TopMetal2 density
      - 0% against the kit's 25%, left to the chip (TM2.c, not judged by the block's checks)
-     - runs/10, ``make density``
+     - runs/15, ``make density``
    * - Whole-block LVS, flat
      - not run; the top's LVS takes each partition as a black box
      - none
    * - Static drop with half the chip's feed points
      - partition VDD 0.166%, top 0.146% and 0.250%, under 0.4% per rail summed
-     - runs/09, ``make ir-sparse-feed``
+     - runs/09, ``make ir-sparse-feed``, layouts of release 1.1.1
 
 SRAM side channels
 ~~~~~~~~~~~~~~~~~~
 
 The only vertical routes past a partition's SRAM row are its two side channels, 44.6 um wide beside the SRAM halos.
-On the release layouts 115 nets cross the row in the west channel and 111 in the east one. The west channel carries
-the backplane side: the staging writes of ``u_bp_tx_port`` (41 nets) from the destination pins and the crossbar, the
-backplane ``u_bp_rx_read`` source and request signals going north (26), the backplane ``u_bp_rx_link`` marks and
-events (12), and 14 nets of the cable ``u_cab_rx_link``. The east channel carries mostly the cable ``u_cab_tx_port``
-(75 nets) and ``u_cab_rx_link`` (19), with the cable destination data from the pins. Clocks, reset and a few scan
-links cross too, and no spare cell net. Of the 93 vertical tracks of each channel, Metal2 uses up to 70 and Metal4
-up to 77 over the row, so 16 to 25 tracks of each layer are left in each channel. The placer holds cells in the
-channels to 30% density, and those cells take Metal2 for their pins, so a fix that adds a few nets across the row can
-route, and one that adds tens of nets there cannot. Every cluster of spare cells stands at least 30 um from the row, and the hand-off's spare list gives each
-spare's place, so a fix can take spares from its own side of the row.
+The west channel carries the backplane side: the staging writes of ``u_bp_tx_port`` from the destination pins and the
+crossbar, the backplane ``u_bp_rx_read`` source and request signals going north, the backplane ``u_bp_rx_link`` marks
+and events, and some nets of the cable ``u_cab_rx_link``. The east channel carries mostly the cable ``u_cab_tx_port``
+and ``u_cab_rx_link``, with the cable destination data from the pins. Clocks, reset and a few scan links cross too,
+and no spare cell net. The placer holds cells in the channels to 30% density, and those cells take Metal2 for their
+pins.
+
+``make side-channels`` counted the nets and tracks on the layouts of release 1.1.1 (runs/09). It is not part of
+``make signoff``, and the counts on the layouts of release 1.4 have not been measured. On those of release 1.1.1, 115
+nets crossed the row in the west channel (41 of them staging writes of ``u_bp_tx_port``) and 111 in the east one (75
+of ``u_cab_tx_port``). Of the 93 vertical tracks of each channel, Metal2 used up to 70 and Metal4 up to 77 over the
+row, which left 16 to 25 tracks of each layer in each channel. A fix that adds a few nets across the row can therefore
+route, and one that adds tens of nets there cannot. Every cluster of spare cells stands at least 30 um from the row,
+and the hand-off's spare list gives each spare's place, so a fix can take spares from its own side of the row.
 
 Revision 2
 ----------
@@ -813,15 +817,22 @@ it with ``pslverr`` 1, so a driver can restore a port's 32 bytes in one burst of
 the core domain is in reset still fails, as a counter read does, and writes to unmapped addresses still fail. ID reads
 0x4B58_0802, so software can tell the revisions apart by reading it.
 
-Revision 2 is a metal-only change of the routed top of release 1.1.2. It ties three gate inputs to spare tie-low nets
-and uses one spare ``sg13g2_xor2_1`` of the top's clusters, and it routes seven nets again on Metal1 to Metal5, with
-those layers' fill drawn again. No cell moves, and no shape below Metal1 changes, so the chip needs new masks only for
-Metal2 to Metal5 and Via1 to Via4, whose fill it must take from the revision's GDS (the mask report in the hand-off
-lists each layer's changed shapes). TopMetal1 and TopMetal2 are as they were. The pins, the pin order and the LEF
-abstract are those of release 1.1.2, and the partition, its GDS and all its views are the release's. The top's
-Liberty views are the release's too: the change lies on ``pclk`` paths with over 1.9 ns of setup slack, inside the
-block. ``make handoff-rev2`` builds the revision's GDS, netlist, SPEF and constraints, its spare list with the used
-spare marked, the ECO's change list and the mask report, in build/handoff/kuskokwim_xbar_rev2.
+Revision 2 is a metal-only change of the routed top of release 1.4. It ties two gate inputs to a spare tie-low net and
+puts one spare ``sg13g2_xor2_1`` of the top's clusters (``spare_12_xor2_0``, 123 um away) at the data pin of
+``u_apb_regs.prdata[1]``. It routes six nets again on Metal2 to Metal5 and draws the fill of Metal1 to Metal5 again.
+No cell moves, and no shape below Metal1 changes, so the chip needs new masks only for Metal2 to Metal5 and Via1 to
+Via4, whose fill it must take from the revision's GDS (the mask report in the hand-off lists each layer's changed
+shapes). TopMetal1 and TopMetal2 are as they were. The pins, the pin order and the LEF abstract are those of release
+1.4, and the partition, its GDS and all its views are the release's.
+
+The top's Liberty views are the release's too, although the change lengthens the paths from the APB address inputs to
+``prdata[1]``. In flat timing at the slow corner the path from ``paddr[7]`` to that register has +0.681 ns of setup
+slack on the base and +0.115 ns on revision 2, where it is the worst path of the revision. The worst APB input path of
+the base, from ``paddr[8]`` to ``prdata[0]``, has +0.247 ns (runs/15, ``make check-flat-timing``). A chip that times
+revision 2 through the base's views must therefore take at least 0.132 ns off what the views allow at the APB inputs,
+or hold them to their 9.0 ns budget (*Port budgets*), which the revision meets. ``make handoff-rev2`` builds the
+revision's GDS, netlist, SPEF and constraints, its spare list with the used spare marked, the ECO's change list and
+the mask report, in build/handoff/kuskokwim_xbar_rev2.
 
 The 6.5 ns grade
 ----------------
@@ -879,10 +890,12 @@ marks count words, and the link round trip counts link cycles, so the marks need
 Power
 ~~~~~
 
-At the testbench's workload, with every port loaded, the sign-off gives 18.58 mW for a grade partition against
-17.39 mW for the base's, and 81.58 mW for the whole grade block against 76.14 mW, 7.1% more, about what the faster
-clock adds (runs/13). The static drop is 0.103% in the partition and 0.270% in the top, against 0.099% and 0.251%
-in the base and the shares of 2.0% and 1.0%.
+At the testbench's workload, with every port loaded, the sign-off gives 18.63 mW for a grade partition against 17.40
+mW for the base's, 7.1% more, about what the 7.7% faster clock adds. The whole grade block draws 83.70 mW against
+76.00 mW, 10.1% more, because the grade's top, with its repeated trunks, takes 9.18 mW of its own against 6.39 mW and
+has 16% more cell area (288,152 against 248,941 um2, runs/15). The static drop is 0.114% in the partition and 0.574%
+in the top, against 0.110% and 0.249% in the base and the shares of 2.0% and 1.0%. The top's worst point is at a trunk
+repeater near its west end (x 110 um, y 1,199 um).
 
 Telling the grades apart
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -30,8 +30,9 @@ platform's copies of the standard cells, which are of revision 0.1.3.
    * - Sign-off
      - slow, typical and fast
 
-On the release 1.1.1 layouts the older revision gave the partition 0.060 ns more setup slack and 0.018 ns more hold
-slack than the one that the block is built with, and the top 0.060 and 0.020 ns more (runs/10).
+On the layouts of release 1.1.1 (runs/10), which have changed since, the older revision gave the partition 0.060 ns
+more setup slack and 0.018 ns more hold slack than the one that the block is built with, and the top 0.060 and 0.020
+ns more.
 
 Clocks
 ------
@@ -141,19 +142,14 @@ budget). Within a level, timing takes this skew from the propagated clocks. Wher
 another, each level is timed alone against its own registers, so the core-cycle budget below sets 0.6 ns aside for it.
 
 The 3.5 ns is not a target that the flow chooses. The top pads every branch of its tree to the latest one, and the
-latest is a branch into an outer partition. Up to release 1.1 the insertion delay at the slow corner was 3.5 to 3.8
-ns (runs/07, runs/08). The partition's ``clk_core`` tree then had ten buffer levels and 1.5 to 1.65 ns of latency,
-because its cells were held to 400 um apart and the builder strung weak cells along the long wires from the pin on
-the north edge round the SRAM row to the south half. The top's trunks had a repeater every 400 um or less on
-Metal5, where a stage costs about 0.12 ns of buffer delay for little wire delay. With the metal fill in the
-extraction the skew at core to link register pairs then passed 0.6 ns, mostly because the weak cells at the root of
-the partition's ``clk_core`` tree slowed by more than the short padding chains of its other two trees.
-
-Since release 1.1.1 the partition's trees are built from buffers alone, with the strongest at the root and no limit
-on the distance between their cells: ``clk_core`` has six levels and about 1.17 ns of latency. The top's trunks have
-a repeater every 1,000 um at most. The latest branch before padding fell from 3.39 to 2.71 ns in the top's clock
-tree log, and the insertion delay at the slow corner to 3.07 to 3.20 ns (runs/09), which makes the OCV term about
-0.32 ns. The fill's effect on the crossing skew fell with it, from about 0.08 ns to about 0.04 ns.
+latest is a branch into an outer partition. The partition's trees run from the clock pins on the north edge round the
+SRAM row to the south half. They are built from buffers alone, with the strongest at the root and no limit on the
+distance between their cells, because weak cells strung along those long wires slow down under the metal fill by more
+than the short padding chains of the other two trees, and the crossing skew then grows. The partition's ``clk_core``
+tree has six levels and about 1.1 ns of latency. The top's trunks have a repeater every 1,000 um at most, since on
+Metal5 a stage costs about 0.12 ns of buffer delay for little wire delay. On the release layouts (runs/15) the latest
+branch before padding is at 2.70 ns in the top's clock tree log, and the insertion delay at the slow corner is 3.06 to
+3.21 ns, which makes the OCV term about 0.32 ns.
 
 The top pads each branch into a partition to the mean latency of the partition's registers behind that pin. The
 partition's timing view gives only the shortest and longest clock tree paths, so the partition's flow writes, beside
@@ -281,10 +277,11 @@ lies outside the partition:
      - 40.0 - 22.0 = 18.0
      - 22.0 each way, shift
 
-Scan enable had 2.0 ns until release 1.1. The top's scan-enable tree to the farthest partition then took about
-1.1 ns at the slow corner, over its 1.0 ns, and the partition's own tree, which had a 5.0 ns share, was built of
-single-drive buffers that the metal fill slowed by another 0.16 ns. Flat setup with the fill then failed on these
-paths (runs/09). With 3.0 ns the partition builds that tree faster, and the top has room for its own.
+Scan enable gets 3.0 ns because 2.0 ns was too little on the layouts of release 1.1 (runs/09). The top's scan-enable
+tree to the farthest partition took about 1.1 ns at the slow corner there, over its 1.0 ns, and the partition's own
+tree, with a 5.0 ns share, was built of single-drive buffers that the metal fill slowed by another 0.16 ns, so flat
+setup with the fill failed on these paths. With 3.0 ns the partition builds that tree faster, and the top has room for
+its own.
 
 The output delay of 6.0 ns holds both uses of a registered output: 3.4 + 1.7 + 0.3 + 0.6 for the source stream and
 5.1 + 0.3 + 0.6 for the request. Minimum input and output delays are 0.0, which assumes that the far register's
@@ -377,9 +374,10 @@ A crossbar path then has 4.5 ns from the source's clock edge to the destination'
 register takes 0.8 ns, so the top gets 3.7 ns with the skew. A request has 5.5 ns after the source's 0.8 ns, and
 ``ready`` and the configuration 3.8 ns.
 
-Flat timing of the base layouts (``scripts/path_classes.tcl``, slow corner, the base's and then the grade's
-constraints) gives the figures behind these shares. Clock figures are arrivals after the edge, and skew is launch
-arrival less capture arrival less the credit for the common clock path.
+Flat timing of the base layouts of release 1.1.2 (``make check-path-classes``, slow corner, the base's and then the
+grade's constraints, runs/13) gives the figures behind these shares. Those layouts have changed since, and the path
+classes have not been split again on the base layouts of release 1.4. Clock figures are arrivals after the edge, and
+skew is launch arrival less capture arrival less the credit for the common clock path.
 
 .. list-table::
    :header-rows: 1
@@ -410,15 +408,16 @@ arrival less capture arrival less the credit for the common clock path.
      - 3.8
      - +4.049, +3.549
 
-The partition shares hold on the base layouts, except the source's 0.8 ns, which the crossbar path takes with
-0.021 ns more. The top's parts of the crossbar and request paths do not fit their budgets on the base layouts. The
-crossbar path keeps its slack only because the destination uses 1.257 of its 1.8 ns, and the request path misses at
-6.5 ns. These two are the paths that the grade's layout must shorten in the top.
+The partition shares hold on those layouts, except the source's 0.8 ns, which the crossbar path takes with 0.021 ns
+more. The top's parts of the crossbar and request paths do not fit their budgets there. The crossbar path keeps its
+slack only because the destination uses 1.257 of its 1.8 ns, and the request path misses at 6.5 ns. These two are the
+paths that the grade's layout must shorten in the top.
 
-On the first grade layout the same runs gave, at the slow corner: crossbar source 0.707, top 3.860 with 0.252 of
-skew, destination 0.865 + 0.342, slack +0.274 ns; request source 0.646, top 4.418 + 0.376 + 0.329, slack +0.531 ns;
-``ready`` +0.613 ns. The top's part of the crossbar path was 0.412 ns over its 3.7 ns, and the destination's unused
-share covered it. With the repeated trunks of the next section they give (runs/14):
+On the first grade layout (release 1.3, runs/13) the same runs gave, at the slow corner: crossbar source 0.707, top
+3.860 with 0.252 of skew, destination 0.865 + 0.342, slack +0.274 ns; request source 0.646, top 4.418 + 0.376 + 0.329,
+slack +0.531 ns; ``ready`` +0.613 ns. The top's part of the crossbar path was 0.412 ns over its 3.7 ns, and the
+destination's unused share covered it. With the repeated trunks of the next section, on the grade layout of runs/14,
+which was built from the RTL before the repairs of release 1.4, they gave:
 
 .. list-table::
    :header-rows: 1
@@ -449,10 +448,15 @@ share covered it. With the repeated trunks of the next section they give (runs/1
      - 3.8
      - +3.491
 
-The worst crossbar path now ends at the clock gate of a staging entry in the destination, whose clock arrives
+The worst crossbar path there ends at the clock gate of a staging entry in the destination, whose clock arrives
 earlier than the entry's registers, hence the larger skew. Every class keeps the partitions' shares, so each level's
 sign-off bounds the whole path. The request path is mostly the allocator's own logic, about 3 ns of gates after the
-trunk. Hold at the fast corner is at least +0.090 ns in every class (the backplane PHY inputs).
+trunk.
+
+``make signoff`` does not split the classes (``make check-path-classes`` is not among the grade's own checks), but its
+flat timing of the grade names each class's worst path. On the grade's layouts of release 1.4 (runs/15) the worst
+setup slack at the slow corner is +1.789 ns for the crossbar, +0.399 ns for request to grant and +1.393 ns for
+``ready``, and the least hold slack of the three classes at the fast corner is +0.383 ns.
 
 Repeated trunks of the grade's top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -565,8 +569,8 @@ Liberty's fanout limit of 8, loads within 200 um of each other share an ``sg13g2
 resistance adds under 0.05 ns over that length.
 
 OpenROAD gives a single signal net no layer range of its own: ``set_routing_layers`` sets the whole design's, and a
-non-default rule changes only widths and spacings. The global router chooses each net's layers with their
-resistance in view, and on the grade's layout it ran 73% of the trunks' east-west wire on Metal5, so the trunks keep
+non-default rule changes only widths and spacings. The global router chooses each net's layers with their resistance
+in view, and on the grade's layout of runs/14 it ran 73% of the trunks' east-west wire on Metal5, so the trunks keep
 the top's signal layers (Metal2 to TopMetal1). The repeaters and their nets are marked to be left alone by the later
 repairs. Unmarked, the repair on the global routes sized a root down to ``sg13g2_buf_1`` and put buffers of its own
 between a root and its loads.

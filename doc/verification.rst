@@ -36,9 +36,9 @@ and each also passes in the four-state simulator.
      - marks 40/20, 192/128 and 30/30, a stopped output, buffer overflow on three inputs, FRES and CONTROL 3 to
        stopped outputs, a partner that sends 100 FRES words while it holds an input stopped
    * - ``timeout``
-     - a waiting packet, a source silent in mid-packet, an output held stopped by its partner, an abort behind a staged
-       packet on every output followed by a long packet, timeouts around the grant's cycle, timeout 0, a packet at
-       line rate on every input with the timeout at its word spacing and one less, then the ``lowered_timeout`` and
+     - a waiting packet, a source silent in mid-packet, an output held stopped by its partner, an abort behind a
+       staged packet on every output followed by a long packet, timeouts around the grant's cycle, timeout 0, a packet
+       at line rate on every input with the timeout at its word spacing and one less, then the ``lowered_timeout`` and
        ``long_discard`` cases below
    * - ``errors``
      - CRC, runt, bad route, reserved flag, CONTROL value 3, a FRES from the partner, 16-bit saturation with every
@@ -51,7 +51,7 @@ and each also passes in the four-state simulator.
        while ``presetn`` is low
    * - ``apb``
      - every word address, strobes, every ``pslverr`` case, scan mode under reset, MARKS and TIMEOUT of each port
-       written apart
+       written apart, STATUS 0 on 16 reads once the last configuration write's push has landed
 
 Every run also checks the forwarded clocks (in phase, cable edges on backplane edges, no short phase, running through
 ``rst_n``), the words that each port sends at the first four edges of its forwarded clock after ``rst_n`` (IDLE
@@ -114,7 +114,7 @@ mutant check.
 Proofs
 ------
 
-``make check-proofs`` (formal/, about 16 s) proves what no test can show, each from a reset on with every input free,
+``make check-proofs`` (formal/, about 8 s) proves what no test can show, each from a reset on with every input free,
 and ``make check-proofs-negative`` sees each proof fail on a wrong copy:
 
 * ``rx_read`` with ``timeout_enabled`` never reset equals ``rx_read`` in every port and register, with resets at any
@@ -152,25 +152,66 @@ netlist, and pass on the base top's own synthesized netlist.
 Coverage and mutants
 --------------------
 
-The sign-off's coverage check reached 100% of the RTL's lines (512) and branches (196) at the top, and the same for the
-partition's modules. Up to release 1.3 its mutant check caught 27 of 30 mutants in the general draw and 20 of 20 in
-control logic, and the three survivors now have these answers:
+The sign-off's coverage check reached 100% of the RTL's lines and branches at every level in runs/15: 535 lines and
+207 branches at each top (the base, revision 2 and the grade), and 354 and 133 in each partition.
+
+Its mutant check draws 30 mutants over all modules and 20 more in control logic at each level. In runs/15 it caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``port_pair``
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``kuskokwim_xbar``
+     - 27 of 30
+     - 19 of 20
+     - SRAM write clock inverted, ``timeout_enabled`` never reset, ``config_write`` stuck at 1 in
+       ``config_push``, ``timer_over`` never reset
+   * - ``kuskokwim_xbar_rev2``
+     - 28 of 30
+     - 19 of 20
+     - SRAM write clock inverted, ``timeout_enabled`` never reset, ``timer_over`` never reset
+   * - ``port_pair_6p5``
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``kuskokwim_xbar_6p5``
+     - 27 of 30
+     - 19 of 20
+     - the four of ``kuskokwim_xbar``
+
+The survivors have these answers, where there is one:
 
 * The SRAM's write clock inverted moves each write half a cycle earlier with the same address and data, so no read
   sees it. The bound write-clock check (``make check-bound``) fails on it, and the sign-off still counts it.
-* The first stage of the top's core reset synchronizer stuck at 1 releases the top's core domain one cycle early. The
-  interface document now fixes the re-phase of the forwarded clocks at the fourth ``clk_core`` edge after ``rst_n``,
-  and every run checks it, which fails on the mutant in three of the four cable phases.
 * ``timeout_enabled`` in one ``rx_read`` without its reset is equivalent: it is reloaded at the first edge after
   reset, and the timeout cannot fire before that edge. ``make check-proofs`` proves it.
+* ``timer_over`` in one ``rx_read`` without its reset, a register that the repair of the lowered timeout added, has
+  no answer yet. Neither a test nor a proof covers it.
+* ``config_write`` stuck at 1 in the term ``core_running && config_write`` of ``apb_regs`` toggles the push in every
+  ``pclk`` cycle while the core runs. It survived the testbench of runs/15 at the base's top and the grade's, and
+  revision 2's ``apb`` run caught it at 7.0 ns. The ``apb`` run now also requires STATUS to read 0 on 16 reads once 16
+  core cycles and 8 ``pclk`` cycles have passed after the last configuration write, which fails on an RTL copy with
+  the mutant at the fifth read. The sign-off's mutant check has not run with that testbench yet.
 
-runs/14 lists every mutant of the release 1.4 draws with its answer and the run that showed it caught. One
-survivor of the grade's ``--seed 4`` draw has no answer yet: ``step_if_waiting[0]`` stuck at 0 in one ``rx_read``
-holds a FRES that follows transferred words in the receive FIFO while its output has no staging credit, so it passes
-one core cycle after the credit returns instead of in that cycle. Eleven staged words stand ahead of it, and the
-interface document leaves that cycle free, so the pins differ only when the timeout equals the stall exactly, where
-the packet is discarded. A check would compare the least passing timeout of a FRES-ended packet with that of the
-same packet ended by TAIL.
+The first stage of the top's core reset synchronizer stuck at 1, a survivor of earlier draws, is not in these draws.
+The interface document fixes the re-phase of the forwarded clocks at the fourth ``clk_core`` edge after ``rst_n``, and
+every run checks it, which fails on that mutant in three of the four cable phases.
+
+runs/14 lists every mutant of the further draws (``--seed 2`` and ``--seed 3`` on revision 2, ``--seed 4`` on the
+partition and the grade's top) with its answer and the run that showed it caught. Those draws ran on the RTL before
+the repairs of release 1.4 and have not run on the RTL of release 1.4. One survivor of the grade's ``--seed 4`` draw
+has no answer yet: ``step_if_waiting[0]`` stuck at 0 in one ``rx_read`` holds a FRES that follows transferred words in
+the receive FIFO while its output has no staging credit, so it passes one core cycle after the credit returns instead
+of in that cycle. Eleven staged words stand ahead of it, and the interface document leaves that cycle free, so the
+pins differ only when the timeout equals the stall exactly, where the packet is discarded. A check would compare the
+least passing timeout of a FRES-ended packet with that of the same packet ended by TAIL.
 
 Limits of the bench
 -------------------
@@ -190,15 +231,16 @@ cycles to obey our STOP, 10 to send STOP or GO after a mark is crossed.
 Revision 2
 ----------
 
-Revision 2 of the top (specification, Revision 2) has its own testbench, the base's with the patch in eco/rev2, on
-the patched RTL and on the ECO's netlist. Its ``apb`` run goes on with the read-only writes of the revision, which
+Revision 2 of the top (specification, Revision 2) has its own testbench, the base's with the patch in eco/rev2, on the
+patched RTL and on the ECO's netlist. Its ``apb`` run goes on with the read-only writes of the revision, which
 ``+test=readonly_writes`` runs alone: every read-only register written with each strobe pattern of the bench, the
-burst that restores a port's 32 bytes (quiet, in traffic and right after a core reset), unmapped writes, ID version
-2, and the writes in each reset. On the base RTL that part fails with 718 failed checks, on the ID version, the
-read-only writes' errors and the bursts that stop at the first counter (``make rev2-bench-negative``). Its limits:
-the bench's master leaves one idle ``pclk`` cycle between transfers, so the burst is not back to back; one data
-pattern is written with each of 7 strobe values; no counter is at its maximum when written; and the core reset in it
-comes with no traffic running. The sign-off's mutants of the patched ``apb_regs`` and two more draws are in runs/11.
+burst that restores a port's 32 bytes (quiet, in traffic and right after a core reset), unmapped writes, ID version 2,
+and the writes in each reset. On the base RTL that part fails on the ID version, the read-only writes' errors and the
+bursts that stop at the first counter (``make rev2-bench-negative``, in CI), with 718 failed checks on the RTL and
+testbench of release 1.2.1 (runs/12). Its limits: the bench's master leaves one idle ``pclk`` cycle between transfers,
+so the burst is not back to back; one data pattern is written with each of 7 strobe values; no counter is at its
+maximum when written; and the core reset in it comes with no traffic running. The sign-off's mutants of the patched
+``apb_regs`` and two more draws are in runs/11.
 
 Two more draws of mutants on revision 2 (``--seed 2`` and ``--seed 3``) left survivors outside ``apb_regs``, and the
 revision's testbench has five more checks for them. In scan mode the ``apb`` run moves the APB master onto
@@ -226,13 +268,12 @@ leave reset later, so only the bound synchronizer check sees it. ``word_flag[2]`
 The 6.5 ns grade
 ----------------
 
-The grade has the function of revision 2, so both its levels run revision 2's testbench, the base's with the patch
-in eco/rev2, unchanged. The testbench counts time in link and core cycles, so its output rate and cut-through
-figures hold at any period, and the sign-off runs it on the RTL and on both netlists of each grade level with the
-grade's periods. The sign-off's mutants of the grade's top left the three survivors of the base's default draw and a
-fourth, the output of ``u_apb_regs.u_snapshot_ack_sync`` inverted. The sign-off had run it against one test
-(``errors``); the sign-off's own mutant build of the fresh clone's run, run again with that mutant against each of
-the twelve tests, passed all twelve (runs/13), so it is a real survivor of the whole bench.
+The grade has the function of revision 2, so both its levels run revision 2's testbench, the base's with the patch in
+eco/rev2, unchanged. The testbench counts time in link and core cycles, so its output rate and cut-through figures
+hold at any period, and the sign-off runs it on the RTL and on both netlists of each grade level with the grade's
+periods. The sign-off's mutants of the grade's top left the four survivors of the base top's draw
+(*Coverage and mutants*). The output of ``u_apb_regs.u_snapshot_ack_sync`` inverted, a survivor of the grade's draw in
+release 1.3 (runs/13), is not in the draw of runs/15.
 
 With the acknowledge inverted, a counter read is answered at the next ``pclk`` edge. At the grade's clocks the core
 has taken the new snapshot within 19.5 ns, so the value is still right, and the read of two counters 300 core cycles
