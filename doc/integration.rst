@@ -747,13 +747,12 @@ Weak points and open items
      - 0.49 ns against 0.6 ns
      - runs/15, ``make check-clocks``
    * - The same skews with the fill's parasitics, the layout tool's extraction
-     - not measured on the base's layouts of release 1.4; on the grade's, crossing skew 0.502 to 0.545 ns and skew
-       within ``clk_core`` 0.473 ns, against 0.6 ns
-     - runs/15, ``make check-fill-timing`` of the grade
+     - base crossing skew 0.449 to 0.473 ns; grade crossing skew 0.502 to 0.545 ns and skew within ``clk_core``
+       0.473 ns, against 0.6 ns
+     - runs/15, ``make check-fill-timing`` (the base's in the working build with the sign-off run's DEFs)
    * - Flat setup with the fill's parasitics
-     - not measured on the base's layouts of release 1.4; on the grade's, +0.127 ns, against +0.324 ns in the
-       sign-off's extraction
-     - runs/15, ``make check-fill-timing`` of the grade
+     - base +0.105 ns against +0.247 ns in the sign-off's extraction; grade +0.127 ns against +0.324 ns
+     - runs/15, ``make check-fill-timing`` (the base's in the working build with the sign-off run's DEFs)
    * - Flat setup from the APB inputs, within the 9.0 ns budget
      - +0.247 ns on the base (``paddr[8]`` to ``prdata[0]``), +0.115 ns on revision 2 (``paddr[7]`` to
        ``prdata[1]``), the worst path of either top

@@ -243,23 +243,44 @@ bars, the base's and revision 2's DEFs equal to 1.2.1's, every group of checks o
 on the grade, and every hand-off check. The twelfth grade group compared a stale committed copy of the grade's
 crossing report, written again at 816f40b and passed in the same clone (runs/13).
 
-Release 1.4 (in progress)
--------------------------
+Release 1.4
+-----------
 
-Release 1.4 changes no RTL. The testbench gets a check for every mutant that survived the earlier draws (runs/14):
-checks bound to every SRAM's write clock and every reset synchronizer, the words and clock re-phase after ``rst_n``,
-both resets released apart, discards and FRES timing at the grant, CONTROL words to stopped outputs, timeouts to the
-core cycle, counters counted to saturation on every cable input, the counter read's wait cycles, MARKS and TIMEOUT
-written apart, and a partner that repeats FRES while it holds an input stopped. The interface document now states
-each behaviour that these checks rest on. ``make check-proofs`` proves the two mutants that no test can show, and
-``make bench-negative-fres-rule`` runs the repeated-FRES case on the FRES rule as first written, where it must fail.
+Release 1.4 mends four faults of the RTL, seen at the pins and registers of every top, and lays out every level again
+from the mended RTL (runs/15):
 
-The grade's top repeats its crossbar, request, grant, ``ready`` and snapshot nets with ``sg13g2_buf_16`` and
-``sg13g2_buf_8`` by the derivation in the timing constraints (Repeated trunks of the grade's top), which closes review
-findings G7 and G12. The hand-off's Liberty views carry their level in the library name and a minimum period on every
-clock input pin, which closes G11, and ``make handoff-check-period-negative`` shows the base's views failing in a chip
-at 6.5 ns. ``make release`` runs the own checks of the three tops side by side and makes the base's and revision 2's
-hand-off while the grade is signed off. The README is short again, and its pictures show the cells, the SRAM pairs and
-the routing with the supply grid faint.
+- A packet discarded after 24 or more of its words had reached an output's staging lost its FRES, and the next packet
+  to that output was glued onto the fragment. ``tx_port`` now counts the open packet's words up to ``STAGE_DEPTH`` + 1
+  and takes the abort's span back from its write pointer.
+- A timeout written below the time that a packet had already waited fired only when the 16-bit count wrapped.
+  ``rx_read`` now catches a count at or past the limit, and the count stops at its maximum.
+- After a reset the round-robin started at input 1. The allocator's holder now resets to input 7, so the search
+  starts at input 0.
+- The core reset's asynchronous assertion reached the data pins of APB registers that only ``presetn`` resets.
+  ``apb_regs`` now reads the core reset through one ``pclk`` flop and clears its own handshake state at ``pclk``
+  edges, and revision 2's patch carries the same change.
 
-No whole ``make release`` has run at this release yet.
+Each has a test that fails on the RTL before the mend: three bench cases (``long_discard``, ``lowered_timeout``,
+``reset_order``) that ``make bench-negative-repairs`` runs on copies with each mend undone, ``long_wait`` for a
+timeout enabled after a wait longer than the count (``make bench-long-wait`` and its negative), and ``make
+check-reset-crossing``, a structural check of each top's netlist that no data pin of a ``pclk`` register outside the
+core reset is reached from that reset's assertion through logic, which fails on the top synthesized before the mend.
+
+Every level keeps the pins of its hand-off: the floorplans of ``port_pair`` and ``kuskokwim_xbar`` place each pin
+from a table written from the pin order document (``make pin-tables``), and the grade's top takes the base's pins
+as before. Revision 2 is made again as a metal-only ECO of the new base top, with three edits. Its XOR gate now goes
+at the register's data pin, after the register's hold chain, and each top spare cluster holds two XOR gates, so that
+the nearest one keeps the spare reach.
+
+Release 1.4 also holds the verification and grade work that was listed for it before: a check for every mutant that
+survived the earlier draws (runs/14), proofs of the two that no test can show (``make check-proofs``), the
+repeated-FRES case on the FRES rule as first written (``make bench-negative-fres-rule``), the bound checks of the
+SRAM write clocks and reset synchronizers (``make check-bound``), the grade's top repeating its crossbar, request,
+grant, ``ready`` and snapshot nets (review findings G7 and G12), and the hand-off's Liberty views carrying their level
+and each clock pin's minimum period (G11). The interface document corrects three statements (the words that the
+buffer takes after our STOP, ``presetn`` alone, and the refresh interval) and states fourteen behaviours that a
+reader had to guess.
+
+Sign-off: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a fresh clone of c51b90e gave SIGNOFF PASS at all
+five levels, every group of the project's checks on the three tops, and every hand-off check (runs/15). The release
+bars did not run at this release.

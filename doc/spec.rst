@@ -510,7 +510,7 @@ one near the register, as revision 2's ID does, and with one in each cluster the
 none to spare within the reach of their registers. The number of clusters follows from the grid and the
 registers' places at placement, so it can change by a few with the placement.
 
-.. list-table:: Spare cells at each level (layouts of release 1.1.1, runs/09)
+.. list-table:: Spare cells at each level (layouts of release 1.4, runs/15)
    :header-rows: 1
 
    * - Level
@@ -520,21 +520,20 @@ registers' places at placement, so it can change by a few with the placement.
      - Area with the ties
      - Share of the level's placed cells (fill and decap excluded)
    * - ``port_pair``
-     - 28
-     - 392
-     - 140
-     - 8,687 um2
-     - 2.0% of 19,999
+     - 25
+     - 350
+     - 125
+     - 7,757 um2
+     - 1.7% of 20,302
    * - ``kuskokwim_xbar``
-     - 36
-     - 360
-     - 144
-     - 8,295 um2
-     - 2.4% of 14,790
+     - 34
+     - 374
+     - 136
+     - 8,328 um2
+     - 2.6% of 14,379
 
-Release 1.1 had 27 and 35 clusters (378 and 350 spare cells) on the layouts of runs/08. The partition's spare cells
-and ties take 8,687 um2. With them, and with the SRAMs one row apart, its utilization is 53.5% against 52.1% in release
-1.0, within the project's tolerance of 2 points about the 52% target. The outline is unchanged.
+The partition's spare cells and ties take 7,757 um2. With them, and with the SRAMs one row apart, its utilization is
+53.7%, within the project's tolerance of 2 points about the 52% target. The outline is unchanged.
 
 Verification
 ------------

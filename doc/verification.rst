@@ -59,10 +59,10 @@ twice, then FRES, then GO, interface document, Resets), the re-phase of ``clk_bp
 ``clk_core`` edge after every release of ``rst_n`` outside scan mode, and that every counter read takes 2 to 16 wait
 cycles.
 
-Three cases also run alone, by their own ``+test`` names. The sign-off's bench takes at most twelve runs, so in
-its list they run inside ``timeout`` and ``reset_core``. A fourth, ``long_wait``, runs only alone. ``make bench-negative-repairs`` applies each patch in
-eco/before_repair to a copy of the RTL, which gives back the module as it was before its repair, and requires its case
-to fail there with its own message.
+Three cases also run alone, by their own ``+test`` names. The sign-off's bench takes at most twelve runs, so in its
+list they run inside ``timeout`` and ``reset_core``. A fourth, ``long_wait``, runs only alone. ``make
+bench-negative-repairs`` applies each patch in eco/before_repair to a copy of the RTL, which gives back the module as
+it was before its repair, and requires its case to fail there with its own message.
 
 .. list-table::
    :header-rows: 1
@@ -119,6 +119,9 @@ and ``make check-proofs-negative`` sees each proof fail on a wrong copy:
 
 * ``rx_read`` with ``timeout_enabled`` never reset equals ``rx_read`` in every port and register, with resets at any
   time. The wrong copy's timeout fires in the reset cycle.
+* ``rx_read`` with ``timer_over`` never reset equals ``rx_read`` in every port and every other register.
+  ``timer_over`` changes only the timeout's output, which no register reads while no request waits, as after reset.
+  The wrong copy's ``timer_over`` is stuck at 1.
 * The receive link writes no IDLE or reserved flag into the slack buffer. The wrong copy stores reserved words.
 * ``rx_read`` with the body decode's TAIL term stuck at 1 equals ``rx_read`` when every flag that it reads is one that
   the link writes. Without that rule the proof fails on an IDLE word inside a packet. That the buffer returns only
@@ -192,8 +195,8 @@ The survivors have these answers, where there is one:
   sees it. The bound write-clock check (``make check-bound``) fails on it, and the sign-off still counts it.
 * ``timeout_enabled`` in one ``rx_read`` without its reset is equivalent: it is reloaded at the first edge after
   reset, and the timeout cannot fire before that edge. ``make check-proofs`` proves it.
-* ``timer_over`` in one ``rx_read`` without its reset, a register that the repair of the lowered timeout added, has
-  no answer yet. Neither a test nor a proof covers it.
+* ``timer_over`` in one ``rx_read`` without its reset, a register that the repair of the lowered timeout added, is
+  equivalent: ``make check-proofs`` proves it (added after runs/15), and the sign-off still counts it.
 * ``config_write`` stuck at 1 in the term ``core_running && config_write`` of ``apb_regs`` toggles the push in every
   ``pclk`` cycle while the core runs. It survived the testbench of runs/15 at the base's top and the grade's, and
   revision 2's ``apb`` run caught it at 7.0 ns. The ``apb`` run now also requires STATUS to read 0 on 16 reads once 16

@@ -387,3 +387,53 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 288,580
+   * - 15-release-1.4-repairs
+     - c51b90e
+     - ``port_pair``
+     - sign-off from a clean checkout with ``--record``: PASS
+     - +0.010
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 380,875
+   * - 15-release-1.4-repairs
+     - c51b90e
+     - ``kuskokwim_xbar``
+     - sign-off from a clean checkout with ``--record``: PASS
+     - +0.247
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - 248,941
+   * - 15-release-1.4-repairs
+     - c51b90e
+     - ``kuskokwim_xbar_rev2``
+     - metal-only ECO on the new base, sign-off with ``--record``: PASS
+     - +0.115
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - 248,941
+   * - 15-release-1.4-repairs
+     - c51b90e
+     - ``port_pair_6p5``
+     - sign-off from a clean checkout with ``--record``: PASS
+     - +0.088
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - 382,621
+   * - 15-release-1.4-repairs
+     - c51b90e
+     - ``kuskokwim_xbar_6p5``
+     - sign-off from a clean checkout with ``--record``: PASS
+     - +0.521
+     - 0.000
+     - +0.069
+     - 0
+     - 0
+     - 288,152
