@@ -282,5 +282,5 @@ buffer takes after our STOP, ``presetn`` alone, and the refresh interval) and st
 reader had to guess.
 
 Sign-off: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a fresh clone of c51b90e gave SIGNOFF PASS at all
-five levels, every group of the project's checks on the three tops, and every hand-off check (runs/15). The release
-bars did not run at this release.
+five levels, every group of the project's checks on the three tops, and every hand-off check (runs/15). ``make release``
+from a fresh clone of 50ae41a then gave SIGNOFF PASS at all five levels under the release bars.

@@ -128,9 +128,8 @@ The sign-off run
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ran from a fresh clone of c51b90e with an empty build folder. Its
 routed DEFs equal the working build's (md5 082926e5, f970f09b, 974fab3c, f14e6841 and 27e38c1d for ``port_pair``,
 ``kuskokwim_xbar``, revision 2, ``port_pair_6p5`` and ``kuskokwim_xbar_6p5``). ``--record`` wrote runs/signoff.csv,
-which this release commits. The run took 86 minutes and exited 0. The release bars (``make release``) did not run: a
-run under them compares the figures with runs/signoff.csv, which had to be written first, and a second whole run did
-not fit in the session.
+which this release commits. The run took 86 minutes and exited 0. A run under the release bars compares the figures
+with runs/signoff.csv, so it had to come after this one (The release run, below).
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +205,18 @@ Flat timing with the metal fill's parasitics (``make check-fill-timing`` in the 
 sign-off run's): base +0.105 ns setup against +0.184 ns without the fill, core to link skew 0.449 to 0.473 ns. The
 grade's own checks include it: +0.127 ns setup with the fill.
 
-What did not run: the release bars, the kit's extra DRC rules on the new layouts (``make drc-extra-rules``,
-``-rev2`` and ``-6p5``), ``make ir-sparse-feed``, ``make side-channels`` as a target of its own, new mutant draws with
-other seeds, and a flat LVS of the whole block.
+What did not run: the kit's extra DRC rules on the new layouts (``make drc-extra-rules``, ``-rev2`` and ``-6p5``),
+``make ir-sparse-feed``, ``make side-channels`` as a target of its own, new mutant draws with other seeds, and a flat
+LVS of the whole block.
+
+The release run
+---------------
+
+``make release THREADS=8`` then ran from a fresh clone of 50ae41a, which holds the runs/signoff.csv written above,
+with an empty build folder. Its routed DEFs equal the sign-off run's. Under the release bars, where an open item fails
+and each figure is compared with runs/signoff.csv, it gave SIGNOFF PASS at all five levels. The project's checks
+passed 14 of 14 groups on the base, 9 of 9 on revision 2 and 13 of 13 on the grade. Its hand-off and the three
+hand-off checks passed, and the base's views failed at the grade's periods, as they must. It took 99 minutes. With the
+bench of 1a35f91 the tops' own draws caught 28 of 30 and 19 of 20: the ``config_write`` mutant is caught there, and
+the three left are the SRAM write clock (``make check-bound``) and ``timeout_enabled`` and ``timer_over`` without
+their reset (``make check-proofs``).
