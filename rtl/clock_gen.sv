@@ -21,13 +21,21 @@ module clock_gen (
   logic rephase;
   logic core_delayed;
 
-  // Re-phase pulse after the core reset
+  // Re-phase pulse after the core reset. released_delayed is preset, so that the reset's
+  // asynchronous assertion holds rephase low from every state but the pulse itself, and
+  // the dividers, which it does not reset, never see rephase change inside a capture window.
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       released <= 1'b0;
-      released_delayed <= 1'b0;
     end else begin
       released <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      released_delayed <= 1'b1;
+    end else begin
       released_delayed <= released;
     end
   end

@@ -29,13 +29,14 @@ module counter_bank
   logic config_clk;
   logic snapshot_request;
   logic snapshot_take;
+  logic snapshot_taken;
   logic snapshot_clk;
   logic [7:0][7:0][31:0] count_value;
 
   // Handshakes from the APB domain
-  // presetn alone leaves the acknowledges here as they are. The APB side holds its
-  // toggles low from presetn until two pclk edges after it, longer than the three core
-  // cycles that an acknowledge takes to follow, so both sides agree when it starts again.
+  // presetn leaves the toggles, and so the acknowledges here, as they are. A snapshot is
+  // acknowledged one edge after it is taken, so that an acknowledge that the core reset's
+  // assertion cuts short never stands for a snapshot that the same assertion disturbed.
   sync_2ff u_config_sync (
     .clk(clk),
     .rst_n(rst_n),
@@ -51,15 +52,17 @@ module counter_bank
   );
 
   assign config_load = config_request != config_ack;
-  assign snapshot_take = snapshot_request != snapshot_ack;
+  assign snapshot_take = snapshot_request != snapshot_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b0;
+      snapshot_taken <= 1'b0;
       snapshot_ack <= 1'b0;
     end else begin
       config_ack <= config_request;
-      snapshot_ack <= snapshot_request;
+      snapshot_taken <= snapshot_request;
+      snapshot_ack <= snapshot_taken;
     end
   end
 

@@ -1,48 +1,64 @@
 diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
-index 5a42654..b28bc59 100644
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -2,8 +2,7 @@
+@@ -2,11 +2,7 @@
  // on a toggle handshake after each write, after presetn and after each core reset, and a
  // write waits while a push is pending. A counter read takes a snapshot in the core domain
  // on a second handshake and waits for it, and while the core is in reset it ends at once
--// with an error. Both handshakes start again from zero after either reset. The core reset
--// asserts asynchronously, so the logic here sees it only through the core_running flop.
+-// with an error. Both resets assert asynchronously, so the logic here sees each of them
+-// only through a two-flop synchronizer (apb_running, core_running) and changes at pclk
+-// edges alone. Only the bus outputs are cleared by presetn directly. The registers and toggles
+-// that the core copies keep their values through presetn; after it they take the defaults
+-// once no push or snapshot is on its way, and those are pushed.
 +// with an error. This side of both handshakes starts again from zero after either reset.
  module apb_regs
    import kuskokwim_pkg::*;
  (
-@@ -33,10 +32,6 @@ module apb_regs
+@@ -35,15 +31,7 @@
+ 
    localparam logic [31:0] ID_VALUE = 32'h4B58_0801;
  
-   logic handshake_rst_n;
+-  logic apb_running;
 -  logic core_running;
+-  logic answered;
+-  logic defaults_needed;
+-  logic load_defaults;
+-  logic snapshot_pending;
 -  logic config_sent;
 -  logic snapshot_sent;
 -  logic config_push;
++  logic handshake_rst_n;
    logic config_ack_sync;
    logic snapshot_ack_sync;
    logic push_needed;
-@@ -61,28 +56,19 @@ module apb_regs
+@@ -68,35 +56,19 @@
    logic [31:0] answer_data;
    logic [31:0] read_value;
  
--  // Core reset state
--  // One flop between core_rst_n and every register here, so that the reset's asynchronous
--  // assertion never lands in a capture window. It has no reset of its own, so it is right
--  // when presetn ends.
--  always_ff @(posedge pclk) begin
--    core_running <= core_rst_n;
--  end
+-  // Reset state
+-  // Each reset reaches the registers here through two flops of its own, so that neither
+-  // reset's asynchronous assertion lands in a capture window. They have no reset, so each
+-  // is right two edges after its reset has settled.
+-  sync_2ff u_apb_running_sync (
+-    .clk(pclk),
+-    .rst_n(1'b1),
+-    .d(rst_n),
+-    .q(apb_running)
+-  );
 -
--  // Handshake toggles to the core are reset with either domain, so the core never sees a
--  // stale toggle after its reset. This side keeps its own copies, cleared at pclk edges.
+-  sync_2ff u_core_running_sync (
+-    .clk(pclk),
+-    .rst_n(1'b1),
+-    .d(core_rst_n),
+-    .q(core_running)
+-  );
 +  // Handshake state, reset with either domain
-   assign handshake_rst_n = rst_n && core_rst_n;
++  assign handshake_rst_n = rst_n && core_rst_n;
  
+-  // The acknowledges pass two flops without a reset, so that neither reset changes them.
    sync_2ff u_config_ack_sync (
      .clk(pclk),
--    .rst_n(rst_n),
+-    .rst_n(1'b1),
 +    .rst_n(handshake_rst_n),
      .d(config_ack),
      .q(config_ack_sync)
@@ -50,28 +66,36 @@ index 5a42654..b28bc59 100644
  
    sync_2ff u_snapshot_ack_sync (
      .clk(pclk),
--    .rst_n(rst_n),
+-    .rst_n(1'b1),
 +    .rst_n(handshake_rst_n),
      .d(snapshot_ack),
      .q(snapshot_ack_sync)
    );
-@@ -100,25 +86,24 @@ module apb_regs
+@@ -113,30 +85,25 @@
+ 
    // Configuration push
    // While the core is in reset, writes only change the registers here. The push that
-   // follows the reset carries them.
+-  // follows the reset carries them. After presetn the registers take their defaults once
+-  // neither handshake has a request on its way, and until then no transfer is served.
 -  assign push_pending = config_sent != config_ack_sync;
+-  assign snapshot_pending = snapshot_sent != snapshot_ack_sync;
++  // follows the reset carries them.
 +  assign push_pending = config_toggle != config_ack_sync;
    assign config_busy = push_needed || push_pending;
 -  assign write_blocked = core_running && config_busy;
--  assign reload = core_running && push_needed && !push_pending;
--  assign config_push = reload || (core_running && config_write);
+-  assign load_defaults = apb_running && defaults_needed && !push_pending && !snapshot_pending;
+-  assign reload = apb_running && core_running && push_needed && !push_pending;
+-  assign config_push = reload || (core_running && (load_defaults || config_write));
 +  assign write_blocked = core_rst_n && config_busy;
 +  assign reload = core_rst_n && push_needed && !push_pending;
  
    // Transfer service
    // pready is a flop, so a transfer is served from its setup cycle and answered in the
-   // next one. A transfer whose setup fell in reset is answered one cycle later.
-   assign serve = psel && !pready;
+-  // next one. A transfer whose setup fell in reset is answered one cycle later. answered
+-  // is pready's copy for this side, which presetn clears at an edge.
+-  assign serve = psel && !answered && apb_running && !defaults_needed;
++  // next one. A transfer whose setup fell in reset is answered one cycle later.
++  assign serve = psel && !pready;
    assign config_write = serve && pwrite && (marks_hit || timeout_hit) && !write_blocked;
 -  assign snapshot_issue = serve && !pwrite && counter_hit && core_running && !snapshot_wait;
 +  assign snapshot_issue = serve && !pwrite && counter_hit && core_rst_n && !snapshot_wait;
@@ -86,7 +110,7 @@ index 5a42654..b28bc59 100644
      end else if (marks_hit) begin
        read_value = {16'b0, go_mark[port], stop_mark[port]};
      end else if (timeout_hit) begin
-@@ -138,9 +123,9 @@ module apb_regs
+@@ -156,9 +123,9 @@
          answer = !write_blocked || !(marks_hit || timeout_hit);
          answer_error = !(marks_hit || timeout_hit);
        end else if (counter_hit) begin
@@ -99,18 +123,67 @@ index 5a42654..b28bc59 100644
        end else begin
          answer = 1'b1;
          answer_data = read_value;
-@@ -163,7 +148,7 @@ module apb_regs
+@@ -166,41 +133,30 @@
+     end
+   end
+ 
+-  // Bus outputs, cleared by presetn at once
++  // Response registers
+   always_ff @(posedge pclk or negedge rst_n) begin
+     if (!rst_n) begin
+       pready <= 1'b0;
+       pslverr <= 1'b0;
+       prdata <= '0;
++      snapshot_wait <= 1'b0;
++      snapshot_select <= '0;
+     end else begin
+       pready <= answer;
+       pslverr <= answer_error;
+       prdata <= answer ? answer_data : '0;
+-    end
+-  end
+-
+-  // Transfer state
+-  always_ff @(posedge pclk) begin
+-    if (!apb_running) begin
+-      answered <= 1'b0;
+-      snapshot_wait <= 1'b0;
+-      defaults_needed <= 1'b1;
+-    end else begin
+-      answered <= answer;
        if (snapshot_issue) begin
          snapshot_wait <= 1'b1;
-         snapshot_select <= {port, field - 3'd2};
 -      end else if (answer || !core_running) begin
++        snapshot_select <= {port, field - 3'd2};
 +      end else if (answer) begin
          snapshot_wait <= 1'b0;
        end
+-      if (load_defaults) begin
+-        defaults_needed <= 1'b0;
+-      end
      end
-@@ -198,36 +183,17 @@ module apb_regs
-   always_ff @(posedge pclk or negedge handshake_rst_n) begin
-     if (!handshake_rst_n) begin
+   end
+ 
+-  // Configuration registers, not reset: presetn's defaults are loaded through the handshake
+-  always_ff @(posedge pclk) begin
+-    if (load_defaults) begin
++  // Configuration registers
++  always_ff @(posedge pclk or negedge rst_n) begin
++    if (!rst_n) begin
+       for (int p = 0; p < 8; p++) begin
+         stop_mark[p] <= DEFAULT_STOP_MARK;
+         go_mark[p] <= DEFAULT_GO_MARK;
+@@ -223,40 +179,21 @@
+     end
+   end
+ 
+-  // Handshake toggles to the core, reset with the core so that it never sees a stale toggle
+-  // after its reset. presetn leaves them as they are.
+-  always_ff @(posedge pclk or negedge core_rst_n) begin
+-    if (!core_rst_n) begin
++  // Handshake toggles
++  always_ff @(posedge pclk or negedge handshake_rst_n) begin
++    if (!handshake_rst_n) begin
        config_toggle <= 1'b0;
 +      push_needed <= 1'b1;
        snapshot_toggle <= 1'b0;
@@ -125,16 +198,14 @@ index 5a42654..b28bc59 100644
 -    end
 -  end
 -
--  // This side's handshake state
--  always_ff @(posedge pclk or negedge rst_n) begin
--    if (!rst_n) begin
+-  // This side's handshake state: copies of the toggles, cleared at pclk edges while the
+-  // core is in reset
+-  always_ff @(posedge pclk) begin
+-    if (!core_running) begin
 -      config_sent <= 1'b0;
 -      push_needed <= 1'b1;
 -      snapshot_sent <= 1'b0;
--    end else if (!core_running) begin
--      config_sent <= 1'b0;
--      push_needed <= 1'b1;
--      snapshot_sent <= 1'b0;
+-      snapshot_select <= '0;
 -    end else begin
 -      if (config_push) begin
 -        config_sent <= !config_sent;
@@ -144,6 +215,7 @@ index 5a42654..b28bc59 100644
        end
        if (snapshot_issue) begin
 -        snapshot_sent <= !snapshot_sent;
+-        snapshot_select <= {port, field - 3'd2};
 +        snapshot_toggle <= !snapshot_toggle;
        end
      end

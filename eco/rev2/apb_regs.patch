@@ -1,16 +1,16 @@
 diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -30,7 +30,7 @@
+@@ -33,7 +33,7 @@
    input  logic [31:0]      snapshot_value
  );
  
 -  localparam logic [31:0] ID_VALUE = 32'h4B58_0801;
 +  localparam logic [31:0] ID_VALUE = 32'h4B58_0802;
  
-   logic handshake_rst_n;
+   logic apb_running;
    logic core_running;
-@@ -136,7 +136,7 @@
+@@ -154,7 +154,7 @@
          answer_error = 1'b1;
        end else if (pwrite) begin
          answer = !write_blocked || !(marks_hit || timeout_hit);
