@@ -20,8 +20,8 @@ bench-negative-fres-rule:
 	  echo "NEGATIVE FRES rule: failed, but not on words lost to the repeated FRES"; exit 1; fi; \
 	echo "negative FRES rule: the repeated FRES case failed on the first rule, as it must ($$(grep -m1 'checks failed' $$log))"
 
-# The three RTL repairs undone, one module at a time, on a copy of the RTL: each run that stands for a repair must
-# fail there with its own message. $(1) module, whose patch in eco/before_repair undoes its repair, $(2) run,
+# The RTL repairs undone, one patch at a time, on a copy of the RTL: each run that stands for a repair must fail there
+# with its own message. $(1) patch in eco/before_repair that undoes the repair, $(2) run,
 # $(3) and $(4) the failures that the run must report
 BEFORE_REPAIR := $(BUILD)/before_repair
 
@@ -45,7 +45,8 @@ bench-negative-repairs:
 	$(call before_repair_case,tx_port,long_discard,^BENCH FAIL long discard at a stopped output: output 1 sent 0 FRES,^BENCH FAIL running discard .*: 0 FRES) \
 	$(call before_repair_case,rx_read,lowered_timeout,^BENCH FAIL timeout [0-9]* lowered to [0-9]* after [0-9]* cycles of waiting: the packet to output 2 did not leave) \
 	$(call before_repair_case,allocator,reset_order,^BENCH FAIL requests after a pulse of rst_n at output 2: packet 0 came from input 1) \
-	if [ $$bad -ne 0 ]; then echo "FAIL bench negative repairs: $$bad of 3 cases did not fail as they must"; exit 1; fi; \
+	$(call before_repair_case,presetn_crossing,reset_apb,^BENCH FAIL APB reset during a push: TIMEOUTS of port 4 is) \
+	if [ $$bad -ne 0 ]; then echo "FAIL bench negative repairs: $$bad of 4 cases did not fail as they must"; exit 1; fi; \
 	echo "PASS bench negative repairs: each run failed with its repair undone"
 
 # White-box run of the testbench: the sign-off's bench must not reach inside the design, so the checks bound to every
