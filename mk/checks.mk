@@ -196,70 +196,99 @@ RESET_X_RTL ?= $(RTL)
 check-reset-x:
 	$(call reset_x_check,$(RESET_X_RTL),$(KIT_CELL_MODELS),scripts/reset_x_tb.sv,$(CHECKS)/reset_x)
 
-# Reset crossing of rst_n into the pclk domain on the top's netlist, in the functional mode. The partition's slow view
-# stands for the partitions, whose outputs are taken as register or port driven.
+# Reset-domain crossings of each asynchronous reset on the top's netlist (rst_n and presetn) and on the partition's
+# (rst_n), in the functional mode, against the accepted crossings and their reasons. At the top the partition's slow
+# view stands for the partitions, whose outputs are taken as sources of the reset that reaches their inputs.
+RESET_CROSSING_ACCEPTED := constraints/reset_crossings.tsv
 RESET_CROSSING_NETLIST ?= $(call check_netlist,$(CHECK_TOP))
+RESET_CROSSING_PARTITION_NETLIST ?= $(call check_netlist,$(CHECK_PARTITION))
 
-# $(1) netlist, $(2) log
+# $(1) netlist, $(2) level, $(3) resets, $(4) log
 define reset_crossing_run
-python3 scripts/reset_crossing.py --netlist $(1) --top $(call module_of,$(CHECK_TOP)) \
-  $(addprefix --liberty ,$($(CHECK_TOP)_LIBS)) --sdc $(SDC_DIR)/$(CHECK_TOP)_func.sdc --constant scan_en=0 > $(2) 2>&1
+python3 scripts/reset_crossing.py --netlist $(1) --top $(call module_of,$(2)) $(addprefix --liberty ,$($(2)_LIBS)) \
+  --sdc $(SDC_DIR)/$(2)_func.sdc --constant scan_en=0 $(addprefix --reset ,$(3)) --accepted $(RESET_CROSSING_ACCEPTED) \
+  > $(4) 2>&1
 endef
 
 check-reset-crossing:
-	@mkdir -p $(CHECKS)/reset_crossing
-	@$(call reset_crossing_run,$(RESET_CROSSING_NETLIST),$(CHECKS)/reset_crossing/reset_crossing.log); status=$$?; \
-	cat $(CHECKS)/reset_crossing/reset_crossing.log; \
-	grep -q '^PASS reset crossing' $(CHECKS)/reset_crossing/reset_crossing.log || status=1; \
+	@mkdir -p $(CHECKS)/reset_crossing; status=0; \
+	$(call reset_crossing_run,$(RESET_CROSSING_NETLIST),$(CHECK_TOP),rst_n presetn,$(CHECKS)/reset_crossing/top.log) \
+	  || status=1; \
+	grep -v '^not judged' $(CHECKS)/reset_crossing/top.log | cut -c1-400; \
+	grep -q '^PASS reset crossing' $(CHECKS)/reset_crossing/top.log || status=1; \
+	$(call reset_crossing_run,$(RESET_CROSSING_PARTITION_NETLIST),$(CHECK_PARTITION),rst_n,$(CHECKS)/reset_crossing/partition.log) \
+	  || status=1; \
+	grep -v '^not judged' $(CHECKS)/reset_crossing/partition.log | cut -c1-400; \
+	grep -q '^PASS reset crossing' $(CHECKS)/reset_crossing/partition.log || status=1; \
 	exit $$status
 
-# The same check on the base top synthesized from a copy of the sources with the APB registers as they were before
-# the core reset reached them through a flop, where it must fail on the configuration path, and on the base top's own
-# synthesized netlist, where it must pass. The copy is synthesized with the base top's settings.
+# The same check on the base top synthesized from copies of the sources with a patch of eco/before_repair applied:
+# presetn_crossing gives back the APB registers, the counter bank and the clock generation as they were before the
+# repair of presetn's assertion, and apb_regs the APB registers as they were before the core reset reached them through
+# synchronizers. The check must fail on both, on an accepted line that matches nothing, without accepted lines and
+# without a netlist, and pass on the base top's own synthesized netlist. The copies are synthesized with the base top's
+# settings.
 RESET_CROSSING_NEGATIVE := $(BUILD)/reset_crossing_negative
-RESET_CROSSING_PATCH := eco/before_repair/apb_regs.patch
-RESET_CROSSING_RTL = $(patsubst rtl/%,$(RESET_CROSSING_NEGATIVE)/src/rtl/%,$(RTL))
+RESET_CROSSING_CASES := presetn_crossing apb_regs
 
-$(eval $(call content_stamp,$(RESET_CROSSING_NEGATIVE)/stamps/sources.md5,$(RTL) $(RESET_CROSSING_PATCH)))
+# $(1) case
+define reset_crossing_case
+$(eval $(call content_stamp,$(RESET_CROSSING_NEGATIVE)/$(1)/stamps/sources.md5,$(RTL) eco/before_repair/$(1).patch))
 
-$(RESET_CROSSING_NEGATIVE)/src/patched.txt: $(RESET_CROSSING_NEGATIVE)/stamps/sources.md5
-	@rm -rf $(RESET_CROSSING_NEGATIVE)/src && mkdir -p $(RESET_CROSSING_NEGATIVE)/src
-	@cp -r rtl $(RESET_CROSSING_NEGATIVE)/src/
-	@patch -p1 --batch --forward --no-backup-if-mismatch -d $(RESET_CROSSING_NEGATIVE)/src < $(RESET_CROSSING_PATCH) \
-	  > $(RESET_CROSSING_NEGATIVE)/src/patch.log 2>&1 \
-	  || { cat $(RESET_CROSSING_NEGATIVE)/src/patch.log; echo "FAIL reset crossing negative: the patch does not apply"; exit 1; }
-	@cd $(RESET_CROSSING_NEGATIVE)/src && find rtl -type f | sort | xargs md5sum > $(abspath $@)
+$(RESET_CROSSING_NEGATIVE)/$(1)/src/patched.txt: $(RESET_CROSSING_NEGATIVE)/$(1)/stamps/sources.md5
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@cp -r rtl $$(@D)/
+	@patch -p1 --batch --forward --no-backup-if-mismatch -d $$(@D) < eco/before_repair/$(1).patch > $$(@D)/patch.log 2>&1 \
+	  || { cat $$(@D)/patch.log; echo "FAIL reset crossing negative: the patch $(1) does not apply"; exit 1; }
+	@cd $$(@D) && find rtl -type f | sort | xargs md5sum > $$(abspath $$@)
 
-$(eval $(call content_stamp,$(RESET_CROSSING_NEGATIVE)/stamps/synth.md5,$(RESET_CROSSING_NEGATIVE)/src/patched.txt \
+$(eval $(call content_stamp,$(RESET_CROSSING_NEGATIVE)/$(1)/stamps/synth.md5,$(RESET_CROSSING_NEGATIVE)/$(1)/src/patched.txt \
 	$(SDC_DIR)/kuskokwim_xbar_func.sdc tools/synth.tcl $(kuskokwim_xbar_LIBS) $(kuskokwim_xbar_LEFS) $(TECH_LEF),$(kuskokwim_xbar_BLACKBOXES)))
 
-$(RESET_CROSSING_NEGATIVE)/synth.v: $(RESET_CROSSING_NEGATIVE)/stamps/synth.md5
-	@mkdir -p $(RESET_CROSSING_NEGATIVE)/logs $(RESET_CROSSING_NEGATIVE)/reports
-	@echo "synthesis of kuskokwim_xbar with the APB registers before the repair"
-	@export SYNTH_TOP=kuskokwim_xbar SYNTH_OUT_DIR=$(RESET_CROSSING_NEGATIVE) SYNTH_REPORT_DIR=$(RESET_CROSSING_NEGATIVE)/reports \
+$(RESET_CROSSING_NEGATIVE)/$(1)/synth.v: $(RESET_CROSSING_NEGATIVE)/$(1)/stamps/synth.md5
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@echo "synthesis of kuskokwim_xbar with eco/before_repair/$(1).patch"
+	@export SYNTH_TOP=kuskokwim_xbar SYNTH_OUT_DIR=$$(@D) SYNTH_REPORT_DIR=$$(@D)/reports \
 	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(kuskokwim_xbar_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) \
-	SYNTH_MACRO_LEFS="$(kuskokwim_xbar_LEFS)" SYNTH_BLACKBOXES="$(kuskokwim_xbar_BLACKBOXES)" SYNTH_RTL="$(RESET_CROSSING_RTL)" \
+	SYNTH_MACRO_LEFS="$(kuskokwim_xbar_LEFS)" SYNTH_BLACKBOXES="$(kuskokwim_xbar_BLACKBOXES)" \
+	SYNTH_RTL="$(patsubst rtl/%,$(RESET_CROSSING_NEGATIVE)/$(1)/src/rtl/%,$(RTL))" \
 	SYNTH_SDC=$(SDC_DIR)/kuskokwim_xbar_func.sdc SYNTH_SDC_DIR=/opt/signoff; \
-	$(call synthesize,kuskokwim_xbar,$(RESET_CROSSING_NEGATIVE)/logs/synth.log)
+	$$(call synthesize,kuskokwim_xbar,$$(@D)/logs/synth.log)
+endef
+$(foreach case,$(RESET_CROSSING_CASES),$(eval $(call reset_crossing_case,$(case))))
 
 .PHONY: check-reset-crossing-negative
-check-reset-crossing-negative: $(RESET_CROSSING_NEGATIVE)/synth.v
-	@bad=0; log=$(RESET_CROSSING_NEGATIVE)/before_repair.log; \
-	echo "reset crossing of the base top synthesized with the APB registers before the repair"; \
-	$(call reset_crossing_run,$<,$$log); status=$$?; \
-	grep -m1 '^FAIL reset crossing' $$log; \
-	$(call expect_failure,reset crossing from the core reset,$$log,^VIOLATION u_core_reset_pclk\.sync.* reaches u_apb_regs\.\(stop_mark\|pready\)) \
-	$(call expect_failure,reset crossing from the configuration toggle,$$log,^VIOLATION u_apb_regs\.config_toggle.* reaches u_apb_regs\.\(stop_mark\|pready\)) \
+check-reset-crossing-negative: $(foreach case,$(RESET_CROSSING_CASES),$(RESET_CROSSING_NEGATIVE)/$(case)/synth.v)
+	@bad=0; out=$(RESET_CROSSING_NEGATIVE); \
+	echo "reset crossings of the base top synthesized with the RTL before the repair of presetn's assertion"; \
+	$(call reset_crossing_run,$$out/presetn_crossing/synth.v,kuskokwim_xbar,rst_n presetn,$$out/presetn_crossing.log); status=$$?; \
+	grep -m1 '^FAIL reset crossing' $$out/presetn_crossing.log; \
+	$(call expect_failure,reset crossing from presetn into the core's copy,$$out/presetn_crossing.log,^VIOLATION presetn: u_apb_regs\.\(stop_mark\|go_mark\|timeout\).* reaches register u_counter_bank\.cfg_) \
+	$(call expect_failure,reset crossing from rst_n into one flop,$$out/presetn_crossing.log,^VIOLATION rst_n: u_core_reset_pclk\.sync.* reaches register u_apb_regs\.core_running) \
+	echo "reset crossings of the base top synthesized with the APB registers before the core reset's synchronizer"; \
+	$(call reset_crossing_run,$$out/apb_regs/synth.v,kuskokwim_xbar,rst_n presetn,$$out/apb_regs.log); status=$$?; \
+	grep -m1 '^FAIL reset crossing' $$out/apb_regs.log; \
+	$(call expect_failure,reset crossing from rst_n into the APB registers,$$out/apb_regs.log,^VIOLATION rst_n: u_core_reset_pclk\.sync.* reaches register u_apb_regs\.\(stop_mark\|go_mark\|timeout\|pready\)) \
+	echo "reset crossings with an accepted line that matches nothing"; \
+	{ cat $(RESET_CROSSING_ACCEPTED); printf 'kuskokwim_xbar*\trst_n\tu_no_such_register\\S*\tno reason\n'; } > $$out/stale.tsv; \
+	python3 scripts/reset_crossing.py --netlist $(BUILD)/kuskokwim_xbar/synth.v --top kuskokwim_xbar \
+	  $(addprefix --liberty ,$(kuskokwim_xbar_LIBS)) --sdc $(SDC_DIR)/kuskokwim_xbar_func.sdc --constant scan_en=0 \
+	  --reset rst_n --reset presetn --accepted $$out/stale.tsv > $$out/stale.log 2>&1; status=$$?; \
+	$(call expect_failure,reset crossing with a stale accepted line,$$out/stale.log,^FAIL reset crossing: accepted line .* matches no crossing) \
+	echo "reset crossings with no accepted lines"; \
+	python3 scripts/reset_crossing.py --netlist $(BUILD)/kuskokwim_xbar/synth.v --top kuskokwim_xbar \
+	  $(addprefix --liberty ,$(kuskokwim_xbar_LIBS)) --sdc $(SDC_DIR)/kuskokwim_xbar_func.sdc --constant scan_en=0 \
+	  --reset rst_n --reset presetn > $$out/unaccepted.log 2>&1; status=$$?; \
+	$(call expect_failure,reset crossing without accepted lines,$$out/unaccepted.log,^VIOLATION rst_n: .* reaches register u_counter_bank\.snapshot_value) \
 	echo "reset crossing of a netlist that is missing"; \
-	$(call reset_crossing_run,$(RESET_CROSSING_NEGATIVE)/missing.v,$(RESET_CROSSING_NEGATIVE)/missing.log); status=$$?; \
-	$(call expect_failure,reset crossing without a netlist,$(RESET_CROSSING_NEGATIVE)/missing.log,^FAIL reset crossing: cannot read netlist) \
-	echo "reset crossing of the base top's own synthesized netlist"; \
-	$(call reset_crossing_run,$(BUILD)/kuskokwim_xbar/synth.v,$(RESET_CROSSING_NEGATIVE)/repaired.log); status=$$?; \
-	grep -E '^(PASS|FAIL) reset crossing' $(RESET_CROSSING_NEGATIVE)/repaired.log \
-	  || echo "FAIL reset crossing: no result, see $(RESET_CROSSING_NEGATIVE)/repaired.log"; \
+	$(call reset_crossing_run,$$out/missing.v,kuskokwim_xbar,rst_n presetn,$$out/missing.log); status=$$?; \
+	$(call expect_failure,reset crossing without a netlist,$$out/missing.log,^FAIL reset crossing: cannot read netlist) \
+	echo "reset crossings of the base top's own synthesized netlist"; \
+	$(call reset_crossing_run,$(BUILD)/kuskokwim_xbar/synth.v,kuskokwim_xbar,rst_n presetn,$$out/repaired.log); status=$$?; \
+	grep -E '^(PASS|FAIL) reset crossing' $$out/repaired.log || echo "FAIL reset crossing: no result, see $$out/repaired.log"; \
 	if [ $$status -ne 0 ]; then bad=$$((bad + 1)); fi; \
 	if [ $$bad -ne 0 ]; then echo "FAIL reset crossing negative"; exit 1; fi; \
-	echo "PASS reset crossing negative: the check fails before the repair and passes after it"
+	echo "PASS reset crossing negative: the check fails before the repair, on stale or missing accepted lines and without a netlist, and passes after the repair"
 
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.

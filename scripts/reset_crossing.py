@@ -1,15 +1,23 @@
-# Reset-domain crossing of rst_n into the pclk domain, judged on a gate-level netlist of the top
+# Reset-domain crossings of each asynchronous reset port, judged on a gate-level netlist
 #
 #   python3 scripts/reset_crossing.py --netlist FINAL.v --top kuskokwim_xbar --liberty CELLS.lib --liberty SRAM.lib
-#     --liberty PARTITION.lib --sdc FUNC.sdc --constant scan_en=0 [--clock pclk] [--reset rst_n]
+#     --liberty PARTITION.lib --sdc FUNC.sdc --constant scan_en=0 --reset rst_n --reset presetn
+#     --accepted constraints/reset_crossings.tsv
 #
 # The netlist is taken in the functional mode: the constraints' set_case_analysis values and the --constant ports
-# are propagated through the logic, and a pin that its cell no longer depends on is cut. A source is the reset
-# port, or the output of a register whose asynchronous clear or preset is reached from it. A sink is a synchronous
-# input (data, scan data while selected, clock gate enable) of a register clocked by the pclk port whose own
-# asynchronous reset is not reached from the reset port. A sink reached from a source through logic fails; one
-# driven by a source through buffers and inverters alone is the first stage of a synchronizer and passes.
+# are propagated through the logic, and a pin that its cell no longer depends on is cut. Each --reset port is judged on
+# its own. A source of a reset is the port, a register whose asynchronous clear or preset is reached from it, or a
+# black box with an input reached from it. A sink is a synchronous input of any register outside that reset (data,
+# scan data while selected), in any clock domain and whether or not it has a reset of its own; the enable of a clock
+# gate that clocks any such register; and the inputs of a clocked black box that no input of it ties to the reset.
+# A sink reached from a source through logic is a crossing. A register driven by a source through buffers and inverters
+# alone passes only as the first flop of a two-flop synchronizer, whose output drives the data pin of one register on
+# the same clock and nothing else. A crossing passes only when
+# a line of the --accepted file names its reset and matches its sink, and that line gives the reason why the design
+# does not act on what the sink takes; an accepted line that matches no crossing fails, as it no longer says what the
+# design does.
 import argparse
+import fnmatch
 import itertools
 import re
 import sys
@@ -580,13 +588,13 @@ def live_pins(cell, pins, values, function):
 
 # Checker
 class Check:
-    def __init__(self, design, values, clock_port, reset_port):
+    def __init__(self, design, values, reset_port, cones):
         self.design = design
         self.values = values
-        self.clock_port = clock_port
         self.reset_port = reset_port
-        self.cones = {}
+        self.cones = cones
         self.reset_memo = {}
+        self.box_memo = {}
 
     def driver(self, net):
         driver = self.design.drivers.get(net)
@@ -660,7 +668,7 @@ class Check:
             return ("constant", None)
         return self.net_root(pins[clock], name)
 
-    def net_root(self, net, name):
+    def net_root(self, net, name, gates=None):
         seen = set()
         while True:
             if net in self.values:
@@ -676,6 +684,8 @@ class Check:
                 continue
             driver_cell, driver_pins = self.design.instances[driver[1]]
             if driver_cell.kind == "clock_gate":
+                if gates is not None:
+                    gates.append(driver[1])
                 net = driver_pins[driver_cell.gate_clock]
             elif driver_cell.kind == "combinational":
                 _, live, _ = live_pins(driver_cell, driver_pins, self.values, driver_cell.functions[driver[2]])
@@ -708,11 +718,23 @@ class Check:
         self.reset_memo[name] = result
         return result
 
+    def box_tied(self, name):
+        """Whether an input of a black box is reached from the reset port."""
+        if name not in self.box_memo:
+            cell, pins = self.design.instances[name]
+            self.box_memo[name] = any(("port", self.reset_port) in self.cone(net) for pin, net in pins.items()
+                                      if cell.directions.get(pin) == "input")
+        return self.box_memo[name]
+
     def is_source(self, point):
         if point == ("port", self.reset_port):
             return True
-        return point[0] == "instance" and self.design.instances[point[1]][0].kind == "register" \
-            and self.reset_from_port(point[1])
+        if point[0] != "instance":
+            return False
+        kind = self.design.instances[point[1]][0].kind
+        if kind == "register":
+            return self.reset_from_port(point[1])
+        return kind == "black_box" and self.box_tied(point[1])
 
     def path(self, net, target):
         """One chain of nets from target's output to net through live pins."""
@@ -751,7 +773,8 @@ def functionally_dead(check, name):
     """True for a register whose outputs drive no pin that the functional mode reads (a scan lockup latch)."""
     design = check.design
     cell, pins = design.instances[name]
-    for pin in cell.state_outputs:
+    outputs = [cell.gate_output] if cell.kind == "clock_gate" else cell.state_outputs
+    for pin in outputs:
         net = pins.get(pin)
         if net is None:
             continue
@@ -774,27 +797,95 @@ def functionally_dead(check, name):
     return True
 
 
+def first_stage(check, name):
+    """True for the first flop of a two-flop synchronizer: its output drives, through buffers and inverters alone,
+    the data pin of one register on the same clock and nothing else."""
+    design = check.design
+    cell, pins = design.instances[name]
+    loads = []
+    work = [pins[pin] for pin in cell.state_outputs if pin in pins]
+    seen = set()
+    while work:
+        net = work.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if design.ports.get(net) in ("output", "inout"):
+            return False
+        for load in design.loads.get(net, []):
+            if load[0] == "assign":
+                work.append(load[1])
+                continue
+            load_cell, load_pins = design.instances[load[1]]
+            if load_cell.kind == "combinational":
+                for output, function in load_cell.functions.items():
+                    _, live, _ = live_pins(load_cell, load_pins, check.values, function)
+                    if load[2] not in live:
+                        continue
+                    if len(live) != 1 or output not in load_pins:
+                        return False
+                    work.append(load_pins[output])
+            elif load_cell.kind == "register":
+                clock, data, asynchronous = check.register_pins(load[1])
+                if load[2] in data:
+                    loads.append(load[1])
+                elif load[2] in asynchronous or load[2] == clock:
+                    return False
+            else:
+                return False
+    return len(set(loads)) == 1 and check.clock_root(loads[0]) == check.clock_root(name)
+
+
 def label(point):
     if point[0] == "port":
         return f"port {point[1]}"
     return point[1]
 
 
+def read_accepted(path):
+    """Accepted crossings: top (glob), reset port, sink (regular expression over the whole instance name), reason."""
+    entries = []
+    if path is None:
+        return entries
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read accepted crossings {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(field.strip() for field in fields):
+            raise CheckError(f"{path} line {number}: expected top, reset, sink and reason separated by tabs")
+        top, reset, sink, reason = (field.strip() for field in fields)
+        try:
+            pattern = re.compile(sink)
+        except re.error as error:
+            raise CheckError(f"{path} line {number}: bad sink expression {sink}: {error}")
+        entries.append({"line": number, "top": top, "reset": reset, "sink": sink, "pattern": pattern,
+                        "reason": reason, "sinks": set(), "pins": 0})
+    return entries
+
+
 def main():
-    parser = argparse.ArgumentParser(description="reset-domain crossing of a reset port into a clock domain")
+    parser = argparse.ArgumentParser(description="reset-domain crossings of asynchronous reset ports")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--sdc", required=True, help="constraints of the functional mode, read for set_case_analysis")
     parser.add_argument("--constant", action="append", default=[], help="PORT=0|1 held in the functional mode")
-    parser.add_argument("--clock", default="pclk")
-    parser.add_argument("--reset", default="rst_n")
+    parser.add_argument("--reset", action="append", required=True, help="an asynchronous reset port, judged on its own")
+    parser.add_argument("--accepted", help="accepted crossings, each with its reason")
     arguments = parser.parse_args()
 
-    print(f"reset crossing of {arguments.reset} into {arguments.clock} in {arguments.netlist} ({arguments.top})")
+    print(f"reset crossings of {', '.join(arguments.reset)} in {arguments.netlist} ({arguments.top})")
     cells = read_liberty(arguments.liberty)
     tokens, other_modules = read_netlist(arguments.netlist, arguments.top)
     design = build_design(tokens, cells, other_modules)
+    entries = [entry for entry in read_accepted(arguments.accepted) if fnmatch.fnmatchcase(arguments.top, entry["top"])]
+    for entry in entries:
+        if entry["reset"] not in arguments.reset:
+            raise CheckError(f"accepted line {entry['line']} names reset {entry['reset']}, which this run does not judge")
 
     constants = case_analysis(arguments.sdc)
     constant_text = [f"{port}={value} (set_case_analysis)" for port, value in sorted(constants.items())]
@@ -805,107 +896,144 @@ def main():
         if port not in constants:
             constant_text.append(f"{port}={value} (functional mode)")
         constants[port] = int(value)
-    for port in (arguments.clock, arguments.reset):
+    for port in arguments.reset:
         if design.ports.get(port) != "input":
             raise CheckError(f"the top has no input port {port}")
     print(f"functional mode: {', '.join(constant_text) or 'no constants'}")
     values = propagate_constants(design, constants)
-    check = Check(design, values, arguments.clock, arguments.reset)
+    cones = {}
+    check = Check(design, values, arguments.reset[0], cones)
 
-    # Registers by clock
+    # Registers, their clocks and the clock gates on the way
     registers = [name for name, (cell, _) in design.instances.items() if cell.kind in ("register", "clock_gate")]
     roots = {}
-    domain = []
-    dead = []
+    dead = set()
+    gated = {}
     for name in registers:
         root = check.clock_root(name)
         key = f"{root[0]} {root[1]}" if root[1] else root[0]
         roots[key] = roots.get(key, 0) + 1
-        if root == ("port", arguments.clock):
-            if functionally_dead(check, name):
-                dead.append(name)
-            else:
-                domain.append(name)
+        if functionally_dead(check, name):
+            dead.add(name)
+            continue
+        cell, pins = design.instances[name]
+        if cell.kind == "register":
+            clock, _, _ = check.register_pins(name)
+            if clock is not None and clock in pins:
+                gates = []
+                check.net_root(pins[clock], name, gates)
+                for gate in gates:
+                    gated.setdefault(gate, []).append(name)
     print(f"registers and clock gates: {len(registers)}, by clock root: "
           + ", ".join(f"{key} {count}" for key, count in sorted(roots.items(), key=lambda item: -item[1])))
-    if not domain:
-        raise CheckError(f"no register is clocked by the port {arguments.clock}")
+    if not registers:
+        raise CheckError("the netlist has no register")
     if dead:
-        print(f"not judged: {len(dead)} {arguments.clock} registers whose outputs reach only pins that the functional "
-              f"mode deselects (scan lockup latches): {' '.join(sorted(dead))}")
+        print(f"not judged: {len(dead)} registers whose outputs reach only pins that the functional mode deselects "
+              f"(scan lockup latches): {' '.join(sorted(dead))}")
+    boxes = sorted(name for name, (cell, _) in design.instances.items() if cell.kind == "black_box")
+    clocked_boxes = [name for name in boxes
+                     if any(pin in design.instances[name][1] for pin in design.instances[name][0].clock_pins)]
+    box_cells = sorted({design.instances[name][0].name for name in boxes})
+    print(f"black boxes: {len(boxes)} instances of {', '.join(box_cells) or 'none'}, {len(clocked_boxes)} clocked")
 
-    # Sources
-    sources = [name for name in registers
-               if design.instances[name][0].kind == "register" and check.reset_from_port(name)]
-    reset_loads = [load for load in design.loads.get(arguments.reset, [])]
-    if not sources and not reset_loads:
-        raise CheckError(f"no source found: nothing is reached from {arguments.reset}")
-    print(f"sources: port {arguments.reset} and {len(sources)} registers whose asynchronous reset it reaches")
-    if not sources:
-        raise CheckError(f"no register has its asynchronous reset reached from {arguments.reset}")
+    failed = False
+    summary = []
+    for reset in arguments.reset:
+        check = Check(design, values, reset, cones)
+        print(f"-- reset {reset}")
+        sources = [name for name in registers
+                   if design.instances[name][0].kind == "register" and check.reset_from_port(name)]
+        tied = [name for name in boxes if check.box_tied(name)]
+        if not sources:
+            raise CheckError(f"no register has its asynchronous reset reached from {reset}")
+        print(f"sources: port {reset}, {len(sources)} registers whose asynchronous reset it reaches and "
+              f"{len(tied)} black boxes with an input reached from it" + (f" ({' '.join(tied)})" if tied else ""))
 
-    # Sinks
-    reset_in_domain = [name for name in domain if check.reset_from_port(name)]
-    sinks = [name for name in domain if name not in reset_in_domain]
-    print(f"{arguments.clock} registers: {len(domain)}, {len(reset_in_domain)} reset from {arguments.reset} "
-          f"(not judged as sinks), {len(sinks)} judged")
-    if not sinks:
-        raise CheckError(f"no {arguments.clock} register outside the reset of {arguments.reset}")
+        # Sinks: (instance, kind, pins)
+        sinks = []
+        for name in registers:
+            if name in dead:
+                continue
+            cell, pins = design.instances[name]
+            if cell.kind == "register":
+                if not check.reset_from_port(name):
+                    sinks.append((name, "register", check.register_pins(name)[1]))
+            elif any(not check.reset_from_port(register) for register in gated.get(name, [])):
+                sinks.append((name, "clock gate", check.register_pins(name)[1]))
+        for name in clocked_boxes:
+            if name not in tied:
+                cell, pins = design.instances[name]
+                inputs = [pin for pin in pins if cell.directions.get(pin) == "input" and pin not in cell.clock_pins
+                          and pins[pin] not in values]
+                sinks.append((name, "black box", inputs))
+        kinds = {}
+        for _, kind, _ in sinks:
+            kinds[kind] = kinds.get(kind, 0) + 1
+        print(f"sinks outside the reset of {reset}: "
+              + (", ".join(f"{count} {kind}{'es' if kind == 'black box' and count > 1 else 's' if count > 1 else ''}"
+                           for kind, count in sorted(kinds.items())) or "none"))
+        if not sinks:
+            raise CheckError(f"no register outside the reset of {reset}")
 
-    violations = []
-    stages = []
-    box_outputs = set()
-    pins_judged = 0
-    for name in sorted(sinks):
-        cell, pins = design.instances[name]
-        _, data, _ = check.register_pins(name)
-        for pin in data:
-            net = pins.get(pin)
-            if net is None:
-                raise CheckError(f"register {name}: data pin {pin} is not connected")
-            pins_judged += 1
-            cone = check.cone(net)
-            for point in cone:
-                if point[0] == "instance" and design.instances[point[1]][0].kind == "black_box":
-                    box_outputs.add(point[1])
-            reached = {point: kinds for point, kinds in cone.items() if check.is_source(point)}
-            through_logic = sorted(point for point, kinds in reached.items() if kinds & 2)
-            if through_logic:
-                violations.append((name, pin, net, through_logic))
-            elif reached:
-                stages.append((name, pin, sorted(reached)))
+        crossings = []
+        stages = []
+        pins_judged = 0
+        for name, kind, data in sorted(sinks):
+            cell, pins = design.instances[name]
+            for pin in data:
+                net = pins.get(pin)
+                if net is None:
+                    raise CheckError(f"{kind} {name}: input pin {pin} is not connected")
+                pins_judged += 1
+                reached = {point: kinds for point, kinds in check.cone(net).items() if check.is_source(point)}
+                if not reached:
+                    continue
+                through_logic = sorted(point for point, kinds in reached.items() if kinds & 2)
+                if through_logic or kind != "register" or not first_stage(check, name):
+                    crossings.append((name, kind, pin, net, through_logic or sorted(reached)))
+                else:
+                    stages.append((name, pin, sorted(reached)))
 
-    boxes = sorted({cell.name for cell, _ in design.instances.values() if cell.kind == "black_box"})
-    box_count = sum(1 for cell, _ in design.instances.values() if cell.kind == "black_box")
-    print(f"black boxes: {box_count} instances of {', '.join(boxes) or 'none'}; their outputs are taken as "
-          f"non-sources, and {len(box_outputs)} of them reach a judged {arguments.clock} data pin"
-          + (f" ({' '.join(sorted(box_outputs))})" if box_outputs else ""))
-    for name, (cell, pins) in sorted(design.instances.items()):
-        if cell.kind == "black_box":
-            for pin in sorted(cell.clock_pins):
-                if pin in pins:
-                    if check.net_root(pins[pin], name) == ("port", arguments.clock):
-                        raise CheckError(f"black box {name} has its clock pin {pin} on {arguments.clock}, "
-                                         "and its registers cannot be judged here")
-
-    for name, pin, points in stages:
-        print(f"synchronizer stage (allowed): {name} pin {pin} takes {', '.join(label(point) for point in points)} "
-              "through buffers alone")
-    reach = {}
-    for name, pin, net, points in violations:
-        for point in points:
-            chain = check.path(net, point)
-            print(f"VIOLATION {label(point)} reaches {name} pin {pin} through logic: {named_path(chain)} -> {pin}")
-            reach[point] = reach.get(point, 0) + 1
-    if violations:
-        print("sources reaching through logic: " + ", ".join(f"{label(point)} ({count} pins)"
-                                                             for point, count in sorted(reach.items())))
-        sink_count = len({name for name, _, _, _ in violations})
-        print(f"FAIL reset crossing: {len(violations)} of {pins_judged} data pins of {sink_count} {arguments.clock} "
-              f"registers are reached from the assertion of {arguments.reset} through logic")
+        for name, pin, points in stages:
+            print(f"synchronizer stage (allowed): {name} pin {pin} takes {', '.join(label(point) for point in points)} "
+                  "through buffers alone")
+        accepted = 0
+        violations = 0
+        for name, kind, pin, net, points in crossings:
+            entry = next((entry for entry in entries
+                          if entry["reset"] == reset and entry["pattern"].fullmatch(name)), None)
+            if entry is not None:
+                entry["sinks"].add(name)
+                entry["pins"] += 1
+                accepted += 1
+                continue
+            violations += 1
+            for point in points:
+                chain = check.path(net, point)
+                print(f"VIOLATION {reset}: {label(point)} reaches {kind} {name} pin {pin}: {named_path(chain)} -> {pin}")
+        for entry in entries:
+            if entry["reset"] == reset and entry["sinks"]:
+                names = sorted(entry["sinks"])
+                shown = " ".join(names[:6]) + (f" and {len(names) - 6} more" if len(names) > 6 else "")
+                print(f"accepted {reset} (line {entry['line']}, {entry['sink']}): {entry['pins']} pins of "
+                      f"{len(names)} sinks ({shown}); reason: {entry['reason']}")
+        sink_count = len({name for name, _, _, _, _ in crossings})
+        print(f"{reset}: {pins_judged} sink pins of {len(sinks)} sinks judged, {len(crossings)} pins of {sink_count} "
+              f"sinks reached through logic, {accepted} accepted, {violations} not; {len(stages)} synchronizer stages")
+        summary.append(f"{reset} {pins_judged} pins, {accepted} accepted")
+        if violations:
+            failed = True
+            print(f"FAIL reset crossing: {violations} sink pins are reached from the assertion of {reset} and no "
+                  "accepted line names them")
+    for entry in entries:
+        if not entry["sinks"]:
+            failed = True
+            print(f"FAIL reset crossing: accepted line {entry['line']} ({entry['reset']}, {entry['sink']}) matches no "
+                  "crossing")
+    if failed:
         return 1
-    print(f"PASS reset crossing: {pins_judged} data pins of {len(sinks)} {arguments.clock} registers, none reached "
-          f"from the assertion of {arguments.reset} through logic; {len(stages)} synchronizer stages")
+    print(f"PASS reset crossing: {'; '.join(summary)}; every other sink pin is out of reach of each reset's assertion")
     return 0
 
 
