@@ -65,6 +65,7 @@ module apb_regs
   logic config_write;
   logic answer;
   logic answer_error;
+  (* keep *) logic readonly_write;
   logic [31:0] answer_data;
   logic [31:0] read_value;
 
@@ -144,20 +145,23 @@ module apb_regs
     end
   end
 
+  // Errors: an address not in the table, a counter access while the core is in reset, and a
+  // write to a read-only register. The last is a net of its own through synthesis, so that a
+  // metal-only revision can take it out with one tie.
+  assign readonly_write = serve && pwrite && (id_hit || status_hit || counter_hit);
+  assign answer_error = (serve && (!(id_hit || status_hit || port_hit) || (counter_hit && !core_running)))
+                        || readonly_write;
+
   always_comb begin
     answer = 1'b0;
-    answer_error = 1'b0;
     answer_data = '0;
     if (serve) begin
       if (!(id_hit || status_hit || port_hit)) begin
         answer = 1'b1;
-        answer_error = 1'b1;
       end else if (pwrite) begin
         answer = !write_blocked || !(marks_hit || timeout_hit);
-        answer_error = !(marks_hit || timeout_hit);
       end else if (counter_hit) begin
         answer = !core_running || (snapshot_wait && snapshot_ack_sync == snapshot_sent);
-        answer_error = !core_running;
         answer_data = core_running ? snapshot_value : '0;
       end else begin
         answer = 1'b1;

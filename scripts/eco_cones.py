@@ -482,6 +482,21 @@ def is_buffer(design, name):
 
 
 # Edits of the routed netlist
+def hold_depth(routed, net):
+    """Hold delay cells on the chain of single-input buffers and delay cells that drives a net."""
+    depth = 0
+    seen = set()
+    while net in routed.driver and net not in seen:
+        seen.add(net)
+        name, _ = routed.driver[net]
+        if routed.kind(name) != "gate" or not is_buffer(routed, name):
+            break
+        cell, connections = routed.instances[name]
+        depth += "dlygate" in cell
+        net = connections.get("A")
+    return depth
+
+
 def cone_gates(routed, net):
     """Gates of a net's cone, nearest first."""
     order, seen, frontier = [], set(), [net]
@@ -608,8 +623,13 @@ def main():
 
         # Edits, cheapest first: an input tied low, a change that an existing net already computes, new logic
         target = {point: patched_functions[point] for point in changed}
+        # Nets that may already compute a change: those of the changed registers' cones, nearest first, then those
+        # of the cones of the other registers of the same module
+        modules = {point.rsplit(":", 1)[0].lstrip("\\").rpartition(".")[0] for point in changed}
+        neighbours = [point for point in sorted(routed_points) if point not in changed and not point.startswith("out:")
+                      and point.rsplit(":", 1)[0].lstrip("\\").rpartition(".")[0] in modules]
         candidates = []
-        for point in changed:
+        for point in changed + neighbours:
             for name in cone_gates(routed, endpoint_net(routed, point)):
                 cell, connections = routed.instances[name]
                 candidates += [connections[pin] for pin in routed.cells[cell]["outputs"] if pin in connections]
@@ -631,11 +651,10 @@ def main():
             current = routed_functions(routed, [point], bdd)[point]
             memo = {}
             delta = bdd.exclusive(current, target[point])
-            existing = None
-            for net in candidates:
-                if build(routed, net, bdd, memo, {}) == delta:
-                    existing = net
-                    break
+            # Of the nets that compute the change, the one behind the most hold delay cells, so that the new
+            # path from it to the register, which skips the register's own chain, still meets hold
+            matches = [net for net in candidates if build(routed, net, bdd, memo, {}) == delta]
+            existing = max(matches, key=lambda net: hold_depth(routed, net)) if matches else None
             if existing is None:
                 raise PlanError(f"{point}: no existing net computes the change, and new cones of more than one "
                                 f"spare are left to a later revision of this script")
@@ -649,8 +668,9 @@ def main():
             set_pin(routed, load[0], load[1], new_net)
             spare_count += 1
             edits.append(("xor2", load[0], load[1], old_net, existing, new_net))
-            report.append(f"edit: {point}: a spare xor2 of {old_net} and the existing {existing}, into {load[0]} "
-                          f"pin {load[1]}")
+            report.append(f"edit: {point}: a spare xor2 of {old_net} and the existing {existing} (of {len(matches)} "
+                          f"nets that compute the change, the one behind the most hold delay cells: "
+                          f"{hold_depth(routed, existing)}), into {load[0]} pin {load[1]}")
 
         # Every changed endpoint and every endpoint that an edited net reaches holds the patched function
         watched = set(changed)

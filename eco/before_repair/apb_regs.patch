@@ -31,7 +31,11 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    logic config_ack_sync;
    logic snapshot_ack_sync;
    logic push_needed;
-@@ -68,35 +56,19 @@
+@@ -65,39 +53,22 @@
+   logic config_write;
+   logic answer;
+   logic answer_error;
+-  (* keep *) logic readonly_write;
    logic [31:0] answer_data;
    logic [31:0] read_value;
  
@@ -71,7 +75,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      .d(snapshot_ack),
      .q(snapshot_ack_sync)
    );
-@@ -113,30 +85,25 @@
+@@ -114,30 +85,25 @@
  
    // Configuration push
    // While the core is in reset, writes only change the registers here. The push that
@@ -110,12 +114,30 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      end else if (marks_hit) begin
        read_value = {16'b0, go_mark[port], stop_mark[port]};
      end else if (timeout_hit) begin
-@@ -156,9 +123,9 @@
+@@ -145,24 +111,21 @@
+     end
+   end
+ 
+-  // Errors: an address not in the table, a counter access while the core is in reset, and a
+-  // write to a read-only register. The last is a net of its own through synthesis, so that a
+-  // metal-only revision can take it out with one tie.
+-  assign readonly_write = serve && pwrite && (id_hit || status_hit || counter_hit);
+-  assign answer_error = (serve && (!(id_hit || status_hit || port_hit) || (counter_hit && !core_running)))
+-                        || readonly_write;
+-
+   always_comb begin
+     answer = 1'b0;
++    answer_error = 1'b0;
+     answer_data = '0;
+     if (serve) begin
+       if (!(id_hit || status_hit || port_hit)) begin
+         answer = 1'b1;
++        answer_error = 1'b1;
+       end else if (pwrite) begin
          answer = !write_blocked || !(marks_hit || timeout_hit);
-         answer_error = !(marks_hit || timeout_hit);
++        answer_error = !(marks_hit || timeout_hit);
        end else if (counter_hit) begin
 -        answer = !core_running || (snapshot_wait && snapshot_ack_sync == snapshot_sent);
--        answer_error = !core_running;
 -        answer_data = core_running ? snapshot_value : '0;
 +        answer = !core_rst_n || (snapshot_wait && snapshot_ack_sync == snapshot_toggle);
 +        answer_error = !core_rst_n;
@@ -123,7 +145,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        end else begin
          answer = 1'b1;
          answer_data = read_value;
-@@ -166,41 +133,30 @@
+@@ -170,41 +133,30 @@
      end
    end
  
@@ -173,7 +195,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        for (int p = 0; p < 8; p++) begin
          stop_mark[p] <= DEFAULT_STOP_MARK;
          go_mark[p] <= DEFAULT_GO_MARK;
-@@ -223,40 +179,21 @@
+@@ -227,40 +179,21 @@
      end
    end
  

@@ -29,7 +29,11 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    logic config_sent;
    logic snapshot_sent;
    logic config_push;
-@@ -68,35 +61,28 @@
+@@ -65,39 +58,31 @@
+   logic config_write;
+   logic answer;
+   logic answer_error;
+-  (* keep *) logic readonly_write;
    logic [31:0] answer_data;
    logic [31:0] read_value;
  
@@ -77,7 +81,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      .d(snapshot_ack),
      .q(snapshot_ack_sync)
    );
-@@ -113,21 +99,17 @@
+@@ -114,21 +99,17 @@
  
    // Configuration push
    // While the core is in reset, writes only change the registers here. The push that
@@ -104,7 +108,35 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    assign config_write = serve && pwrite && (marks_hit || timeout_hit) && !write_blocked;
    assign snapshot_issue = serve && !pwrite && counter_hit && core_running && !snapshot_wait;
  
-@@ -166,41 +148,30 @@
+@@ -145,23 +126,20 @@
+     end
+   end
+ 
+-  // Errors: an address not in the table, a counter access while the core is in reset, and a
+-  // write to a read-only register. The last is a net of its own through synthesis, so that a
+-  // metal-only revision can take it out with one tie.
+-  assign readonly_write = serve && pwrite && (id_hit || status_hit || counter_hit);
+-  assign answer_error = (serve && (!(id_hit || status_hit || port_hit) || (counter_hit && !core_running)))
+-                        || readonly_write;
+-
+   always_comb begin
+     answer = 1'b0;
++    answer_error = 1'b0;
+     answer_data = '0;
+     if (serve) begin
+       if (!(id_hit || status_hit || port_hit)) begin
+         answer = 1'b1;
++        answer_error = 1'b1;
+       end else if (pwrite) begin
+         answer = !write_blocked || !(marks_hit || timeout_hit);
++        answer_error = !(marks_hit || timeout_hit);
+       end else if (counter_hit) begin
+         answer = !core_running || (snapshot_wait && snapshot_ack_sync == snapshot_sent);
++        answer_error = !core_running;
+         answer_data = core_running ? snapshot_value : '0;
+       end else begin
+         answer = 1'b1;
+@@ -170,41 +148,30 @@
      end
    end
  
@@ -153,7 +185,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        for (int p = 0; p < 8; p++) begin
          stop_mark[p] <= DEFAULT_STOP_MARK;
          go_mark[p] <= DEFAULT_GO_MARK;
-@@ -223,10 +194,9 @@
+@@ -227,10 +194,9 @@
      end
    end
  
@@ -167,7 +199,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        config_toggle <= 1'b0;
        snapshot_toggle <= 1'b0;
      end else begin
-@@ -239,14 +209,16 @@
+@@ -243,14 +209,16 @@
      end
    end
  
@@ -189,7 +221,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
      end else begin
        if (config_push) begin
          config_sent <= !config_sent;
-@@ -256,7 +228,6 @@
+@@ -260,7 +228,6 @@
        end
        if (snapshot_issue) begin
          snapshot_sent <= !snapshot_sent;

@@ -10,12 +10,13 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    logic apb_running;
    logic core_running;
-@@ -154,7 +154,7 @@
-         answer_error = 1'b1;
-       end else if (pwrite) begin
-         answer = !write_blocked || !(marks_hit || timeout_hit);
--        answer_error = !(marks_hit || timeout_hit);
-+        answer_error = counter_hit && !core_running;
-       end else if (counter_hit) begin
-         answer = !core_running || (snapshot_wait && snapshot_ack_sync == snapshot_sent);
-         answer_error = !core_running;
+@@ -149,8 +149,7 @@
+   // write to a read-only register. The last is a net of its own through synthesis, so that a
+   // metal-only revision can take it out with one tie.
+   assign readonly_write = serve && pwrite && (id_hit || status_hit || counter_hit);
+-  assign answer_error = (serve && (!(id_hit || status_hit || port_hit) || (counter_hit && !core_running)))
+-                        || readonly_write;
++  assign answer_error = serve && (!(id_hit || status_hit || port_hit) || (counter_hit && !core_running));
+ 
+   always_comb begin
+     answer = 1'b0;
