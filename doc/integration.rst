@@ -160,11 +160,13 @@ directly.
    * - ``u_core_reset_pclk``
      - top
      - ``pclk``
-     - the APB side's view of the core reset (STATUS bit 0, errors on counter reads, the handshakes)
+     - the toggles towards the core, and through the two flops of ``core_running`` the APB side's view of the core
+       reset (STATUS bit 0, errors on counter reads, the handshakes)
    * - ``u_apb_reset``
      - top
      - ``pclk``
-     - the APB registers
+     - ``pready``, ``pslverr`` and ``prdata``, and through the two flops of ``apb_running`` the rest of the APB logic;
+       the registers that the core copies take their defaults after the release
    * - ``u_reset_core``, ``u_reset_bp``, ``u_reset_cab``
      - each partition
      - ``clk_core``, ``clk_bp``, ``clk_cab``
@@ -187,9 +189,10 @@ A reset of one domain alone shows at the pins as follows. The full behaviour is 
        STOP or GO. Each receive port discards words up to the next packet boundary. Counters read 0 and the core
        reloads the programmed marks and timeouts.
    * - ``presetn``
-     - ``pready`` stays low and no APB transfer is accepted. Packets keep flowing.
-     - The APB registers hold their defaults and are pushed to the core, which takes them within 16 core cycles
-       of the push.
+     - ``pready``, ``pslverr`` and ``prdata`` stay low and no APB transfer is accepted. Packets keep flowing, and the
+       core keeps the configuration that it runs on.
+     - Once no push or snapshot from before the reset is on its way, the APB registers take their defaults and are
+       pushed to the core, which takes them within 16 core cycles of the push.
 
 APB
 ---

@@ -255,16 +255,28 @@ except when ``clk_bp`` was high and ``clk_cab`` low before it, where it takes bo
 next edge. Every other edge divides as usual, so a phase can grow at that edge but never shrink, and a partner sees the
 same phase after every reset. Scan mode bypasses the synchronizers, so none of these counts holds there.
 
-``presetn`` alone resets the APB domain. While it is low, the APB slave holds ``pready`` low and accepts no transfer.
-When it rises, the APB registers hold their defaults and are pushed to the core, which takes them within 16 core
-cycles of the push. Packets keep flowing throughout. The core takes the defaults when ``presetn`` falls or, at the
-latest, when the push after its release lands. The slave answers from the third ``pclk`` edge after ``presetn`` rises,
-and a transfer that starts earlier waits with ``pready`` low.
+``presetn`` alone resets the APB domain. While it is low, the APB slave holds ``pready``, ``pslverr`` and ``prdata``
+low and accepts no transfer. Packets keep flowing throughout, and the core keeps the configuration that it runs on:
+the programmed marks and timeouts, or the defaults where a reset left them. A push that is on its way when ``presetn``
+falls still lands, with the values that were written. After ``presetn`` rises, the APB registers take their defaults
+once no push and no counter snapshot is on its way, and the defaults are pushed to the core, which takes them within
+16 core cycles of the push. The core therefore runs on the programmed values until the push after the release lands,
+and on the defaults from then on. The slave answers from the sixth ``pclk`` edge after ``presetn`` rises, or later
+while a push or snapshot from before the reset is still on its way, and a transfer that starts earlier waits with
+``pready`` low.
+
+``presetn`` reaches the APB logic through a two-flop synchronizer, which scan mode does not bypass, so only the bus
+outputs change at its fall. The
+slave takes the bus at ``pclk`` edges, and the bus must meet its setup and hold times at every edge, also while
+``presetn`` falls. A master whose outputs change at the fall of ``presetn``, rather than at a ``pclk`` edge, can leave
+the register of a write that is under way with a value that nobody wrote, and the core runs on it until the push
+after the release lands.
 
 When ``rst_n`` rises while ``presetn`` is still low, no push can follow the core reset, and the core runs with the
 defaults of every port (stop mark 192, go mark 128, timeout 4096) until ``presetn`` rises and the registers' defaults
-are pushed. Nothing written before the two resets stays in force. The core's copy of the configuration is reset by
-``rst_n`` to the same values as the registers are by ``presetn``, so the two agree whichever reset ends first.
+are pushed. Nothing written before the two resets stays in force. ``rst_n`` resets the core's copy of the
+configuration to the defaults, and ``presetn`` gives the APB registers the same values after its release, so the two
+agree whichever reset ends first.
 
 ``pclk`` may stop. The core then keeps its configuration, and after ``rst_n`` it runs on the defaults until ``pclk``
 runs again and the reload lands.
@@ -346,7 +358,7 @@ lost.
      - packets of input p discarded by the timeout, 16 bits, saturating
 
 STATUS bit 0 follows ``rst_n`` through a synchronizer, so it rises within 3 pclk cycles after ``rst_n`` falls and
-falls within 3 pclk cycles plus 3 core cycles after ``rst_n`` rises. A counter read that starts in that window after
+falls within 4 pclk cycles plus 3 core cycles after ``rst_n`` rises. A counter read that starts in that window after
 ``rst_n`` rises ends either with ``pslverr`` 1 or with the value 0: both are correct. Bit 1 is 0 again at most 16 core
 cycles and 8 pclk cycles after the write's access ends or the reset is released.
 
@@ -386,6 +398,8 @@ Cases where requests meet
      - the complete packet leaves intact; the aborted words are dropped, with FRES only if one of them had left
    * - ``rst_n`` rises while ``presetn`` is low
      - the core takes the default marks and timeouts at once and keeps them until ``presetn`` rises
+   * - ``presetn`` falls while a push is on its way
+     - the push lands with the written values; the defaults follow once ``presetn`` has risen and that push is taken
    * - APB write to MARKS or TIMEOUT while the core reloads after ``rst_n``
      - the write waits until the reload push is taken, then its own push follows; the core ends with the written value
    * - Counter read in the cycle of an event

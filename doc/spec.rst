@@ -180,12 +180,21 @@ model found. STOP and GO are consumed by ``rx_link`` and steer the transmit port
 
 APB writes reach the core domain through a toggle handshake. When ``rst_n`` ends, the core domain requests a reload of
 every configuration register, so a reset of the core alone ends with the programmed values. ``presetn`` alone returns
-the APB registers to their defaults and pushes them to the core. A synchronized core-reset status makes any APB access
-to core-domain state (the counters) end at once with ``pslverr`` while ``rst_n`` is asserted. The core reset asserts
-asynchronously, so the APB logic reads that status only through one more ``pclk`` flop, and no register that only
-``presetn`` resets sees the assertion inside its capture window. The APB side's handshake state is cleared at ``pclk``
-edges while the core is in reset. The toggles towards the core keep their asynchronous reset, so the core never sees a
-stale toggle after its own reset. Events from the link domains reach the counters as single core-cycle pulses.
+the APB registers to their defaults after its release and pushes them to the core. A synchronized core-reset status
+makes any APB access to core-domain state (the counters) end at once with ``pslverr`` while ``rst_n`` is asserted.
+Both resets assert asynchronously, and no register takes a value that the assertion of a reset it does not share is
+changing, unless nothing acts on what it takes. The APB logic therefore sees each reset only through a two-flop
+synchronizer of its own (``core_running``, ``apb_running``) and changes at ``pclk`` edges alone; only the bus outputs
+are cleared by ``presetn`` directly. The registers that the core copies and the toggles towards it are not reset by
+``presetn``: after its release they take their defaults once no push or snapshot is on its way, so the core keeps the
+programmed values until that push lands. The toggles keep their asynchronous reset by ``rst_n``, so the core never
+sees a stale toggle after its own reset, and the APB side's copies of them are cleared at ``pclk`` edges while the core
+is in reset. The core acknowledges a counter snapshot one edge after taking it, so that an acknowledge that the
+assertion of ``rst_n`` cuts short never stands for a snapshot that the same assertion disturbed. The clock generator's
+re-phase pulse compares a cleared flop with a preset one, so the assertion of ``rst_n`` holds it low and the dividers,
+which run through the reset, take their natural next state. ``make check-reset-crossing`` judges each reset's
+assertion on the netlists, and ``constraints/reset_crossings.tsv`` gives the reason for each register that takes such
+a value and is not acted on. Events from the link domains reach the counters as single core-cycle pulses.
 
 Flow control
 ------------
@@ -552,10 +561,11 @@ tested where it stands, as ``dut.u_pair0`` of the top's bench.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3e8107c, the last change to rtl/, which mends four faults seen at the pins and registers:
-the abort of a packet longer than the staging's pointer range, a timeout lowered below a wait, the round-robin's start
-after a reset, and the core reset's asynchronous assertion at APB registers. Every level was laid out again and run
-through the whole sign-off from it. From here on, an RTL change needs a reason from a report, a review or a failing
+The RTL is frozen at commit b121697, the last change to rtl/. It and df1d3fc mend the assertion of each reset where it
+reached a register outside that reset that the design then acted on (``presetn`` at the core's copy of the
+configuration, ``rst_n`` at one-flop samples of the core reset, at the counter snapshot's acknowledge and at the
+clock dividers' re-phase), after 3e8107c mended four faults seen at the pins and registers. Every level was laid out
+again and run through the whole sign-off from it. From here on, an RTL change needs a reason from a report, a review or a failing
 test, and the run record that follows it names that reason.
 
 Revision 2
@@ -582,26 +592,30 @@ finds three that differ, all data inputs of ``u_apb_regs`` registers:
      - Change
      - Signals it depends on
    * - ``pslverr``
-     - cleared in 26 of 8,192 cases (a mapped read-only write)
-     - ``psel``, ``pready``, ``pwrite``, ``paddr[11:3]``, ``core_running``
+     - cleared in 26 of 32,768 cases (a mapped read-only write)
+     - ``psel``, ``answered``, ``apb_running``, ``defaults_needed``, ``pwrite``, ``paddr[11:3]``, ``core_running``
    * - ``prdata[0]``
-     - cleared in 1 of 8,192 (an ID read)
-     - ``psel``, ``pready``, ``pwrite``, ``paddr[11:2]``
+     - cleared in 1 of 32,768 (an ID read)
+     - ``psel``, ``answered``, ``apb_running``, ``defaults_needed``, ``pwrite``, ``paddr[11:2]``
    * - ``prdata[1]``
-     - set in 1 of 8,192 (an ID read)
+     - set in 1 of 32,768 (an ID read)
      - the same
 
 It then mends each in the routed netlist at the least cost, and checks with BDDs that every register that an edit
 reaches gets its patched function. An input of a gate in the old cone is tied low where that removes a term. Where no
-tie does it, one spare gate combines the old value with an existing net that already computes the change. It goes at
-the register's data pin, after the register's own chain of hold delay cells, so that the old value keeps its hold
-delay and the existing net, whose path meets hold already, does not pass a second chain. For revision 2 on the
-layout of release 1.4 (runs/15) that gives three edits:
+tie does it, one spare gate combines the old value with an existing net that already computes the change, found in
+the cones of the changed registers or of the other registers of their module. Of the nets that compute it, the plan
+takes the one behind the most hold delay cells. The gate goes at the register's data pin, after the register's own
+chain of hold delay cells, so that the old value keeps its hold delay, and the existing net brings its own. The base
+RTL writes the read-only write error as a net of its own (``readonly_write``, kept through synthesis), so that
+revision 2, which drops that term, is one tie. For revision 2 on the layout of release 1.5 (runs/16) that gives three
+edits:
 
-- ``pslverr``: input A1 of an ``sg13g2_a221oi_1``, the read-only write term, tied low.
-- ``prdata[0]``: input C1 of an ``sg13g2_a221oi_1``, the ID term, tied low.
+- ``pslverr``: input A of the ``sg13g2_inv_1`` that reads ``readonly_write``, tied low.
+- ``prdata[0]``: input A1 of an ``sg13g2_o21ai_1``, the ID term, tied low.
 - ``prdata[1]``: a spare ``sg13g2_xor2_1`` at the register's data pin, of the old value and the net that decodes an
-  ID read.
+  ID read, taken at the end of its chain of four hold delay cells. The first plan took a copy of that net ahead of
+  the chain, which left the register at -0.563 ns hold at the slow corner.
 
 The ECO stage (``flow/kuskokwim_xbar/eco_rev2.tcl``) finds the spares by their names and places. It takes the
 nearest free spare of the kind whose use leaves every register of the top within the 200 um spare reach of another
@@ -609,7 +623,7 @@ free spare of that kind, so that the reach still holds for the spares left, and 
 the clock of the register that the gate feeds. The drive reach follows the spare reach's own derivation (section on
 spare cells) with the transition held to a tenth of that clock's period: for ``pclk``'s 20 ns, 2.0 ns, at which
 ``sg13g2_o21ai_1`` drives 134 fF, or 640 um of Metal3 at the slow corner after the 3 fF of its load. Each top cluster
-holds two xor2, so the nearest, ``spare_12_xor2_0`` at 123 um from its register, keeps the reach. The stage holds
+holds two xor2, so the nearest, ``spare_13_xor2_0`` at 94 um from its register, keeps the reach. The stage holds
 each net that the gate reads or drives to a transition of a tenth of ``pclk``'s period. It ties each input to the
 tie-low net of the nearest cluster with room for one more load under the eight-load limit. It routes the changed nets
 again, globally on Metal2 to Metal5, puts the fill back on the layers that their new wires do not take, and draws it
@@ -626,10 +640,11 @@ which ``make rev2-bench-negative`` repeats.
 The targets of revision 2 stand as goals in its sign-off configuration: no cell added, removed, moved or resized, and
 at most 11 nets routed again. The bound comes from the plan before the ECO runs: a tied input changes two nets (the one
 that it leaves and the tie-low net that it joins), and a two-input spare gate five (the old value's net, the other
-input's net, its new output net, and up to two tie-low nets that its inputs leave), so three ties and one gate give
-3 x 2 + 5 = 11. Nets that the edits share count once, so the ECO routes 8 again. Timing at ``pclk`` (20 ns) has
-ample room: the worst slack at the three registers is +1.61 ns setup (``prdata[1]``, through the longer wires of the
-spare) and +0.61 ns hold in the ECO stage's own timing (runs/12).
+input's net, its new output net, and up to two tie-low nets that its inputs leave), so the three ties and one gate of
+the first plan gave 3 x 2 + 5 = 11. The plan of runs/16 has two ties and one gate, at most 9, and nets that the edits
+share count once, so the ECO routes 6 again. Timing at ``pclk`` (20 ns) has ample room: the worst slack at the three
+registers is +1.466 ns setup (``prdata[1]``, through the longer wires of the spare) and +0.571 ns hold in the ECO
+stage's own timing (runs/16).
 
 The 6.5 ns grade
 ----------------

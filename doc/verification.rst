@@ -60,9 +60,12 @@ twice, then FRES, then GO, interface document, Resets), the re-phase of ``clk_bp
 cycles.
 
 Three cases also run alone, by their own ``+test`` names. The sign-off's bench takes at most twelve runs, so in its
-list they run inside ``timeout`` and ``reset_core``. A fourth, ``long_wait``, runs only alone. ``make
+list they run inside ``timeout`` and ``reset_core``. A fourth, ``long_wait``, runs only alone. The ``reset_apb`` run
+ends with ``presetn`` falling 2 ns after the ``pclk`` edge that starts the push of a TIMEOUT write, before the core
+takes it: the core must run on the written value while ``presetn`` is low and on the default after the release. ``make
 bench-negative-repairs`` applies each patch in eco/before_repair to a copy of the RTL, which gives back the module as
-it was before its repair, and requires its case to fail there with its own message.
+it was before its repair, and requires its case to fail there with its own message: tx_port, rx_read and allocator
+with the three cases above, and presetn_crossing with ``reset_apb``.
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +97,11 @@ it was before its repair, and requires its case to fail there with its own messa
      - After a pulse of ``rst_n``, inputs 0 to 3 launch packets to output 2 at one backplane edge and must leave in
        the order 0, 1, 2, 3. After a second pulse, which follows a packet of input 0 to output 2, inputs 0 and 1
        must leave as 0, 1.
+   * - ``reset_apb``, last part
+     - ``apb_regs``, ``counter_bank`` and ``clock_gen`` (presetn_crossing)
+     - Output 6 is stopped, and ``presetn`` falls 2 ns after the ``pclk`` edge that starts the push of TIMEOUT[4] =
+       300. A packet of input 4 to output 6 must be discarded within 550 core cycles while ``presetn`` is low
+       (TIMEOUTS rises by one), TIMEOUT[4] must read 4096 after the release, and the core must then run on 4096.
 
 Checks bound inside the design
 ------------------------------
@@ -131,26 +139,38 @@ and ``make check-proofs-negative`` sees each proof fail on a wrong copy:
 Reset crossing
 --------------
 
-The sign-off's crossing check does not judge reset domains, so ``make check-reset-crossing`` checks the one reset
-crossing of the top on its netlist, where the asynchronous assertion of ``rst_n`` meets the ``pclk`` domain. It reads
-the top's netlist of the checked stage (routed, or placed in CI) with the kit's slow Liberty files and the partition's
-slow view. ``scan_mode`` (the functional constraints' case analysis) and ``scan_en`` are held at 0 and propagated, so a
-mux with a constant select passes only its selected input and a scan flop reads only its D pin. A source is ``rst_n``
-or the output of any register whose asynchronous reset is reached from it: the reset synchronizers, every register on
-the core reset and the handshake toggles. A register is in the ``pclk`` domain when its clock pin traces back through
-buffers, clock gates and the clock mux to ``pclk``.
+The sign-off's crossing check does not judge reset domains, so ``make check-reset-crossing`` checks the
+asynchronous assertion of each reset on the netlists: ``rst_n`` and ``presetn`` on the top's, ``rst_n`` on the
+partition's. It reads the netlist of the checked stage (routed, or placed in CI) with the kit's slow Liberty files, and
+at the top with the partition's slow view. ``scan_mode`` (the functional constraints' case analysis) and ``scan_en``
+are held at 0 and propagated, so a mux with a constant select passes only its selected input and a scan flop reads only
+its D pin. Each reset is judged on its own. A source is the reset's port, any register whose asynchronous clear or
+preset it reaches, or a black box with an input that it reaches (at the top, the partitions take ``rst_n``). A sink is
+a synchronous input of any register outside that reset, in every clock domain and with or without a reset of its own:
+a data pin, the enable of a clock gate that clocks such a register, or an input of a clocked black box outside it (the
+SRAM macros in the partition).
 
-No data pin (D, or a clock gate's enable) of a ``pclk`` register whose own reset does not come from ``rst_n`` may be
-reached from a source through logic, because the assertion could then land in its capture window. A pin driven by a
-source through buffers and inverters alone is the first stage of a synchronizer and is allowed, which holds for
-``core_running`` and the first flop of each acknowledge synchronizer. The partitions' outputs are register or port
-driven and are taken as non-sources, and the check prints how many reach a judged pin (none at present). A scan lockup
-latch whose output reaches only scan data pins is not judged. Each gate is judged alone, so a path that reconvergent
-logic masks still counts as reached. The check is a group of the own checks of all three tops and runs in CI on the
-placed top. ``make check-reset-crossing-negative`` synthesizes the base top from a copy of the RTL with the APB
-registers as they were before the core reset reached them through a flop (eco/before_repair/apb_regs.patch). The check
-must fail there on the core reset and the configuration toggle reaching ``stop_mark`` or ``pready``, fail on a missing
-netlist, and pass on the base top's own synthesized netlist.
+A sink reached from a source through logic is a crossing, because the assertion can land in its capture window. A
+register reached through buffers and inverters alone passes only as the first flop of a two-flop synchronizer, whose
+output drives one register's data pin on the same clock and nothing else: the acknowledge synchronizers and the two
+flops of ``core_running`` and of ``apb_running``. Any other crossing passes only when a line of
+``constraints/reset_crossings.tsv`` names its reset and sink and gives the reason why the design never acts on what the
+sink takes; a line that matches no crossing fails, and so does the check without a netlist or a section it expects. On
+the layouts of runs/16 the top has no crossing from ``presetn`` and 35 accepted pins from ``rst_n`` (the counter
+snapshot, its clock gate and the two clock dividers), and the partition has 2156 accepted pins in eleven classes: data
+registers, memories and clock gates that are read only under a pointer, count or valid flag that the same assertion
+resets, and two scan lockup latches. The reasons of the snapshot and the dividers rest on the acknowledge that follows
+the snapshot by one core edge and on the preset of ``released_delayed``; the check cannot see either, and no RTL
+simulation shows the race.
+
+Each gate is judged alone, so a path that reconvergent logic masks still counts as reached. A scan lockup latch whose
+output reaches only scan data pins is not judged. The check is a group of the own checks of all three tops and runs in
+CI on the placed top. ``make check-reset-crossing-negative`` synthesizes the base top from copies of the RTL with
+eco/before_repair/presetn_crossing.patch (the APB registers, counter bank and clock generation of release 1.4) and with
+eco/before_repair/apb_regs.patch (the APB registers of release 1.3). The check must fail on the first with ``presetn``
+reaching ``cfg_stop_mark``, ``cfg_go_mark`` and ``cfg_timeout`` and with ``rst_n`` reaching the one flop of
+``core_running``, on the second with ``rst_n`` reaching the configuration registers, on an accepted line that matches
+nothing, without accepted lines and without a netlist, and pass on the base top's own synthesized netlist.
 
 Coverage and mutants
 --------------------
