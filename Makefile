@@ -65,6 +65,18 @@ kuskokwim_xbar_BLACKBOXES := port_pair
 kuskokwim_xbar_CLOCKS := clk_core pclk
 kuskokwim_xbar_RESETS := rst_n presetn
 
+# Corner scaling of capacitance and resistance, as the sign-off's timing has it. Its SPEF of each level and
+# corner is one extraction with the kit's rules, written with C_UNIT 1.12 PF at slow (its max RC corner),
+# 0.88 PF at fast (min RC) and 1 PF at typical, and R_UNIT 1 OHM at all three. The project's checks read each
+# corner so, and so does the tops' ECO for setup at the slow corner.
+PARASITICS_SCALE_slow := 1.12 1.0
+PARASITICS_SCALE_fast := 0.88 1.0
+
+# The top's ECO times setup at the slow corner with that corner's parasitics (flow/common/eco_slow_setup.tcl)
+kuskokwim_xbar_eco_SCRIPT := flow/common/eco_slow_setup.tcl
+kuskokwim_xbar_eco_READS := scripts/corner_spef.tcl
+kuskokwim_xbar_eco_ENV := SLOW_PARASITICS_SCALE="$(PARASITICS_SCALE_slow)"
+
 # Module, sources and flow scripts of a level: its own unless it names the base's, as each grade's levels do
 # (mk/grade.mk)
 module_of = $(or $($(1)_MODULE),$(1))

@@ -49,11 +49,7 @@ UTILIZATION_TOLERANCE := 0.02
 check_spef = $(or $(SPEF_$(1)_$(2)),$(CHECKS)/parasitics/$(CHECK_STAGE)/$(2)/$(1).spef)
 check_spefs = $(foreach level,$(CHECK_PARTITION) $(CHECK_TOP),$(foreach corner,$(1),$(call check_spef,$(level),$(corner))))
 
-# Corner scaling of capacitance and resistance, as the sign-off's timing has it. Its SPEF of each level and
-# corner is one extraction with the kit's rules, written with C_UNIT 1.12 PF at slow (its max RC corner),
-# 0.88 PF at fast (min RC) and 1 PF at typical, and R_UNIT 1 OHM at all three.
-PARASITICS_SCALE_slow := 1.12 1.0
-PARASITICS_SCALE_fast := 0.88 1.0
+# Corner scaling of capacitance and resistance: PARASITICS_SCALE_slow and _fast in the Makefile.
 
 # The flow's outputs are read, never made, from here. A missing one fails the check that reads it.
 # A SPEF is extracted again only when its layout or the script changed.

@@ -36,8 +36,8 @@ kuskokwim_xbar_6p5_PARTITION_LEVELS := port_pair_6p5
 kuskokwim_xbar_6p5_CLOCKS := $(kuskokwim_xbar_CLOCKS)
 kuskokwim_xbar_6p5_RESETS := $(kuskokwim_xbar_RESETS)
 # The top's ECO times setup at the slow corner with that corner's parasitics, as the sign-off and the project's
-# checks do (flow/kuskokwim_xbar_6p5/eco.tcl)
-kuskokwim_xbar_6p5_eco_SCRIPT := flow/kuskokwim_xbar_6p5/eco.tcl
+# checks do (flow/common/eco_slow_setup.tcl)
+kuskokwim_xbar_6p5_eco_SCRIPT := flow/common/eco_slow_setup.tcl
 kuskokwim_xbar_6p5_eco_READS := scripts/corner_spef.tcl
 kuskokwim_xbar_6p5_eco_ENV := SLOW_PARASITICS_SCALE="$(PARASITICS_SCALE_slow)"
 # The top's global route stage rebuilds the long nets of the crossbar, request, grant and ready paths as repeated

@@ -97,5 +97,9 @@ set spare_cluster {
 }
 
 # ECO
-set eco_setup_margin 0.02
+# The ECO times setup at the slow corner on that corner's parasitics, as the sign-off does
+# (flow/common/eco_slow_setup.tcl). Its snapshot path from pclk to clk_core, under its 7.0 ns bound, read +0.004 ns
+# in the ECO's nominal timing and -0.281 ns in the sign-off on the layout of runs/16. It repairs to 0.3 ns, which
+# also covers what the metal fill's coupling took from the grade's snapshot paths (0.245 ns, runs/13).
+set eco_setup_margin 0.3
 set eco_hold_margin 0.03

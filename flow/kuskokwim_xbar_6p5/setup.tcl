@@ -47,7 +47,7 @@ proc place_pins {args} {
 # The sign-off's extraction leaves the metal fill out. The project's timing check with the fill's parasitics
 # (make check-fill-timing) found the fill's coupling taking 0.234 and 0.245 ns from the two worst snapshot paths
 # (pclk to clk_core, under their 6.5 ns bound) in the first grade layout (runs/13), which then missed by 0.090 ns.
-# Those paths lie in the top alone. Its ECO, which times setup as the sign-off does (flow/kuskokwim_xbar_6p5/eco.tcl),
+# Those paths lie in the top alone. Its ECO, which times setup as the sign-off does (flow/common/eco_slow_setup.tcl),
 # repairs every path to 0.3 ns, the fill's loss there with a little to spare.
 set eco_setup_margin 0.3
 

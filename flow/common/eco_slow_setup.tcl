@@ -1,14 +1,15 @@
-# ECO stage of the 6.5 ns grade's top: the base top's ECO stage (flow/common/eco.tcl with the edits of
-# flow/kuskokwim_xbar/eco.tcl), with setup at the slow corner timed on the slow corner's parasitics.
+# ECO stage of both tops (the base and the 6.5 ns grade): the ECO stage of flow/common/eco.tcl with the level's edits,
+# with setup at the slow corner timed on the slow corner's parasitics.
 #
 # The stages extract the routed wires at the extraction rules' nominal values and give them to both corners. The
 # sign-off and the project's checks time each corner with that extraction in the corner's units, capacitance x1.12
 # at the slow corner (mk/checks.mk, PARASITICS_SCALE_slow). Where a weak driver carries a long wire the two differ
-# most: on the grade's first layout the ECO read the worst snapshot path (pclk to clk_core, under its 6.5 ns bound)
-# at +0.577 ns, the sign-off at +0.189, and the metal fill then took 0.245 ns more (runs/13). So here the ECO's one
-# extraction is followed by the slow corner's parasitics, and its setup repair aims at the margin of
-# flow/kuskokwim_xbar_6p5/setup.tcl on the slack that the sign-off reads. The fast corner keeps the nominal
-# extraction, as in the base's flow, whose hold repair the sign-off passed.
+# most, and the tops' worst such paths are the snapshot paths from pclk to clk_core under their bound. On the grade's
+# first layout the ECO read the worst at +0.577 ns, the sign-off at +0.189, and the metal fill then took 0.245 ns
+# more (runs/13); on the base's layout of runs/16 the ECO read +0.004 ns and the sign-off -0.281. So here the ECO's
+# one extraction is followed by the slow corner's parasitics, and its setup repair aims at the margin of the level's
+# setup.tcl on the slack that the sign-off reads. The fast corner keeps the nominal extraction, whose hold repair the
+# sign-off passed.
 
 if {![info exists ::env(SLOW_PARASITICS_SCALE)] || [llength $::env(SLOW_PARASITICS_SCALE)] != 2} {
   error "SLOW_PARASITICS_SCALE must give the slow corner's capacitance and resistance scales"
