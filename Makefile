@@ -74,8 +74,8 @@ PARASITICS_SCALE_fast := 0.88 1.0
 
 # The top's ECO times setup at the slow corner with that corner's parasitics (flow/common/eco_slow_setup.tcl)
 kuskokwim_xbar_eco_SCRIPT := flow/common/eco_slow_setup.tcl
-kuskokwim_xbar_eco_READS := scripts/corner_spef.tcl
-kuskokwim_xbar_eco_ENV := SLOW_PARASITICS_SCALE="$(PARASITICS_SCALE_slow)"
+kuskokwim_xbar_eco_READS := scripts/corner_spef.tcl tools/eco_settings.tcl
+kuskokwim_xbar_eco_ENV := SLOW_PARASITICS_SCALE="$(PARASITICS_SCALE_slow)" ECO_TOOL_SETTINGS=tools/eco_settings.tcl $(TOP_ECO_TOOL_ENV)
 
 # Module, sources and flow scripts of a level: its own unless it names the base's, as each grade's levels do
 # (mk/grade.mk)

@@ -57,9 +57,13 @@ set partition_master port_pair
 set insertion_target 3.5
 
 # Timing repair
+# The global route stage's estimates read the request paths from the partitions into the allocators about 0.26 ns
+# better than the sign-off's extraction at the slow corner (+0.25 ns against -0.010 ns on the layout of runs/16), and
+# the ECO after detailed routing only sizes, which could not make up the difference. So that stage, where repair
+# still buffers, keeps 0.35 ns in hand.
 set setup_margin 0.1
 set hold_margin 0.1
-set route_setup_margin 0.05
+set route_setup_margin 0.35
 set route_hold_margin 0.05
 
 # Global route

@@ -5,6 +5,10 @@
 source flow/kuskokwim_xbar/setup.tcl
 set level kuskokwim_xbar
 
+# Timing repair: the global route stage keeps the margin with which the grade's layout passed (runs/15, runs/16). Its
+# repeated trunks carry the long request nets that the base's larger margin is for.
+set route_setup_margin 0.05
+
 # Spare cells: the reach of the partition's grade, from a tenth of 6.5 ns (flow/port_pair_6p5/setup.tcl)
 set spare_reach 181.0
 
