@@ -1,49 +1,49 @@
 name,figure,value
 kuskokwim_xbar,bench_cut_through_bp_cycles,9
 kuskokwim_xbar,bench_output_rate_permille,1000
-kuskokwim_xbar,cell_area_um2,248941
+kuskokwim_xbar,cell_area_um2,252508
 kuskokwim_xbar,core_area_um2,5.33094e+06
 kuskokwim_xbar,die_area_um2,5.3792e+06
-kuskokwim_xbar,excepted_endpoints,1304
+kuskokwim_xbar,excepted_endpoints,1314
 kuskokwim_xbar,exceptions,10
-kuskokwim_xbar,hold_slack_ns,0.090785
+kuskokwim_xbar,hold_slack_ns,0.092617
 kuskokwim_xbar,max_delays_ns,7
 kuskokwim_xbar,period_ns,7
-kuskokwim_xbar,power_mw,76.0025
-kuskokwim_xbar,setup_slack_ns,0.246802
-kuskokwim_xbar,synth_cells,9515
-kuskokwim_xbar,timed_endpoints,14978
-kuskokwim_xbar,wire_length_um,2.12052e+06
+kuskokwim_xbar,power_mw,76.1738
+kuskokwim_xbar,setup_slack_ns,0.692436
+kuskokwim_xbar,synth_cells,9771
+kuskokwim_xbar,timed_endpoints,14470
+kuskokwim_xbar,wire_length_um,2.13334e+06
 kuskokwim_xbar_6p5,bench_cut_through_bp_cycles,9
 kuskokwim_xbar_6p5,bench_output_rate_permille,1000
-kuskokwim_xbar_6p5,cell_area_um2,288152
+kuskokwim_xbar_6p5,cell_area_um2,287891
 kuskokwim_xbar_6p5,core_area_um2,5.33094e+06
 kuskokwim_xbar_6p5,die_area_um2,5.3792e+06
-kuskokwim_xbar_6p5,excepted_endpoints,1304
+kuskokwim_xbar_6p5,excepted_endpoints,1314
 kuskokwim_xbar_6p5,exceptions,10
-kuskokwim_xbar_6p5,hold_slack_ns,0.068756
+kuskokwim_xbar_6p5,hold_slack_ns,0.091255
 kuskokwim_xbar_6p5,max_delays_ns,6.5
 kuskokwim_xbar_6p5,period_ns,6.5
-kuskokwim_xbar_6p5,power_mw,83.6994
-kuskokwim_xbar_6p5,setup_slack_ns,0.521035
-kuskokwim_xbar_6p5,synth_cells,9650
-kuskokwim_xbar_6p5,timed_endpoints,14978
-kuskokwim_xbar_6p5,wire_length_um,2.10689e+06
+kuskokwim_xbar_6p5,power_mw,83.1352
+kuskokwim_xbar_6p5,setup_slack_ns,0.378401
+kuskokwim_xbar_6p5,synth_cells,9769
+kuskokwim_xbar_6p5,timed_endpoints,14470
+kuskokwim_xbar_6p5,wire_length_um,2.10681e+06
 kuskokwim_xbar_rev2,bench_cut_through_bp_cycles,9
 kuskokwim_xbar_rev2,bench_output_rate_permille,1000
-kuskokwim_xbar_rev2,cell_area_um2,248941
+kuskokwim_xbar_rev2,cell_area_um2,252508
 kuskokwim_xbar_rev2,core_area_um2,5.33094e+06
 kuskokwim_xbar_rev2,die_area_um2,5.3792e+06
-kuskokwim_xbar_rev2,excepted_endpoints,1304
+kuskokwim_xbar_rev2,excepted_endpoints,1314
 kuskokwim_xbar_rev2,exceptions,10
-kuskokwim_xbar_rev2,hold_slack_ns,0.090785
+kuskokwim_xbar_rev2,hold_slack_ns,0.092617
 kuskokwim_xbar_rev2,max_delays_ns,7
 kuskokwim_xbar_rev2,period_ns,7
-kuskokwim_xbar_rev2,power_mw,76.0027
-kuskokwim_xbar_rev2,setup_slack_ns,0.115138
-kuskokwim_xbar_rev2,synth_cells,9470
-kuskokwim_xbar_rev2,timed_endpoints,14978
-kuskokwim_xbar_rev2,wire_length_um,2.12097e+06
+kuskokwim_xbar_rev2,power_mw,76.174
+kuskokwim_xbar_rev2,setup_slack_ns,0.692436
+kuskokwim_xbar_rev2,synth_cells,9538
+kuskokwim_xbar_rev2,timed_endpoints,14470
+kuskokwim_xbar_rev2,wire_length_um,2.13388e+06
 port_pair,bench_cut_through_bp_cycles,9
 port_pair,bench_output_rate_permille,1000
 port_pair,cell_area_um2,380875
@@ -54,7 +54,7 @@ port_pair,exceptions,5
 port_pair,hold_slack_ns,0.055706
 port_pair,max_delays_ns,7
 port_pair,period_ns,7
-port_pair,power_mw,17.4023
+port_pair,power_mw,17.3327
 port_pair,setup_slack_ns,0.01042
 port_pair,synth_cells,15696
 port_pair,timed_endpoints,19200
@@ -69,7 +69,7 @@ port_pair_6p5,exceptions,5
 port_pair_6p5,hold_slack_ns,0.031209
 port_pair_6p5,max_delays_ns,6.5
 port_pair_6p5,period_ns,6.5
-port_pair_6p5,power_mw,18.6296
+port_pair_6p5,power_mw,18.5645
 port_pair_6p5,setup_slack_ns,0.088415
 port_pair_6p5,synth_cells,15688
 port_pair_6p5,timed_endpoints,19200
