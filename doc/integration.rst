@@ -757,9 +757,9 @@ Weak points and open items
      - base +0.105 ns against +0.247 ns in the sign-off's extraction; grade +0.127 ns against +0.324 ns
      - runs/15, ``make check-fill-timing`` (the base's in the working build with the sign-off run's DEFs)
    * - Flat setup from the APB inputs, within the 9.0 ns budget
-     - +0.247 ns on the base (``paddr[8]`` to ``prdata[0]``), +0.115 ns on revision 2 (``paddr[7]`` to
-       ``prdata[1]``), the worst path of either top
-     - runs/15, ``make check-flat-timing`` of the base and of revision 2
+     - +0.857 ns on the base and +0.856 ns on revision 2, both ``paddr[10]`` to ``prdata[15]``; revision 2's
+       ``prdata[1]`` from ``paddr[5]`` +2.423 ns
+     - runs/16, ``make check-flat-timing`` of the base and of revision 2
    * - Cut-through latency for a cable output whose refresh slot meets a packet's first word
      - 9 backplane cycles, the limit
      - runs/15, sign-off bench
@@ -819,22 +819,21 @@ it with ``pslverr`` 1, so a driver can restore a port's 32 bytes in one burst of
 the core domain is in reset still fails, as a counter read does, and writes to unmapped addresses still fail. ID reads
 0x4B58_0802, so software can tell the revisions apart by reading it.
 
-Revision 2 is a metal-only change of the routed top of release 1.4. It ties two gate inputs to a spare tie-low net and
-puts one spare ``sg13g2_xor2_1`` of the top's clusters (``spare_12_xor2_0``, 123 um away) at the data pin of
+Revision 2 is a metal-only change of the routed top of release 1.5. It ties two gate inputs to a spare tie-low net and
+puts one spare ``sg13g2_xor2_1`` of the top's clusters (``spare_13_xor2_0``, 94 um away) at the data pin of
 ``u_apb_regs.prdata[1]``. It routes six nets again on Metal2 to Metal5 and draws the fill of Metal1 to Metal5 again.
 No cell moves, and no shape below Metal1 changes, so the chip needs new masks only for Metal2 to Metal5 and Via1 to
 Via4, whose fill it must take from the revision's GDS (the mask report in the hand-off lists each layer's changed
 shapes). TopMetal1 and TopMetal2 are as they were. The pins, the pin order and the LEF abstract are those of release
-1.4, and the partition, its GDS and all its views are the release's.
+1.5, and the partition, its GDS and all its views are the release's.
 
-The top's Liberty views are the release's too, although the change lengthens the paths from the APB address inputs to
-``prdata[1]``. In flat timing at the slow corner the path from ``paddr[7]`` to that register has +0.681 ns of setup
-slack on the base and +0.115 ns on revision 2, where it is the worst path of the revision. The worst APB input path of
-the base, from ``paddr[8]`` to ``prdata[0]``, has +0.247 ns (runs/15, ``make check-flat-timing``). A chip that times
-revision 2 through the base's views must therefore take at least 0.132 ns off what the views allow at the APB inputs,
-or hold them to their 9.0 ns budget (*Port budgets*), which the revision meets. ``make handoff-rev2`` builds the
-revision's GDS, netlist, SPEF and constraints, its spare list with the used spare marked, the ECO's change list and
-the mask report, in build/handoff/kuskokwim_xbar_rev2.
+The top's Liberty views are the release's too. The change lengthens the paths from the APB inputs to ``prdata[1]``,
+which has +2.423 ns of setup slack from ``paddr[5]`` on revision 2 in flat timing at the slow corner, but the worst
+APB input path of either top is ``paddr[10]`` to ``prdata[15]``, +0.857 ns on the base and +0.856 ns on revision 2
+(runs/16, ``make check-flat-timing``). The views were not compared with revision 2 pin by pin, so a chip that times
+revision 2 through them should hold the APB inputs to their 9.0 ns budget (*Port budgets*), which the revision meets.
+``make handoff-rev2`` builds the revision's GDS, netlist, SPEF and constraints, its spare list with the used spare
+marked, the ECO's change list and the mask report, in build/handoff/kuskokwim_xbar_rev2.
 
 The 6.5 ns grade
 ----------------

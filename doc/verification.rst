@@ -175,10 +175,10 @@ nothing, without accepted lines and without a netlist, and pass on the base top'
 Coverage and mutants
 --------------------
 
-The sign-off's coverage check reached 100% of the RTL's lines and branches at every level in runs/15: 535 lines and
-207 branches at each top (the base, revision 2 and the grade), and 354 and 133 in each partition.
+The sign-off's coverage check reached 100% of the RTL's lines and branches at every level in runs/16: 538 lines and
+212 branches at each top (the base, revision 2 and the grade), and 354 and 133 in each partition.
 
-Its mutant check draws 30 mutants over all modules and 20 more in control logic at each level. In runs/15 it caught:
+Its mutant check draws 30 mutants over all modules and 20 more in control logic at each level. In runs/16 it caught:
 
 .. list-table::
    :header-rows: 1
@@ -192,22 +192,21 @@ Its mutant check draws 30 mutants over all modules and 20 more in control logic 
      - 20 of 20
      - none
    * - ``kuskokwim_xbar``
-     - 27 of 30
-     - 19 of 20
-     - SRAM write clock inverted, ``timeout_enabled`` never reset, ``config_write`` stuck at 1 in
-       ``config_push``, ``timer_over`` never reset
-   * - ``kuskokwim_xbar_rev2``
-     - 28 of 30
+     - 28 of 30 (one more proved equivalent)
      - 19 of 20
      - SRAM write clock inverted, ``timeout_enabled`` never reset, ``timer_over`` never reset
+   * - ``kuskokwim_xbar_rev2``
+     - 28 of 30 (one more proved equivalent)
+     - 19 of 20
+     - the three of ``kuskokwim_xbar``
    * - ``port_pair_6p5``
      - 30 of 30
      - 20 of 20
      - none
    * - ``kuskokwim_xbar_6p5``
-     - 27 of 30
+     - 28 of 30 (one more proved equivalent)
      - 19 of 20
-     - the four of ``kuskokwim_xbar``
+     - the three of ``kuskokwim_xbar``
 
 The survivors have these answers, where there is one:
 
@@ -217,11 +216,10 @@ The survivors have these answers, where there is one:
   reset, and the timeout cannot fire before that edge. ``make check-proofs`` proves it.
 * ``timer_over`` in one ``rx_read`` without its reset, a register that the repair of the lowered timeout added, is
   equivalent: ``make check-proofs`` proves it (added after runs/15), and the sign-off still counts it.
-* ``config_write`` stuck at 1 in the term ``core_running && config_write`` of ``apb_regs`` toggles the push in every
-  ``pclk`` cycle while the core runs. It survived the testbench of runs/15 at the base's top and the grade's, and
-  revision 2's ``apb`` run caught it at 7.0 ns. The ``apb`` run now also requires STATUS to read 0 on 16 reads once 16
-  core cycles and 8 ``pclk`` cycles have passed after the last configuration write, which fails on an RTL copy with
-  the mutant at the fifth read. The sign-off's mutant check has not run with that testbench yet.
+* ``config_write`` stuck at 1 in the push of ``apb_regs``, a survivor of runs/15's draws, toggles the push in every
+  ``pclk`` cycle while the core runs. The ``apb`` run requires STATUS to read 0 on 16 reads once 16 core cycles and 8
+  ``pclk`` cycles have passed after the last configuration write, which fails on an RTL copy with the mutant at the
+  fifth read. The draws of runs/16, on the RTL of release 1.5, did not draw it.
 
 The first stage of the top's core reset synchronizer stuck at 1, a survivor of earlier draws, is not in these draws.
 The interface document fixes the re-phase of the forwarded clocks at the fourth ``clk_core`` edge after ``rst_n``, and

@@ -437,3 +437,73 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 288,152
+   * - 16-release-1.5-reset-crossings
+     - 9496012 (tree)
+     - ``kuskokwim_xbar``
+     - first layout, sign-off: FAIL setup (9 endpoints), run stopped
+     - -0.281
+     - -0.895
+     - 
+     - 0
+     - 
+     - 
+   * - 16-release-1.5-reset-crossings
+     - e2b4b0b (tree)
+     - ``kuskokwim_xbar``
+     - second layout, sign-off: FAIL setup (1 endpoint), run stopped
+     - -0.010
+     - -0.010
+     - 
+     - 0
+     - 
+     - 
+   * - 16-release-1.5-reset-crossings
+     - e2b4b0b
+     - ``port_pair``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.010
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 380,875
+   * - 16-release-1.5-reset-crossings
+     - e2b4b0b
+     - ``kuskokwim_xbar``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.692
+     - 0.000
+     - +0.093
+     - 0
+     - 0
+     - 252,508
+   * - 16-release-1.5-reset-crossings
+     - e2b4b0b
+     - ``kuskokwim_xbar_rev2``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.692
+     - 0.000
+     - +0.093
+     - 0
+     - 0
+     - 252,508
+   * - 16-release-1.5-reset-crossings
+     - e2b4b0b
+     - ``port_pair_6p5``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.088
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - 382,621
+   * - 16-release-1.5-reset-crossings
+     - e2b4b0b
+     - ``kuskokwim_xbar_6p5``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.378
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - 287,891
