@@ -284,3 +284,39 @@ reader had to guess.
 Sign-off: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a fresh clone of c51b90e gave SIGNOFF PASS at all
 five levels, every group of the project's checks on the three tops, and every hand-off check (runs/15). ``make release``
 from a fresh clone of 50ae41a then gave SIGNOFF PASS at all five levels under the release bars.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the reset-domain crossings of the RTL, seen at the pins of every top, and lays out every top again
+from the mended RTL (runs/16):
+
+- The assertion of ``presetn`` cleared the marks, timeouts and configuration toggle of ``apb_regs`` while the core
+  could be copying them, so the core's copy could take a mix of programmed and default bits and run on it while
+  ``presetn`` was low. ``presetn`` now clears only the bus outputs directly, and reaches the rest of the APB logic
+  through a two-flop synchronizer. The registers that the core copies and the toggles keep their values through
+  ``presetn``; after its release the registers take their defaults once no push or snapshot is on its way, and the
+  defaults are pushed. A push on its way when ``presetn`` falls lands with the written values.
+- The APB logic read the core reset through one flop; it now reads it through two, like ``presetn``.
+- The counter snapshot is acknowledged one core edge after it is taken, so that an acknowledge that the assertion of
+  ``rst_n`` cuts short never answers a read with a snapshot that the same assertion disturbed.
+- The clock generator's re-phase pulse compares a cleared flop with a preset one, so the assertion of ``rst_n`` holds
+  it low and the dividers, which run through the reset, keep their natural next state.
+
+What ``presetn`` alone does at the pins changes, and the interface document says what is true now (Resets): the
+slave answers from the sixth ``pclk`` edge after ``presetn`` rises, STATUS bit 0 falls within 4 ``pclk`` cycles plus
+3 core cycles after ``rst_n`` rises, and the APB bus must meet its timing at every ``pclk`` edge, also while
+``presetn`` falls. ``make check-reset-crossing`` now judges the assertion of each reset on the top's netlist and
+``rst_n`` on the partition's, at every register outside the reset in every clock domain, and each crossing that the
+design accepts needs a line with its reason in constraints/reset_crossings.tsv. It fails on the RTL of release 1.4,
+and the ``reset_apb`` run's new last part, ``presetn`` falling while a push is on its way, fails there too.
+
+The partition's RTL and layout are release 1.4's. The base top's global route stage now keeps 0.35 ns of setup in hand
+and its ECO times setup at the slow corner as the sign-off does, which the request and snapshot paths of the new
+layout needed. Revision 2 is made again as a metal-only ECO of the new base top: the read-only write error is a net of
+its own in the base RTL, so that one tie takes it out, and the plan takes the existing net behind the most hold delay
+cells.
+
+Sign-off: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the working build at e2b4b0b gave SIGNOFF PASS at all
+five levels (runs/16). ``make release THREADS=8`` from a fresh clone of 94bee2e then gave SIGNOFF PASS at all five
+levels under the release bars, every group of the project's checks on the three tops, and every hand-off check.

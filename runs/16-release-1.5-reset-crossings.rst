@@ -231,8 +231,26 @@ the mutant ``pready`` never reset was drawn and caught by the ``reset_apb`` run.
 What was not run
 ----------------
 
-- The kit's extra DRC rules, ``make ir-sparse-feed``, ``make side-channels`` and the base's ``make
-  check-fill-timing`` did not run on these layouts, and no flat LVS of the whole block ran.
+- The kit's extra DRC rules and ``make ir-sparse-feed`` did not run on these layouts, and no flat LVS of the whole
+  block ran. ``make side-channels`` ran on the partition, whose DEF is release 1.4's: 190 nets cross its SRAM row, no
+  spare cell net among them. The base's ``make check-fill-timing`` ran in the working build after the sign-off
+  run: +0.251 ns flat setup in the layout tool's extraction with the fill's parasitics and without them, hold +0.292
+  and +0.255 ns, and core to link skew 0.468 to 0.479 ns with the fill.
 - The race of an assertion inside a capture window is shown by no simulation: the check reads the structure, and
   the reasons of its accepted crossings are argued, not proved.
-- The base's hand-off figures (``make handoff-check``) come from the release run below.
+- ``make ir-sparse-feed`` and the extra DRC rules are listed as open in the README.
+
+The release run
+---------------
+
+``make release THREADS=8`` from a fresh clone of 94bee2e, with an empty build folder, from 07:57 to 10:02 (125
+minutes, other runs beside it on the machine for part of the time), exit status 0:
+
+- SIGNOFF PASS at all five levels under the release bars: ``port_pair`` 30 checks, ``kuskokwim_xbar`` 31,
+  ``kuskokwim_xbar_rev2`` 32, ``port_pair_6p5`` 30, ``kuskokwim_xbar_6p5`` 31, the record check comparing each
+  level's figures with runs/signoff.csv.
+- Every routed DEF equal to the working build's (082926e5, 8dce497f, 8df4ace7, f14e6841, 36aee86f).
+- The project's checks: 14 of 14 groups at the base, 9 of 9 at revision 2 and 13 of 13 at the grade.
+- The hand-off of every top built; ``make handoff-check`` and its grade and revision 2 forms passed (48 slacks of each
+  top within 5 ps of flat timing with the committed constraints), and the base's views at the grade's periods failed
+  with a minimum period violation at ``clk_core``, as ``make handoff-check-period-negative`` requires.
