@@ -94,8 +94,9 @@ set_output_delay {*}$core -min 0.0 $outputs
 
 # APB to core crossings
 # Marks, timeouts and the snapshot select are held on pclk and taken into the core domain under a request
-# toggle that passes a two-flop synchronizer. pclk is asynchronous, so these paths get a bound of one core
-# cycle on their data path instead of a clock edge pair.
+# toggle that passes a two-flop synchronizer, and the APB reset enters a two-flop synchronizer of the core.
+# pclk is asynchronous, so these paths get a bound of one core cycle on their data path instead of a clock
+# edge pair.
 set_max_delay $period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 

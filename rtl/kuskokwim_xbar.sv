@@ -124,7 +124,8 @@ module kuskokwim_xbar
 
   // Resets
   // The APB domain also sees the core reset, which restarts its handshakes with the core
-  // and answers counter reads while the core is in reset.
+  // and answers counter reads while the core is in reset. The counter bank sees the APB
+  // reset, to drop a capture of the configuration that its assertion may have disturbed.
   reset_sync u_core_reset (
     .clk(core_clock),
     .rst_n_in(rst_n),
@@ -401,6 +402,7 @@ module kuskokwim_xbar
   counter_bank u_counter_bank (
     .clk(core_clock),
     .rst_n(core_rst_n),
+    .apb_rst_n(apb_rst_n),
     .scan_en(scan_en),
     .event_pulse(event_pulse),
     .config_toggle(config_toggle),

@@ -1,37 +1,33 @@
-diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -2,11 +2,7 @@
+@@ -2,9 +2,7 @@
  // on a toggle handshake after each write, after presetn and after each core reset, and a
  // write waits while a push is pending. A counter read takes a snapshot in the core domain
  // on a second handshake and waits for it, and while the core is in reset it ends at once
--// with an error. Both resets assert asynchronously, so the logic here sees each of them
--// only through a two-flop synchronizer (apb_running, core_running) and changes at pclk
--// edges alone. Only the bus outputs are cleared by presetn directly. The registers and toggles
--// that the core copies keep their values through presetn; after it they take the defaults
--// once no push or snapshot is on its way, and those are pushed.
+-// with an error. presetn clears every register here at once, because a master that it
+-// resets changes the bus at its fall. The core reset reaches this side through a two-flop
+-// synchronizer (core_running), so the registers that it does not clear change at pclk edges.
 +// with an error. This side of both handshakes starts again from zero after either reset.
  module apb_regs
    import kuskokwim_pkg::*;
  (
-@@ -35,15 +31,7 @@
+@@ -33,15 +31,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h4B58_0801;
  
 -  logic apb_running;
 -  logic core_running;
+   logic handshake_rst_n;
 -  logic answered;
--  logic defaults_needed;
--  logic load_defaults;
+-  logic settled;
 -  logic snapshot_pending;
 -  logic config_sent;
 -  logic snapshot_sent;
 -  logic config_push;
-+  logic handshake_rst_n;
    logic config_ack_sync;
    logic snapshot_ack_sync;
    logic push_needed;
-@@ -65,39 +53,22 @@
+@@ -63,41 +53,22 @@
    logic config_write;
    logic answer;
    logic answer_error;
@@ -40,9 +36,9 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
    logic [31:0] read_value;
  
 -  // Reset state
--  // Each reset reaches the registers here through two flops of its own, so that neither
--  // reset's asynchronous assertion lands in a capture window. They have no reset, so each
--  // is right two edges after its reset has settled.
+-  // The core reset reaches the registers that it does not clear through two flops, so that
+-  // its assertion lands in no capture window. apb_running delays the end of presetn by two
+-  // more edges, for the acknowledges to settle. Neither has a reset.
 -  sync_2ff u_apb_running_sync (
 -    .clk(pclk),
 -    .rst_n(1'b1),
@@ -56,8 +52,9 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 -    .d(core_rst_n),
 -    .q(core_running)
 -  );
+-
 +  // Handshake state, reset with either domain
-+  assign handshake_rst_n = rst_n && core_rst_n;
+   assign handshake_rst_n = rst_n && core_rst_n;
  
 -  // The acknowledges pass two flops without a reset, so that neither reset changes them.
    sync_2ff u_config_ack_sync (
@@ -79,25 +76,25 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
  
    // Configuration push
    // While the core is in reset, writes only change the registers here. The push that
--  // follows the reset carries them. After presetn the registers take their defaults once
--  // neither handshake has a request on its way, and until then no transfer is served.
+-  // follows the reset carries them. presetn clears the toggles with the rest, and the core's
+-  // acknowledges follow them within four core cycles. Nothing is pushed or served after it
+-  // until apb_running is up and both acknowledges agree with this side (settled).
 -  assign push_pending = config_sent != config_ack_sync;
 -  assign snapshot_pending = snapshot_sent != snapshot_ack_sync;
 +  // follows the reset carries them.
 +  assign push_pending = config_toggle != config_ack_sync;
    assign config_busy = push_needed || push_pending;
 -  assign write_blocked = core_running && config_busy;
--  assign load_defaults = apb_running && defaults_needed && !push_pending && !snapshot_pending;
--  assign reload = apb_running && core_running && push_needed && !push_pending;
--  assign config_push = reload || (core_running && (load_defaults || config_write));
+-  assign reload = settled && core_running && push_needed && !push_pending;
+-  assign config_push = reload || (core_running && config_write);
 +  assign write_blocked = core_rst_n && config_busy;
 +  assign reload = core_rst_n && push_needed && !push_pending;
  
    // Transfer service
    // pready is a flop, so a transfer is served from its setup cycle and answered in the
 -  // next one. A transfer whose setup fell in reset is answered one cycle later. answered
--  // is pready's copy for this side, which presetn clears at an edge.
--  assign serve = psel && !answered && apb_running && !defaults_needed;
+-  // is pready's copy for this side.
+-  assign serve = psel && !answered && settled;
 +  // next one. A transfer whose setup fell in reset is answered one cycle later.
 +  assign serve = psel && !pready;
    assign config_write = serve && pwrite && (marks_hit || timeout_hit) && !write_blocked;
@@ -145,7 +142,7 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        end else begin
          answer = 1'b1;
          answer_data = read_value;
-@@ -170,41 +133,30 @@
+@@ -170,35 +133,24 @@
      end
    end
  
@@ -166,11 +163,11 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 -  end
 -
 -  // Transfer state
--  always_ff @(posedge pclk) begin
--    if (!apb_running) begin
+-  always_ff @(posedge pclk or negedge rst_n) begin
+-    if (!rst_n) begin
 -      answered <= 1'b0;
 -      snapshot_wait <= 1'b0;
--      defaults_needed <= 1'b1;
+-      settled <= 1'b0;
 -    end else begin
 -      answered <= answer;
        if (snapshot_issue) begin
@@ -180,32 +177,21 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 +      end else if (answer) begin
          snapshot_wait <= 1'b0;
        end
--      if (load_defaults) begin
--        defaults_needed <= 1'b0;
+-      if (apb_running && !push_pending && !snapshot_pending) begin
+-        settled <= 1'b1;
 -      end
      end
    end
  
--  // Configuration registers, not reset: presetn's defaults are loaded through the handshake
--  always_ff @(posedge pclk) begin
--    if (load_defaults) begin
-+  // Configuration registers
-+  always_ff @(posedge pclk or negedge rst_n) begin
-+    if (!rst_n) begin
-       for (int p = 0; p < 8; p++) begin
-         stop_mark[p] <= DEFAULT_STOP_MARK;
-         go_mark[p] <= DEFAULT_GO_MARK;
-@@ -227,40 +179,21 @@
+@@ -227,44 +179,21 @@
      end
    end
  
--  // Handshake toggles to the core, reset with the core so that it never sees a stale toggle
--  // after its reset. presetn leaves them as they are.
--  always_ff @(posedge pclk or negedge core_rst_n) begin
--    if (!core_rst_n) begin
+-  // Handshake toggles to the core, also reset with the core so that it never sees a stale
+-  // toggle after its reset
 +  // Handshake toggles
-+  always_ff @(posedge pclk or negedge handshake_rst_n) begin
-+    if (!handshake_rst_n) begin
+   always_ff @(posedge pclk or negedge handshake_rst_n) begin
+     if (!handshake_rst_n) begin
        config_toggle <= 1'b0;
 +      push_needed <= 1'b1;
        snapshot_toggle <= 1'b0;
@@ -220,10 +206,14 @@ diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 -    end
 -  end
 -
--  // This side's handshake state: copies of the toggles, cleared at pclk edges while the
--  // core is in reset
--  always_ff @(posedge pclk) begin
--    if (!core_running) begin
+-  // This side's copies of the toggles, cleared at pclk edges while the core is in reset
+-  always_ff @(posedge pclk or negedge rst_n) begin
+-    if (!rst_n) begin
+-      config_sent <= 1'b0;
+-      push_needed <= 1'b1;
+-      snapshot_sent <= 1'b0;
+-      snapshot_select <= '0;
+-    end else if (!core_running) begin
 -      config_sent <= 1'b0;
 -      push_needed <= 1'b1;
 -      snapshot_sent <= 1'b0;
