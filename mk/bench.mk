@@ -45,8 +45,7 @@ bench-negative-repairs:
 	$(call before_repair_case,tx_port,long_discard,^BENCH FAIL long discard at a stopped output: output 1 sent 0 FRES,^BENCH FAIL running discard .*: 0 FRES) \
 	$(call before_repair_case,rx_read,lowered_timeout,^BENCH FAIL timeout [0-9]* lowered to [0-9]* after [0-9]* cycles of waiting: the packet to output 2 did not leave) \
 	$(call before_repair_case,allocator,reset_order,^BENCH FAIL requests after a pulse of rst_n at output 2: packet 0 came from input 1) \
-	$(call before_repair_case,presetn_crossing,reset_apb,^BENCH FAIL APB reset during a push: TIMEOUTS of port 4 is) \
-	if [ $$bad -ne 0 ]; then echo "FAIL bench negative repairs: $$bad of 4 cases did not fail as they must"; exit 1; fi; \
+	if [ $$bad -ne 0 ]; then echo "FAIL bench negative repairs: $$bad of 3 cases did not fail as they must"; exit 1; fi; \
 	echo "PASS bench negative repairs: each run failed with its repair undone"
 
 # White-box run of the testbench: the sign-off's bench must not reach inside the design, so the checks bound to every
@@ -112,3 +111,55 @@ bench-long-wait-negative:
 	if ! grep -q '^BENCH FAIL timeout 0 lowered to 1000 after 66000 cycles of waiting: the packet to output 2 did not leave' $$log; then \
 	  echo "NEGATIVE long wait: failed, but not on the late discard"; exit 1; fi; \
 	echo "negative long wait: failed as it must with a wrapping count: $$(grep -m1 '^BENCH FAIL' $$log | cut -c1-150)"
+
+# White-box run of the presetn_cut test. tb/presetn_cut_force.sv keeps named flops at their old values at the edge
+# where presetn cuts a transfer, and disturbs the core's capture of a push at the edge before presetn falls, standing
+# for flops that resolve apart in a capture window, which no RTL simulation shows. Revision 2's and the grade's checks
+# run it on revision 2's sources, the grade's at its period.
+PRESETN_CUT_FORCE := tb/presetn_cut_force.sv
+PRESETN_CUT_SOURCES ?= .
+PRESETN_CUT_PLUSARGS ?=
+
+# $(1) sources folder, $(2) run folder, $(3) defines, $(4) plusargs
+define presetn_cut_run
+$(call top_bench_run,$(addprefix $(1)/,$(RTL) $(FRES_RULE_BENCH)) $(3) $(PRESETN_CUT_FORCE),$(KIT_CELL_MODELS),+test=presetn_cut $(PRESETN_CUT_PLUSARGS) $(4),$(2))
+endef
+
+.PHONY: check-presetn-cut check-presetn-cut-negative
+check-presetn-cut:
+	@$(call presetn_cut_run,$(PRESETN_CUT_SOURCES),$(CHECKS)/presetn_cut/design,,); status=$$?; \
+	log=$(CHECKS)/presetn_cut/design/run.log; \
+	grep -m3 -E '^BENCH (PASS|FAIL)' $$log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log || [ "$$(grep -c '] presetn cut: ' $$log)" != 9 ]; then \
+	  echo "FAIL presetn cut: see $$log"; exit 1; fi; \
+	echo "PASS presetn cut: 9 cases answered after the release with the defaults, the core on written values and defaults only"
+
+# The white-box run on copies of the RTL with the repairs undone: presetn_cut gives back the APB registers and counter
+# bank of release 1.5, where a handshake whose flops took a cut transfer apart never agrees again and the core loads
+# a mixed timeout; presetn_crossing those of release 1.4, where the core keeps a capture that presetn disturbed, so
+# the capture case forces its copy itself. Neither has a capture register, so both name cfg_timeout for it.
+PRESETN_CUT_NEGATIVE := $(CHECKS)/presetn_cut_negative
+
+# $(1) patch, $(2) case, $(3) defines, $(4) failure that the run must report
+define presetn_cut_case
+rm -rf $(PRESETN_CUT_NEGATIVE)/$(1)_$(2) && mkdir -p $(PRESETN_CUT_NEGATIVE)/$(1)_$(2)/src && cp -r rtl tb $(PRESETN_CUT_NEGATIVE)/$(1)_$(2)/src/; \
+if ! patch -p1 --batch --forward --no-backup-if-mismatch -d $(PRESETN_CUT_NEGATIVE)/$(1)_$(2)/src < eco/before_repair/$(1).patch \
+  > $(PRESETN_CUT_NEGATIVE)/$(1)_$(2)/patch.log 2>&1; then echo "NEGATIVE presetn cut $(1) $(2): the patch does not apply"; bad=$$((bad + 1)); \
+else \
+  $(call presetn_cut_run,$(PRESETN_CUT_NEGATIVE)/$(1)_$(2)/src,$(PRESETN_CUT_NEGATIVE)/$(1)_$(2)/run,$(3),+cut_case=$(2)); \
+  status=$$?; log=$(PRESETN_CUT_NEGATIVE)/$(1)_$(2)/run/run.log; \
+  if [ $$status -eq 0 ]; then echo "NEGATIVE presetn cut $(1) $(2): the run passed with the repair undone"; bad=$$((bad + 1)); \
+  elif ! grep -q -- '$(4)' $$log; then echo "NEGATIVE presetn cut $(1) $(2): failed, but not with: $(4)"; bad=$$((bad + 1)); \
+  else echo "negative presetn cut $(1) $(2): failed as it must: $$(grep -m1 -- '$(4)' $$log | cut -c1-150)"; fi; \
+fi;
+endef
+
+check-presetn-cut-negative:
+	@bad=0; \
+	$(call presetn_cut_case,presetn_cut,write_toggle,+define+CORE_CAPTURE=cfg_timeout,^BENCH FAIL presetn cut write_toggle: the core runs on timeout 244 for port 0) \
+	$(call presetn_cut_case,presetn_cut,write_sent,+define+CORE_CAPTURE=cfg_timeout,^BENCH FAIL APB: no pready within 64 cycles of an access to 0x000) \
+	$(call presetn_cut_case,presetn_cut,read_toggle,+define+CORE_CAPTURE=cfg_timeout,^BENCH FAIL APB: no pready within 64 cycles of an access to 0x000) \
+	$(call presetn_cut_case,presetn_cut,read_sent,+define+CORE_CAPTURE=cfg_timeout,^BENCH FAIL APB: no pready within 64 cycles of an access to 0x000) \
+	$(call presetn_cut_case,presetn_crossing,capture,+define+CORE_CAPTURE=cfg_timeout,^BENCH FAIL presetn cut capture: the core runs on timeout 4340 for port 0) \
+	if [ $$bad -ne 0 ]; then echo "FAIL presetn cut negative: $$bad of 5 cases did not fail as they must"; exit 1; fi; \
+	echo "PASS presetn cut negative: each case failed with its repair undone"

@@ -289,7 +289,7 @@ check-reset-crossing-negative: $(foreach case,$(RESET_CROSSING_CASES),$(RESET_CR
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.
 CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan check-reset-x \
-	check-antenna check-counter-wrap check-spares density check-generated check-proofs check-bound bench-long-wait \
+	check-antenna check-counter-wrap check-spares density check-generated check-proofs check-bound check-presetn-cut bench-long-wait \
 	check-reset-crossing
 
 checks:
@@ -328,7 +328,8 @@ endef
 # the exception is under test there.
 check-negatives: $(call check_spefs,slow) check-antenna-negative check-counter-wrap-negative pin-order-negative \
 	density-negative check-fill-timing-negative check-generated-negative drc-verdict-negative check-proofs-negative \
-	bench-negative-fres-rule bench-negative-repairs bench-long-wait-negative check-bound-negative check-reset-crossing-negative
+	bench-negative-fres-rule bench-negative-repairs bench-long-wait-negative check-bound-negative check-presetn-cut-negative \
+	check-reset-crossing-negative
 	@rm -rf $(NEGATIVE_DIR) && mkdir -p $(NEGATIVE_DIR)/flat_timing $(NEGATIVE_DIR)/clocks_load \
 	  $(NEGATIVE_DIR)/clocks_exception $(NEGATIVE_DIR)/crossing $(NEGATIVE_DIR)/utilization $(NEGATIVE_DIR)/spares
 	@bad=0; \

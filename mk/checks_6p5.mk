@@ -8,12 +8,13 @@ GRADE_CHECKS := $(BUILD)/checks_6p5
 GRADE_CHECK_SETTINGS = CHECK_TOP=kuskokwim_xbar_6p5 CHECK_PARTITION=port_pair_6p5 CHECKS=$(GRADE_CHECKS) \
 	FILL_CHECKS=$(GRADE_CHECKS)/fill RESET_X_RTL="$(REV2_RTL)" COUNTER_WRAP_RTL_DIR=$(REV2)/src/rtl \
 	PIN_ORDER=$(GRADE_CHECKS)/pin_order/pin_order.rst PIN_ORDER_TARGET=doc-generated-6p5 \
-	GENERATED_CROSSING_REPORT=doc/generated/crossing_report_6p5.rst GENERATED_PIN_ORDER=doc/generated/pin_order_6p5.rst
+	GENERATED_CROSSING_REPORT=doc/generated/crossing_report_6p5.rst GENERATED_PIN_ORDER=doc/generated/pin_order_6p5.rst \
+	PRESETN_CUT_SOURCES=$(REV2)/src PRESETN_CUT_PLUSARGS=+period_ns=6.5
 
 # One clock run serves the clock check and the crossing report, as in the base's checks.
 GRADE_CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-utilization check-scan \
 	check-reset-x check-antenna check-counter-wrap check-spares density-6p5 check-fill-timing check-generated \
-	check-dropin check-reset-crossing
+	check-dropin check-reset-crossing check-presetn-cut
 
 checks-6p5:
 	@failed=0; groups=0; for targets in $(GRADE_CHECK_GROUPS); do groups=$$((groups + 1)); \

@@ -125,8 +125,8 @@ rev2-config-check:
 # The project's checks on the revision-2 top, with the base's partition, in a folder of their own. The spares that
 # the ECO used leave the spare counts and the reach.
 REV2_CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" check-scan check-reset-x check-antenna \
-	check-spares density mask-report check-reset-crossing
-REV2_CHECK_SETTINGS = CHECK_TOP_DIR=$(REV2) CHECKS=$(BUILD)/checks_rev2 RESET_X_RTL="$(REV2_RTL)"
+	check-spares density mask-report check-reset-crossing check-presetn-cut
+REV2_CHECK_SETTINGS = CHECK_TOP_DIR=$(REV2) CHECKS=$(BUILD)/checks_rev2 RESET_X_RTL="$(REV2_RTL)" PRESETN_CUT_SOURCES=$(REV2)/src
 
 checks-rev2: $(REV2)/final.gds
 	@used=$$(awk '$$1 == "gate" { print $$2 }' $(REV2)/reports/eco_rev2_changes.rpt); \

@@ -37,6 +37,7 @@ step bench-negative-fres-rule make bench-negative-fres-rule
 step bench-negative-repairs make bench-negative-repairs
 step long-wait make bench-long-wait bench-long-wait-negative
 step bound-checks make check-bound check-bound-negative
+step presetn-cut make check-presetn-cut check-presetn-cut-negative
 step flow-partition make THREADS="$threads" ci-flow
 step floorplan-check-negative make THREADS="$threads" check-floorplan-negative
 step early-partition signoff run -j "$threads" --out build/ci/early_partition --early build/port_pair/place.def signoff/port_pair.toml
