@@ -199,10 +199,14 @@ RESET_CROSSING_ACCEPTED := constraints/reset_crossings.tsv
 RESET_CROSSING_NETLIST ?= $(call check_netlist,$(CHECK_TOP))
 RESET_CROSSING_PARTITION_NETLIST ?= $(call check_netlist,$(CHECK_PARTITION))
 
+# The APB master shares presetn, so the bus changes at its assertion
+RESET_CROSSING_APB_BUS := psel,penable,pwrite,paddr,pwdata,pstrb,pprot
+
 # $(1) netlist, $(2) level, $(3) resets, $(4) log
 define reset_crossing_run
 python3 scripts/reset_crossing.py --netlist $(1) --top $(call module_of,$(2)) $(addprefix --liberty ,$($(2)_LIBS)) \
-  --sdc $(SDC_DIR)/$(2)_func.sdc --constant scan_en=0 $(addprefix --reset ,$(3)) --accepted $(RESET_CROSSING_ACCEPTED) \
+  --sdc $(SDC_DIR)/$(2)_func.sdc --constant scan_en=0 $(addprefix --reset ,$(3)) \
+  $(if $(filter presetn,$(3)),--changes-with presetn=$(RESET_CROSSING_APB_BUS)) --accepted $(RESET_CROSSING_ACCEPTED) \
   > $(4) 2>&1
 endef
 
@@ -219,13 +223,14 @@ check-reset-crossing:
 	exit $$status
 
 # The same check on the base top synthesized from copies of the sources with a patch of eco/before_repair applied:
-# presetn_crossing gives back the APB registers, the counter bank and the clock generation as they were before the
-# repair of presetn's assertion, and apb_regs the APB registers as they were before the core reset reached them through
-# synchronizers. The check must fail on both, on an accepted line that matches nothing, without accepted lines and
+# presetn_cut gives back the APB registers and the counter bank as they were before presetn cleared the handshakes
+# again, presetn_crossing the APB registers, the counter bank and the clock generation as they were before the repair
+# of presetn's assertion, and apb_regs the APB registers as they were before the core reset reached them through
+# synchronizers. The check must fail on all three, on an accepted line that matches nothing, without accepted lines and
 # without a netlist, and pass on the base top's own synthesized netlist. The copies are synthesized with the base top's
 # settings.
 RESET_CROSSING_NEGATIVE := $(BUILD)/reset_crossing_negative
-RESET_CROSSING_CASES := presetn_crossing apb_regs
+RESET_CROSSING_CASES := presetn_cut presetn_crossing apb_regs
 
 # $(1) case
 define reset_crossing_case
@@ -256,6 +261,10 @@ $(foreach case,$(RESET_CROSSING_CASES),$(eval $(call reset_crossing_case,$(case)
 .PHONY: check-reset-crossing-negative
 check-reset-crossing-negative: $(foreach case,$(RESET_CROSSING_CASES),$(RESET_CROSSING_NEGATIVE)/$(case)/synth.v)
 	@bad=0; out=$(RESET_CROSSING_NEGATIVE); \
+	echo "reset crossings of the base top synthesized with the RTL that kept the handshakes through presetn"; \
+	$(call reset_crossing_run,$$out/presetn_cut/synth.v,kuskokwim_xbar,rst_n presetn,$$out/presetn_cut.log); status=$$?; \
+	grep -m1 '^FAIL reset crossing' $$out/presetn_cut.log; \
+	$(call expect_failure,reset crossing from the APB bus into the handshakes,$$out/presetn_cut.log,^VIOLATION presetn: port psel reaches register u_apb_regs\.\(config_toggle\|config_sent\|snapshot_toggle\|snapshot_sent\)) \
 	echo "reset crossings of the base top synthesized with the RTL before the repair of presetn's assertion"; \
 	$(call reset_crossing_run,$$out/presetn_crossing/synth.v,kuskokwim_xbar,rst_n presetn,$$out/presetn_crossing.log); status=$$?; \
 	grep -m1 '^FAIL reset crossing' $$out/presetn_crossing.log; \
@@ -269,12 +278,12 @@ check-reset-crossing-negative: $(foreach case,$(RESET_CROSSING_CASES),$(RESET_CR
 	{ cat $(RESET_CROSSING_ACCEPTED); printf 'kuskokwim_xbar*\trst_n\tu_no_such_register\\S*\tno reason\n'; } > $$out/stale.tsv; \
 	python3 scripts/reset_crossing.py --netlist $(BUILD)/kuskokwim_xbar/synth.v --top kuskokwim_xbar \
 	  $(addprefix --liberty ,$(kuskokwim_xbar_LIBS)) --sdc $(SDC_DIR)/kuskokwim_xbar_func.sdc --constant scan_en=0 \
-	  --reset rst_n --reset presetn --accepted $$out/stale.tsv > $$out/stale.log 2>&1; status=$$?; \
+	  --reset rst_n --reset presetn --changes-with presetn=$(RESET_CROSSING_APB_BUS) --accepted $$out/stale.tsv > $$out/stale.log 2>&1; status=$$?; \
 	$(call expect_failure,reset crossing with a stale accepted line,$$out/stale.log,^FAIL reset crossing: accepted line .* matches no crossing) \
 	echo "reset crossings with no accepted lines"; \
 	python3 scripts/reset_crossing.py --netlist $(BUILD)/kuskokwim_xbar/synth.v --top kuskokwim_xbar \
 	  $(addprefix --liberty ,$(kuskokwim_xbar_LIBS)) --sdc $(SDC_DIR)/kuskokwim_xbar_func.sdc --constant scan_en=0 \
-	  --reset rst_n --reset presetn > $$out/unaccepted.log 2>&1; status=$$?; \
+	  --reset rst_n --reset presetn --changes-with presetn=$(RESET_CROSSING_APB_BUS) > $$out/unaccepted.log 2>&1; status=$$?; \
 	$(call expect_failure,reset crossing without accepted lines,$$out/unaccepted.log,^VIOLATION rst_n: .* reaches register u_counter_bank\.snapshot_value) \
 	echo "reset crossing of a netlist that is missing"; \
 	$(call reset_crossing_run,$$out/missing.v,kuskokwim_xbar,rst_n presetn,$$out/missing.log); status=$$?; \
@@ -284,7 +293,7 @@ check-reset-crossing-negative: $(foreach case,$(RESET_CROSSING_CASES),$(RESET_CR
 	grep -E '^(PASS|FAIL) reset crossing' $$out/repaired.log || echo "FAIL reset crossing: no result, see $$out/repaired.log"; \
 	if [ $$status -ne 0 ]; then bad=$$((bad + 1)); fi; \
 	if [ $$bad -ne 0 ]; then echo "FAIL reset crossing negative"; exit 1; fi; \
-	echo "PASS reset crossing negative: the check fails before the repair, on stale or missing accepted lines and without a netlist, and passes after the repair"
+	echo "PASS reset crossing negative: the check fails before each repair, on stale or missing accepted lines and without a netlist, and passes after the repairs"
 
 # Every check, each run whatever the others gave. One clock run serves the clock check and the
 # crossing report.

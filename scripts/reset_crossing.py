@@ -2,12 +2,13 @@
 #
 #   python3 scripts/reset_crossing.py --netlist FINAL.v --top kuskokwim_xbar --liberty CELLS.lib --liberty SRAM.lib
 #     --liberty PARTITION.lib --sdc FUNC.sdc --constant scan_en=0 --reset rst_n --reset presetn
-#     --accepted constraints/reset_crossings.tsv
+#     --changes-with presetn=psel,penable,pwrite,paddr,pwdata,pstrb --accepted constraints/reset_crossings.tsv
 #
 # The netlist is taken in the functional mode: the constraints' set_case_analysis values and the --constant ports
 # are propagated through the logic, and a pin that its cell no longer depends on is cut. Each --reset port is judged on
-# its own. A source of a reset is the port, a register whose asynchronous clear or preset is reached from it, or a
-# black box with an input reached from it. A sink is a synchronous input of any register outside that reset (data,
+# its own. A source of a reset is the port, an input port that --changes-with names for it (a bus whose driver shares
+# that reset and so changes at its assertion), a register whose asynchronous clear or preset is reached from the reset
+# port, or a black box with an input reached from it. A sink is a synchronous input of any register outside that reset (data,
 # scan data while selected), in any clock domain and whether or not it has a reset of its own; the enable of a clock
 # gate that clocks any such register; and the inputs of a clocked black box that no input of it ties to the reset.
 # A sink reached from a source through logic is a crossing. A register driven by a source through buffers and inverters
@@ -588,10 +589,11 @@ def live_pins(cell, pins, values, function):
 
 # Checker
 class Check:
-    def __init__(self, design, values, reset_port, cones):
+    def __init__(self, design, values, reset_port, cones, changing=()):
         self.design = design
         self.values = values
         self.reset_port = reset_port
+        self.changing = set(changing)
         self.cones = cones
         self.reset_memo = {}
         self.box_memo = {}
@@ -727,7 +729,7 @@ class Check:
         return self.box_memo[name]
 
     def is_source(self, point):
-        if point == ("port", self.reset_port):
+        if point == ("port", self.reset_port) or (point[0] == "port" and point[1] in self.changing):
             return True
         if point[0] != "instance":
             return False
@@ -875,6 +877,8 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints of the functional mode, read for set_case_analysis")
     parser.add_argument("--constant", action="append", default=[], help="PORT=0|1 held in the functional mode")
     parser.add_argument("--reset", action="append", required=True, help="an asynchronous reset port, judged on its own")
+    parser.add_argument("--changes-with", action="append", default=[],
+                        help="RESET=PORT[,PORT...]: input ports that change at the assertion of RESET")
     parser.add_argument("--accepted", help="accepted crossings, each with its reason")
     arguments = parser.parse_args()
 
@@ -899,6 +903,16 @@ def main():
     for port in arguments.reset:
         if design.ports.get(port) != "input":
             raise CheckError(f"the top has no input port {port}")
+    changing = {}
+    for item in arguments.changes_with:
+        reset, _, ports = item.partition("=")
+        if reset not in arguments.reset or not ports:
+            raise CheckError(f"cannot read --changes-with {item}: it must name a judged reset and its ports")
+        for port in ports.split(","):
+            bits = bus_bits(port, design.buses.get(port))
+            if not bits or any(design.ports.get(bit) != "input" for bit in bits):
+                raise CheckError(f"--changes-with {item}: the top has no input port {port}")
+            changing.setdefault(reset, []).extend(bits)
     print(f"functional mode: {', '.join(constant_text) or 'no constants'}")
     values = propagate_constants(design, constants)
     cones = {}
@@ -940,14 +954,15 @@ def main():
     failed = False
     summary = []
     for reset in arguments.reset:
-        check = Check(design, values, reset, cones)
+        check = Check(design, values, reset, cones, changing.get(reset, []))
         print(f"-- reset {reset}")
         sources = [name for name in registers
                    if design.instances[name][0].kind == "register" and check.reset_from_port(name)]
         tied = [name for name in boxes if check.box_tied(name)]
         if not sources:
             raise CheckError(f"no register has its asynchronous reset reached from {reset}")
-        print(f"sources: port {reset}, {len(sources)} registers whose asynchronous reset it reaches and "
+        print(f"sources: port {reset}, {len(changing.get(reset, []))} input port bits that change at its assertion, "
+              f"{len(sources)} registers whose asynchronous reset it reaches and "
               f"{len(tied)} black boxes with an input reached from it" + (f" ({' '.join(tied)})" if tied else ""))
 
         # Sinks: (instance, kind, pins)
