@@ -4,8 +4,8 @@
 # Registers, ports and black-box pins are the cut points, named alike in the netlists. Each input pin of a register
 # or black box and each output port is an endpoint. An endpoint whose cone has the same structure in both netlists
 # is equal, and any other is compared as a BDD over its cut points. Each endpoint that differs is then mended in the
-# routed netlist as cheaply as it can be: an input of a gate in its cone tied low, where that alone gives every
-# endpoint that the gate reaches its patched function; or else one spare xor2 of the old value, taken at the
+# routed netlist as cheaply as it can be: inputs of gates in its cone tied low, where ties alone give every
+# endpoint that the gates reach its patched function; or else, with no tie, one spare xor2 of the old value, taken at the
 # endpoint's pin after its own chain of hold buffers, and an existing net that already computes the change. The old
 # value keeps its hold delay, and the existing net, whose own path has met hold before, does not pass a second
 # chain. Every endpoint
@@ -640,12 +640,17 @@ def main():
                 report.append(f"edit: {point} already holds its new function")
                 continue
             ties, fixed = try_tie(routed, point, bdd, target)
-            for instance, pin, old_net in ties:
-                edits.append(("tie", instance, pin, old_net))
-                report.append(f"edit: {point}: {instance} ({routed.instances[instance][0]}) pin {pin} tied low, "
-                              f"off {old_net}")
             if fixed:
+                for instance, pin, old_net in ties:
+                    edits.append(("tie", instance, pin, old_net))
+                    report.append(f"edit: {point}: {instance} ({routed.instances[instance][0]}) pin {pin} tied low, "
+                                  f"off {old_net}")
                 continue
+            # Ties that leave part of the change are taken back, so that the spare gate takes the whole change
+            for instance, pin, old_net in reversed(ties):
+                set_pin(routed, instance, pin, old_net)
+            if ties:
+                report.append(f"edit: {point}: {len(ties)} ties leave part of the change and are taken back")
             load = tuple(point.rsplit(":", 1))
             old_net = routed.instances[load[0]][1][load[1]]
             current = routed_functions(routed, [point], bdd)[point]
