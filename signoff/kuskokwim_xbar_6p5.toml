@@ -107,6 +107,12 @@ from = ["u_counter_bank.config_ack", "u_counter_bank.snapshot_ack"]
 reason = "acknowledge toggles back into two-flop synchronizers on pclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset.sync"]
+to = ["u_counter_bank.u_apb_running_sync.meta"]
+reason = "the APB reset into a two-flop synchronizer on the core clock, whose output drops a configuration capture that presetn's clear may have disturbed"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.stop_mark", "u_apb_regs.go_mark", "u_apb_regs.timeout", "u_apb_regs.snapshot_select"]
 reason = "held from the request toggle until its acknowledge, and taken into the core under the synchronized toggle"
