@@ -129,7 +129,7 @@ REV2_CHECK_GROUPS := check-flat-timing "check-clocks check-crossing-report" chec
 REV2_CHECK_SETTINGS = CHECK_TOP_DIR=$(REV2) CHECKS=$(BUILD)/checks_rev2 RESET_X_RTL="$(REV2_RTL)" PRESETN_CUT_SOURCES=$(REV2)/src
 
 checks-rev2: $(REV2)/final.gds
-	@used=$$(awk '$$1 == "gate" { print $$2 }' $(REV2)/reports/eco_rev2_changes.rpt); \
+	@used=$$(awk '$$1 == "gate" { printf "%s ", $$2 }' $(REV2)/reports/eco_rev2_changes.rpt); \
 	failed=0; groups=0; for targets in $(REV2_CHECK_GROUPS); do groups=$$((groups + 1)); \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -k $(REV2_CHECK_SETTINGS) \
 	    CHECK_SPARES_USED="$$used" $$targets || failed=$$((failed + 1)); done; \
