@@ -1,49 +1,49 @@
 name,figure,value
 kuskokwim_xbar,bench_cut_through_bp_cycles,9
 kuskokwim_xbar,bench_output_rate_permille,1000
-kuskokwim_xbar,cell_area_um2,252508
+kuskokwim_xbar,cell_area_um2,273002
 kuskokwim_xbar,core_area_um2,5.33094e+06
 kuskokwim_xbar,die_area_um2,5.3792e+06
-kuskokwim_xbar,excepted_endpoints,1314
+kuskokwim_xbar,excepted_endpoints,1316
 kuskokwim_xbar,exceptions,10
-kuskokwim_xbar,hold_slack_ns,0.092617
+kuskokwim_xbar,hold_slack_ns,0.07787
 kuskokwim_xbar,max_delays_ns,7
 kuskokwim_xbar,period_ns,7
-kuskokwim_xbar,power_mw,76.1738
-kuskokwim_xbar,setup_slack_ns,0.692436
-kuskokwim_xbar,synth_cells,9771
-kuskokwim_xbar,timed_endpoints,14470
-kuskokwim_xbar,wire_length_um,2.13334e+06
+kuskokwim_xbar,power_mw,75.9857
+kuskokwim_xbar,setup_slack_ns,0.435096
+kuskokwim_xbar,synth_cells,9860
+kuskokwim_xbar,timed_endpoints,16832
+kuskokwim_xbar,wire_length_um,2.11229e+06
 kuskokwim_xbar_6p5,bench_cut_through_bp_cycles,9
 kuskokwim_xbar_6p5,bench_output_rate_permille,1000
-kuskokwim_xbar_6p5,cell_area_um2,287891
+kuskokwim_xbar_6p5,cell_area_um2,309569
 kuskokwim_xbar_6p5,core_area_um2,5.33094e+06
 kuskokwim_xbar_6p5,die_area_um2,5.3792e+06
-kuskokwim_xbar_6p5,excepted_endpoints,1314
+kuskokwim_xbar_6p5,excepted_endpoints,1316
 kuskokwim_xbar_6p5,exceptions,10
-kuskokwim_xbar_6p5,hold_slack_ns,0.091255
+kuskokwim_xbar_6p5,hold_slack_ns,0.07112
 kuskokwim_xbar_6p5,max_delays_ns,6.5
 kuskokwim_xbar_6p5,period_ns,6.5
-kuskokwim_xbar_6p5,power_mw,83.1352
-kuskokwim_xbar_6p5,setup_slack_ns,0.378401
-kuskokwim_xbar_6p5,synth_cells,9769
-kuskokwim_xbar_6p5,timed_endpoints,14470
-kuskokwim_xbar_6p5,wire_length_um,2.10681e+06
+kuskokwim_xbar_6p5,power_mw,83.3843
+kuskokwim_xbar_6p5,setup_slack_ns,0.302558
+kuskokwim_xbar_6p5,synth_cells,9887
+kuskokwim_xbar_6p5,timed_endpoints,16832
+kuskokwim_xbar_6p5,wire_length_um,2.16811e+06
 kuskokwim_xbar_rev2,bench_cut_through_bp_cycles,9
 kuskokwim_xbar_rev2,bench_output_rate_permille,1000
-kuskokwim_xbar_rev2,cell_area_um2,252508
+kuskokwim_xbar_rev2,cell_area_um2,273002
 kuskokwim_xbar_rev2,core_area_um2,5.33094e+06
 kuskokwim_xbar_rev2,die_area_um2,5.3792e+06
-kuskokwim_xbar_rev2,excepted_endpoints,1314
+kuskokwim_xbar_rev2,excepted_endpoints,1316
 kuskokwim_xbar_rev2,exceptions,10
-kuskokwim_xbar_rev2,hold_slack_ns,0.092617
+kuskokwim_xbar_rev2,hold_slack_ns,0.07787
 kuskokwim_xbar_rev2,max_delays_ns,7
 kuskokwim_xbar_rev2,period_ns,7
-kuskokwim_xbar_rev2,power_mw,76.174
-kuskokwim_xbar_rev2,setup_slack_ns,0.692436
-kuskokwim_xbar_rev2,synth_cells,9538
-kuskokwim_xbar_rev2,timed_endpoints,14470
-kuskokwim_xbar_rev2,wire_length_um,2.13388e+06
+kuskokwim_xbar_rev2,power_mw,75.9861
+kuskokwim_xbar_rev2,setup_slack_ns,0.317717
+kuskokwim_xbar_rev2,synth_cells,9742
+kuskokwim_xbar_rev2,timed_endpoints,16832
+kuskokwim_xbar_rev2,wire_length_um,2.11315e+06
 port_pair,bench_cut_through_bp_cycles,9
 port_pair,bench_output_rate_permille,1000
 port_pair,cell_area_um2,380875
