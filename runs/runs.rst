@@ -507,3 +507,63 @@ functional mode. Placed rows have ideal clocks. Area is the standard-cell area i
      - 0
      - 0
      - 287,891
+   * - 17-release-1.6-presetn-cut
+     - 97be09c (tree)
+     - ``port_pair``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.010
+     - 0.000
+     - +0.056
+     - 0
+     - 0
+     - 380,875
+   * - 17-release-1.6-presetn-cut
+     - 97be09c (tree)
+     - ``kuskokwim_xbar``
+     - sign-off in the working build with ``--record``: FAIL crossings (unlisted entry)
+     - +0.435
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 273,002
+   * - 17-release-1.6-presetn-cut
+     - 97be09c (tree)
+     - ``kuskokwim_xbar_rev2``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.318
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 273,002
+   * - 17-release-1.6-presetn-cut
+     - 97be09c (tree)
+     - ``port_pair_6p5``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.088
+     - 0.000
+     - +0.031
+     - 0
+     - 0
+     - 382,621
+   * - 17-release-1.6-presetn-cut
+     - 97be09c (tree)
+     - ``kuskokwim_xbar_6p5``
+     - sign-off in the working build with ``--record``: PASS
+     - +0.303
+     - 0.000
+     - +0.071
+     - 0
+     - 0
+     - 309,570
+   * - 17-release-1.6-presetn-cut
+     - e2e167b (tree)
+     - ``kuskokwim_xbar``
+     - sign-off repeated in the working build with the listed crossing: PASS
+     - +0.435
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 273,002
