@@ -345,3 +345,66 @@ documents, and what needs a new layout is left open.
      - note
      - the grade's section gives 6.5 ns for every one-cycle bound and the base's shares with setup
      - the specification and doc/timing.rst
+
+Review of the presetn repair
+----------------------------
+
+The repair of release 1.6 (specification, Link protocol and resets: ``presetn`` clears every APB register and both
+handshakes, and the core drops a capture that the clear may have disturbed) was reviewed by a reviewer who had no part
+in it and got the requirements, the specification's section, the interface document's Resets section and read access
+to the RTL and the accepted reset crossings. The reviewer worked the cases through by hand and in RTL simulation on a
+copy of the sources: 567 pushes against a long ``presetn`` and 567 against a 0.5 ns pulse, 64 orders of the two
+resets, and 16 release offsets. None gave a value that was not written, a handshake that did not agree again or a
+stale acknowledge. The review took place after the tops had been laid out, so its fixes went into the documents, and
+what needs a new layout is left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 6 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - ``clk_core`` stops with an acknowledge at 1, then ``presetn`` clears ``config_sent``: the handshake cannot
+       agree, ``settled`` never sets, and not even ID is answered until ``clk_core`` runs or ``rst_n`` is asserted.
+       Release 1.5 answered in that state.
+     - low
+     - the interface document states the outcome (Resets); serving register reads before ``settled`` is left open
+     - open; listed in the README
+   * - P2
+     - A ``presetn`` pulse shorter than one ``pclk`` cycle with the toggle at 1: the core's capture after the clear
+       is kept, since the APB reset is high again when the core checks it, so the core takes the defaults 37 to 42 ns
+       after the fall, before the push after the release. The specification said that it keeps its configuration
+       until that push.
+     - low
+     - the specification and the interface document state it; the value is the defaults
+     - reasoning; the reviewer's simulation
+   * - P3
+     - The drop rests on the APB reset reaching the core's synchronizer less than about 6.3 ns after it reaches the
+       capture register's data pins. The constraints bound each path by 7.0 ns but not their difference, so a layout
+       within them could keep a disturbed capture.
+     - low
+     - the specification gives the condition; on the layouts of runs/17 the difference is 0.48 ns at the base and
+       1.16 ns at the grade (slow corner); a bound in the constraints is left for the next layout
+     - open; a timing report in runs/17; listed in the README
+   * - P4
+     - The bound for a lost push, first three core cycles, has about 1 ns of margin even in zero-delay simulation
+       (pushes landed from 22.5 ns after their edge).
+     - note
+     - the interface document says two core cycles
+     - the reviewer's sweep; ``reset_apb`` (2 ns)
+   * - P5
+     - The timing argument for stale acknowledges left out the reset's and the acknowledge's own path bounds.
+     - note
+     - restated from the ``pclk`` edge of the last toggle change: the acknowledge rises by that edge + 49 ns, and the
+       slave first reads it no earlier than the edge + 60 ns
+     - the specification
+   * - P6
+     - A MARKS or TIMEOUT write right after ``presetn`` is answered at the ninth ``pclk`` edge, after the push of the
+       defaults, which the interface document did not say.
+     - note
+     - a case row and a sentence in the interface document
+     - the reviewer's simulation

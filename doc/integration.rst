@@ -165,8 +165,9 @@ directly.
    * - ``u_apb_reset``
      - top
      - ``pclk``
-     - ``pready``, ``pslverr`` and ``prdata``, and through the two flops of ``apb_running`` the rest of the APB logic;
-       the registers that the core copies take their defaults after the release
+     - every register of the APB logic at once, the marks and timeouts to their defaults and both toggles towards the
+       core included; through the two flops of ``apb_running`` the wait after the release, and through two flops of
+       the counter bank the drop of a configuration capture that its assertion may have disturbed
    * - ``u_reset_core``, ``u_reset_bp``, ``u_reset_cab``
      - each partition
      - ``clk_core``, ``clk_bp``, ``clk_cab``
@@ -189,10 +190,10 @@ A reset of one domain alone shows at the pins as follows. The full behaviour is 
        STOP or GO. Each receive port discards words up to the next packet boundary. Counters read 0 and the core
        reloads the programmed marks and timeouts.
    * - ``presetn``
-     - ``pready``, ``pslverr`` and ``prdata`` stay low and no APB transfer is accepted. Packets keep flowing, and the
-       core keeps the configuration that it runs on.
-     - Once no push or snapshot from before the reset is on its way, the APB registers take their defaults and are
-       pushed to the core, which takes them within 16 core cycles of the push.
+     - The APB registers take their defaults at the fall. ``pready``, ``pslverr`` and ``prdata`` stay low and no APB
+       transfer is accepted. Packets keep flowing, and the core keeps the configuration that it runs on.
+     - The slave answers from the sixth ``pclk`` edge, and the defaults are pushed to the core, which takes them
+       within 16 core cycles of the push.
 
 APB
 ---
@@ -757,9 +758,9 @@ Weak points and open items
      - base +0.105 ns against +0.247 ns in the sign-off's extraction; grade +0.127 ns against +0.324 ns
      - runs/15, ``make check-fill-timing`` (the base's in the working build with the sign-off run's DEFs)
    * - Flat setup from the APB inputs, within the 9.0 ns budget
-     - +0.857 ns on the base and +0.856 ns on revision 2, both ``paddr[10]`` to ``prdata[15]``; revision 2's
-       ``prdata[1]`` from ``paddr[5]`` +2.423 ns
-     - runs/16, ``make check-flat-timing`` of the base and of revision 2
+     - +0.522 ns on the base (``paddr[7]`` to ``prdata[7]``) and +0.318 ns on revision 2 (``paddr[7]`` to
+       ``prdata[0]``, through the spare xor2)
+     - runs/17, ``make check-flat-timing`` of the base and of revision 2
    * - Cut-through latency for a cable output whose refresh slot meets a packet's first word
      - 9 backplane cycles, the limit
      - runs/15, sign-off bench
@@ -825,13 +826,14 @@ puts one spare ``sg13g2_xor2_1`` of the top's clusters (``spare_13_xor2_0``, 94 
 No cell moves, and no shape below Metal1 changes, so the chip needs new masks only for Metal2 to Metal5 and Via1 to
 Via4, whose fill it must take from the revision's GDS (the mask report in the hand-off lists each layer's changed
 shapes). TopMetal1 and TopMetal2 are as they were. The pins, the pin order and the LEF abstract are those of release
-1.5, and the partition, its GDS and all its views are the release's.
+1.6, and the partition, its GDS and all its views are the release's.
 
-The top's Liberty views are the release's too. The change lengthens the paths from the APB inputs to ``prdata[1]``,
-which has +2.423 ns of setup slack from ``paddr[5]`` on revision 2 in flat timing at the slow corner, but the worst
-APB input path of either top is ``paddr[10]`` to ``prdata[15]``, +0.857 ns on the base and +0.856 ns on revision 2
-(runs/16, ``make check-flat-timing``). The views were not compared with revision 2 pin by pin, so a chip that times
-revision 2 through them should hold the APB inputs to their 9.0 ns budget (*Port budgets*), which the revision meets.
+The top's Liberty views are the release's too. The change lengthens the paths from the APB inputs to ``prdata[0]``
+and ``prdata[1]``, which pass the spare xor2. The worst APB input path of revision 2 in flat timing at the slow corner
+is ``paddr[7]`` to ``prdata[0]``, +0.318 ns, against the base's ``paddr[7]`` to ``prdata[7]``, +0.522 ns (runs/17,
+``make check-flat-timing``), so the base's views are 0.204 ns optimistic for revision 2 there. The views were not
+compared with revision 2 pin by pin, so a chip that times revision 2 through them should hold the APB inputs to their
+9.0 ns budget (*Port budgets*), which the revision meets.
 ``make handoff-rev2`` builds the revision's GDS, netlist, SPEF and constraints, its spare list with the used spare
 marked, the ECO's change list and the mask report, in build/handoff/kuskokwim_xbar_rev2.
 

@@ -255,28 +255,27 @@ except when ``clk_bp`` was high and ``clk_cab`` low before it, where it takes bo
 next edge. Every other edge divides as usual, so a phase can grow at that edge but never shrink, and a partner sees the
 same phase after every reset. Scan mode bypasses the synchronizers, so none of these counts holds there.
 
-``presetn`` alone resets the APB domain. While it is low, the APB slave holds ``pready``, ``pslverr`` and ``prdata``
-low and accepts no transfer. Packets keep flowing throughout, and the core keeps the configuration that it runs on:
-the programmed marks and timeouts, or the defaults where a reset left them. A push that is on its way when ``presetn``
-falls still lands, with the values that were written. After ``presetn`` rises, the APB registers take their defaults
-once no push and no counter snapshot is on its way, and the defaults are pushed to the core, which takes them within
-16 core cycles of the push. The core therefore runs on the programmed values until the push after the release lands,
-and on the defaults from then on. The slave answers from the sixth ``pclk`` edge after ``presetn`` rises, or later
-while a push or snapshot from before the reset is still on its way, and a transfer that starts earlier waits with
-``pready`` low.
+``presetn`` alone resets the APB domain. At its fall the APB registers take their defaults, and the slave clears
+``pready``, ``pslverr`` and ``prdata`` and accepts no transfer while it is low. Packets keep flowing throughout, and
+the core keeps the configuration that it runs on: the programmed marks and timeouts, or the defaults where a reset
+left them. A push that is on its way when ``presetn`` falls is lost if the fall comes within two core cycles of the
+``pclk`` edge that sends it, and lands with the written values if it comes five or more core cycles after that edge.
+In between it may do either. After a pulse of ``presetn`` shorter than one ``pclk`` cycle, the core may take the
+defaults before the push that follows the release. The core never runs on a value that was not written. After
+``presetn`` rises, the defaults are pushed to the core, which takes them within 16 core cycles of the push. The slave
+answers from the sixth ``pclk`` edge after ``presetn`` rises, and a transfer that starts earlier waits with ``pready``
+low. A write to MARKS or TIMEOUT waits as well until the push of the defaults is taken, and is answered from the
+ninth edge. This timing holds while ``clk_core`` runs: if ``clk_core`` is stopped when ``presetn`` falls, and an
+acknowledge of the core stands at 1, the slave answers nothing until ``clk_core`` runs again or ``rst_n`` is asserted.
 
-``presetn`` reaches the APB logic through a two-flop synchronizer, which scan mode does not bypass, so only the bus
-outputs change at its fall. The
-slave takes the bus at ``pclk`` edges, and the bus must meet its setup and hold times at every edge, also while
-``presetn`` falls. A master whose outputs change at the fall of ``presetn``, rather than at a ``pclk`` edge, can leave
-the register of a write that is under way with a value that nobody wrote, and the core runs on it until the push
-after the release lands.
+The bus may change at the fall of ``presetn``, as it does when the master is reset by it. The transfer under way is
+then lost, and the register that it addressed holds its default after the release.
 
 When ``rst_n`` rises while ``presetn`` is still low, no push can follow the core reset, and the core runs with the
 defaults of every port (stop mark 192, go mark 128, timeout 4096) until ``presetn`` rises and the registers' defaults
 are pushed. Nothing written before the two resets stays in force. ``rst_n`` resets the core's copy of the
-configuration to the defaults, and ``presetn`` gives the APB registers the same values after its release, so the two
-agree whichever reset ends first.
+configuration to the defaults, and ``presetn`` gives the APB registers the same values at its fall, so the two agree
+whichever reset ends first.
 
 ``pclk`` may stop. The core then keeps its configuration, and after ``rst_n`` it runs on the defaults until ``pclk``
 runs again and the reload lands.
@@ -399,7 +398,13 @@ Cases where requests meet
    * - ``rst_n`` rises while ``presetn`` is low
      - the core takes the default marks and timeouts at once and keeps them until ``presetn`` rises
    * - ``presetn`` falls while a push is on its way
-     - the push lands with the written values; the defaults follow once ``presetn`` has risen and that push is taken
+     - the push is lost if the fall comes within two core cycles of the ``pclk`` edge that sends it, and lands with
+       the written values if five or more; the defaults follow the release
+   * - ``presetn`` falls at the edge that ends a transfer's setup phase, and the bus changes with it
+     - the transfer is lost; the slave answers from the sixth ``pclk`` edge after the release, with the defaults
+   * - A write to MARKS or TIMEOUT in the first cycle after ``presetn``
+     - it waits until the push of the defaults is taken and is answered from the ninth ``pclk`` edge after the release;
+       its own push follows
    * - APB write to MARKS or TIMEOUT while the core reloads after ``rst_n``
      - the write waits until the reload push is taken, then its own push follows; the core ends with the written value
    * - Counter read in the cycle of an event

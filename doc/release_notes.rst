@@ -320,3 +320,32 @@ cells.
 Sign-off: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the working build at e2b4b0b gave SIGNOFF PASS at all
 five levels (runs/16). ``make release THREADS=8`` from a fresh clone of 94bee2e then gave SIGNOFF PASS at all five
 levels under the release bars, every group of the project's checks on the three tops, and every hand-off check.
+
+Release 1.6
+-----------
+
+Release 1.6 mends a fault of the APB registers seen at the pins of every top, and lays out every top again from the
+mended RTL (runs/17). A master that ``presetn`` resets changes the bus at its fall. Release 1.5 kept the marks,
+timeouts, both toggles and their copies through ``presetn``, so a transfer cut at the end of its setup phase could
+leave the two flops of a handshake apart, after which no transfer was answered until ``rst_n``, and could leave a
+register with a mix of the write and the bus at reset, which the core loaded.
+
+- ``presetn`` now clears every register of ``apb_regs`` at once, both handshakes included, and the registers take
+  their defaults at its fall. After the release the slave waits, as before, until the sixth ``pclk`` edge, and until
+  both acknowledges agree with its cleared toggles.
+- The core takes the configuration into a capture register and keeps it three core edges later only when the APB
+  reset was still high at the edge after the capture, so a capture that the clear disturbed is dropped and the
+  assertion of ``presetn`` still never reaches the core's copy inside its capture window.
+
+What ``presetn`` alone does at the pins changes, and the interface document says what is true now (Resets): a push on
+its way when ``presetn`` falls is lost if the fall comes within two core cycles of its edge and lands if it comes five
+or more after it, the core never runs on a value that was not written, and the bus may change at the fall. The
+request that the bus keep its timing at the fall of ``presetn`` is gone. ``make check-reset-crossing`` takes the APB
+bus as a source of ``presetn``'s assertion and fails on release 1.5's RTL; ``make check-presetn-cut`` forces one flop
+of a handshake at a time to its old value where ``presetn`` cuts a transfer and fails there too. Revision 2's plan
+keeps a tie only where the ties give the whole change, and is two spare xor2 and one tie on the new base.
+
+Sign-off: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in the working build at 97be09c gave SIGNOFF PASS at the
+partitions, revision 2 and the grade's top; the base top failed only its crossing check on the new crossing into the
+core's synchronizer, which the configurations now list, and its whole sign-off run again then passed (runs/17). No
+``make release`` ran on release 1.6.

@@ -180,21 +180,46 @@ model found. STOP and GO are consumed by ``rx_link`` and steer the transmit port
 
 APB writes reach the core domain through a toggle handshake. When ``rst_n`` ends, the core domain requests a reload of
 every configuration register, so a reset of the core alone ends with the programmed values. ``presetn`` alone returns
-the APB registers to their defaults after its release and pushes them to the core. A synchronized core-reset status
-makes any APB access to core-domain state (the counters) end at once with ``pslverr`` while ``rst_n`` is asserted.
+the APB registers to their defaults at its fall and pushes them to the core after its release. A synchronized
+core-reset status makes any APB access to core-domain state (the counters) end at once with ``pslverr`` while
+``rst_n`` is asserted.
+
 Both resets assert asynchronously, and no register takes a value that the assertion of a reset it does not share is
-changing, unless nothing acts on what it takes. The APB logic therefore sees each reset only through a two-flop
-synchronizer of its own (``core_running``, ``apb_running``) and changes at ``pclk`` edges alone; only the bus outputs
-are cleared by ``presetn`` directly. The registers that the core copies and the toggles towards it are not reset by
-``presetn``: after its release they take their defaults once no push or snapshot is on its way, so the core keeps the
-programmed values until that push lands. The toggles keep their asynchronous reset by ``rst_n``, so the core never
-sees a stale toggle after its own reset, and the APB side's copies of them are cleared at ``pclk`` edges while the core
-is in reset. The core acknowledges a counter snapshot one edge after taking it, so that an acknowledge that the
-assertion of ``rst_n`` cuts short never stands for a snapshot that the same assertion disturbed. The clock generator's
-re-phase pulse compares a cleared flop with a preset one, so the assertion of ``rst_n`` holds it low and the dividers,
-which run through the reset, take their natural next state. ``make check-reset-crossing`` judges each reset's
-assertion on the netlists, and ``constraints/reset_crossings.tsv`` gives the reason for each register that takes such
-a value and is not acted on. Events from the link domains reach the counters as single core-cycle pulses.
+changing, unless nothing acts on what it takes. The APB master shares ``presetn``, so the bus changes at its fall as
+well, and ``presetn`` clears every register of ``apb_regs`` at once: the marks and timeouts, both toggles towards the
+core and the APB side's copies of them. A transfer that the fall cuts can therefore never leave the two flops of a
+handshake apart. The core reset reaches the APB logic through a two-flop synchronizer (``core_running``), and the APB
+side's copies of the toggles are cleared at ``pclk`` edges while the core is in reset. The toggles are also reset by
+``rst_n`` directly, so the core never sees a stale toggle after its own reset.
+
+The core's acknowledges follow the toggles that ``presetn`` clears. The APB side serves and pushes again only once
+``apb_running``, two ``pclk`` edges after the release of ``presetn``'s synchronizer, is up and both acknowledges agree
+with its side (``settled``), so it first reads them at the third ``pclk`` edge after ``presetn`` rises. An
+acknowledge can still rise after the fall only for a toggle that changed at a ``pclk`` edge P no later than the fall.
+It then rises within five core cycles (one of them for a synchronizer that resolves late) and the two 7.0 ns bounds of
+the crossing paths, by P + 49 ns, while the third edge after the rise comes no earlier than P + 60 ns. An acknowledge
+that falls late only delays ``settled``. The slave therefore never takes an acknowledge of a toggle that ``presetn``
+cleared for one of its own, as long as ``clk_core`` runs.
+
+The clear of the APB registers can come at any time, also while the core takes a push. The core therefore takes the
+configuration into a capture register at the request and copies it to the registers that drive the partitions three
+core edges later, only when no other capture followed and the APB reset, seen through a two-flop synchronizer of the
+core domain, was still high at the edge after the capture. A capture that the clear may have disturbed is dropped, and
+the core keeps the configuration that it runs on until the push after the release, or, after a pulse of ``presetn``
+shorter than one ``pclk`` cycle, may take the defaults that the clear left. The capture register's flops take the APB
+registers through buffers alone and drive only their copies, so each pair is a two-flop synchronizer. The drop holds
+only while the APB reset reaches the core's synchronizer less than a core cycle, less its setup, hold and skew, after
+it reaches the capture register's data pins. The constraints bound each path by 7.0 ns but not their difference; on
+the layouts of runs/17 the difference is 0.48 ns at the base and 1.16 ns at the grade at the slow corner.
+
+The core acknowledges a counter snapshot one edge after taking it, so that an acknowledge that the assertion of
+``rst_n`` cuts short never stands for a snapshot that the same assertion disturbed. A snapshot that the clear of
+``snapshot_select`` disturbs belongs to a read that ``presetn`` ends. The clock generator's re-phase pulse compares a
+cleared flop with a preset one, so the assertion of ``rst_n`` holds it low and the dividers, which run through the
+reset, take their natural next state. ``make check-reset-crossing`` judges each reset's assertion on the netlists,
+with the APB bus as a source of ``presetn``'s, and ``constraints/reset_crossings.tsv`` gives the reason for each
+register that takes such a value and is not acted on. Events from the link domains reach the counters as single
+core-cycle pulses.
 
 Flow control
 ------------
@@ -561,12 +586,14 @@ tested where it stands, as ``dut.u_pair0`` of the top's bench.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b121697, the last change to rtl/. It and df1d3fc mend the assertion of each reset where it
+The RTL is frozen at commit c6ed364, the last change to rtl/. It has ``presetn`` clear the APB registers and both
+handshakes at once, and the core drop a capture that the clear may have disturbed, since a master reset by
+``presetn`` changes the bus at its fall. Before it, b121697 and df1d3fc mended the assertion of each reset where it
 reached a register outside that reset that the design then acted on (``presetn`` at the core's copy of the
 configuration, ``rst_n`` at one-flop samples of the core reset, at the counter snapshot's acknowledge and at the
-clock dividers' re-phase), after 3e8107c mended four faults seen at the pins and registers. Every level was laid out
-again and run through the whole sign-off from it. From here on, an RTL change needs a reason from a report, a review or a failing
-test, and the run record that follows it names that reason.
+clock dividers' re-phase), and 3e8107c mended four faults seen at the pins and registers. Every level was laid out
+again and run through the whole sign-off from it. From here on, an RTL change needs a reason from a report, a review
+or a failing test, and the run record that follows it names that reason.
 
 Revision 2
 ----------
@@ -592,30 +619,33 @@ finds three that differ, all data inputs of ``u_apb_regs`` registers:
      - Change
      - Signals it depends on
    * - ``pslverr``
-     - cleared in 26 of 32,768 cases (a mapped read-only write)
-     - ``psel``, ``answered``, ``apb_running``, ``defaults_needed``, ``pwrite``, ``paddr[11:3]``, ``core_running``
+     - cleared in 26 of 16,384 cases (a mapped read-only write)
+     - ``psel``, ``answered``, ``settled``, ``pwrite``, ``paddr[11:3]``, ``core_running``
    * - ``prdata[0]``
-     - cleared in 1 of 32,768 (an ID read)
-     - ``psel``, ``answered``, ``apb_running``, ``defaults_needed``, ``pwrite``, ``paddr[11:2]``
+     - cleared in 1 of 16,384 (an ID read)
+     - ``psel``, ``answered``, ``settled``, ``pwrite``, ``paddr[11:2]``
    * - ``prdata[1]``
      - set in 1 of 32,768 (an ID read)
      - the same
 
 It then mends each in the routed netlist at the least cost, and checks with BDDs that every register that an edit
-reaches gets its patched function. An input of a gate in the old cone is tied low where that removes a term. Where no
-tie does it, one spare gate combines the old value with an existing net that already computes the change, found in
+reaches gets its patched function. Inputs of gates in the old cone are tied low where the ties alone remove a term,
+and ties that remove only part of it are taken back. Where no tie does it, one spare gate combines the old value with an existing net that already computes the change, found in
 the cones of the changed registers or of the other registers of their module. Of the nets that compute it, the plan
 takes the one behind the most hold delay cells. The gate goes at the register's data pin, after the register's own
 chain of hold delay cells, so that the old value keeps its hold delay, and the existing net brings its own. The base
 RTL writes the read-only write error as a net of its own (``readonly_write``, kept through synthesis), so that
-revision 2, which drops that term, is one tie. For revision 2 on the layout of release 1.5 (runs/16) that gives three
+revision 2, which drops that term, is one tie. For revision 2 on the layout of release 1.6 (runs/17) that gives three
 edits:
 
 - ``pslverr``: input A of the ``sg13g2_inv_1`` that reads ``readonly_write``, tied low.
-- ``prdata[0]``: input A1 of an ``sg13g2_o21ai_1``, the ID term, tied low.
-- ``prdata[1]``: a spare ``sg13g2_xor2_1`` at the register's data pin, of the old value and the net that decodes an
-  ID read, taken at the end of its chain of four hold delay cells. The first plan took a copy of that net ahead of
-  the chain, which left the register at -0.563 ns hold at the slow corner.
+- ``prdata[0]`` and ``prdata[1]``: a spare ``sg13g2_xor2_1`` at each register's data pin, of the old value and the
+  net that decodes an ID read (``net1599``, of two nets that compute it, neither behind hold delay cells). On this
+  layout one tie takes out only part of the ID term of ``prdata[0]``, so it needs the gate too.
+
+On the layout of release 1.5 the ID term of ``prdata[0]`` was one tie, and the first plan for ``prdata[1]`` took a
+copy of the ID net ahead of its chain of hold delay cells, which left the register at -0.563 ns hold at the slow
+corner.
 
 The ECO stage (``flow/kuskokwim_xbar/eco_rev2.tcl``) finds the spares by their names and places. It takes the
 nearest free spare of the kind whose use leaves every register of the top within the 200 um spare reach of another
@@ -623,7 +653,8 @@ free spare of that kind, so that the reach still holds for the spares left, and 
 the clock of the register that the gate feeds. The drive reach follows the spare reach's own derivation (section on
 spare cells) with the transition held to a tenth of that clock's period: for ``pclk``'s 20 ns, 2.0 ns, at which
 ``sg13g2_o21ai_1`` drives 134 fF, or 640 um of Metal3 at the slow corner after the 3 fF of its load. Each top cluster
-holds two xor2, so the nearest, ``spare_13_xor2_0`` at 94 um from its register, keeps the reach. The stage holds
+holds two xor2, so the nearest, ``spare_14_xor2_0`` at 98 um and ``spare_16_xor2_1`` at 92 um from their registers,
+keep the reach. The stage holds
 each net that the gate reads or drives to a transition of a tenth of ``pclk``'s period. It ties each input to the
 tie-low net of the nearest cluster with room for one more load under the eight-load limit. It routes the changed nets
 again, globally on Metal2 to Metal5, puts the fill back on the layers that their new wires do not take, and draws it
@@ -641,10 +672,10 @@ The targets of revision 2 stand as goals in its sign-off configuration: no cell 
 at most 11 nets routed again. The bound comes from the plan before the ECO runs: a tied input changes two nets (the one
 that it leaves and the tie-low net that it joins), and a two-input spare gate five (the old value's net, the other
 input's net, its new output net, and up to two tie-low nets that its inputs leave), so the three ties and one gate of
-the first plan gave 3 x 2 + 5 = 11. The plan of runs/16 has two ties and one gate, at most 9, and nets that the edits
-share count once, so the ECO routes 6 again. Timing at ``pclk`` (20 ns) has ample room: the worst slack at the three
-registers is +1.466 ns setup (``prdata[1]``, through the longer wires of the spare) and +0.571 ns hold in the ECO
-stage's own timing (runs/16).
+the first plan gave 3 x 2 + 5 = 11. The plan of runs/17 has one tie and two gates, which read the same ID net, so at
+most 2 + 5 + 4 = 11, and nets that the edits share count once, so the ECO routes 8 again. Timing at ``pclk`` (20 ns)
+has ample room: the worst slack at the three registers is +2.083 ns setup (``prdata[1]``, through the longer wires of
+the spare) and +0.590 ns hold in the ECO stage's own timing (runs/17).
 
 The 6.5 ns grade
 ----------------

@@ -47,11 +47,12 @@ and each also passes in the four-state simulator.
      - ``rst_n`` alone in mid-traffic with a stopped partner, a counter read during it, an access in the first cycle
        after it, resynchronization on an IDLE marked inside an open packet, then the ``reset_order`` case below
    * - ``reset_apb``
-     - ``presetn`` alone in mid-traffic, defaults pushed, an access in the first cycle after it, ``rst_n`` released
-       while ``presetn`` is low
+     - ``presetn`` alone in mid-traffic, defaults pushed, an access in the first cycle after it, a push that
+       ``presetn`` cuts, ``rst_n`` released while ``presetn`` is low
    * - ``apb``
      - every word address, strobes, every ``pslverr`` case, scan mode under reset, MARKS and TIMEOUT of each port
-       written apart, STATUS 0 on 16 reads once the last configuration write's push has landed
+       written apart, STATUS 0 on 16 reads once the last configuration write's push has landed, and STATUS 2 on a read
+       right after a TIMEOUT write with no idle cycle
 
 Every run also checks the forwarded clocks (in phase, cable edges on backplane edges, no short phase, running through
 ``rst_n``), the words that each port sends at the first four edges of its forwarded clock after ``rst_n`` (IDLE
@@ -60,12 +61,13 @@ twice, then FRES, then GO, interface document, Resets), the re-phase of ``clk_bp
 cycles.
 
 Three cases also run alone, by their own ``+test`` names. The sign-off's bench takes at most twelve runs, so in its
-list they run inside ``timeout`` and ``reset_core``. A fourth, ``long_wait``, runs only alone. The ``reset_apb`` run
-ends with ``presetn`` falling 2 ns after the ``pclk`` edge that starts the push of a TIMEOUT write, before the core
-takes it: the core must run on the written value while ``presetn`` is low and on the default after the release. ``make
+list they run inside ``timeout`` and ``reset_core``. A fourth, ``long_wait``, runs only alone, and so does
+``presetn_cut`` (section on transfers that ``presetn`` cuts). The ``reset_apb`` run ends with ``presetn`` falling 2 ns
+after the ``pclk`` edge that starts the push of a TIMEOUT write, before the core takes it: the push is lost, and the
+core must keep its timeout while ``presetn`` is low and run on the default after the release. ``make
 bench-negative-repairs`` applies each patch in eco/before_repair to a copy of the RTL, which gives back the module as
 it was before its repair, and requires its case to fail there with its own message: tx_port, rx_read and allocator
-with the three cases above, and presetn_crossing with ``reset_apb``.
+with the three cases above.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +100,11 @@ with the three cases above, and presetn_crossing with ``reset_apb``.
        the order 0, 1, 2, 3. After a second pulse, which follows a packet of input 0 to output 2, inputs 0 and 1
        must leave as 0, 1.
    * - ``reset_apb``, last part
-     - ``apb_regs``, ``counter_bank`` and ``clock_gen`` (presetn_crossing)
+     - none: release 1.4's RTL passes it too, and the capture case of ``make check-presetn-cut-negative`` stands for
+       its fault
      - Output 6 is stopped, and ``presetn`` falls 2 ns after the ``pclk`` edge that starts the push of TIMEOUT[4] =
-       300. A packet of input 4 to output 6 must be discarded within 550 core cycles while ``presetn`` is low
-       (TIMEOUTS rises by one), TIMEOUT[4] must read 4096 after the release, and the core must then run on 4096.
+       300. A packet of input 4 to output 6 must not be discarded within 550 core cycles while ``presetn`` is low
+       (TIMEOUTS stays), TIMEOUT[4] must read 4096 after the release, and the core must then run on 4096.
 
 Checks bound inside the design
 ------------------------------
@@ -118,6 +121,52 @@ has been low since the edge before, so its output rises no earlier than the seco
 the settling time of the first flop. Since the sign-off's bench does not carry them, a mutant that only these checks see
 (an SRAM's write clock inverted, a synchronizer flop without its reset) still counts as a survivor in the sign-off's
 mutant check.
+
+Transfers that presetn cuts
+---------------------------
+
+A master that ``presetn`` resets changes the bus at its fall, and a flop that takes the bus in that capture window may
+resolve either way, each flop on its own. No RTL simulation shows that, so ``make check-presetn-cut`` runs the
+testbench's ``presetn_cut`` run on the RTL with tb/presetn_cut_force.sv bound in. Each case starts from TIMEOUT[0] =
+300 in force, sets up a write of 500 to TIMEOUT[0] or a counter read, and drops ``presetn`` 0.05 ns after the edge
+that ends the setup phase, with the master's outputs to 0 at the fall. At that edge the force module keeps flops at
+their old values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Kept at the old value
+   * - ``write_every``, ``read_every``
+     - none
+   * - ``write_none``
+     - ``config_toggle``, ``config_sent`` and the timeouts
+   * - ``write_toggle``
+     - ``config_sent``, and TIMEOUT[0] left as a mix of the write and the bus at reset (0x00F4)
+   * - ``write_sent``
+     - ``config_toggle``
+   * - ``read_none``
+     - ``snapshot_toggle`` and ``snapshot_sent``
+   * - ``read_toggle``
+     - ``snapshot_sent``
+   * - ``read_sent``
+     - ``snapshot_toggle``
+   * - ``capture``
+     - a complete write of 500, with ``presetn`` dropped 0.05 ns after the core's edge that takes its push, where the
+       core's capture of TIMEOUT[0] is left as a mix of 500 and the default 4096 (0x10F4)
+
+After 30 ``pclk`` cycles ``presetn`` rises, and ID, STATUS (bit 0 clear), TIMEOUT[0] and MARKS[1] must read their
+values and defaults, a TIMEOUT write must be answered and read back, and a counter read must be answered, each within
+the master's 64 wait cycles. Throughout, the core's timeout of port 0 must be one that was written (300, 500, 0x123)
+or the default. ``make checks-rev2`` and ``make checks-6p5`` run it on revision 2's sources, the grade's with
+``clk_core`` at 6.5 ns. ``make check-presetn-cut-negative`` runs it on copies of the RTL: with
+eco/before_repair/presetn_cut.patch (release 1.5's APB registers and counter bank), ``write_toggle`` must fail with
+the core on timeout 244 and ``write_sent``, ``read_toggle`` and ``read_sent`` with no ``pready`` within 64 cycles;
+with eco/before_repair/presetn_crossing.patch (release 1.4's), ``capture``, forced on the core's copy itself, must
+fail with the core on 4340.
+
+The forces stand for the resolution of a capture window, so the run shows what the design does with each outcome,
+not that these are all the outcomes. The reset crossing check below covers every register that the bus reaches.
 
 Proofs
 ------
@@ -145,19 +194,22 @@ partition's. It reads the netlist of the checked stage (routed, or placed in CI)
 at the top with the partition's slow view. ``scan_mode`` (the functional constraints' case analysis) and ``scan_en``
 are held at 0 and propagated, so a mux with a constant select passes only its selected input and a scan flop reads only
 its D pin. Each reset is judged on its own. A source is the reset's port, any register whose asynchronous clear or
-preset it reaches, or a black box with an input that it reaches (at the top, the partitions take ``rst_n``). A sink is
+preset it reaches, or a black box with an input that it reaches (at the top, the partitions take ``rst_n``). The APB
+bus (``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``, ``pprot``) is a source of ``presetn`` as
+well, since its master shares that reset. A sink is
 a synchronous input of any register outside that reset, in every clock domain and with or without a reset of its own:
 a data pin, the enable of a clock gate that clocks such a register, or an input of a clocked black box outside it (the
 SRAM macros in the partition).
 
 A sink reached from a source through logic is a crossing, because the assertion can land in its capture window. A
 register reached through buffers and inverters alone passes only as the first flop of a two-flop synchronizer, whose
-output drives one register's data pin on the same clock and nothing else: the acknowledge synchronizers and the two
-flops of ``core_running`` and of ``apb_running``. Any other crossing passes only when a line of
+output drives one register's data pin on the same clock and nothing else: the toggle and acknowledge synchronizers,
+the two flops of ``core_running``, of ``apb_running`` and of the core's copy of the APB reset, and the 256 flops of
+the core's configuration capture, each of which drives only its copy. Any other crossing passes only when a line of
 ``constraints/reset_crossings.tsv`` names its reset and sink and gives the reason why the design never acts on what the
 sink takes; a line that matches no crossing fails, and so does the check without a netlist or a section it expects. On
-the layouts of runs/16 the top has no crossing from ``presetn`` and 35 accepted pins from ``rst_n`` (the counter
-snapshot, its clock gate and the two clock dividers), and the partition has 2156 accepted pins in eleven classes: data
+the layouts of runs/17 the top has 32 accepted pins from ``presetn`` (the counter snapshot, whose select it clears) and
+35 from ``rst_n`` (the counter snapshot, its clock gate and the two clock dividers), and the partition has 2156 accepted pins in eleven classes: data
 registers, memories and clock gates that are read only under a pointer, count or valid flag that the same assertion
 resets, and two scan lockup latches. The reasons of the snapshot and the dividers rest on the acknowledge that follows
 the snapshot by one core edge and on the preset of ``released_delayed``; the check cannot see either, and no RTL
@@ -166,19 +218,21 @@ simulation shows the race.
 Each gate is judged alone, so a path that reconvergent logic masks still counts as reached. A scan lockup latch whose
 output reaches only scan data pins is not judged. The check is a group of the own checks of all three tops and runs in
 CI on the placed top. ``make check-reset-crossing-negative`` synthesizes the base top from copies of the RTL with
+eco/before_repair/presetn_cut.patch (the APB registers and counter bank of release 1.5), with
 eco/before_repair/presetn_crossing.patch (the APB registers, counter bank and clock generation of release 1.4) and with
-eco/before_repair/apb_regs.patch (the APB registers of release 1.3). The check must fail on the first with ``presetn``
-reaching ``cfg_stop_mark``, ``cfg_go_mark`` and ``cfg_timeout`` and with ``rst_n`` reaching the one flop of
-``core_running``, on the second with ``rst_n`` reaching the configuration registers, on an accepted line that matches
+eco/before_repair/apb_regs.patch (the APB registers of release 1.3). The check must fail on the first with ``psel``
+reaching a toggle or its copy (268 pins), on the second with ``presetn`` reaching ``cfg_stop_mark``, ``cfg_go_mark``
+and ``cfg_timeout`` and with ``rst_n`` reaching the one flop of ``core_running``, on the third with ``rst_n``
+reaching the configuration registers, on an accepted line that matches
 nothing, without accepted lines and without a netlist, and pass on the base top's own synthesized netlist.
 
 Coverage and mutants
 --------------------
 
-The sign-off's coverage check reached 100% of the RTL's lines and branches at every level in runs/16: 538 lines and
-212 branches at each top (the base, revision 2 and the grade), and 354 and 133 in each partition.
+The sign-off's coverage check reached 100% of the RTL's lines and branches at every level in runs/17: 555 lines and
+215 branches at each top (the base, revision 2 and the grade), and 354 and 133 in each partition.
 
-Its mutant check draws 30 mutants over all modules and 20 more in control logic at each level. In runs/16 it caught:
+Its mutant check draws 30 mutants over all modules and 20 more in control logic at each level. In runs/17 it caught:
 
 .. list-table::
    :header-rows: 1
@@ -188,25 +242,27 @@ Its mutant check draws 30 mutants over all modules and 20 more in control logic 
      - Control logic
      - Survivors
    * - ``port_pair``
-     - 30 of 30
+     - 30 of 30 (one more proved equivalent)
      - 20 of 20
      - none
    * - ``kuskokwim_xbar``
-     - 28 of 30 (one more proved equivalent)
-     - 19 of 20
-     - SRAM write clock inverted, ``timeout_enabled`` never reset, ``timer_over`` never reset
+     - 27 of 30 (one more proved equivalent); 28 of 30 in the repeated run with the bench of a9d48cd
+     - 18 of 20; 19 of 20 in the repeated run
+     - SRAM write clock inverted, ``timeout_enabled`` never reset, ``timer_over`` never reset; before a9d48cd also
+       ``pready`` never reset and the wait of ``settled`` for ``apb_running`` and the configuration handshake stuck
+       at 1
    * - ``kuskokwim_xbar_rev2``
-     - 28 of 30 (one more proved equivalent)
-     - 19 of 20
-     - the three of ``kuskokwim_xbar``
+     - 27 of 30 (one more proved equivalent)
+     - 18 of 20
+     - the five of ``kuskokwim_xbar``
    * - ``port_pair_6p5``
-     - 30 of 30
+     - 30 of 30 (one more proved equivalent)
      - 20 of 20
      - none
    * - ``kuskokwim_xbar_6p5``
-     - 28 of 30 (one more proved equivalent)
+     - 27 of 30 (one more proved equivalent)
      - 19 of 20
-     - the three of ``kuskokwim_xbar``
+     - SRAM write clock inverted, ``timeout_enabled`` never reset, ``timer_over`` never reset, ``config_write`` stuck at 1 in the push
 
 The survivors have these answers, where there is one:
 
@@ -216,10 +272,22 @@ The survivors have these answers, where there is one:
   reset, and the timeout cannot fire before that edge. ``make check-proofs`` proves it.
 * ``timer_over`` in one ``rx_read`` without its reset, a register that the repair of the lowered timeout added, is
   equivalent: ``make check-proofs`` proves it (added after runs/15), and the sign-off still counts it.
+* ``pready`` without its reset differs from the design only until the next ``pclk`` edge after ``presetn`` falls,
+  since ``settled`` is cleared at once. The last part of the ``reset_apb`` run (a9d48cd, after the draws of runs/17)
+  requires ``pready``, ``pslverr`` and ``prdata`` to be 0 1 ns after ``presetn`` falls while ``pready`` is high, which
+  fails on an RTL copy with the mutant and caught it in the base top's repeated sign-off.
+* The wait of ``settled`` for ``apb_running`` and the configuration handshake stuck at 1 answers two ``pclk`` edges
+  early after ``presetn``. The same part requires an ID read in the first cycle after the release to see ``pready``
+  at the sixth edge (4 wait cycles of the bench's master); on an RTL copy with the mutant it sees 2, and the base
+  top's repeated sign-off caught it.
 * ``config_write`` stuck at 1 in the push of ``apb_regs``, a survivor of runs/15's draws, toggles the push in every
   ``pclk`` cycle while the core runs. The ``apb`` run requires STATUS to read 0 on 16 reads once 16 core cycles and 8
   ``pclk`` cycles have passed after the last configuration write, which fails on an RTL copy with the mutant at the
-  fifth read. The draws of runs/16, on the RTL of release 1.5, did not draw it.
+  fifth read at 7.0 ns. At the grade's 6.5 ns the acknowledge comes back exactly two ``pclk`` edges after each toggle,
+  so the APB side's copy always agrees with it, STATUS reads 0 and the mutant survived the grade's draw of runs/17. The
+  ``apb`` run now also reads STATUS right after a TIMEOUT write with no idle cycle between them, where the write's
+  push must still be on its way (STATUS 2), since its acknowledge passes two ``pclk`` flops; with the mutant it reads
+  0 at 6.5 ns, on a copy of revision 2's sources.
 
 The first stage of the top's core reset synchronizer stuck at 1, a survivor of earlier draws, is not in these draws.
 The interface document fixes the re-phase of the forwarded clocks at the fourth ``clk_core`` edge after ``rst_n``, and
