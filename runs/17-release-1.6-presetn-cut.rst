@@ -206,4 +206,5 @@ What was not run
 - No ``make release`` ran on these layouts, so no fresh clone built them, the release bars were not applied, and the
   hand-off was not built or checked again.
 - The sign-off's mutant draws of revision 2 and the grade were not run again with the bench parts of a9d48cd and
-  7c97c7c.
+  7c97c7c. ``signoff run --only bench`` with the bench of 7c97c7c passed 16 of 16 items at the base top and at the
+  grade's top; no whole sign-off ran with it.
